@@ -1,0 +1,429 @@
+Amur-RTM specification
+======================
+
+Amur-RTM is the receive-to-transmit flit datapath of one direction of an x8
+CXL 3 / PCIe 6 retimer. Eight lane partitions (``rtm_lane``) take 64 bits per
+cycle each from their receive PHYs, align, classify and descramble them, and
+pass them into the core clock domain. The top (``amur_rtm``) deskews the eight
+lanes, frames 256-byte flits, computes Reed-Solomon syndromes as the beats
+arrive, stores flits in an elastic FIFO of eight two-port SRAMs, corrects them
+on the way out, checks their CRC and returns them to the lanes, which
+rescramble them toward the transmit PHYs. One flit passes every 4 core cycles
+at 64 GT/s (core clock 1.0 GHz) and at 32 GT/s (core clock 500 MHz).
+
+The design is implemented in ASAP7. Ports and registers are specified in
+:doc:`interface`. The review findings and the tests that cover them are in
+:doc:`design_review`.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Planned cells
+   * - Lane partition, hardened once
+     - ``rtm_lane``
+     - ``u_lane0`` to ``u_lane7``
+     - 10,000 to 14,000 (corrected after trial synthesis)
+   * - Top
+     - ``amur_rtm``
+     - none
+     - about 32,000 (corrected after trial synthesis)
+
+The eight SRAMs are the kit's ``fakeregfile_64x64`` (64 words of 64 bits, one
+read port and one write port, 8.36 x 28 um). Each stands behind
+``rtm_fifo_ram`` as ``u_ram0`` to ``u_ram7``.
+
+Stream format
+-------------
+
+Lane words and beats
+~~~~~~~~~~~~~~~~~~~~
+
+A lane word is 64 bits, eight symbols of 8 bits. Symbol 0 is bits [7:0].
+Bit 0 of the word is first on the wire and bit 63 last. A beat is the eight
+lane words of one core cycle, 64 bytes. Byte ``n`` of a beat is symbol
+``n / 8`` of lane ``n % 8``.
+
+Flits
+~~~~~
+
+A flit is four consecutive beats, 256 bytes, numbered ``i = 64 b + n`` for
+beat ``b`` (0 to 3) and byte ``n`` of the beat. Each lane carries exactly four
+words of every flit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bytes
+     - Content
+   * - 0 to 235
+     - payload
+   * - 236 to 241
+     - data-link payload
+   * - 242 to 249
+     - CRC-64, most significant byte in byte 242
+   * - 250 to 255
+     - FEC check bytes
+
+CRC
+~~~
+
+The CRC field holds the CRC with the generator polynomial of ECMA-182
+(Data Interchange on 12,7 mm 48-Track Magnetic Tape Cartridges, Annex B),
+``0x42F0E1EBA9EA3693``. The register starts at zero, input and output are not
+reflected and there is no final XOR. It is computed over all 256 bytes of the
+flit, in byte order and most significant bit first, with bytes 242 to 255
+taken as zero. Zero initial value makes this equal to the CRC of bytes 0 to
+241 followed by a fixed linear map, so it detects the same errors.
+
+Forward error correction
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Byte ``i`` belongs to codeword ``j = i mod 3``. The three codewords hold 86,
+85 and 85 bytes. The field is GF(2^8) with primitive polynomial
+x^8 + x^4 + x^3 + x^2 + 1 and primitive element alpha = 0x02.
+
+Each byte has the locator exponent ``e(i) = 22 (3 - b) + floor(n / 3)``. The
+exponents of one codeword are distinct and lie between 0 and 87. The two
+syndromes of codeword ``j`` are::
+
+    S0_j = XOR of c_i                  over the bytes of codeword j
+    S1_j = XOR of c_i * alpha^e(i)     over the bytes of codeword j
+
+Each codeword has two check bytes, chosen so that both syndromes are zero:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Codeword
+     - Check bytes
+   * - 0
+     - 252, 255
+   * - 1
+     - 250, 253
+   * - 2
+     - 251, 254
+
+The CRC is computed first, and the check bytes cover it.
+
+Decoding a codeword:
+
+* ``S0 = 0`` and ``S1 = 0``: clean.
+* ``S0 != 0`` and ``S1 != 0``: ``e = log(S1) - log(S0) mod 255``. With
+  ``b = 3 - floor(e / 22)``, ``g = e mod 22`` and
+  ``n = 3 g + ((j - b) mod 3)``, the error is at byte ``64 b + n`` with value
+  ``S0`` when ``e <= 87`` and ``n <= 63``. Otherwise the codeword is
+  uncorrectable.
+* Exactly one syndrome zero: uncorrectable.
+
+A flit is clean when all three codewords are clean, corrected when at least
+one codeword is corrected and none is uncorrectable, and uncorrectable
+otherwise. An uncorrectable flit is forwarded exactly as received.
+
+Because byte ``n`` of every beat has the same class ``n mod 3`` in every beat,
+a lane slice forms one partial per class, and the centre maps class ``c`` to
+codeword ``(b + c) mod 3``.
+
+Scrambling
+~~~~~~~~~~
+
+Data words are XORed with the output of a 23-bit LFSR with polynomial
+x^23 + x^21 + x^16 + x^8 + x^5 + x^2 + 1, in Galois form: for each bit
+``t`` of the word, from bit 0 upward, the scrambled bit is
+``d[t] XOR s[22]``, and the state then becomes
+``{s[21:0], 0} XOR (s[22] ? 0x210125 : 0)``. The LFSR advances 64 steps for
+each data word and not at all for ordered-set words. It is loaded with the
+lane's seed at each ALIGN word, so the first data word after an ALIGN uses the
+seed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Seed
+   * - 0
+     - 0x1DBFBC
+   * - 1
+     - 0x0607BB
+   * - 2
+     - 0x1EC760
+   * - 3
+     - 0x18C0DB
+   * - 4
+     - 0x010F12
+   * - 5
+     - 0x19CFC9
+   * - 6
+     - 0x0277CE
+   * - 7
+     - 0x1BB807
+
+Ordered sets
+~~~~~~~~~~~~
+
+Ordered sets are whole lane words, sent on all lanes together, only at flit
+boundaries and never scrambled.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Value
+     - Use
+   * - ``SKP``
+     - 0x1E1E1E1E1E1E1E1E
+     - clock compensation filler
+   * - ``SKP_END``
+     - 0xE1E1E1E1E1E1E1E1
+     - closes a SKP ordered set
+   * - ``ALIGN``
+     - 0xF2A74DE452E6B438
+     - bit alignment, scrambler reset, deskew marker
+
+A SKP ordered set is one or more SKP words followed by one SKP_END word. An
+originator sends three SKP words, at least once every 64 flits. A retimer
+regenerates each set with one SKP word fewer, the same number or one more, so
+every receiver, this one included, accepts any count from one upward. The
+count carried with SKP_END saturates at 7. ALIGN recurs at least every 256
+flits.
+
+At a flit boundary a word is taken as an ordered set when at least seven of
+its eight symbols match the pattern. A random data word passes this test with
+a probability below 10^-15, and a single damaged symbol then no longer throws
+the lane off the flit boundary. The aligner searches for ALIGN with an exact
+match only.
+
+Clock offset
+~~~~~~~~~~~~
+
+The link partner's clock may differ from the core source by up to 3,000 ppm
+either way. Each lane removes every SKP word before the crossing FIFO, so the
+words that cross are at most 257 in 260 word times, below the core clock's
+rate even at +3,000 ppm, and the crossing is lossless.
+
+Lane partition
+--------------
+
+Receive side
+~~~~~~~~~~~~
+
+The receive side runs on ``rx_clk``, the output of the lane clock switch.
+
+1. ``rx_data`` and ``rx_valid`` are registered. A cycle with ``rx_valid`` low
+   carries no word and advances nothing.
+2. The aligner keeps a 128-bit window of the current and previous words
+   (previous in the low half) and compares ``window[o +: 64]`` with ALIGN for
+   every offset ``o`` from 0 to 63. It locks after two ALIGN words at the same
+   offset and then delivers ``window[o +: 64]``. Lock is lost when ALIGN is
+   seen exactly at another offset, when ALIGN is seen away from a flit
+   boundary, when no ordered set is recognized for 128 flits, or when the top
+   blames the lane.
+3. The classifier counts data words from 0 to 3 and checks each word at a
+   flit boundary (count 0) against the ordered sets. Data words are
+   descrambled. ALIGN reloads the descrambler with the lane's seed.
+4. SKP words are counted and dropped. SKP_END passes with the count of SKP
+   words before it, and ALIGN passes too.
+5. The crossing FIFO ``rtm_cdc_fifo`` holds 8 entries of word, kind and SKP
+   count, with Gray-coded pointers through two-flop synchronizers. Either
+   side's reset resets both pointers, and each reset is synchronized into the
+   other domain. The write side is held in reset while the synchronized link
+   enable is low.
+
+Core side
+~~~~~~~~~
+
+6. The deskew buffer ``rtm_deskew_buffer`` holds ``DESKEW_DEPTH`` entries and
+   is written with every word from the crossing FIFO. After a flush it drops
+   words until a marker (SKP_END or ALIGN) is at its head. It reports
+   ``dsk_ready`` when it holds at least ``DESKEW_THRESHOLD`` words,
+   ``dsk_marker`` when a marker is at its head, and ``dsk_error`` on overflow,
+   while out of lock, or while its receive side is in reset. The common read
+   strobe ``dsk_pop`` pops one word.
+7. Popped words leave on the registered ``rxc_*`` outputs.
+
+Transmit side
+~~~~~~~~~~~~~
+
+``txc_*`` is registered, data words are scrambled with the lane's seed from
+``lane_id``, ordered-set words are generated from ``txc_kind``, and the result
+is registered onto ``tx_data`` and ``tx_valid``. The scrambler is loaded with
+the seed at each ALIGN sent.
+
+Top
+---
+
+The top is built as eight lane slices, each behind its partition, and a
+centre column. Only narrow sums cross the die's width.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+   * - Lane slice (x8)
+     - ``rtm_lane_slice``
+     - input registers, syndrome partials by class, SRAM write, corrector,
+       CRC partial of the corrected word, output registers to ``txc_*``
+   * - SRAM (x8)
+     - ``rtm_fifo_ram``
+     - word ``k`` of every beat, 64 entries
+   * - Deskew control
+     - ``rtm_deskew_ctrl``
+     - marker compare, common read strobe, flush, blame, hold after SKP_END
+   * - Framing
+     - ``rtm_framer``
+     - beat and flit counters, ordered-set tokens with SKP counts
+   * - Syndromes
+     - ``rtm_syndrome``
+     - maps class partials onto codewords and accumulates them
+   * - FEC decode
+     - ``rtm_fec_decode``
+     - logarithm tables, error location and value, verdict
+   * - FIFO control
+     - ``rtm_fifo_ctrl``
+     - pointers, flit descriptors, SKP regeneration, transmit sequencing
+   * - CRC check
+     - ``rtm_crc_check``
+     - XOR of the lane CRC partials, CRC-64 state, compare
+   * - Counters
+     - ``rtm_counters``
+     - event counters and their snapshot toward ``hclk``
+   * - Registers
+     - ``rtm_regs``
+     - AHB-Lite slave, configuration, status, rate change sequence
+   * - Core clock
+     - ``rtm_core_clock``
+     - glitch-free switch of ``clk_core_a`` and ``clk_core_b``, scan bypass
+
+Core pipeline
+~~~~~~~~~~~~~
+
+Cycle 0 is the cycle in which the last beat of a flit stands in the slices'
+input registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - 1
+     - lane partials registered in the slices
+   * - 2
+     - syndromes final at the centre
+   * - 3
+     - logarithm lookups
+   * - 4
+     - error location and verdict
+   * - 5
+     - SRAM read of beat 0, correction registered in every slice
+   * - 6
+     - corrected beat 0 in the slices' output registers
+
+Elastic FIFO and SKP regeneration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The FIFO holds 16 flits of four beats. Flits, ALIGN words and SKP_END tokens
+are queued in arrival order. A flit is read only after its decode is done. The
+transmit side never stops while the link is up: at each flit boundary it
+sends the next ready flit, a forwarded ALIGN, or a SKP ordered set.
+
+Each received SKP ordered set is regenerated with its received count less one
+when the fill is above the target, plus one when it is below, and equal
+otherwise, never below one or above 7. The deskew read is held after each
+SKP_END for as many cycles as SKP words will be sent, so a flit that follows a
+SKP ordered set is not delayed behind the regenerated set. When no flit is
+ready at a boundary, the transmit side opens a SKP ordered set and closes it
+with SKP_END as the next item becomes ready, or after 7 SKP words.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock (port)
+     - Level
+     - ``func64``
+     - ``func32``
+     - ``shift``
+   * - ``clk_core_a``
+     - top
+     - 1.0 ns
+     - 1.0 ns
+     - blocked
+   * - ``clk_core_b``
+     - top
+     - 2.0 ns
+     - 2.0 ns
+     - blocked
+   * - ``rxK_clk_pam4`` / ``rx_clk_pam4``
+     - top / lane
+     - 1.0 ns
+     - 1.0 ns
+     - blocked
+   * - ``rxK_clk_nrz`` / ``rx_clk_nrz``
+     - top / lane
+     - 2.0 ns
+     - 2.0 ns
+     - blocked
+   * - ``hclk``
+     - top
+     - 2.5 ns
+     - 2.5 ns
+     - blocked
+   * - ``scan_clk``
+     - top
+     - unused
+     - unused
+     - 10 ns
+   * - ``clk_core``
+     - lane
+     - 1.0 ns
+     - 2.0 ns
+     - 10 ns
+
+``func64`` selects source A and the PAM4 receive clocks, ``func32`` source B
+and the NRZ receive clocks. Blocked clocks are held low in ``shift``.
+
+Each clock switch (``rtm_clock_switch``) synchronizes its select into both
+source domains. A side enables its clock gate only after the other side's
+enable has been seen low in its own domain, so the output never carries a
+pulse shorter than either source's phases. The output stage is an OR2 of the
+two gated clocks followed by the test bypass, which passes ``scan_clk`` (in a
+partition, ``clk_core``) while ``test_mode`` is high.
+
+Resets
+------
+
+``core_rst_n`` is synchronized once at the top on the switched core clock and
+reaches the top and every partition with equal pipeline depth. Each
+``rxK_rst_n`` is synchronized in its partition on the switched lane clock.
+``hresetn`` resets the bus interface directly, and the first address phase
+after its release is accepted. The clock switches are not reset and keep
+running through every reset.
+
+Rate change
+-----------
+
+A rate change is a retrain. Writing a new rate drops the link enable for
+a fixed sequence on ``hclk``, changes the select of every clock switch once
+the disable has reached every domain, and restores the enable after the
+switches have completed. While the link enable is low, the crossing FIFOs,
+deskew buffers, framer and FIFO control are held in reset, so no crossing
+FIFO is written while a switch is busy. The lanes then relock on the next
+ALIGN.
+
+DFT
+---
+
+Full scan replaces every flop except the clock switches' enable and
+synchronizer flops and the reset synchronizers with ``SDFHx1``. Each
+partition has ``LANE_SCAN_CHAINS`` chains and the top ``TOP_SCAN_CHAINS`` of
+its own. Clock gates are ``ICGx1_ASAP7_75t_R`` behind ``rtm_clock_gate``, with
+``SE`` on ``scan_en``.
