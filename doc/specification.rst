@@ -202,9 +202,15 @@ Clock offset
 ~~~~~~~~~~~~
 
 The link partner's clock may differ from the core source by up to 3,000 ppm
-either way. Each lane removes every SKP word before the crossing FIFO, so the
-words that cross are at most 257 in 260 word times, below the core clock's
-rate even at +3,000 ppm, and the crossing is lossless.
+either way. Each lane removes every SKP word before the crossing FIFO. With
+sets of at least one SKP word every 64 flits, the words that cross are at most
+257 in 258 word times, which stays below the core clock's rate at +3,000 ppm
+(257 / 258 x 1.003 = 0.9991), so the crossing is lossless.
+
+The elastic FIFO can only drop a SKP word from a set that has two or more. A
+partner that runs fast and sends one-word sets therefore fills the FIFO until
+it overflows. Originators send three SKP words, so compensation holds through
+up to two retimers in series, each within 3,000 ppm of its neighbours.
 
 Lane partition
 --------------

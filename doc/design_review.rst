@@ -1,0 +1,160 @@
+Design review
+=============
+
+The plan was reviewed before design work began, in passes that each hunted one
+kind of failure: ordinary operation; limits, errors and mode changes; and the
+budgets. A second reading of the plan added cases C1 to C4. Each row gives the
+failing case, its severity, the fix or the reason for none, and the bench run
+(``+test=NAME`` of the top's bench), model test or flow run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - serious
+     - The partner sends one-word SKP sets and runs 3,000 ppm fast. If the
+       smallest regenerated set is one SKP word plus SKP_END, nothing is ever
+       removed and the elastic FIFO overflows in about 20 us.
+     - Each received set is regenerated with one SKP word fewer, the same
+       number or one more, never below one, which moves up to one word in 259.
+     - ``ppm_plus``, ``ppm_minus``
+   * - R2
+     - serious
+     - CRC partials taken ahead of the corrector fail on every corrected flit,
+       so correctable flits are counted as failed.
+     - CRC partials are taken from the corrected words. Only uncorrectable
+       flits are forwarded as received. CRC failures are counted.
+     - ``errors``
+   * - R3
+     - minor
+     - Cycles per flit measured over a run that contains SKP sets is 4.05, so
+       the limit of 4 fails by construction.
+     - The figure counts an unbroken run of at least 32 flits with no ordered
+       set.
+     - ``workload64``, ``workload32``
+   * - R4
+     - minor
+     - Syndrome constants that depend on the lane alone put bytes in the wrong
+       codeword, because codeword membership depends on the beat.
+     - Slices form one partial per byte class. The centre maps classes to
+       codewords by beat number. Beat 3 masks bytes 242 to 255 out of the CRC.
+     - model tests (error at each of the 256 byte positions); ``errors``
+   * - R5
+     - minor
+     - With a threshold of "not empty", the four-register deskew loop pops
+       empty buffers at each SKP set.
+     - A lane reports ready only with at least ``DESKEW_THRESHOLD`` words.
+     - ``skew``
+   * - R6
+     - serious
+     - A rate switch under traffic stops the core clock while the lanes keep
+       writing their crossing FIFOs, which overflow with no recovery.
+     - A rate change is a retrain. The link enable drops before either switch
+       moves and returns after both have finished, and the lanes relock on
+       ALIGN.
+     - ``rate_switch``; netlist clock-switch simulation (next stage)
+   * - R7
+     - serious
+     - A lane held in reset, or one that slips a bit, stalls the common strobe
+       while the other buffers overflow, and no error is raised.
+     - Overflow, a lane out of lock or in reset, and a marker popped alone are
+       deskew errors that flush every buffer. The minority lane is blamed and
+       drops lock.
+     - ``resets``, ``slip``
+   * - R8
+     - serious
+     - A synchronizer on ``hresetn`` delays the slave past the first address
+       phase. One-sided toggle resets count false events. ``hresetn`` alone
+       changes live settings.
+     - ``hresetn`` resets the bus interface directly. Toggle receivers follow
+       the sender while either side is in reset. Counters cross by a request
+       and acknowledge snapshot. ``hresetn`` alone takes the link down.
+     - ``resets``
+   * - R9
+     - serious
+     - With the kit's rise and fall delays a 1 GHz phase through the switch is
+       about 492 ps with no switch at all, so a delay-annotated simulation
+       fails the 500 ps limit by construction.
+     - The switch simulation runs with unit delays, and a second run at the
+       slow and fast corners reports the duty-cycle distortion. The output
+       stage is an OR2 and an AO22 with close rise and fall delays.
+     - netlist clock-switch simulation (next stage)
+   * - R10
+     - minor
+     - Reset synchronizers on raw clocks can release while a switch is
+       stopped, and one synchronizer per partition can release a cycle apart
+       from the top's.
+     - Synchronizers sit on the switched clocks, the switches have no reset,
+       and ``core_rst_n`` is synchronized once at the top and distributed with
+       equal depth.
+     - four-state reset simulation (next stage); ``resets``
+   * - R11
+     - minor
+     - ``DFFHQx4`` has Q where ``SDFHx1`` has only QN, so a swap inverts the
+       output. The platform's don't-use list bars scan flops and clock gates.
+     - Synthesis maps to ``DFFHQN`` types. The don't-use list is the
+       project's own.
+     - scanned-netlist equivalence; scan shift simulation (next stage)
+   * - R12
+     - serious
+     - The top's planned 18,000 cells leave out the 512-bit CRC and the
+       beat-dependent syndrome networks.
+     - The top is planned at about 32,000 cells. Trial synthesis sets the
+       deskew depth and corrects the planned sizes.
+     - first synthesis, in the run table
+   * - R13
+     - serious
+     - The SRAM's Liberty gives about 5.4 mW at 1 GHz against the 2 mW basis
+       for IR drop, so a grid sized for 2 mW sees 2.7 times the drop.
+     - The grid is sized for the Liberty figure at the workload's activity.
+     - sign-off power and IR drop at the top (next stage)
+   * - R14
+     - minor
+     - The latency pipeline is 6 cycles, and a flit may wait for SKP_END, so
+       the margin is one cycle.
+     - The plan states 7 cycles worst case against 8.
+     - ``minfill``
+   * - R15
+     - minor
+     - Slices directly north of each partition leave only the channel for a
+       centre column of about 60 um.
+     - Slices are narrower than the partitions, leaving a centre column above
+       partitions 3 and 4.
+     - placed top, congestion map in its run record
+   * - C1
+     - serious
+     - One flipped bit in a SKP word makes the lane take it as data. The flit
+       counter leaves the boundary and the lane stays wrongly descrambled
+       until the next ALIGN, up to 256 flits.
+     - At a flit boundary a word is an ordered set when at least seven of its
+       eight symbols match.
+     - ``os_damage``; model test of the 7-of-8 match
+   * - C2
+     - serious
+     - Regeneration turns a legal two-word set into one word, and an idle
+       FIFO makes sets of any length, which a receiver built to the format
+       may reject.
+     - Originators send three SKP words. Every receiver accepts one or more,
+       with the count saturating at 7. Idle sets close after 7 SKP words.
+     - ``ppm_plus`` with one-word sets; model test of two retimers in series
+   * - C3
+     - serious
+     - A flit that follows a SKP set waits behind the regenerated set and
+       leaves 10 or 11 cycles after its last beat, against 8.
+     - The deskew read is held after each SKP_END for as many cycles as SKP
+       words will be sent.
+     - ``minfill``
+   * - C4
+     - serious
+     - ``hresetn`` alone returns quasi-static configuration to its defaults
+       while the link still runs, and live core logic samples it while it
+       changes.
+     - The core holds its own copy of each setting, loaded only while its
+       synchronized link enable is low.
+     - ``resets`` (``hresetn`` in mid-traffic with non-default settings)
