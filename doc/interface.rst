@@ -267,8 +267,11 @@ Registers
 ---------
 
 The AHB-Lite slave answers every transfer with zero wait states and an OKAY
-response. Only word transfers write; a write with ``hsize`` other than 2 is
-ignored. Unmapped addresses read as zero and ignore writes.
+response. A transfer is taken when ``hsel``, ``hready`` and ``htrans[1]`` are
+high in its address phase. Only word transfers write, so a write with
+``hsize`` other than 2 is ignored. Reads of any size return the whole word.
+Unmapped addresses (every offset not listed below, up to 0xFFC) read as zero
+and ignore writes. ``hrdata`` is zero outside read data phases.
 
 .. list-table::
    :header-rows: 1
@@ -298,13 +301,13 @@ ignored. Unmapped addresses read as zero and ignore writes.
      - ``STATUS``
      - RO
      - 0
-     - [7:0] lane locked; [8] deskew aligned; [9] rate change in progress;
-       [10] rate applied to the clock switches
+     - [7:0] lane locked; [8] deskew aligned; [9] rate change pending or
+       in progress; [10] rate applied to the clock switches
    * - 0x010
      - ``CNT_CTRL``
      - WO
      - 0
-     - [0] write 1 to clear every counter
+     - [0] write 1 to clear every counter; reads as zero
    * - 0x020
      - ``CNT_FLITS``
      - RO
@@ -346,10 +349,116 @@ ignored. Unmapped addresses read as zero and ignore writes.
      - 0
      - deskew errors
 
+Unused bits of every register read as zero. ``STATUS[8:0]`` is sampled through
+two-flop synchronizers on ``hclk`` and lags the lanes by up to three cycles.
+
+Read and write timing
+~~~~~~~~~~~~~~~~~~~~~
+
+A write takes effect at the end of its data phase. Read data are registered at
+the end of the address phase from the values that the registers will hold in
+the data phase. A read in the data phase of a write therefore returns the
+written value when both address the same register, and ``STATUS[9]`` is
+already set by a read that follows a ``CTRL`` write of a new rate in this way.
+There is no read hazard and no transfer is stalled.
+
+Link enable and configuration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The link enable seen by the lanes and the core (the partitions'
+``cfg_enable``) is ``link_enable`` while no rate change is pending or in
+progress. It falls at the end of the data phase of the write that clears
+``link_enable`` or writes a new ``rate``. It rises one cycle after the write
+that sets ``link_enable``, and never in a cycle in which ``CTRL`` or
+``FIFO_TARGET`` is written, so the core's copies see settled values.
+
 ``FIFO_TARGET`` and ``correct_enable`` are quasi-static. The core holds its
 own copy of each, loaded only while its synchronized link enable is low, so a
 write while the link is enabled takes effect at the next enable.
 
-Counters are 32 bits and wrap. They live in the core domain and reach
-``hclk`` through a continuous request and acknowledge snapshot: every counter
-register is updated together, with values from one core cycle.
+Rate change
+~~~~~~~~~~~
+
+A ``CTRL`` write whose ``rate`` differs from the applied rate (``STATUS[10]``)
+starts a rate change, counted in ``hclk`` cycles from the end of the write's
+data phase.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Event
+     - Reason for the interval
+   * - 0
+     - link enable low, ``STATUS[9]`` high
+     -
+   * - 13
+     - select of every clock switch changes, ``STATUS[10]`` follows
+     - the disable needs up to 8 ns to pass a two-flop synchronizer and one
+       register at 500 MHz, and as long again for the crossing FIFOs'
+       resets to reach the other domain; 32.5 ns is about twice that
+   * - 29
+     - ``STATUS[9]`` low, link enable returns to ``link_enable``
+     - a switch completes within 16 ns, and its new clock needs four
+       cycles of 500 MHz (8 ns) to carry the synchronized resets; 40 ns
+       leaves 16 ns of margin
+
+A ``rate`` written during a rate change is stored. The running change
+completes with the rate that started it, and if ``CTRL.rate`` then differs
+from the applied rate a new change starts in the next cycle, with the link
+enable held low between the two. Writing ``link_enable`` during a change
+only sets the level that is restored at its end.
+
+Counters
+~~~~~~~~
+
+Counters are 32 bits and wrap. They live in the core domain and count events
+registered in the core cycle after they occur. In one core cycle a counter
+advances by at most 1, except ``CNT_SKP_ADDED`` and ``CNT_SKP_DROPPED``
+(0 to 7 words) and ``CNT_REALIGN`` (one for each lane that gains lock in that
+cycle).
+
+The counters reach ``hclk`` through a request and acknowledge snapshot that
+runs continuously, one snapshot every 5 to 7 ``hclk`` cycles while the core
+clock runs. Every counter register is loaded in the same ``hclk`` cycle, with
+values from one core cycle. A read during a snapshot returns the old or the
+new value of the register that it addresses. Two reads can return values
+from different snapshots, because reading does not freeze the registers.
+
+A write of 1 to ``CNT_CTRL`` is carried by the next snapshot request. The
+snapshot of that request holds the totals up to the clear, and the counters
+restart from the events of the cycle in which they are captured. An event in
+that cycle counts toward the new period. The sum of the cleared snapshot and
+every later count is therefore exactly the number of events, with none lost
+or counted twice. A clear written while a cleared snapshot is still pending
+is carried by the following request.
+
+Resets
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Outcome at the registers
+   * - ``hresetn``
+     - Every register returns to its reset value at once. The link enable
+       falls and the switches' select returns to 64 GT/s in the same cycle,
+       without the intervals above, because the link is taken down anyway.
+       The core counters are not cleared. The counter registers read zero
+       until the first snapshot, which is loaded no earlier than 33 and no
+       later than 45 cycles after release while the core clock runs. A clear whose request was pending when
+       ``hresetn`` was asserted may or may not take effect. The first
+       address phase after release is accepted.
+   * - ``core_rst_n``
+     - Configuration and status are unchanged and the bus stays available.
+       The counters and their snapshot are zero while the core is in reset,
+       and snapshots continue, so the counter registers read zero within
+       one snapshot period. Counting restarts when the core reset is
+       released.
+
+The snapshot handshake cannot stall on a reset of either side. While the core
+is in reset it acknowledges every request at once with zero data. After
+``hresetn`` the bus side waits 32 cycles before it accepts an
+acknowledgement, so that one answering a request from before the reset cannot
+be taken for the first new one.
