@@ -1,0 +1,147 @@
+include tools/tools.mk
+
+BUILD := build/flow
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM)/lib/NLDM
+PYTHON := python3
+STAMP := $(PYTHON) scripts/stamp.py
+
+# kit views
+corner_libs = $(foreach flavor,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(flavor)_$(1)_nldm_*.lib*)))
+SRAM := fakeregfile_64x64
+SRAM_LIB := $(LIB_DIR)/$(SRAM).lib
+SRAM_LEF := $(PLATFORM)/lef/$(SRAM).lef
+
+# never used: the platform's small cells and flops without a scan twin
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ*
+SYNTH_DONT_USE := $(DONT_USE) SDF* DHL* DLL*
+PNR_DONT_USE := $(DONT_USE) DHL*
+
+RTL := $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+MODES := func64 func32
+
+# flow defaults, which a block may override
+CORE_MARGIN := 1.08
+PLACE_DENSITY := 0.70
+SETUP_MARGIN := 0
+SCAN_BAND := 4.32
+PIN_LAYER_H := M4
+PIN_LAYER_V := M5
+CORNERS := SS
+
+# constraints: the project's when present, else a scratch file for layout trials
+sdc = $(firstword $(wildcard constraints/$(1).$(2).sdc) $(BUILD)/scratch/$(1).$(2).sdc)
+setting = $(if $($(1)_$(2)),$($(1)_$(2)),$($(2)))
+
+FLOW_COMMON := flow/setup.tcl flow/scan.tcl flow/pins.tcl
+
+.PHONY: FORCE
+FORCE:
+
+define block_rules
+$(1)_DIR := $(BUILD)/$(1)
+$(1)_SDC := $$(call sdc,$(1),func64)
+
+$(1)_SYNTH_ENV := DESIGN=$(1) SYNTH_DIR=$$($(1)_DIR)/synth SYNTH_THREADS=$(SYNTH_THREADS) \
+  SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LIBS="$$(call corner_libs,SS)" \
+  SYNTH_MACRO_LIBS="$$($(1)_MACRO_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+  SYNTH_BLACKBOXES="$$($(1)_BLACKBOXES)" RTL_FILES="$(RTL)" SYNTH_SDC=$$($(1)_SDC)
+
+$(1)_PNR_ENV := DESIGN=$(1) FLOW_DIR=flow RESULT_DIR=$$($(1)_DIR) PNR_THREADS=$(PNR_THREADS) \
+  PNR_HOOK_DIR=$(PNR_HOOK_DIR) CORNERS="$(CORNERS)" MACRO_LEFS="$$($(1)_MACRO_LEFS)" \
+  MACRO_LIBS="$$($(1)_MACRO_LIBS)" TYPICAL_ONLY_MACROS="$$($(1)_TYPICAL_ONLY_MACROS)" \
+  PNR_DONT_USE="$(PNR_DONT_USE)" NETLIST=$$($(1)_DIR)/synth/netlist.v SDC=$$($(1)_SDC) \
+  CORE_MARGIN=$$(call setting,$(1),CORE_MARGIN) PIN_LAYER_H=$(PIN_LAYER_H) PIN_LAYER_V=$(PIN_LAYER_V) \
+  SCAN_ENABLE=scan_en SCAN_EXCLUDED_CLOCKS="$$($(1)_SCAN_EXCLUDED_CLOCKS)" \
+  SCAN_CHAINS=$$($(1)_SCAN_CHAINS) SCAN_IN=$$($(1)_SCAN_IN) SCAN_OUT=$$($(1)_SCAN_OUT) \
+  SCAN_BAND=$(SCAN_BAND) PLACE_DENSITY=$$(call setting,$(1),PLACE_DENSITY) \
+  SETUP_MARGIN=$$(call setting,$(1),SETUP_MARGIN)
+
+# synthesis
+$$($(1)_DIR)/synth.stamp: FORCE
+	@$$(STAMP) $$@ $(RTL) $$($(1)_SDC) $(SYNTH_TOOL_FILES) $$($(1)_MACRO_LIBS) \
+	  --set '$$($(1)_SYNTH_ENV)' --set '$(SYNTH_VERSION)'
+
+$$($(1)_DIR)/synth/netlist.v: $$($(1)_DIR)/synth.stamp scripts/vt_share.py
+	@mkdir -p $$(@D) $$($(1)_DIR)/logs
+	@echo "synthesis: $(1)"
+	@$$($(1)_SYNTH_ENV) $$(call run_synthesis,$$($(1)_DIR)/logs/synth.log)
+	@grep -E "FLOW-04[012]" $$($(1)_DIR)/logs/synth.log || true
+	$(PYTHON) scripts/vt_share.py $$@ > $$($(1)_DIR)/synth/vt_share.rpt
+	@cat $$($(1)_DIR)/synth/vt_share.rpt
+
+# core size
+$$($(1)_DIR)/core.tcl: $$($(1)_DIR)/synth/netlist.v $$($(1)_CORE_INPUTS)
+	$$($(1)_CORE_COMMAND)
+
+# floorplan, pins, taps, grid and scan swap
+$$($(1)_DIR)/floorplan.stamp: FORCE $$($(1)_DIR)/synth/netlist.v $$($(1)_DIR)/core.tcl
+	@$$(STAMP) $$@ $$($(1)_DIR)/synth/netlist.v $$($(1)_DIR)/core.tcl $$($(1)_SDC) \
+	  $(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl $$(wildcard flow/$(1)/*.tcl) $(PNR_TOOL_FILES) \
+	  $$($(1)_MACRO_LEFS) --set '$$($(1)_PNR_ENV)' --set '$(PNR_VERSION)'
+
+$$($(1)_DIR)/1_floorplan.odb: $$($(1)_DIR)/floorplan.stamp
+	@mkdir -p $$($(1)_DIR)/logs
+	@echo "floorplan: $(1)"
+	@$$($(1)_PNR_ENV) $$(call run_layout,flow/floorplan.tcl,$$($(1)_DIR)/logs/1_floorplan.log)
+
+# placement, scan stitching and setup repair
+$$($(1)_DIR)/place.stamp: FORCE $$($(1)_DIR)/1_floorplan.odb
+	@$$(STAMP) $$@ $$($(1)_DIR)/1_floorplan.odb $$($(1)_SDC) $(FLOW_COMMON) flow/place.tcl \
+	  $(PNR_TOOL_FILES) --set '$$($(1)_PNR_ENV)' --set '$(PNR_VERSION)'
+
+$$($(1)_DIR)/2_place.odb: $$($(1)_DIR)/place.stamp
+	@echo "placement: $(1)"
+	@$$($(1)_PNR_ENV) $$(call run_layout,flow/place.tcl,$$($(1)_DIR)/logs/2_place.log)
+
+# picture
+$$($(1)_DIR)/$(1).place.png: $$($(1)_DIR)/2_place.odb scripts/layout_picture.py
+	$(PYTHON) scripts/layout_picture.py $$($(1)_DIR)/2_place.def $$@ --lefs "$$($(1)_MACRO_LEFS)"
+endef
+
+# a partition's abstract, one corner a session, so that no view takes another corner's delays
+define abstract_rules
+$$($(1)_DIR)/abstract.stamp: FORCE $$($(1)_DIR)/$(2).odb
+	@$$(STAMP) $$@ $$($(1)_DIR)/$(2).odb $$($(1)_SDC) flow/abstract.tcl flow/setup.tcl $(PNR_TOOL_FILES)
+
+$$($(1)_DIR)/abstract/$(1).lef: $$($(1)_DIR)/abstract.stamp
+	@echo "abstract: $(1) $(2)"
+	@$$($(1)_PNR_ENV) STAGE=$(2) CORNERS=SS WRITE_LEF=1 \
+	  $$(call run_layout,flow/abstract.tcl,$$($(1)_DIR)/logs/abstract.SS.log)
+	@$$($(1)_PNR_ENV) STAGE=$(2) CORNERS=TT WRITE_LEF=0 \
+	  $$(call run_layout,flow/abstract.tcl,$$($(1)_DIR)/logs/abstract.TT.log)
+	@$$($(1)_PNR_ENV) STAGE=$(2) CORNERS=FF WRITE_LEF=0 \
+	  $$(call run_layout,flow/abstract.tcl,$$($(1)_DIR)/logs/abstract.FF.log)
+endef
+
+define mode_rules
+$$($(1)_DIR)/reports/$(3).$(2).stamp: FORCE $$($(1)_DIR)/$(3).odb
+	@$$(STAMP) $$@ $$($(1)_DIR)/$(3).odb $$(call sdc,$(1),$(2)) flow/report.tcl flow/setup.tcl $(PNR_TOOL_FILES)
+
+$$($(1)_DIR)/reports/$(3).$(2).wns.rpt: $$($(1)_DIR)/reports/$(3).$(2).stamp
+	@echo "timing: $(1) $(3) $(2)"
+	@$$($(1)_PNR_ENV) STAGE=$(3) MODE=$(2) SDC=$$(call sdc,$(1),$(2)) \
+	  $$(call run_layout,flow/report.tcl,$$($(1)_DIR)/logs/$(3).$(2).log)
+	@cat $$@ $$($(1)_DIR)/reports/$(3).$(2).tns.rpt
+
+$(1)_REPORTS += $$($(1)_DIR)/reports/$(3).$(2).wns.rpt
+endef
+
+include flow/rtm_lane/block.mk
+include flow/amur_rtm/block.mk
+
+$(foreach block,$(BLOCKS),$(eval $(call block_rules,$(block))))
+$(foreach block,$(BLOCKS),$(foreach mode,$(MODES),$(eval $(call mode_rules,$(block),$(mode),2_place))))
+
+$(eval $(call abstract_rules,rtm_lane,2_place))
+
+define alias_rules
+.PHONY: synth-$(2) $(2)-floorplan $(2)-place $(2)-reports $(2)-picture $(2)-abstract
+synth-$(2): $$($(1)_DIR)/synth/netlist.v
+$(2)-floorplan: $$($(1)_DIR)/1_floorplan.odb
+$(2)-place: $$($(1)_DIR)/2_place.odb $$($(1)_REPORTS) $$($(1)_DIR)/$(1).place.png
+$(2)-reports: $$($(1)_REPORTS)
+$(2)-picture: $$($(1)_DIR)/$(1).place.png
+$(2)-abstract: $$($(1)_DIR)/abstract/$(1).lef
+endef
+$(foreach block,$(BLOCKS),$(eval $(call alias_rules,$(block),$($(block)_ALIAS))))

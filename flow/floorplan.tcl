@@ -1,0 +1,36 @@
+source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/scan.tcl
+
+read_verilog $::env(NETLIST)
+link_design $design
+read_constraints $::env(SDC)
+
+# core from the synthesized area, see core.tcl
+source $result_dir/core.tcl
+set margin $::env(CORE_MARGIN)
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+
+# macros and placement guides
+source $block_dir/floorplan.tcl
+
+# pins by interface
+source $::env(FLOW_DIR)/pins.tcl
+source $block_dir/pins.tcl
+place_pins -hor_layers $::env(PIN_LAYER_H) -ver_layers $::env(PIN_LAYER_V) -min_distance 2 -min_distance_in_tracks
+
+# taps and endcaps
+tapcell -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_R \
+  -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x 2 -halo_width_y 2
+
+source $::env(FLOW_DIR)/pdn.tcl
+
+# scan flops in place of the plain ones, stitched after the first placement
+scan_swap_flops $::env(SCAN_ENABLE) $::env(SCAN_EXCLUDED_CLOCKS) $report_dir/scan_swap.rpt
+
+report_design_area
+write_stage 1_floorplan

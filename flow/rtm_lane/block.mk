@@ -1,0 +1,15 @@
+BLOCKS += rtm_lane
+rtm_lane_ALIAS := lane
+
+# core from the synthesized area at the specification's utilization, twice as tall as wide
+rtm_lane_UTILIZATION := 0.62
+rtm_lane_ASPECT := 2.0
+rtm_lane_CORE_INPUTS := scripts/core_size.py
+rtm_lane_CORE_COMMAND = $(PYTHON) scripts/core_size.py $(rtm_lane_DIR)/synth/cells.rpt $@ \
+  --utilization $(rtm_lane_UTILIZATION) --aspect $(rtm_lane_ASPECT)
+
+# the lane switch's own flops sit on the raw receive clocks and stay out of the chains
+rtm_lane_SCAN_CHAINS := 4
+rtm_lane_SCAN_IN := scan_in
+rtm_lane_SCAN_OUT := scan_out
+rtm_lane_SCAN_EXCLUDED_CLOCKS := rx_clk_pam4 rx_clk_nrz

@@ -1,0 +1,250 @@
+proc scan_master {name} {
+  set master [[ord::get_db] findMaster $name]
+  if {$master == "NULL"} {
+    error "scan: no cell $name"
+  }
+  return $master
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# the port or cell output that a clock pin's tree starts from, through buffers, inverters and clock gates
+proc clock_root {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] == "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [driver_of $net]
+    if {$driver == ""} {
+      return "undriven"
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[regexp {^ICG} $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      return [$inst getName]
+    }
+  }
+  error "scan: clock tree deeper than 32 cells"
+}
+
+proc replace_instance {inst master} {
+  set block [ord::get_db_block]
+  set name [$inst getName]
+  set connections {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net != "NULL" && ![$iterm isSpecial]} {
+      lappend connections [[$iterm getMTerm] getName] $net
+    }
+  }
+  odb::dbInst_destroy $inst
+  set replacement [odb::dbInst_create $block $master $name]
+  foreach {pin net} $connections {
+    [$replacement findITerm $pin] connect $net
+  }
+  return $replacement
+}
+
+# swap every plain rising-edge flop for its scan twin, but the flops on raw source clocks
+proc scan_swap_flops {enable_port excluded_clocks report} {
+  set block [ord::get_db_block]
+  set enable_net [[$block findBTerm $enable_port] getNet]
+  set swapped 0
+  set excluded {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^DFFHQNx[0-9]_ASAP7_75t_(R|L|SL)$} $master -> flavor]} {
+      continue
+    }
+    set root [clock_root [[$inst findITerm CLK] getNet]]
+    if {[lsearch -exact $excluded_clocks $root] >= 0} {
+      lappend excluded "[$inst getName] $root"
+      continue
+    }
+    # SDFHx1 stores D at QN inverted as DFFHQN does, so the swap keeps the function
+    set flop [replace_instance $inst [scan_master SDFHx1_ASAP7_75t_$flavor]]
+    [$flop findITerm SE] connect $enable_net
+    incr swapped
+  }
+  set untouched [lmap inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(DFF|ASYNC)} $master]} { format "%s %s" [$inst getName] $master } else { continue }
+  }]
+  set out [open $report w]
+  puts $out "swapped $swapped"
+  puts $out "left on raw source clocks [llength $excluded]"
+  foreach line $excluded {
+    puts $out "  $line"
+  }
+  puts $out "other flops left plain [llength $untouched]"
+  foreach line $untouched {
+    puts $out "  $line"
+  }
+  close $out
+  puts "scan: swapped $swapped flops, [llength $excluded] left on raw source clocks, [llength $untouched] plain"
+}
+
+proc instance_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc output_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net == "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_$pin"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# free a scan output port from whatever the rtl tied it to
+proc free_output_port {name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  if {$net != "NULL"} {
+    set driver [driver_of $net]
+    set other_loads [expr {[llength [$net getITerms]] - ($driver == "" ? 0 : 1) + [llength [$net getBTerms]] - 1}]
+    if {$other_loads == 0 && $driver != ""} {
+      set inst [$driver getInst]
+      if {[regexp {^(TIE|BUF)} [[$inst getMaster] getName]] && [llength [$inst getITerms]] <= 4} {
+        odb::dbInst_destroy $inst
+      }
+    }
+    $bterm disconnect
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+  }
+  set fresh [odb::dbNet_create $block "${name}_scan"]
+  $bterm connect $fresh
+  return $fresh
+}
+
+# stitch by location: flops sorted by clock tree, then in a snake over bands of rows, cut into equal chains
+proc scan_stitch {chains in_pattern out_pattern band report} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set band_dbu [expr {int($band * $dbu)}]
+
+  set entries {}
+  set trees {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^SDFH} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set root [clock_root [[$inst findITerm CLK] getNet]]
+    lassign [instance_center $inst] x y
+    set row [expr {$y / $band_dbu}]
+    set key [expr {$row % 2 ? -$x : $x}]
+    lappend entries [list $root $row $key $inst]
+    dict incr trees $root
+  }
+  set total [llength $entries]
+  if {$total == 0} {
+    error "scan: no scan flops to stitch"
+  }
+
+  # largest tree first, so a chain changes tree at most once or twice
+  set tree_order [lmap {root count} [lsort -stride 2 -index 1 -integer -decreasing $trees] {set root}]
+  set ordered {}
+  foreach root $tree_order {
+    set members [lsearch -all -inline -index 0 -exact $entries $root]
+    lappend ordered {*}[lsort -integer -index 2 [lsort -integer -index 1 $members]]
+  }
+
+  set out [open $report w]
+  foreach root $tree_order {
+    puts $out "tree $root flops [dict get $trees $root]"
+  }
+  set lockup_master [scan_master DLLx1_ASAP7_75t_R]
+  set buffer_master [scan_master BUFx2_ASAP7_75t_R]
+  set lockups 0
+  set start 0
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set end [expr {($chain + 1) * $total / $chains}]
+    set members [lrange $ordered $start [expr {$end - 1}]]
+    set start $end
+
+    # a chain never ends on a synchronizer's first stage
+    set last [expr {[llength $members] - 1}]
+    while {$last > 0 && [string match "*.stage1*" [[lindex $members $last 3] getName]]} {
+      set members [lreplace $members $last-1 $last [lindex $members $last] [lindex $members $last-1]]
+      incr last -1
+    }
+
+    set scan_in [lindex [port_names [list "${in_pattern}\[$chain\]"]] 0]
+    set scan_out [lindex [port_names [list "${out_pattern}\[$chain\]"]] 0]
+    set previous_net [[$block findBTerm $scan_in] getNet]
+    set previous_root ""
+    set previous_inst ""
+    set chain_lockups 0
+    foreach entry $members {
+      lassign $entry root row key inst
+      if {$previous_root != "" && $root != $previous_root} {
+        # lockup latch on the launching tree, open while its clock is low
+        set latch [odb::dbInst_create $block $lockup_master "scan_lockup_${chain}_$chain_lockups"]
+        [$latch findITerm CLK] connect [[$previous_inst findITerm CLK] getNet]
+        [$latch findITerm D] connect $previous_net
+        set latch_net [odb::dbNet_create $block "scan_lockup_${chain}_${chain_lockups}_q"]
+        [$latch findITerm Q] connect $latch_net
+        lassign [$previous_inst getLocation] x y
+        $latch setLocation $x $y
+        $latch setPlacementStatus PLACED
+        set previous_net $latch_net
+        incr chain_lockups
+      }
+      [$inst findITerm SI] connect $previous_net
+      set previous_net [output_net $inst QN]
+      set previous_root $root
+      set previous_inst $inst
+    }
+
+    # the last QN reaches the port through a buffer, since that net also carries function
+    set port_net [free_output_port $scan_out]
+    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+    [$buffer findITerm A] connect $previous_net
+    [$buffer findITerm Y] connect $port_net
+    lassign [$previous_inst getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+
+    incr lockups $chain_lockups
+    # each SDFHx1 inverts, so the port sees the shifted data inverted when the chain is odd
+    puts $out "chain $chain $scan_in $scan_out flops [llength $members] lockups $chain_lockups inverting [expr {[llength $members] % 2}]"
+    puts $out "  first [[lindex $members 0 3] getName]"
+    puts $out "  last [[lindex $members end 3] getName]"
+  }
+  close $out
+  global_connect
+  puts "scan: $total flops in $chains chains, $lockups lockup latches"
+}
+
+proc write_scan_order {file} {
+  set block [ord::get_db_block]
+  set out [open $file w]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(SDFH|DLL)} $master]} {
+      set si [$inst findITerm [expr {[regexp {^DLL} $master] ? "D" : "SI"}]]
+      set net [$si getNet]
+      puts $out "[$inst getName]\t$master\t[expr {$net == "NULL" ? "-" : [$net getName]}]"
+    }
+  }
+  close $out
+}
