@@ -22,7 +22,12 @@ foreach box $::env(SYNTH_BLACKBOXES) {
   lappend rtl_options -blackbox $box
 }
 read_rtl -top $top {*}$rtl_options {*}$::env(RTL_FILES)
-read_sdc $::env(SYNTH_SDC)
+# the constraints may source helpers from outside their own folder
+set sdc_options {}
+foreach folder $::env(SYNTH_SDC_DIRS) {
+  lappend sdc_options -read_dir $folder
+}
+read_sdc {*}$sdc_options $::env(SYNTH_SDC)
 
 # kit cells that the rtl places by hand stay as written
 set kit_cells [get_cells -hierarchical -filter "ref_name =~ *_ASAP7_75t_*"]

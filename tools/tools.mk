@@ -8,6 +8,7 @@ SYNTH_TIMEOUT := 3600
 PNR_TIMEOUT := 7200
 
 SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_SDC_DIRS := /opt/signoff
 PNR_HOOK_DIR := tools/hooks
 
 # $(call run_synthesis,log)
