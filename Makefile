@@ -7,7 +7,7 @@ PYTHON := python3
 STAMP := $(PYTHON) scripts/stamp.py
 
 # kit views
-corner_libs = $(foreach flavor,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(flavor)_$(1)_nldm_*.lib*)))
+corner_libs = $(foreach flavor,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,$(lastword $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(flavor)_$(1)_nldm_*.lib*)))))
 SRAM := fakeregfile_64x64
 SRAM_LIB := $(LIB_DIR)/$(SRAM).lib
 SRAM_LEF := $(PLATFORM)/lef/$(SRAM).lef
@@ -22,9 +22,10 @@ MODES := func64 func32
 
 # flow defaults, which a block may override
 CORE_MARGIN := 1.08
-PLACE_DENSITY := 0.70
+PLACE_DENSITY := 0.80
 SETUP_MARGIN := 0
 SCAN_BAND := 4.32
+SCAN_FIRST := 0
 PIN_LAYER_H := M4
 PIN_LAYER_V := M5
 CORNERS := SS
@@ -45,7 +46,8 @@ $(1)_SDC := $$(call sdc,$(1),func64)
 $(1)_SYNTH_ENV := DESIGN=$(1) SYNTH_DIR=$$($(1)_DIR)/synth SYNTH_THREADS=$(SYNTH_THREADS) \
   SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LIBS="$$(call corner_libs,SS)" \
   SYNTH_MACRO_LIBS="$$($(1)_MACRO_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
-  SYNTH_BLACKBOXES="$$($(1)_BLACKBOXES)" RTL_FILES="$(RTL)" SYNTH_SDC=$$($(1)_SDC)
+  SYNTH_BLACKBOXES="$$($(1)_BLACKBOXES)" RTL_FILES="$(RTL)" SYNTH_SDC=$$($(1)_SDC) \
+  SYNTH_SDC_DIRS="$(SYNTH_SDC_DIRS)"
 
 $(1)_PNR_ENV := DESIGN=$(1) FLOW_DIR=flow RESULT_DIR=$$($(1)_DIR) PNR_THREADS=$(PNR_THREADS) \
   PNR_HOOK_DIR=$(PNR_HOOK_DIR) CORNERS="$(CORNERS)" MACRO_LEFS="$$($(1)_MACRO_LEFS)" \
@@ -53,7 +55,7 @@ $(1)_PNR_ENV := DESIGN=$(1) FLOW_DIR=flow RESULT_DIR=$$($(1)_DIR) PNR_THREADS=$(
   PNR_DONT_USE="$(PNR_DONT_USE)" NETLIST=$$($(1)_DIR)/synth/netlist.v SDC=$$($(1)_SDC) \
   CORE_MARGIN=$$(call setting,$(1),CORE_MARGIN) PIN_LAYER_H=$(PIN_LAYER_H) PIN_LAYER_V=$(PIN_LAYER_V) \
   SCAN_ENABLE=scan_en SCAN_EXCLUDED_CLOCKS="$$($(1)_SCAN_EXCLUDED_CLOCKS)" \
-  SCAN_CHAINS=$$($(1)_SCAN_CHAINS) SCAN_IN=$$($(1)_SCAN_IN) SCAN_OUT=$$($(1)_SCAN_OUT) \
+  SCAN_CHAINS=$$($(1)_SCAN_CHAINS) SCAN_FIRST=$$(call setting,$(1),SCAN_FIRST) SCAN_IN=$$($(1)_SCAN_IN) SCAN_OUT=$$($(1)_SCAN_OUT) \
   SCAN_BAND=$(SCAN_BAND) PLACE_DENSITY=$$(call setting,$(1),PLACE_DENSITY) \
   SETUP_MARGIN=$$(call setting,$(1),SETUP_MARGIN)
 
@@ -102,15 +104,15 @@ endef
 # a partition's abstract, one corner a session, so that no view takes another corner's delays
 define abstract_rules
 $$($(1)_DIR)/abstract.stamp: FORCE $$($(1)_DIR)/$(2).odb
-	@$$(STAMP) $$@ $$($(1)_DIR)/$(2).odb $$($(1)_SDC) flow/abstract.tcl flow/setup.tcl $(PNR_TOOL_FILES)
+	@$$(STAMP) $$@ $$($(1)_DIR)/$(2).odb $$(call sdc,$(1),views) flow/abstract.tcl flow/setup.tcl $(PNR_TOOL_FILES)
 
 $$($(1)_DIR)/abstract/$(1).lef: $$($(1)_DIR)/abstract.stamp
 	@echo "abstract: $(1) $(2)"
-	@$$($(1)_PNR_ENV) STAGE=$(2) CORNERS=SS WRITE_LEF=1 \
+	@$$($(1)_PNR_ENV) SDC=$$(call sdc,$(1),views) STAGE=$(2) CORNERS=SS WRITE_LEF=1 \
 	  $$(call run_layout,flow/abstract.tcl,$$($(1)_DIR)/logs/abstract.SS.log)
-	@$$($(1)_PNR_ENV) STAGE=$(2) CORNERS=TT WRITE_LEF=0 \
+	@$$($(1)_PNR_ENV) SDC=$$(call sdc,$(1),views) STAGE=$(2) CORNERS=TT WRITE_LEF=0 \
 	  $$(call run_layout,flow/abstract.tcl,$$($(1)_DIR)/logs/abstract.TT.log)
-	@$$($(1)_PNR_ENV) STAGE=$(2) CORNERS=FF WRITE_LEF=0 \
+	@$$($(1)_PNR_ENV) SDC=$$(call sdc,$(1),views) STAGE=$(2) CORNERS=FF WRITE_LEF=0 \
 	  $$(call run_layout,flow/abstract.tcl,$$($(1)_DIR)/logs/abstract.FF.log)
 endef
 

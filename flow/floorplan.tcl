@@ -3,6 +3,9 @@ source $::env(FLOW_DIR)/scan.tcl
 
 read_verilog $::env(NETLIST)
 link_design $design
+
+# scan flops in place of the plain ones, before the constraints name their pins; stitched after the first placement
+scan_swap_flops $::env(SCAN_ENABLE) $::env(SCAN_EXCLUDED_CLOCKS) $report_dir/scan_swap.rpt
 read_constraints $::env(SDC)
 
 # core from the synthesized area, see core.tcl
@@ -28,9 +31,6 @@ tapcell -distance 25 \
   -halo_width_x 2 -halo_width_y 2
 
 source $::env(FLOW_DIR)/pdn.tcl
-
-# scan flops in place of the plain ones, stitched after the first placement
-scan_swap_flops $::env(SCAN_ENABLE) $::env(SCAN_EXCLUDED_CLOCKS) $report_dir/scan_swap.rpt
 
 report_design_area
 write_stage 1_floorplan

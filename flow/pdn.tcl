@@ -16,8 +16,8 @@ add_pdn_connect -grid core -layers {M5 M6}
 # a top strap layer over the core and the blocks
 if {$pdn_top_layer == "M7"} {
   add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch $pdn_m7_pitch -offset [expr {$pdn_m7_pitch / 2}]
-  # vias between M6 and M7 at the stock cut pitch break the deck's V6 spacing
-  add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+  # V6 cuts at the stock pitch stand 34 nm apart, under the 45 nm that the deck wants
+  add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 }
 
 # macro and block grids of the block's own

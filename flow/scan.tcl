@@ -137,7 +137,7 @@ proc free_output_port {name} {
 }
 
 # stitch by location: flops sorted by clock tree, then in a snake over bands of rows, cut into equal chains
-proc scan_stitch {chains in_pattern out_pattern band report} {
+proc scan_stitch {chains first_port in_pattern out_pattern band report} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set band_dbu [expr {int($band * $dbu)}]
@@ -188,8 +188,9 @@ proc scan_stitch {chains in_pattern out_pattern band report} {
       incr last -1
     }
 
-    set scan_in [lindex [port_names [list "${in_pattern}\[$chain\]"]] 0]
-    set scan_out [lindex [port_names [list "${out_pattern}\[$chain\]"]] 0]
+    set port [expr {$first_port + $chain}]
+    set scan_in [lindex [port_names [list "${in_pattern}\[$port\]"]] 0]
+    set scan_out [lindex [port_names [list "${out_pattern}\[$port\]"]] 0]
     set previous_net [[$block findBTerm $scan_in] getNet]
     set previous_root ""
     set previous_inst ""

@@ -24,7 +24,8 @@ proc corner_libraries {corner} {
   set files {}
   foreach group {AO INVBUF OA SIMPLE SEQ} {
     foreach flavor {RVT LVT SLVT} {
-      lappend files {*}[glob $lib_dir/asap7sc7p5t_${group}_${flavor}_${corner}_nldm_*.lib*]
+      # where the kit ships two releases of a library, the later one
+      lappend files [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${flavor}_${corner}_nldm_*.lib*]] end]
     }
   }
   return $files
