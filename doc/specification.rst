@@ -114,7 +114,7 @@ The CRC is computed first, and the check bytes cover it.
 Decoding a codeword:
 
 * ``S0 = 0`` and ``S1 = 0``: clean.
-* ``S0 != 0`` and ``S1 != 0``: ``e = log(S1) - log(S0) mod 255``. With
+* ``S0 != 0`` and ``S1 != 0``: ``e = log(S1 / S0)``, so ``alpha^e = S1 / S0``. With
   ``b = 3 - floor(e / 22)``, ``g = e mod 22`` and
   ``n = 3 g + ((j - b) mod 3)``, the error is at byte ``64 b + n`` with value
   ``S0`` when ``e <= 87`` and ``n <= 63``. Otherwise the codeword is
@@ -219,46 +219,84 @@ Receive side
 ~~~~~~~~~~~~
 
 The receive side runs on ``rx_clk``, the output of the lane clock switch.
+While the synchronized link enable is low, the whole receive path, aligner
+included, is held in reset.
 
 1. ``rx_data`` and ``rx_valid`` are registered. A cycle with ``rx_valid`` low
-   carries no word and advances nothing.
+   carries no word and advances nothing, and the window is built from the
+   last valid words.
 2. The aligner keeps a 128-bit window of the current and previous words
    (previous in the low half) and compares ``window[o +: 64]`` with ALIGN for
-   every offset ``o`` from 0 to 63. It locks after two ALIGN words at the same
-   offset and then delivers ``window[o +: 64]``. Lock is lost when ALIGN is
-   seen exactly at another offset, when ALIGN is seen away from a flit
-   boundary, when no ordered set is recognized for 128 flits, or when the top
-   blames the lane.
-3. The classifier counts data words from 0 to 3 and checks each word at a
-   flit boundary (count 0) against the ordered sets. Data words are
-   descrambled. ALIGN reloads the descrambler with the lane's seed.
-4. SKP words are counted and dropped. SKP_END passes with the count of SKP
-   words before it, and ALIGN passes too.
-5. The crossing FIFO ``rtm_cdc_fifo`` holds 8 entries of word, kind and SKP
+   every offset ``o`` from 0 to 63. The compare is registered, and the offset
+   and lock state follow a cycle later. The aligner locks after two ALIGN
+   words at the same offset and then delivers ``window[o +: 64]`` through a
+   byte shift and a bit shift. ALIGN at a new offset while a candidate is
+   held replaces the candidate. The first word delivered after lock is the
+   second ALIGN, so the descrambler is always seeded.
+3. Lock is lost when ALIGN is seen exactly at another offset (that offset
+   becomes the next candidate), when an exact ALIGN arrives at word count 1
+   to 3 (the word is discarded), after 128 flits (512 data words) with no
+   recognized ordered set, when the link enable drops, or when the top blames
+   the lane.
+4. The classifier counts data words from 0 to 3 and checks each word at a
+   flit boundary (count 0) against the ordered sets, seven symbols of eight.
+   It passes nothing after lock until it has seen an ALIGN at a flit
+   boundary. Data words are descrambled. ALIGN reloads the descrambler with
+   the lane's seed.
+5. SKP words are counted and dropped. Any other word clears the count.
+   SKP_END passes with the count of SKP words directly before it, saturating
+   at 7. SKP_END and ALIGN words are passed as received, not as the
+   canonical pattern. The word reaches the crossing FIFO on the ninth
+   ``rx_clk`` edge after ``rx_data``.
+6. The crossing FIFO ``rtm_cdc_fifo`` holds 8 entries of word, kind and SKP
    count, with Gray-coded pointers through two-flop synchronizers. Either
-   side's reset resets both pointers, and each reset is synchronized into the
-   other domain. The write side is held in reset while the synchronized link
-   enable is low.
+   side's reset resets both pointers: the reader asks the writer to restart
+   only when the writer is idle with its pointer cleared, and a writer reset
+   holds its running flag until the reader has seen it, so a reset of any
+   length on either side clears both pointer sets. A word that finds the
+   FIFO full is dropped, which the rate bound above rules out.
 
 Core side
 ~~~~~~~~~
 
-6. The deskew buffer ``rtm_deskew_buffer`` holds ``DESKEW_DEPTH`` entries and
+Core logic leaves reset one cycle after ``core_rst_n`` (registered once
+inside), and the read side of the crossing FIFO, the deskew buffer and the
+transmit side also wait for the synchronized link enable.
+
+7. The deskew buffer ``rtm_deskew_buffer`` holds ``DESKEW_DEPTH`` entries and
    is written with every word from the crossing FIFO. After a flush it drops
    words until a marker (SKP_END or ALIGN) is at its head. It reports
    ``dsk_ready`` when it holds at least ``DESKEW_THRESHOLD`` words,
-   ``dsk_marker`` when a marker is at its head, and ``dsk_error`` on overflow,
-   while out of lock, or while its receive side is in reset. The common read
-   strobe ``dsk_pop`` pops one word.
-7. Popped words leave on the registered ``rxc_*`` outputs.
+   ``dsk_marker`` when a marker is at its head, and ``dsk_error`` on overflow
+   (held until a flush), while out of lock, or while its crossing FIFO is not
+   linked (receive side in reset). A flush wins over a push or pop in the
+   same cycle. A pop of an empty buffer is ignored and is not an error.
+8. The common read strobe ``dsk_pop`` pops one word onto the registered
+   ``rxc_*`` outputs.
+
+Deskew threshold and depth
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The status and the strobe pass four registers: the lane's status output,
+the top's input register, the top's strobe register and the lane's input
+register. A pop decided on the count sampled at cycle ``n`` lands at
+``n + 4``, after four pops that were already committed. With no words
+arriving (a SKP gap), the lane therefore needs 1 + 4 = 5 words at the
+sample, so ``DESKEW_THRESHOLD`` is 5.
+
+The earliest lane peaks at about the threshold plus the lane skew plus the
+four words in flight, and the hold after SKP_END adds at most the regenerated
+count less the SKP words the lane removed (one word). The skew tolerated at a
+depth ``D`` is therefore about ``D - 5 - 4 - 1`` words.
 
 Transmit side
 ~~~~~~~~~~~~~
 
 ``txc_*`` is registered, data words are scrambled with the lane's seed from
 ``lane_id``, ordered-set words are generated from ``txc_kind``, and the result
-is registered onto ``tx_data`` and ``tx_valid``. The scrambler is loaded with
-the seed at each ALIGN sent.
+is registered onto ``tx_data`` and ``tx_valid`` two core cycles after
+``txc_*``. The scrambler is loaded with the seed at each ALIGN sent.
+``tx_valid`` is low while the core side is in reset or the link is disabled.
 
 Top
 ---
@@ -290,7 +328,7 @@ centre column. Only narrow sums cross the die's width.
      - maps class partials onto codewords and accumulates them
    * - FEC decode
      - ``rtm_fec_decode``
-     - logarithm tables, error location and value, verdict
+     - inverse and locator tables, error location and value, verdict
    * - FIFO control
      - ``rtm_fifo_ctrl``
      - pointers, flit descriptors, SKP regeneration, transmit sequencing
@@ -323,7 +361,7 @@ input registers.
    * - 2
      - syndromes final at the centre
    * - 3
-     - logarithm lookups
+     - quotient S1 / S0 per codeword (inverse table and multiply)
    * - 4
      - error location and verdict
    * - 5
