@@ -1,0 +1,2 @@
+set mode func64
+source constraints/rtm_lane.sdc

@@ -1,0 +1,2 @@
+set mode shift
+source constraints/rtm_lane.sdc

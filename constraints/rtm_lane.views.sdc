@@ -1,0 +1,2 @@
+set mode views
+source constraints/rtm_lane.sdc

@@ -1,0 +1,108 @@
+include = "signoff/rtm_lane.limits.toml"
+design = "designs/rtm_lane.json"
+
+[vars]
+flow_dir = "build/flow/rtm_lane"
+
+[files]
+synth = "$flow_dir/synth/netlist.v"
+def = "$flow_dir/final.def"
+gds = "$flow_dir/final.gds"
+
+# modes on one layout, each from its own constraint file
+[[mode]]
+name = "func64"
+sdc = ["constraints/rtm_lane.func64.sdc"]
+
+[[mode]]
+name = "func32"
+sdc = ["constraints/rtm_lane.func32.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rtm_lane.shift.sdc"]
+
+# port budgets, outside share of the period at the partition pins
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["rx_data*", "rx_valid"]
+input_pct = [0.0, 45.0]
+
+[[timing.port]]
+name = ["tx_data*", "tx_valid"]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = ["core_rst_n", "txc_*", "dsk_pop", "dsk_flush", "dsk_blame", "scan_in*"]
+input_pct = [0.0, 60.0]
+
+[[timing.port]]
+name = ["rxc_*", "dsk_ready", "dsk_marker", "dsk_error", "sts_locked", "sts_realign", "scan_out*"]
+output_pct = [0.0, 60.0]
+
+[timing]
+max_delay_ns = 1.0
+
+# asynchronous and static inputs
+[[crossing]]
+scheme = "reset"
+from = ["rx_rst_n"]
+reason = "receive reset, asserted at once and released through the two-flop reset synchronizer on rx_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["cfg_enable"]
+reason = "link enable from the top's bus clock, synchronized separately into rx_clk and clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["lane_rate"]
+reason = "rate select, synchronized into both receive clocks by the clock switch"
+
+[[crossing]]
+scheme = "static"
+from = ["lane_id"]
+reason = "lane number, tied at the top"
+
+# receive clock to core clock
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_crossing.write_gray*", "u_crossing.read_gray*"]
+reason = "Gray-coded crossing FIFO pointers, one bit changing per word"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_crossing.write_run", "u_crossing.write_busy", "u_crossing.read_run", "u_crossing.rd_linked"]
+reason = "crossing FIFO restart handshake, each a level held until the other side answers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_crossing.entry*"]
+reason = "FIFO words, read only after the synchronized write pointer has passed them"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rx_live", "core_live_q", "u_aligner.locked*"]
+reason = "live and lock levels"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["realign_toggle", "blame_toggle"]
+reason = "event toggles; the receiver follows the sender while either side is out of service"
+
+# lane clock switch
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock.u_switch.enable_a", "u_clock.u_switch.enable_b"]
+reason = "each side's enable seen low in the other receive clock before that side starts"
+
+# scan flops and clock gates are added after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chains stitched after global placement"
