@@ -56,11 +56,12 @@ $(1)_PNR_ENV := DESIGN=$(1) FLOW_DIR=flow RESULT_DIR=$$($(1)_DIR) PNR_THREADS=$(
   CORE_MARGIN=$$(call setting,$(1),CORE_MARGIN) PIN_LAYER_H=$(PIN_LAYER_H) PIN_LAYER_V=$(PIN_LAYER_V) \
   SCAN_ENABLE=scan_en SCAN_EXCLUDED_CLOCKS="$$($(1)_SCAN_EXCLUDED_CLOCKS)" \
   SCAN_CHAINS=$$($(1)_SCAN_CHAINS) SCAN_FIRST=$$(call setting,$(1),SCAN_FIRST) SCAN_IN=$$($(1)_SCAN_IN) SCAN_OUT=$$($(1)_SCAN_OUT) \
+  SCAN_END_TREE=$$($(1)_SCAN_END_TREE) \
   SCAN_BAND=$(SCAN_BAND) PLACE_DENSITY=$$(call setting,$(1),PLACE_DENSITY) \
   SETUP_MARGIN=$$(call setting,$(1),SETUP_MARGIN)
 
 # synthesis
-$$($(1)_DIR)/synth.stamp: FORCE
+$$($(1)_DIR)/synth.stamp: FORCE $$($(1)_MACRO_LIBS)
 	@$$(STAMP) $$@ $(RTL) $$($(1)_SDC) $(SYNTH_TOOL_FILES) $$($(1)_MACRO_LIBS) \
 	  --set '$$($(1)_SYNTH_ENV)' --set '$(SYNTH_VERSION)'
 
@@ -77,7 +78,7 @@ $$($(1)_DIR)/core.tcl: $$($(1)_DIR)/synth/netlist.v $$($(1)_CORE_INPUTS)
 	$$($(1)_CORE_COMMAND)
 
 # floorplan, pins, taps, grid and scan swap
-$$($(1)_DIR)/floorplan.stamp: FORCE $$($(1)_DIR)/synth/netlist.v $$($(1)_DIR)/core.tcl
+$$($(1)_DIR)/floorplan.stamp: FORCE $$($(1)_DIR)/synth/netlist.v $$($(1)_DIR)/core.tcl $$($(1)_MACRO_LEFS)
 	@$$(STAMP) $$@ $$($(1)_DIR)/synth/netlist.v $$($(1)_DIR)/core.tcl $$($(1)_SDC) \
 	  $(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl $$(wildcard flow/$(1)/*.tcl) $(PNR_TOOL_FILES) \
 	  $$($(1)_MACRO_LEFS) --set '$$($(1)_PNR_ENV)' --set '$(PNR_VERSION)'

@@ -8,7 +8,8 @@ run_hook place
 
 # first placement, for the scan order
 global_placement -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
-scan_stitch $::env(SCAN_CHAINS) $::env(SCAN_FIRST) $::env(SCAN_IN) $::env(SCAN_OUT) $::env(SCAN_BAND) $report_dir/scan_chains.rpt
+scan_stitch $::env(SCAN_CHAINS) $::env(SCAN_FIRST) $::env(SCAN_IN) $::env(SCAN_OUT) $::env(SCAN_BAND) \
+  $::env(SCAN_END_TREE) $report_dir/scan_chains.rpt
 write_scan_order $report_dir/scan_order.tsv
 
 # placement with the chains, driven by timing

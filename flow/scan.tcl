@@ -136,8 +136,9 @@ proc free_output_port {name} {
   return $fresh
 }
 
-# stitch by location: flops sorted by clock tree, then in a snake over bands of rows, cut into equal chains
-proc scan_stitch {chains first_port in_pattern out_pattern band report} {
+# stitch by location: each tree's flops in a snake over bands of rows, cut into one part per chain,
+# so every chain takes its part of each tree
+proc scan_stitch {chains first_port in_pattern out_pattern band end_tree report} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set band_dbu [expr {int($band * $dbu)}]
@@ -159,14 +160,36 @@ proc scan_stitch {chains first_port in_pattern out_pattern band report} {
   if {$total == 0} {
     error "scan: no scan flops to stitch"
   }
-
-  # largest tree first, so a chain changes tree at most once or twice
-  set tree_order [lmap {root count} [lsort -stride 2 -index 1 -integer -decreasing $trees] {set root}]
-  set ordered {}
-  foreach root $tree_order {
-    set members [lsearch -all -inline -index 0 -exact $entries $root]
-    lappend ordered {*}[lsort -integer -index 2 [lsort -integer -index 1 $members]]
+  if {![dict exists $trees $end_tree]} {
+    error "scan: no scan flop on the tree of $end_tree"
   }
+
+  set tree_order [lmap {root count} [lsort -stride 2 -index 1 -integer -decreasing $trees] {
+    if {$root == $end_tree} continue
+    set root
+  }]
+  set parts {}
+  foreach root [linsert $tree_order 0 $end_tree] {
+    set members [lsort -integer -index 2 [lsort -integer -index 1 [lsearch -all -inline -index 0 -exact $entries $root]]]
+    set count [llength $members]
+    for {set chain 0} {$chain < $chains} {incr chain} {
+      dict set parts $chain $root [lrange $members [expr {$chain * $count / $chains}] [expr {($chain + 1) * $count / $chains - 1}]]
+    }
+  }
+
+  # the scan ports' own tree opens and closes each chain, the other trees lie between
+  set chain_members {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set own [dict get $parts $chain $end_tree]
+    set half [expr {[llength $own] / 2}]
+    set members [lrange $own 0 $half-1]
+    foreach root $tree_order {
+      lappend members {*}[dict get $parts $chain $root]
+    }
+    lappend members {*}[lrange $own $half end]
+    lappend chain_members $members
+  }
+  set tree_order [linsert $tree_order 0 $end_tree]
 
   set out [open $report w]
   foreach root $tree_order {
@@ -175,11 +198,8 @@ proc scan_stitch {chains first_port in_pattern out_pattern band report} {
   set lockup_master [scan_master DLLx1_ASAP7_75t_R]
   set buffer_master [scan_master BUFx2_ASAP7_75t_R]
   set lockups 0
-  set start 0
   for {set chain 0} {$chain < $chains} {incr chain} {
-    set end [expr {($chain + 1) * $total / $chains}]
-    set members [lrange $ordered $start [expr {$end - 1}]]
-    set start $end
+    set members [lindex $chain_members $chain]
 
     # a chain never ends on a synchronizer's first stage
     set last [expr {[llength $members] - 1}]

@@ -48,12 +48,6 @@ foreach corner $corners {
   }
 }
 
-# the kit's typical-only SRAM view gets a 10% derate at every corner
-foreach macro $::env(TYPICAL_ONLY_MACROS) {
-  set_timing_derate -cell_delay -late 1.10 [get_lib_cells */$macro]
-  set_timing_derate -cell_delay -early 0.90 [get_lib_cells */$macro]
-}
-
 proc read_stage {odb} {
   read_db $odb
 }
@@ -62,6 +56,12 @@ proc read_constraints {sdc} {
   global platform
   read_sdc $sdc
   source $platform/setRC.tcl
+
+  # the kit's typical-only SRAM view gets a 10% derate at every corner
+  foreach macro $::env(TYPICAL_ONLY_MACROS) {
+    set_timing_derate -cell_delay -late 1.10 [get_lib_cells */$macro]
+    set_timing_derate -cell_delay -early 0.90 [get_lib_cells */$macro]
+  }
   set_dont_use $::env(PNR_DONT_USE)
 }
 

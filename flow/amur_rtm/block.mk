@@ -1,8 +1,32 @@
 BLOCKS += amur_rtm
 amur_rtm_ALIAS := top
 
-# the top's own chains follow the lanes' on the scan ports
+# the partition stands in as its placed abstract, the SRAMs as the kit's macro
+LANE_ABSTRACT := $(BUILD)/rtm_lane/abstract
+amur_rtm_MACRO_LEFS := $(LANE_ABSTRACT)/rtm_lane.lef $(SRAM_LEF)
+amur_rtm_MACRO_LIBS := $(LANE_ABSTRACT)/rtm_lane.SS.lib $(SRAM_LIB)
+amur_rtm_TYPICAL_ONLY_MACROS := $(SRAM)
+amur_rtm_CORE_MARGIN := 2.16
+
+# eight partitions in a row along the south edge, the top's logic and SRAMs in a strip behind them
+amur_rtm_UTILIZATION := 0.60
+amur_rtm_CHANNEL := 4.32
+amur_rtm_GAP := 4.32
+amur_rtm_CORE_INPUTS := scripts/core_size.py $(LANE_ABSTRACT)/rtm_lane.lef
+amur_rtm_CORE_COMMAND = $(PYTHON) scripts/core_size.py $(amur_rtm_DIR)/synth/cells.rpt $@ \
+  --utilization $(amur_rtm_UTILIZATION) --partition-lef $(LANE_ABSTRACT)/rtm_lane.lef --partitions 8 \
+  --channel $(amur_rtm_CHANNEL) --gap $(amur_rtm_GAP) --macro-lef $(SRAM_LEF) --macros 8 --macro-halo 2 \
+  --exclude rtm_lane --exclude $(SRAM)
+
+# the core switch's own flops sit on the raw core sources and stay out of the chains
 amur_rtm_SCAN_CHAINS := 8
+amur_rtm_SCAN_FIRST := 32
 amur_rtm_SCAN_IN := scan_in
 amur_rtm_SCAN_OUT := scan_out
 amur_rtm_SCAN_EXCLUDED_CLOCKS := clk_core_a clk_core_b
+
+# the scan ports are timed against the core clock, so every chain ends on the tree of the core switch
+amur_rtm_SCAN_END_TREE := u_core_clock.u_switch.u_bypass.u_mux
+
+# the partition's views come with its LEF
+$(LANE_ABSTRACT)/rtm_lane.SS.lib: $(LANE_ABSTRACT)/rtm_lane.lef

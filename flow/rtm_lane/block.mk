@@ -13,3 +13,6 @@ rtm_lane_SCAN_CHAINS := 4
 rtm_lane_SCAN_IN := scan_in
 rtm_lane_SCAN_OUT := scan_out
 rtm_lane_SCAN_EXCLUDED_CLOCKS := rx_clk_pam4 rx_clk_nrz
+
+# the scan ports are timed against the core clock, so every chain ends on its tree
+rtm_lane_SCAN_END_TREE := clk_core
