@@ -1,0 +1,420 @@
+module rtm_fifo_ctrl
+  import rtm_pkg::*;
+(
+  input  logic                      clk,
+  input  logic                      rst_n,
+
+  // core copies of the configuration
+  input  logic [5:0]                cfg_fifo_target,
+  input  logic                      cfg_correct_enable,
+
+  // probe lane's word in its slice input register
+  input  logic                      arrive_valid,
+  input  logic [1:0]                arrive_kind,
+  input  logic [SKP_COUNT_BITS-1:0] arrive_skp_count,
+
+  // deskew control
+  input  logic                      starved,
+  output logic                      hold_request,
+  output logic [2:0]                hold_cycles,
+
+  // framer
+  input  logic                      token_flit,
+  input  logic [3:0]                token_slot,
+  input  logic                      token_align,
+  input  logic                      token_skp_end,
+  input  logic [SKP_COUNT_BITS-1:0] token_skp_count,
+  input  logic [4:0]                write_pointer,
+  output logic [4:0]                read_pointer,
+  output logic                      queue_room,
+
+  // decode of the flit two cycles after its token
+  input  logic                      dec_valid,
+  input  logic                      dec_uncorrectable,
+  input  logic                      dec_corrected,
+  input  logic [2:0]                dec_fix_valid,
+  input  logic [5:0]                dec_fix_beat,
+  input  logic [17:0]               dec_fix_byte,
+  input  logic [23:0]               dec_fix_value,
+
+  // crc check of transmitted flits
+  input  logic                      crc_done,
+  input  logic                      crc_fail,
+
+  // transmit requests to every slice
+  output logic                      tx_valid,
+  output logic [1:0]                tx_kind,
+  output logic [1:0]                tx_beat,
+  output logic                      tx_check,
+  output logic [2:0]                fix_valid,
+  output logic [17:0]               fix_byte,
+  output logic [23:0]               fix_value,
+  output logic                      ram_rd_en,
+  output logic [5:0]                ram_rd_addr,
+
+  // events
+  output logic                      corrected_event,
+  output logic                      uncorrectable_event,
+  output logic                      crc_fail_event,
+  output logic [2:0]                skp_added,
+  output logic [2:0]                skp_dropped
+);
+
+  localparam int QUEUE_DEPTH = 32;
+
+  localparam logic [1:0] ITEM_FLIT  = 2'd0;
+  localparam logic [1:0] ITEM_ALIGN = 2'd1;
+  localparam logic [1:0] ITEM_SKP   = 2'd2;
+
+  localparam logic [1:0] SEND_BOUNDARY = 2'd0;
+  localparam logic [1:0] SEND_FLIT     = 2'd1;
+  localparam logic [1:0] SEND_SET      = 2'd2;
+  localparam logic [1:0] SEND_IDLE     = 2'd3;
+
+  // regeneration direction from fill and deskew slack
+  logic [6:0] fill;
+  logic       fill_above;
+  logic       fill_below;
+  logic       regen_drop;
+  logic       regen_add;
+
+  assign fill       = {5'(write_pointer - read_pointer), 2'b00};
+  assign fill_above = fill > {1'b0, cfg_fifo_target};
+  assign fill_below = fill < {1'b0, cfg_fifo_target};
+
+  // the strobe hold keeps the clock offset out of the fifo and in the deskew buffers, so a buffer that
+  // never ran short since the last set counts as above target too
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      regen_drop <= 1'b0;
+      regen_add  <= 1'b0;
+    end else begin
+      regen_drop <= fill_above || !starved;
+      regen_add  <= fill_below && starved;
+    end
+  end
+
+  // regenerated count, one cycle after SKP_END reaches the slices
+  logic                      skp_arrival;
+  logic [2:0]                regen_next;
+  logic [2:0]                regen_count;
+
+  assign skp_arrival = arrive_valid && (arrive_kind == KIND_SKP_END);
+
+  always_comb begin
+    if (regen_drop) begin
+      regen_next = (arrive_skp_count > 3'd1) ? arrive_skp_count - 3'd1 : 3'd1;
+    end else if (regen_add) begin
+      regen_next = (arrive_skp_count < 3'd7) ? arrive_skp_count + 3'd1 : 3'd7;
+    end else begin
+      regen_next = (arrive_skp_count == 3'd0) ? 3'd1 : arrive_skp_count;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_request <= 1'b0;
+    end else begin
+      hold_request <= skp_arrival;
+    end
+  end
+
+  // second stage lines up with the framer's SKP_END token
+  always_ff @(posedge clk) begin
+    hold_cycles <= regen_next;
+    regen_count <= hold_cycles;
+  end
+
+  // item queue in arrival order
+  logic [8:0] queue [QUEUE_DEPTH];
+  logic [4:0] queue_head;
+  logic [4:0] queue_tail;
+  logic [5:0] queue_count;
+  logic       queue_push;
+  logic       queue_pop;
+  logic [8:0] queue_entry;
+  logic [8:0] head_entry;
+  logic [1:0] head_type;
+  logic [3:0] head_value;
+  logic [2:0] head_received;
+
+  assign queue_push = token_flit || token_align || token_skp_end;
+  assign queue_room = (queue_count < 6'(QUEUE_DEPTH - 1));
+
+  always_comb begin
+    if (token_flit) begin
+      queue_entry = {ITEM_FLIT, token_slot, 3'd0};
+    end else if (token_align) begin
+      queue_entry = {ITEM_ALIGN, 4'd0, 3'd0};
+    end else begin
+      queue_entry = {ITEM_SKP, 1'b0, regen_count, token_skp_count};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_push) begin
+      queue[queue_tail] <= queue_entry;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_head  <= '0;
+      queue_tail  <= '0;
+      queue_count <= '0;
+    end else begin
+      if (queue_push) begin
+        queue_tail <= queue_tail + 5'd1;
+      end
+      if (queue_pop) begin
+        queue_head <= queue_head + 5'd1;
+      end
+      queue_count <= queue_count + 6'(queue_push) - 6'(queue_pop);
+    end
+  end
+
+  assign head_entry    = queue[queue_head];
+  assign head_type     = head_entry[8:7];
+  assign head_value    = head_entry[6:3];
+  assign head_received = head_entry[2:0];
+
+  // decode results by slot
+  logic       expect_first;
+  logic       expect_second;
+  logic [3:0] expect_first_slot;
+  logic [3:0] expect_second_slot;
+  logic       dec_take;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      expect_first  <= 1'b0;
+      expect_second <= 1'b0;
+    end else begin
+      expect_first  <= token_flit;
+      expect_second <= expect_first;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    expect_first_slot  <= token_slot;
+    expect_second_slot <= expect_first_slot;
+  end
+
+  assign dec_take = dec_valid && expect_second;
+
+  logic        stored_uncorrectable [16];
+  logic [2:0]  stored_fix_valid [16];
+  logic [5:0]  stored_fix_beat [16];
+  logic [17:0] stored_fix_byte [16];
+  logic [23:0] stored_fix_value [16];
+
+  always_ff @(posedge clk) begin
+    if (dec_take) begin
+      stored_uncorrectable[expect_second_slot] <= dec_uncorrectable;
+      stored_fix_valid[expect_second_slot]     <= dec_fix_valid;
+      stored_fix_beat[expect_second_slot]      <= dec_fix_beat;
+      stored_fix_byte[expect_second_slot]      <= dec_fix_byte;
+      stored_fix_value[expect_second_slot]     <= dec_fix_value;
+    end
+  end
+
+  // transmit sequencing
+  logic [1:0] send_mode;
+  logic [3:0] send_slot;
+  logic [2:0] set_left;
+  logic [2:0] idle_count;
+  logic       fresh_decode;
+
+  logic       item_seen;
+  logic [1:0] mode_next;
+  logic [3:0] slot_next;
+  logic [2:0] left_next;
+  logic [2:0] idle_next;
+  logic [1:0] kind_next;
+  logic [1:0] beat_next;
+  logic       read_next;
+  logic       release_slot;
+  logic       bypass_next;
+  logic [2:0] added_next;
+  logic [2:0] dropped_next;
+
+  assign item_seen = (queue_count != 6'd0) || queue_push;
+
+  always_comb begin
+    mode_next    = send_mode;
+    slot_next    = send_slot;
+    left_next    = set_left;
+    idle_next    = idle_count;
+    kind_next    = TXK_SKP;
+    beat_next    = 2'd0;
+    read_next    = 1'b0;
+    release_slot = 1'b0;
+    bypass_next  = 1'b0;
+    queue_pop    = 1'b0;
+    added_next   = 3'd0;
+    dropped_next = 3'd0;
+    case (send_mode)
+      SEND_FLIT: begin
+        kind_next = TXK_DATA;
+        beat_next = tx_beat + 2'd1;
+        read_next = 1'b1;
+        if (tx_beat == 2'd2) begin
+          mode_next    = SEND_BOUNDARY;
+          release_slot = 1'b1;
+        end
+      end
+      SEND_SET: begin
+        if (set_left != 3'd0) begin
+          kind_next = TXK_SKP;
+          left_next = set_left - 3'd1;
+        end else begin
+          kind_next = TXK_SKP_END;
+          mode_next = SEND_BOUNDARY;
+        end
+      end
+      SEND_IDLE: begin
+        if (item_seen || idle_count == 3'(SKP_COUNT_MAX)) begin
+          kind_next = TXK_SKP_END;
+          mode_next = SEND_BOUNDARY;
+        end else begin
+          kind_next  = TXK_SKP;
+          idle_next  = idle_count + 3'd1;
+          added_next = 3'd1;
+        end
+      end
+      default: begin
+        if (queue_count != 6'd0) begin
+          queue_pop = 1'b1;
+          case (head_type)
+            ITEM_FLIT: begin
+              kind_next   = TXK_DATA;
+              read_next   = 1'b1;
+              slot_next   = head_value;
+              mode_next   = SEND_FLIT;
+              bypass_next = expect_first && (expect_first_slot == head_value);
+            end
+            ITEM_ALIGN: begin
+              kind_next = TXK_ALIGN;
+            end
+            default: begin
+              kind_next = TXK_SKP;
+              left_next = head_value[2:0] - 3'd1;
+              mode_next = SEND_SET;
+              if (head_value[2:0] > head_received) begin
+                added_next = head_value[2:0] - head_received;
+              end else begin
+                dropped_next = head_received - head_value[2:0];
+              end
+            end
+          endcase
+        end else begin
+          kind_next  = TXK_SKP;
+          idle_next  = 3'd1;
+          mode_next  = SEND_IDLE;
+          added_next = 3'd1;
+        end
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      send_mode    <= SEND_BOUNDARY;
+      set_left     <= '0;
+      idle_count   <= '0;
+      read_pointer <= '0;
+      tx_valid     <= 1'b0;
+      tx_kind      <= TXK_SKP;
+      tx_beat      <= 2'd0;
+      ram_rd_en    <= 1'b0;
+      fresh_decode <= 1'b0;
+      skp_added    <= '0;
+      skp_dropped  <= '0;
+    end else begin
+      send_mode    <= mode_next;
+      set_left     <= left_next;
+      idle_count   <= idle_next;
+      tx_valid     <= 1'b1;
+      tx_kind      <= kind_next;
+      tx_beat      <= beat_next;
+      ram_rd_en    <= read_next;
+      fresh_decode <= bypass_next;
+      skp_added    <= added_next;
+      skp_dropped  <= dropped_next;
+      if (release_slot) begin
+        read_pointer <= read_pointer + 5'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    send_slot   <= slot_next;
+    ram_rd_addr <= {slot_next, beat_next};
+  end
+
+  // fixes of the next beat, with the decode written through in the cycle it arrives
+  logic        through;
+  logic        source_uncorrectable;
+  logic [2:0]  source_fix_valid;
+  logic [5:0]  source_fix_beat;
+  logic        check_held;
+  logic [2:0]  fix_valid_held;
+  logic [17:0] fix_byte_held;
+  logic [23:0] fix_value_held;
+
+  assign through = dec_take && (expect_second_slot == slot_next);
+
+  always_comb begin
+    if (through) begin
+      source_uncorrectable = dec_uncorrectable;
+      source_fix_valid     = dec_fix_valid;
+      source_fix_beat      = dec_fix_beat;
+    end else begin
+      source_uncorrectable = stored_uncorrectable[slot_next];
+      source_fix_valid     = stored_fix_valid[slot_next];
+      source_fix_beat      = stored_fix_beat[slot_next];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    check_held <= (kind_next == TXK_DATA) && !source_uncorrectable;
+    for (int j = 0; j < 3; j++) begin
+      fix_valid_held[j] <= (kind_next == TXK_DATA) && cfg_correct_enable && !source_uncorrectable
+                           && source_fix_valid[j] && (source_fix_beat[2*j +: 2] == beat_next);
+    end
+    fix_byte_held  <= through ? dec_fix_byte : stored_fix_byte[slot_next];
+    fix_value_held <= through ? dec_fix_value : stored_fix_value[slot_next];
+  end
+
+  // a flit read in the cycle after its token takes its decode straight from the decoder's output
+  // registers, which hold it only in this cycle, so beat 0 is read in cycle 4
+  always_comb begin
+    if (fresh_decode) begin
+      tx_check = !dec_uncorrectable;
+      for (int j = 0; j < 3; j++) begin
+        fix_valid[j] = cfg_correct_enable && dec_fix_valid[j] && (dec_fix_beat[2*j +: 2] == 2'd0);
+      end
+      fix_byte  = dec_fix_byte;
+      fix_value = dec_fix_value;
+    end else begin
+      tx_check  = check_held;
+      fix_valid = fix_valid_held;
+      fix_byte  = fix_byte_held;
+      fix_value = fix_value_held;
+    end
+  end
+
+  // events
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      corrected_event     <= 1'b0;
+      uncorrectable_event <= 1'b0;
+      crc_fail_event      <= 1'b0;
+    end else begin
+      corrected_event     <= dec_take && dec_corrected && cfg_correct_enable;
+      uncorrectable_event <= dec_take && dec_uncorrectable;
+      crc_fail_event      <= crc_done && crc_fail;
+    end
+  end
+
+endmodule
