@@ -20,27 +20,68 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "rx_clk_pam4", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "rx_clk_nrz", "period_ns": 2.0, "target_ns": 2.0}
+    {
+      "port": "clk_core",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "rx_clk_pam4",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "rx_clk_nrz",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
   "more_resets": [
-    {"port": "rx_rst_n", "active": "low", "sync": false}
+    {
+      "port": "rx_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "rtm_lane_tb",
-    "files": ["tb/cells/asap7_cells.sv", "tb/rtm_tb_pkg.sv", "tb/rtm_lane_tb.sv"],
+    "files": [
+      "tb/cells/asap7_cells.sv",
+      "tb/rtm_lane_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=rate_change", "+test=reset_rx", "+test=reset_core"]
+    "plusargs": [
+      "+test=rx64",
+      "+test=rx32",
+      "+test=tx",
+      "+test=resets",
+      "+test=slip",
+      "+test=rate"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/lane.py",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "flow/rtm_lane/block.mk", "sdc": ["constraints/rtm_lane.func64.sdc"]},
-  "goal": {"figure": "cells", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/rtm_lane/block.mk",
+    "sdc": [
+      "constraints/rtm_lane.func64.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

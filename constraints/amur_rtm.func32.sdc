@@ -1,0 +1,2 @@
+set mode func32
+source constraints/amur_rtm.sdc

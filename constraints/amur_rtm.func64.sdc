@@ -1,0 +1,2 @@
+set mode func64
+source constraints/amur_rtm.sdc

@@ -1,0 +1,133 @@
+include = "signoff/amur_rtm.limits.toml"
+design = "design.json"
+
+# core sources A and B come from one PLL, B at half the rate of A
+related_clocks = [["clk_core_a", "clk_core_b"]]
+
+[vars]
+flow_dir = "build/flow/amur_rtm"
+lane_views = "build/flow/rtm_lane/abstract"
+lane_gds = "build/flow/rtm_lane/final.gds"
+
+[files]
+synth = "$flow_dir/synth/netlist.v"
+def = "$flow_dir/final.def"
+gds = "$flow_dir/final.gds"
+
+# modes on one layout, each from its own constraint file
+[[mode]]
+name = "func64"
+sdc = ["constraints/amur_rtm.func64.sdc"]
+
+[[mode]]
+name = "func32"
+sdc = ["constraints/amur_rtm.func32.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/amur_rtm.shift.sdc"]
+
+# hardened lane partition and the elastic FIFO's SRAM
+[[macro]]
+name = "rtm_lane"
+lef = "$lane_views/rtm_lane.lef"
+gds = "$lane_gds"
+lib = { slow = "$lane_views/rtm_lane.SS.lib", typical = "$lane_views/rtm_lane.TT.lib", fast = "$lane_views/rtm_lane.FF.lib" }
+
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib"
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+# port budgets beyond the specification's, drivers and loads
+[[timing.port]]
+name = ["hresetn"]
+modes = ["func64", "func32"]
+input_pct = [0.0, 55.0]
+
+[[timing.port]]
+name = ["scan_in*"]
+input_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["rx*_data*", "rx*_valid", "hresetn", "hsel", "haddr*", "htrans*", "hwrite", "hsize*", "hwdata*", "hready"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["tx*_data*", "tx*_valid", "hrdata*", "hreadyout", "hresp"]
+modes = ["shift"]
+output_pct = [0.0, 45.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[timing]
+max_delay_ns = 1.0
+
+# asynchronous inputs
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+reason = "core reset, asserted at once and released through the two-flop reset synchronizer on the switched core clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["rx*_rst_n"]
+reason = "lane receive resets, synchronized inside each partition"
+
+# bus clock to core clock
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.rate_select"]
+reason = "rate select, synchronized into both core sources by the core clock switch and into each lane switch"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.link_active"]
+reason = "link enable, synchronized into the core clock here and into both clocks of every partition"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.snap_req"]
+reason = "counter snapshot request, a level toggled once per snapshot"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.cfg_fifo_target*", "u_regs.cfg_correct_enable"]
+reason = "quasi-static configuration, loaded into the core copies only while the synchronized link enable is low"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.snap_clear"]
+reason = "counter clear, held with the request and used on the synchronized request"
+
+# core clock to bus clock
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_counters.snap_ack"]
+reason = "counter snapshot acknowledge, a level that follows the request"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["locked_seen*", "aligned"]
+reason = "lane lock and deskew status levels read by the bus"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_counters.snap_data*"]
+reason = "counter snapshot, held until the synchronized acknowledge loads it into the bus registers"
+
+# scan flops and clock gates are added after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chains stitched after global placement"
