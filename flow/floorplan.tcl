@@ -16,6 +16,27 @@ initialize_floorplan -site asap7sc7p5t \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 source $platform/openRoad/make_tracks.tcl
 
+# cells whose names match a pattern are kept in a box, in um, where others may stand too
+proc keep_in_box {name pattern box} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set region [odb::dbRegion_create $block $name]
+  lassign [lmap value $box {expr {round($value * $dbu)}}] x1 y1 x2 y2
+  odb::dbBox_create $region $x1 $y1 $x2 $y2
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  if {$members == 0} {
+    error "floorplan: no cell matches $pattern for $name"
+  }
+  puts "floorplan: $members cells of $pattern kept in $box"
+}
+
 # macros and placement guides
 source $block_dir/floorplan.tcl
 

@@ -18,7 +18,7 @@ def main():
     parser.add_argument("png")
     parser.add_argument("--lefs", default="", help="macro and block LEFs, space separated")
     parser.add_argument("--supplies", action="store_true", help="draw the power grid over the cells")
-    parser.add_argument("--resolution", type=float, default=0.05, help="um per pixel")
+    parser.add_argument("--width", type=int, default=1600, help="pixels across the die")
     args = parser.parse_args()
 
     lefs = [PLATFORM / "lef" / "asap7_tech_1x_201209.lef"]
@@ -33,10 +33,17 @@ def main():
     drawn.write(def_text)
     drawn.close()
 
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", def_text)
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", def_text)
+    if not die or not units:
+        sys.exit("layout_picture: no DIEAREA or UNITS in the DEF")
+    width_um = (int(die.group(3)) - int(die.group(1))) / int(units.group(1))
+    resolution = width_um / args.width
+
     lines = [f"read_lef {lef}" for lef in lefs]
     lines += [
         f"read_def {drawn.name}",
-        f"save_image -resolution {args.resolution} {pathlib.Path(args.png).resolve()}",
+        f"save_image -resolution {resolution:.4f} {pathlib.Path(args.png).resolve()}",
     ]
     with tempfile.NamedTemporaryFile("w", suffix=".tcl", delete=False) as script:
         script.write("\n".join(lines) + "\n")

@@ -50,11 +50,24 @@ foreach entry [lrange $lanes 0 end-1] {
   lassign $entry index inst
   set left [expr {$core_x + $index * $pitch + $partition_width}]
   odb::dbBlockage_create $block [expr {round($left * $dbu)}] [expr {round($core_y * $dbu)}] \
-    [expr {round(($left + $partition_channel) * $dbu)}] [expr {round(($core_y + $partition_height + $partition_gap) * $dbu)}]
+    [expr {round(($left + $partition_channel) * $dbu)}] [expr {round(($core_y + $partition_height) * $dbu)}]
 }
 
-# each SRAM behind its partition at the column's outer end, pins toward its slice and the centre
-set sram_y [expr {$core_y + $partition_height + $partition_gap}]
+# slice columns narrower than the partitions, packed toward the die's ends, leave a centre column above partitions 3 and 4
+set centre_width 60.0
+set slice_width [expr {floor(($core_width - $centre_width) / 8 / 0.432) * 0.432}]
+set strip_y [expr {$core_y + $partition_height}]
+set core_top [expr {$core_y + $core_height}]
+proc slice_left {index} {
+  global core_x core_width slice_width
+  if {$index < 4} {
+    return [expr {$core_x + $index * $slice_width}]
+  }
+  return [expr {$core_x + $core_width - (8 - $index) * $slice_width}]
+}
+
+# each SRAM at its slice's outer end, pins toward the slice and the centre
+set sram_y [expr {$strip_y + $partition_gap}]
 set srams [instances_of fakeregfile_64x64]
 if {[llength $srams] != 8} {
   error "floorplan: [llength $srams] SRAMs found, 8 expected"
@@ -62,10 +75,18 @@ if {[llength $srams] != 8} {
 foreach entry $srams {
   lassign $entry index inst
   set sram_width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
+  set left [slice_left $index]
   if {$index < 4} {
     # pins on the macro's west edge, mirrored to face east
-    place_fixed $inst [expr {$core_x + $index * $pitch + 2.16}] $sram_y MY
+    place_fixed $inst [expr {$left + 2.16}] $sram_y MY
   } else {
-    place_fixed $inst [expr {$core_x + $index * $pitch + $partition_width - $sram_width - 2.16}] $sram_y R0
+    place_fixed $inst [expr {$left + $slice_width - $sram_width - 2.16}] $sram_y R0
   }
 }
+
+# no fence holds a slice: its flops and gates follow their wires to partition K's north pins and to SRAM K,
+# and a fence would bar the centre's logic from the columns
+
+# the core clock switch and the reset synchronizer at the north edge, beside the core clock pins
+set die_width [expr {$core_width + 2 * $margin}]
+keep_in_box core_clock u_core_clock.* [list [expr {0.46 * $die_width}] [expr {$core_top - 4.32}] [expr {0.54 * $die_width}] $core_top]
