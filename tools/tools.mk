@@ -22,3 +22,6 @@ SYNTH_TOOL_FILES := tools/tools.mk $(SYNTH_SCRIPT)
 PNR_TOOL_FILES := tools/tools.mk $(wildcard $(PNR_HOOK_DIR)/*.tcl)
 SYNTH_VERSION := $(shell $(SYNTH_EXE) --version 2>/dev/null | head -1)
 PNR_VERSION := $(shell $(PNR_EXE) -version 2>/dev/null | head -1)
+
+# layout messages of constraints that name nothing or are dropped
+PNR_CONSTRAINT_MISMATCH := STA-0363|STA-0366|STA-0473|STA-3294|not found
