@@ -128,6 +128,16 @@ $$($(1)_DIR)/reports/$(3).$(2).wns.rpt: $$($(1)_DIR)/reports/$(3).$(2).stamp
 	@cat $$@ $$($(1)_DIR)/reports/$(3).$(2).tns.rpt
 
 $(1)_REPORTS += $$($(1)_DIR)/reports/$(3).$(2).wns.rpt
+
+# constraints that match nothing, open endpoints, illegal cells and cut supplies fail the flow
+.PHONY: $(1)-check-$(2)
+$(1)-check-$(2): $$($(1)_DIR)/$(3).odb
+	@echo "check: $(1) $(3) $(2)"
+	@$$($(1)_PNR_ENV) STAGE=$(3) MODE=$(2) SDC=$$(call sdc,$(1),$(2)) \
+	  $$(call run_layout,flow/check.tcl,$$($(1)_DIR)/logs/$(3).$(2).check.log)
+	@! grep -E "$(PNR_CONSTRAINT_MISMATCH)" $$($(1)_DIR)/logs/$(3).$(2).check.log
+
+$(1)_CHECKS += $(1)-check-$(2)
 endef
 
 include flow/rtm_lane/block.mk
@@ -139,12 +149,13 @@ $(foreach block,$(BLOCKS),$(foreach mode,$(MODES),$(eval $(call mode_rules,$(blo
 $(eval $(call abstract_rules,rtm_lane,2_place))
 
 define alias_rules
-.PHONY: synth-$(2) $(2)-floorplan $(2)-place $(2)-reports $(2)-picture $(2)-abstract
+.PHONY: synth-$(2) $(2)-floorplan $(2)-place $(2)-reports $(2)-picture $(2)-abstract $(2)-check
 synth-$(2): $$($(1)_DIR)/synth/netlist.v
 $(2)-floorplan: $$($(1)_DIR)/1_floorplan.odb
 $(2)-place: $$($(1)_DIR)/2_place.odb $$($(1)_REPORTS) $$($(1)_DIR)/$(1).place.png
 $(2)-reports: $$($(1)_REPORTS)
 $(2)-picture: $$($(1)_DIR)/$(1).place.png
 $(2)-abstract: $$($(1)_DIR)/abstract/$(1).lef
+$(2)-check: $$($(1)_CHECKS)
 endef
 $(foreach block,$(BLOCKS),$(eval $(call alias_rules,$(block),$($(block)_ALIAS))))

@@ -1,5 +1,6 @@
 set pdn_top_layer M7
-set pdn_pin_layers {}
+# supplies enter the top on its M7 straps
+set pdn_pin_layers {M7}
 set pdn_m5_pitch 4.32
 set pdn_m6_pitch 4.32
 set pdn_m7_pitch 8.64

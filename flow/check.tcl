@@ -1,0 +1,18 @@
+source $::env(FLOW_DIR)/setup.tcl
+
+read_stage $result_dir/$::env(STAGE).odb
+read_constraints $::env(SDC)
+
+# every endpoint constrained, every register clocked, no loop
+set report $report_dir/$::env(STAGE).$::env(MODE).setup.rpt
+check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks > $report
+
+# legal cells and macros, whole supply nets
+check_placement -verbose
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+if {[file size $report] > 0} {
+  error "check: constraints leave endpoints open, see $report"
+}
