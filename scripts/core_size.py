@@ -37,6 +37,7 @@ def main():
     parser.add_argument("cells")
     parser.add_argument("out")
     parser.add_argument("--utilization", type=float, required=True)
+    parser.add_argument("--growth", type=float, default=1.0, help="taps, buffers and repair over the scanned cells")
     parser.add_argument("--aspect", type=float, help="height over width, for a block without partitions")
     parser.add_argument("--partition-lef", help="a partition that stands in a row along the south edge")
     parser.add_argument("--partitions", type=int, default=0)
@@ -49,7 +50,7 @@ def main():
     args = parser.parse_args()
 
     area, flops = cell_area(args.cells, set(args.exclude))
-    placed = area + flops * SCAN_GROWTH
+    placed = (area + flops * SCAN_GROWTH) * args.growth
     macro_area = 0.0
     if args.macro_lef:
         macro_width, macro_height = lef_size(args.macro_lef)
@@ -74,13 +75,13 @@ def main():
         out.write(f"set strip_height {strip:.3f}\n")
     else:
         width = math.ceil(math.sqrt(logic_area / args.aspect) / SITE_PITCH) * SITE_PITCH
-        height = math.ceil(logic_area / width / ROW_PITCH) * ROW_PITCH
+        height = round(logic_area / width / ROW_PITCH) * ROW_PITCH
         strip = height
     out.write(f"set core_width {width:.3f}\n")
     out.write(f"set core_height {height:.3f}\n")
     out.close()
     print(f"core_size: cells {area:.1f} um2, {flops} flops, core {width:.3f} x {height:.3f} um, "
-          f"logic {100 * placed / (width * strip - macro_area):.1f}% of its area after the scan swap")
+          f"logic {100 * placed / (width * strip - macro_area):.1f}% of its area when placed")
 
 
 if __name__ == "__main__":

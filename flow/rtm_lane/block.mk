@@ -1,12 +1,14 @@
 BLOCKS += rtm_lane
 rtm_lane_ALIAS := lane
 
-# core from the synthesized area at the specification's utilization, twice as tall as wide
+# core from the synthesized area at the specification's utilization, twice as tall as wide;
+# taps, scan buffers and repair added 4% to the scanned cells at the first placement
 rtm_lane_UTILIZATION := 0.62
+rtm_lane_GROWTH := 1.04
 rtm_lane_ASPECT := 2.0
 rtm_lane_CORE_INPUTS := scripts/core_size.py
 rtm_lane_CORE_COMMAND = $(PYTHON) scripts/core_size.py $(rtm_lane_DIR)/synth/cells.rpt $@ \
-  --utilization $(rtm_lane_UTILIZATION) --aspect $(rtm_lane_ASPECT)
+  --utilization $(rtm_lane_UTILIZATION) --growth $(rtm_lane_GROWTH) --aspect $(rtm_lane_ASPECT)
 
 # the lane switch's own flops sit on the raw receive clocks and stay out of the chains
 rtm_lane_SCAN_CHAINS := 4
