@@ -18,7 +18,7 @@ SYNTH_DONT_USE := $(DONT_USE) SDF* DHL* DLL*
 PNR_DONT_USE := $(DONT_USE) DHL*
 
 RTL := $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-MODES := func64 func32
+MODES := func64 func32 shift
 
 # flow defaults, which a block may override
 CORE_MARGIN := 1.08
