@@ -1,0 +1,43 @@
+Runs
+====
+
+Each row is one run of the flow from a clean build folder. Slack and TNS are
+at the slow corner, by estimated wires and ideal clocks at placement. Hold,
+overflow and DRC are read from routing, which no run has reached yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS func64 (ps)
+     - TNS func64 (ps)
+     - WNS func32 (ps)
+     - TNS func32 (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - :doc:`lane_placement`
+     - ``rtm_lane``
+     - placement
+     - +182.6
+     - 0
+     - +193.3
+     - 0
+     - not run
+     - not run
+     - not run
+     - 2,055 (62.6%)
+   * - :doc:`top_placement`
+     - ``amur_rtm``
+     - placement
+     - +113.3
+     - 0
+     - -66.8
+     - -534.8
+     - not run
+     - not run
+     - not run
+     - 4,248 own cells at synthesis
