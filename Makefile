@@ -58,7 +58,8 @@ $(1)_PNR_ENV := DESIGN=$(1) FLOW_DIR=flow RESULT_DIR=$$($(1)_DIR) PNR_THREADS=$(
   SCAN_CHAINS=$$($(1)_SCAN_CHAINS) SCAN_FIRST=$$(call setting,$(1),SCAN_FIRST) SCAN_IN=$$($(1)_SCAN_IN) SCAN_OUT=$$($(1)_SCAN_OUT) \
   SCAN_END_TREE=$$($(1)_SCAN_END_TREE) \
   SCAN_BAND=$(SCAN_BAND) PLACE_DENSITY=$$(call setting,$(1),PLACE_DENSITY) \
-  SETUP_MARGIN=$$(call setting,$(1),SETUP_MARGIN)
+  SETUP_MARGIN=$$(call setting,$(1),SETUP_MARGIN) TOP_ROUTING_LAYER=$$($(1)_TOP_ROUTING_LAYER) \
+  HELD_CELLS="$$($(1)_HELD_CELLS)"
 
 # synthesis
 $$($(1)_DIR)/synth.stamp: FORCE $$($(1)_MACRO_LIBS)

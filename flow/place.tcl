@@ -4,7 +4,16 @@ source $::env(FLOW_DIR)/pins.tcl
 
 read_stage $result_dir/1_floorplan.odb
 read_constraints $::env(SDC)
+set_routing_layers -signal M2-$::env(TOP_ROUTING_LAYER) -clock M4-$::env(TOP_ROUTING_LAYER)
 run_hook place
+
+# the clock switches' gates, output stage and test bypass stay as the rtl chose them, for matched edges
+set held [get_cells $::env(HELD_CELLS)]
+if {[llength $held] == 0} {
+  error "place: no cell matches $::env(HELD_CELLS)"
+}
+set_dont_touch $held
+puts "place: [llength $held] clock switch cells held"
 
 # first placement, for the scan order
 global_placement -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1

@@ -28,5 +28,12 @@ amur_rtm_SCAN_EXCLUDED_CLOCKS := clk_core_a clk_core_b
 # the scan ports are timed against the core clock, so every chain ends on the tree of the core switch
 amur_rtm_SCAN_END_TREE := u_core_clock.u_switch.u_bypass.u_mux
 
+# the top routes to M7, over the partitions
+amur_rtm_TOP_ROUTING_LAYER := M7
+
+# the core clock switch and the bus clock bypass as the rtl placed them
+amur_rtm_HELD_CELLS := u_core_clock.u_switch.u_gate_? u_core_clock.u_switch.u_merge \
+  u_core_clock.u_switch.u_bypass.u_* u_core_clock.u_bus_bypass.u_*
+
 # the partition's views come with its LEF
 $(LANE_ABSTRACT)/rtm_lane.SS.lib: $(LANE_ABSTRACT)/rtm_lane.lef

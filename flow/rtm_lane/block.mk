@@ -18,3 +18,9 @@ rtm_lane_SCAN_EXCLUDED_CLOCKS := rx_clk_pam4 rx_clk_nrz
 
 # the scan ports are timed against the core clock, so every chain ends on its tree
 rtm_lane_SCAN_END_TREE := clk_core
+
+# the partition routes to M6, under the top's M7
+rtm_lane_TOP_ROUTING_LAYER := M6
+
+# the lane clock switch as the rtl placed it
+rtm_lane_HELD_CELLS := u_clock.u_switch.u_gate_? u_clock.u_switch.u_merge u_clock.u_switch.u_bypass.u_*
