@@ -95,6 +95,7 @@ module rtm_deskew_ctrl
 
   // state
   logic       aligned_state;
+  logic       confirmed;
   logic [3:0] settle;
   logic       settled;
   logic       fault;
@@ -173,8 +174,6 @@ module rtm_deskew_ctrl
 
   // alignment is confirmed by the first marker all lanes pop together; until then a mismatch only restarts
   // the search without blame or count, because adjacent markers seen across the skew are no lane's fault
-  logic confirmed;
-
   always_ff @(posedge clk) begin
     if (!rst_n || restart) begin
       confirmed <= 1'b0;

@@ -173,7 +173,15 @@ module rtm_fifo_ctrl
     end
   end
 
-  assign head_entry    = queue[queue_head];
+  // head entry held in its own register, so the transmit decision starts from a flop
+  always_ff @(posedge clk) begin
+    if (queue_pop) begin
+      head_entry <= (queue_count == 6'd1) ? queue_entry : queue[queue_head + 5'd1];
+    end else if (queue_count == 6'd0) begin
+      head_entry <= queue_entry;
+    end
+  end
+
   assign head_type     = head_entry[8:7];
   assign head_value    = head_entry[6:3];
   assign head_received = head_entry[2:0];
