@@ -36,8 +36,8 @@ package rtm_pkg;
   localparam int SKP_COUNT_BITS = 3;
   localparam int SKP_COUNT_MAX  = 7;
 
-  // deskew buffer depth per lane, set after trial synthesis (16 to 30)
-  localparam int DESKEW_DEPTH = 24;
+  // deskew buffer depth per lane: the range's top, nearest the planned total after trial synthesis
+  localparam int DESKEW_DEPTH = 30;
 
   // words a lane must hold before the common read strobe may pop it
   localparam int DESKEW_THRESHOLD = 5;
