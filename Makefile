@@ -1,5 +1,7 @@
 include tools/tools.mk
 
+.DEFAULT_GOAL := all
+
 BUILD := build/flow
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM)/lib/NLDM
@@ -17,7 +19,8 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ*
 SYNTH_DONT_USE := $(DONT_USE) SDF* DHL* DLL*
 PNR_DONT_USE := $(DONT_USE) DHL*
 
-RTL := $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# each level's sources, in order, from its design description
+design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 MODES := func64 func32 shift
 
 # flow defaults, which a block may override
@@ -41,12 +44,13 @@ FORCE:
 
 define block_rules
 $(1)_DIR := $(BUILD)/$(1)
+$(1)_RTL := $$(call design_files,$$($(1)_DESIGN_JSON))
 $(1)_SDC := $$(call sdc,$(1),func64)
 
 $(1)_SYNTH_ENV := DESIGN=$(1) SYNTH_DIR=$$($(1)_DIR)/synth SYNTH_THREADS=$(SYNTH_THREADS) \
   SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LIBS="$$(call corner_libs,SS)" \
   SYNTH_MACRO_LIBS="$$($(1)_MACRO_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
-  SYNTH_BLACKBOXES="$$($(1)_BLACKBOXES)" RTL_FILES="$(RTL)" SYNTH_SDC=$$($(1)_SDC) \
+  SYNTH_BLACKBOXES="$$($(1)_BLACKBOXES)" RTL_FILES="$$($(1)_RTL)" SYNTH_SDC=$$($(1)_SDC) \
   SYNTH_SDC_DIRS="$(SYNTH_SDC_DIRS)"
 
 $(1)_PNR_ENV := DESIGN=$(1) FLOW_DIR=flow RESULT_DIR=$$($(1)_DIR) PNR_THREADS=$(PNR_THREADS) \
@@ -63,7 +67,7 @@ $(1)_PNR_ENV := DESIGN=$(1) FLOW_DIR=flow RESULT_DIR=$$($(1)_DIR) PNR_THREADS=$(
 
 # synthesis
 $$($(1)_DIR)/synth.stamp: FORCE $$($(1)_MACRO_LIBS)
-	@$$(STAMP) $$@ $(RTL) $$($(1)_SDC) $(SYNTH_TOOL_FILES) $$($(1)_MACRO_LIBS) \
+	@$$(STAMP) $$@ $$($(1)_DESIGN_JSON) $$($(1)_RTL) $$($(1)_SDC) $(SYNTH_TOOL_FILES) $$($(1)_MACRO_LIBS) \
 	  --set '$$($(1)_SYNTH_ENV)' --set '$(SYNTH_VERSION)'
 
 $$($(1)_DIR)/synth/netlist.v: $$($(1)_DIR)/synth.stamp scripts/vt_share.py
@@ -160,3 +164,7 @@ $(2)-abstract: $$($(1)_DIR)/abstract/$(1).lef
 $(2)-check: $$($(1)_CHECKS)
 endef
 $(foreach block,$(BLOCKS),$(eval $(call alias_rules,$(block),$($(block)_ALIAS))))
+
+.PHONY: all check
+all: lane-place top-place
+check: lane-check top-check

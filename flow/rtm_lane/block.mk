@@ -1,5 +1,6 @@
 BLOCKS += rtm_lane
 rtm_lane_ALIAS := lane
+rtm_lane_DESIGN_JSON := designs/rtm_lane.json
 
 # core from the synthesized area at the specification's utilization, twice as tall as wide;
 # taps, scan buffers and repair added 4% to the scanned cells at the first placement
