@@ -33,8 +33,8 @@ PIN_LAYER_H := M4
 PIN_LAYER_V := M5
 CORNERS := SS
 
-# constraints: the project's when present, else a scratch file for layout trials
-sdc = $(firstword $(wildcard constraints/$(1).$(2).sdc) $(BUILD)/scratch/$(1).$(2).sdc)
+# constraints by level and mode
+sdc = constraints/$(1).$(2).sdc
 setting = $(if $($(1)_$(2)),$($(1)_$(2)),$($(2)))
 
 FLOW_COMMON := flow/setup.tcl flow/scan.tcl flow/pins.tcl
