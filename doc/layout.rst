@@ -1,0 +1,232 @@
+Amur-RTM layout
+===============
+
+The layout follows the data flow described in the Amur-RTM specification.
+Each lane partition takes its PHY's receive word on its south edge and hands
+the word to the top on its north edge, and the transmit word runs the other
+way. At the top the eight partitions stand in lane order along the south
+edge, and the lane slices, their SRAMs and the centre units stand in a strip
+behind them. Every size below follows from synthesis by the rules given here,
+and the flow derives it again on each run (``scripts/core_size.py``).
+
+Lane partition
+--------------
+
+Core
+~~~~
+
+The core is sized for the specification's utilization of 62% of the placed
+cells. The placed cell area is taken as the synthesized area, plus the scan
+swap (0.0729 um2 for each flop that becomes ``SDFHx1``), plus 4% for taps,
+the chains' port buffers and repair, which the first placement added. The core
+is twice as tall as wide, its width a multiple of 0.432 um (eight sites, nine
+M5 tracks) and its height the nearest multiple of 2.16 um (eight rows). A
+margin of 1.08 um lies between the core and the die on each side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Rule
+     - Last run
+   * - synthesized cell area
+     -
+     - 1,878.3 um2, 3,882 flops
+   * - placed cell area
+     - (area + 0.0729 x flops) x 1.04
+     - 2,247.8 um2
+   * - core
+     - placed area / 0.62, height = 2 x width
+     - 42.768 x 84.240 um
+   * - die
+     - core + 2 x 1.08 um
+     - 44.928 x 86.400 um
+
+Pins
+~~~~
+
+Pins are placed by interface, as fractions of the die's width. The receive
+path takes the west two thirds of the partition and the transmit path the
+east third.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stretch
+     - Ports
+   * - south
+     - 0.03 to 0.30
+     - ``rx_data``
+   * - south
+     - 0.31 to 0.36
+     - ``rx_clk_pam4``, ``rx_clk_nrz``, ``rx_rst_n``, ``rx_valid``
+   * - south
+     - 0.68 to 0.97
+     - ``tx_valid``, ``tx_data``
+   * - north
+     - 0.03 to 0.40
+     - ``rxc_*``
+   * - north
+     - 0.41 to 0.47
+     - ``dsk_*``, ``sts_*``
+   * - north
+     - 0.48 to 0.52
+     - ``clk_core``, ``core_rst_n``
+   * - north
+     - 0.53 to 0.64
+     - ``lane_id``, ``lane_rate``, ``cfg_*``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+   * - north
+     - 0.68 to 0.97
+     - ``txc_*``
+
+Signal pins are on M5 across the north and south edges. The lane clock switch
+(``u_clock``) is held in a box of 0.11 of the die's width and 4.32 um height
+beside the receive clock pins, so the raw PHY clocks stay short.
+
+Supply grid
+~~~~~~~~~~~
+
+Rails on M1 and M2 follow the rows. Straps run upright on M5 (0.12 um) and
+across on M6 (0.288 um), each at a pitch of 4.32 um. The M6 straps are the
+partition's supply pins, which the top reaches from M7. The partition routes
+on M2 to M6, clocks from M4.
+
+Top
+---
+
+Partitions and channels
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The partitions stand on the core's south edge, 4.32 um apart, which keeps
+the specification's channel limit of 8 um. The channels carry wires only, so
+cells are blocked there. The top's PHY ports stand on the die's south edge
+straight below the partition pin that each one feeds, on the same layer, so a
+receive or transmit wire of lane K crosses only the 2.16 um margin below
+partition K.
+
+Strip behind the partitions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A 4.32 um gap of rows separates the partitions from the strip. The strip's
+height is the larger of the area that the top's own logic needs at 60% beside
+the SRAMs with a 2 um halo, and the SRAM's height with its halo and one row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Rule
+     - Last run
+   * - top's own synthesized cell area
+     -
+     - 4,254.1 um2, 5,953 flops
+   * - core width
+     - 8 partitions + 7 channels
+     - 389.664 um
+   * - strip by area
+     - ((area + 0.0729 x flops) / 0.60 + 8 SRAMs of 12.36 x 32 um) / width
+     - 28.17 um, 30.24 um on the row grid
+   * - strip by SRAM
+     - 28 + 2 x 2 um and one row, on the row grid
+     - 34.56 um
+   * - core height
+     - partition + gap + strip
+     - 125.280 um
+   * - die
+     - core + 2 x 2.16 um
+     - 393.984 x 129.600 um, 3.04 times as wide as tall
+
+Slice columns and SRAMs
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each slice column is narrower than a partition: the core's width less a
+centre column of 60 um, over eight, on the 0.432 um grid (41.040 um in the
+last run). Columns 0 to 3 are packed from the west end and columns 4 to 7
+from the east end, which leaves a centre column of 61.3 um above partitions 3
+and 4 for the centre units. SRAM K stands 4.32 um above partition K's row at
+the outer end of column K, 2.16 um in from the column's edge. Its pins are on
+one long edge on M4: SRAMs 0 to 3 are mirrored so that the pins face east,
+and SRAMs 4 to 7 face west, toward their slice and the centre. No fence holds
+a slice, since its gates carry no names of their module; its flops and gates
+follow their wires to partition K's north pins and to SRAM K.
+
+Pins and the core clock
+~~~~~~~~~~~~~~~~~~~~~~~
+
+AHB-Lite inputs, the core clock sources and ``core_rst_n``, the AHB-Lite
+outputs and the test ports stand in that order along the north edge, from 0.30
+to 0.72 of the die's width. The core clock switch and the core reset
+synchronizer (``u_core_clock``) are held in a box at the north edge between
+0.46 and 0.54 of the width, beside the core clock pins.
+
+Supply grid
+~~~~~~~~~~~
+
+The top has the partition's M1, M2, M5 and M6 grid in its strip, and M7
+straps (0.544 um at a pitch of 8.64 um) over the whole core, which are the
+top's supply pins. Over each partition the M7 straps drop onto the
+partition's M6 pins. V6 cuts stand at a pitch of 78 nm, since pdngen's own
+pitch leaves them 34 nm apart where the deck asks for 45. Each SRAM has M5
+straps at 2.16 um over its M4 supply pins, which the strip's M6 straps meet.
+The top routes on M2 to M7.
+
+Scan
+----
+
+After the floorplan every ``DFFHQN`` flop becomes ``SDFHx1`` of the same
+threshold flavor. Both store D inverted at QN, so the function is unchanged.
+Flops whose clock comes straight from a raw source clock port (the clock
+switches' enable and synchronizer flops) stay plain, and the reset
+synchronizers have no scan twin. ``SE`` joins ``scan_en``.
+
+After a first global placement the chains are stitched by location. Each
+clock tree's flops are ordered in a snake over bands of 4.32 um and cut into
+one part for each chain. A chain opens with the first half of its part of the
+core clock's tree, takes its parts of the other trees, and closes with the
+second half, because the scan ports are timed against the core clock. A
+``DLLx1`` lockup latch on the launching tree stands at each change of tree,
+and a chain never ends on a synchronizer's first stage. The last QN reaches
+``scan_out`` through a ``BUFx2``. Every ``SDFHx1`` inverts, so a chain with an
+odd number of flops delivers its data inverted; ``scan_chains.rpt`` gives the
+parity and ``scan_order.tsv`` the order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Ports
+     - Flops per chain, last run
+   * - ``rtm_lane``
+     - 4
+     - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - 967 to 969
+   * - ``amur_rtm``
+     - 8
+     - ``scan_in[39:32]``, ``scan_out[39:32]``
+     - 742 to 744
+
+Flow
+----
+
+``make`` runs both levels through placement. Each stage writes its database,
+DEF and netlist under ``build/flow/LEVEL`` and reruns only when the content of
+its inputs or settings changes, by the stamps of ``scripts/stamp.py``. The
+programs behind each step are listed in ``tools/README.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``synth-lane``, ``synth-top``
+     - ``synth/netlist.v``
+   * - ``lane-floorplan``, ``top-floorplan``
+     - ``1_floorplan.odb`` and ``.def``: core, macros, pins, taps, grid, scan flops
+   * - ``lane-place``, ``top-place``
+     - ``2_place.odb`` and ``.def``: placement, chains, repair, timing by mode, picture
+   * - ``lane-abstract``
+     - the placed partition's LEF and its Liberty view at each corner, one corner a session, from the views constraints
+   * - ``lane-check``, ``top-check``
+     - fails on a constraint that matches nothing, an open endpoint, an illegal cell or a cut supply
