@@ -38,3 +38,6 @@ amur_rtm_HELD_CELLS := u_core_clock.u_switch.u_gate_? u_core_clock.u_switch.u_me
 
 # the partition's views come with its LEF
 $(LANE_ABSTRACT)/rtm_lane.SS.lib: $(LANE_ABSTRACT)/rtm_lane.lef
+
+# repair keeps 50 ps in hand at placement for the clock tree's skew to come
+amur_rtm_SETUP_MARGIN := 50

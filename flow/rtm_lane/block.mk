@@ -25,3 +25,6 @@ rtm_lane_TOP_ROUTING_LAYER := M6
 
 # the lane clock switch as the rtl placed it
 rtm_lane_HELD_CELLS := u_clock.u_switch.u_gate_? u_clock.u_switch.u_merge u_clock.u_switch.u_bypass.u_*
+
+# repair keeps 50 ps in hand at placement for the clock tree's skew to come
+rtm_lane_SETUP_MARGIN := 50
