@@ -41,3 +41,25 @@ overflow and DRC are read from routing, which no run has reached yet.
      - not run
      - not run
      - 4,248 own cells at synthesis
+   * - :doc:`placement_margin`
+     - ``rtm_lane``
+     - placement
+     - +115.8
+     - 0
+     - +115.8
+     - 0
+     - not run
+     - not run
+     - not run
+     - 2,247 (62%)
+   * - :doc:`placement_margin`
+     - ``amur_rtm``
+     - placement
+     - +100.0
+     - 0
+     - -90.1
+     - -720.7
+     - not run
+     - not run
+     - not run
+     - 4,254 own cells at synthesis
