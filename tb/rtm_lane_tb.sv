@@ -250,6 +250,8 @@ module rtm_lane_tb;
   int          flits_since_os = 0;
   bit          misplace_request = 1'b0;
   bit          damage_hold = 1'b0;
+  int          near_misses = 0;
+  int          flits_planned = 0;
 
   function automatic logic [63:0] damage(input logic [63:0] word);
     int         symbol;
@@ -293,10 +295,44 @@ module rtm_lane_tb;
     skp_interval    = $urandom_range(skp_interval_max, skp_interval_min);
   endfunction
 
+  // an ordered-set pattern with two symbols changed, which is data at a flit boundary
+  function automatic logic [63:0] near_miss(input int combination);
+    logic [63:0] word;
+    int          first;
+    int          second;
+    int          pair;
+    case (combination / 28)
+      0:       word = SKP_WORD;
+      1:       word = SKP_END_WORD;
+      default: word = ALIGN_WORD;
+    endcase
+    pair  = combination % 28;
+    first = 0;
+    while (pair >= 7 - first) begin
+      pair  = pair - (7 - first);
+      first = first + 1;
+    end
+    second                  = first + 1 + pair;
+    word[8*first +: 8]      = ~word[8*first +: 8];
+    word[8*second +: 8]     = word[8*second +: 8] ^ 8'h5A;
+    return word;
+  endfunction
+
   function automatic void plan_flit();
     logic [63:0] plain;
+    flits_planned++;
     for (int i = 0; i < 4; i++) begin
-      if (misplace_request && (i == 2)) begin
+      if ((i == 0) && ((flits_planned % 4) == 0)) begin
+        plain = near_miss(near_misses % 84) ^ keystream(stream_state);
+        near_misses++;
+        if (item_of_data.exists(plain)) begin
+          plain = {$urandom, $urandom};
+        end
+        item_of_data[plain] = item_kind.size();
+        push_item(RX_DATA, 3'd0, plain);
+        plan.push_back(plain ^ keystream(stream_state));
+        stream_state = advance(stream_state);
+      end else if (misplace_request && (i == 2)) begin
         // an exact ALIGN inside a flit, which must cost the lane its lock
         plan.push_back(ALIGN_WORD);
         misplace_request = 1'b0;
@@ -1293,8 +1329,8 @@ module rtm_lane_tb;
     end
     note($sformatf("received %0d words (%0d data, %0d markers), %0d resumptions, %0d items skipped, %0d sent",
                    rx_words, rx_data_words, rx_markers, jumps, skipped, item_kind.size()));
-    note($sformatf("%0d strobe checks, %0d marker checks, %0d markers passed with their damaged word in rxc_data",
-                   strobe_checks, marker_checks, damaged_markers));
+    note($sformatf("%0d strobe checks, %0d marker checks, %0d markers passed with their damaged word in rxc_data, %0d near misses sent",
+                   strobe_checks, marker_checks, damaged_markers, near_misses));
     note($sformatf("transmitted %0d words, %0d dropped around resets; lock gained %0d, lost %0d, %0d realign pulses",
                    tx_words, tx_dropped, lock_rises, lock_falls, realign_pulses));
     if (errors == 0) begin
