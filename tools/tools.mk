@@ -25,3 +25,6 @@ PNR_VERSION := $(shell $(PNR_EXE) -version 2>/dev/null | head -1)
 
 # layout messages of constraints that name nothing or are dropped
 PNR_CONSTRAINT_MISMATCH := STA-0363|STA-0366|STA-0473|STA-3294|not found
+
+# equivalence of a layout netlist with the synthesized one
+EQUIV_RUN := python3 tools/equiv.py --threads 4 --wall 1800
