@@ -102,6 +102,15 @@ $$($(1)_DIR)/2_place.odb: $$($(1)_DIR)/place.stamp
 	@echo "placement: $(1)"
 	@$$($(1)_PNR_ENV) $$(call run_layout,flow/place.tcl,$$($(1)_DIR)/logs/2_place.log)
 
+# the placed netlist against the synthesized one, with the scan chains held still
+.PHONY: $(1)-equiv
+$(1)-equiv: $$($(1)_DIR)/2_place.odb
+	@echo "equivalence: $(1) 2_place"
+	@$(EQUIV_RUN) --top $(1) --golden $$($(1)_DIR)/synth/netlist.v --candidate $$($(1)_DIR)/2_place.v \
+	  --work $$($(1)_DIR)/equiv $$(foreach clock,$$($(1)_CLOCKS),--clock $$(clock)) --const scan_en=0 \
+	  --remove-output scan_out --ignore-cell TAPCELL_ASAP7_75t_R \
+	  $$(foreach lib,$$(call corner_libs,SS) $$($(1)_MACRO_LIBS),--lib $$(lib))
+
 # picture
 $$($(1)_DIR)/$(1).place.png: $$($(1)_DIR)/2_place.odb scripts/layout_picture.py
 	$(PYTHON) scripts/layout_picture.py $$($(1)_DIR)/2_place.def $$@ --lefs "$$($(1)_MACRO_LEFS)"
@@ -154,7 +163,7 @@ $(foreach block,$(BLOCKS),$(foreach mode,$(MODES),$(eval $(call mode_rules,$(blo
 $(eval $(call abstract_rules,rtm_lane,2_place))
 
 define alias_rules
-.PHONY: synth-$(2) $(2)-floorplan $(2)-place $(2)-reports $(2)-picture $(2)-abstract $(2)-check
+.PHONY: synth-$(2) $(2)-floorplan $(2)-place $(2)-reports $(2)-picture $(2)-abstract $(2)-check $(2)-equiv
 synth-$(2): $$($(1)_DIR)/synth/netlist.v
 $(2)-floorplan: $$($(1)_DIR)/1_floorplan.odb
 $(2)-place: $$($(1)_DIR)/2_place.odb $$($(1)_REPORTS) $$($(1)_DIR)/$(1).place.png
@@ -162,9 +171,11 @@ $(2)-reports: $$($(1)_REPORTS)
 $(2)-picture: $$($(1)_DIR)/$(1).place.png
 $(2)-abstract: $$($(1)_DIR)/abstract/$(1).lef
 $(2)-check: $$($(1)_CHECKS)
+$(2)-equiv: $(1)-equiv
 endef
 $(foreach block,$(BLOCKS),$(eval $(call alias_rules,$(block),$($(block)_ALIAS))))
 
 .PHONY: all check
 all: lane-place top-place
 check: lane-check top-check
+include ci.mk

@@ -41,3 +41,6 @@ $(LANE_ABSTRACT)/rtm_lane.SS.lib: $(LANE_ABSTRACT)/rtm_lane.lef
 
 # repair keeps 50 ps in hand at placement for the clock tree's skew to come
 amur_rtm_SETUP_MARGIN := 50
+
+# clock ports, for the equivalence check
+amur_rtm_CLOCKS := clk_core_a clk_core_b hclk scan_clk $(foreach lane,0 1 2 3 4 5 6 7,rx$(lane)_clk_pam4 rx$(lane)_clk_nrz)

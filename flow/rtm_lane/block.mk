@@ -28,3 +28,6 @@ rtm_lane_HELD_CELLS := u_clock.u_switch.u_gate_? u_clock.u_switch.u_merge u_cloc
 
 # repair keeps 50 ps in hand at placement for the clock tree's skew to come
 rtm_lane_SETUP_MARGIN := 50
+
+# clock ports, for the equivalence check
+rtm_lane_CLOCKS := clk_core rx_clk_pam4 rx_clk_nrz
