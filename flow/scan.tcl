@@ -89,7 +89,7 @@ proc scan_swap_flops {enable_port excluded_clocks report} {
   foreach line $excluded {
     puts $out "  $line"
   }
-  puts $out "other flops left plain [llength $untouched]"
+  puts $out "flops left plain [llength $untouched]"
   foreach line $untouched {
     puts $out "  $line"
   }
