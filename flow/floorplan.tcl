@@ -37,8 +37,9 @@ proc keep_in_box {name pattern box} {
   puts "floorplan: $members cells of $pattern kept in $box"
 }
 
-# macros and placement guides
+# macros and placement guides, then where the clock switches stand
 source $block_dir/floorplan.tcl
+source $block_dir/clock.tcl
 
 # pins by interface
 source $::env(FLOW_DIR)/pins.tcl

@@ -87,7 +87,3 @@ foreach entry $srams {
 
 # no fence holds a slice: its flops and gates follow their wires to partition K's north pins and to SRAM K,
 # and a fence would bar the centre's logic from the columns
-
-# the core clock switch and the reset synchronizer at the north edge, beside the core clock pins
-set die_width [expr {$core_width + 2 * $margin}]
-keep_in_box core_clock u_core_clock.* [list [expr {0.46 * $die_width}] [expr {$core_top - 4.32}] [expr {0.54 * $die_width}] $core_top]
