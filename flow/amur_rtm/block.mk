@@ -26,7 +26,7 @@ amur_rtm_SCAN_IN := scan_in
 amur_rtm_SCAN_OUT := scan_out
 amur_rtm_SCAN_EXCLUDED_CLOCKS := clk_core_a clk_core_b
 
-# the scan ports are timed against the core clock, so every chain ends on the tree of the core switch
+# the scan ports are timed against the core clock, so every chain opens and closes on the core switch's tree
 amur_rtm_SCAN_END_TREE := u_core_clock.u_switch.u_bypass.u_mux
 
 # the top routes to M7, over the partitions

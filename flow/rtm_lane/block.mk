@@ -17,7 +17,7 @@ rtm_lane_SCAN_IN := scan_in
 rtm_lane_SCAN_OUT := scan_out
 rtm_lane_SCAN_EXCLUDED_CLOCKS := rx_clk_pam4 rx_clk_nrz
 
-# the scan ports are timed against the core clock, so every chain ends on its tree
+# the scan ports are timed against the core clock, so every chain opens and closes on its tree
 rtm_lane_SCAN_END_TREE := clk_core
 
 # the partition routes to M6, under the top's M7
