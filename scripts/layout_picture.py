@@ -29,6 +29,8 @@ def main():
     def_text = pathlib.Path(args.def_file).read_text()
     if not args.supplies:
         def_text = re.sub(r"\nSPECIALNETS .*?END SPECIALNETS\n", "\n", def_text, flags=re.S)
+        def_text, removed = re.subn(r"\n\s*- [^;]*?\+ USE (?:POWER|GROUND)[^;]*;", "", def_text)
+        def_text = re.sub(r"\nPINS (\d+) ;", lambda match: f"\nPINS {int(match.group(1)) - removed} ;", def_text)
     drawn = tempfile.NamedTemporaryFile("w", suffix=".def", delete=False)
     drawn.write(def_text)
     drawn.close()
