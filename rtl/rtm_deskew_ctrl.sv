@@ -172,13 +172,20 @@ module rtm_deskew_ctrl
 
   assign running = aligned_state;
 
-  // alignment is confirmed by the first marker all lanes pop together; until then a mismatch only restarts
-  // the search without blame or count, because adjacent markers seen across the skew are no lane's fault
+  // alignment is confirmed by an agreed data word behind an agreed marker; until then a mismatch only
+  // restarts the search without blame or count, because markers in a run alias across the skew
+  logic marker_agreed;
+
   always_ff @(posedge clk) begin
     if (!rst_n || restart) begin
-      confirmed <= 1'b0;
-    end else if (aligned_state && arrival_agree && lane_valid[0] && (lane_kind[0] != KIND_DATA)) begin
-      confirmed <= 1'b1;
+      marker_agreed <= 1'b0;
+      confirmed     <= 1'b0;
+    end else if (aligned_state && arrival_agree && lane_valid[0]) begin
+      if (lane_kind[0] != KIND_DATA) begin
+        marker_agreed <= 1'b1;
+      end else if (marker_agreed) begin
+        confirmed <= 1'b1;
+      end
     end
   end
 

@@ -232,6 +232,7 @@ module rtm_fifo_ctrl
   logic [2:0] set_left;
   logic [2:0] idle_count;
   logic       fresh_decode;
+  logic       started;
 
   logic       item_seen;
   logic [1:0] mode_next;
@@ -291,7 +292,10 @@ module rtm_fifo_ctrl
         end
       end
       default: begin
-        if (queue_count != 6'd0) begin
+        // the first word after reset is an ALIGN, so the next receiver can descramble what follows
+        if (!started) begin
+          kind_next = TXK_ALIGN;
+        end else if (queue_count != 6'd0) begin
           queue_pop = 1'b1;
           case (head_type)
             ITEM_FLIT: begin
@@ -328,6 +332,7 @@ module rtm_fifo_ctrl
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       send_mode    <= SEND_BOUNDARY;
+      started      <= 1'b0;
       set_left     <= '0;
       idle_count   <= '0;
       read_pointer <= '0;
@@ -340,6 +345,7 @@ module rtm_fifo_ctrl
       skp_dropped  <= '0;
     end else begin
       send_mode    <= mode_next;
+      started      <= 1'b1;
       set_left     <= left_next;
       idle_count   <= idle_next;
       tx_valid     <= 1'b1;
