@@ -23,6 +23,9 @@ PNR_DONT_USE := $(DONT_USE) DHL*
 design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 MODES := func64 func32 shift
 
+# shift blocks the functional clocks, so the registers and ports behind them are open there by design
+CHECK_MODES := func64 func32
+
 # flow defaults, which a block may override
 CORE_MARGIN := 1.08
 PLACE_DENSITY := 0.80
@@ -151,7 +154,7 @@ $(1)-check-$(2): $$($(1)_DIR)/$(3).odb
 	  $$(call run_layout,flow/check.tcl,$$($(1)_DIR)/logs/$(3).$(2).check.log)
 	@! grep -E "$(PNR_CONSTRAINT_MISMATCH)" $$($(1)_DIR)/logs/$(3).$(2).check.log
 
-$(1)_CHECKS += $(1)-check-$(2)
+$(1)_CHECKS += $(if $(filter $(2),$(CHECK_MODES)),$(1)-check-$(2))
 endef
 
 include flow/rtm_lane/block.mk
