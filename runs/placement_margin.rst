@@ -52,5 +52,11 @@ The top's worst func64 path is now a scan path into a lockup latch
 (``u_slice3.txc_data[54]`` to ``scan_lockup_2_0``, +100 ps), which functional
 modes time because ``scan_en`` holds only the flops' multiplexers.
 
+A later run on updated top RTL (27,747 cells of its own, 5,957 registers)
+gave +110.8 ps in func64, again between the syndromes and the decoder
+(``u_syndrome.s0[5]`` to ``u_decode.ratio[0]``), with the same func32 misses.
+Both placed netlists prove equal to their synthesized netlists with
+``scan_en`` held low (``make lane-equiv top-equiv``).
+
 The top's func32 misses are all ``rxK_valid`` into partition K against the
 view's PAM4 arcs, as before. Clock tree, routing and hold are not run.

@@ -63,3 +63,14 @@ overflow and DRC are read from routing, which no run has reached yet.
      - not run
      - not run
      - 4,254 own cells at synthesis
+   * - :doc:`placement_margin`
+     - ``amur_rtm``
+     - placement
+     - +110.8
+     - 0
+     - -90.1
+     - -720.7
+     - not run
+     - not run
+     - not run
+     - 4,250 own cells at synthesis
