@@ -29,11 +29,9 @@ Supply grid
 -----------
 
 With a grid of their own over each partition, the M7 straps there ended at the
-partition's edge and each partition's supply was cut off from the rest::
-
-    [WARNING PSM-9098] Cut off from the main part of net VDD: 8 part(s) ...
-
-The core's M7 straps now cross the partitions, and each partition's grid only
+partition's edge, and the grid check found both supply nets in eight parts:
+the strip's grid with 2,319 cells and the SRAMs, and one part for each of
+partitions 1 to 7, whose supply pins reached nothing else. The core's M7 straps now cross the partitions, and each partition's grid only
 adds the M6 to M7 vias onto its supply pins. Both nets are whole.
 
 Scan chains
