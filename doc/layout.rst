@@ -120,13 +120,13 @@ the SRAMs with a 2 um halo, and the SRAM's height with its halo and one row.
      - Last run
    * - top's own synthesized cell area
      -
-     - 4,254.1 um2, 5,953 flops
+     - 4,250.1 um2, 5,955 flops
    * - core width
      - 8 partitions + 7 channels
      - 389.664 um
    * - strip by area
      - ((area + 0.0729 x flops) / 0.60 + 8 SRAMs of 12.36 x 32 um) / width
-     - 28.17 um, 30.24 um on the row grid
+     - 28.16 um, 30.24 um on the row grid
    * - strip by SRAM
      - 28 + 2 x 2 um and one row, on the row grid
      - 34.56 um
