@@ -284,10 +284,13 @@ register. A pop decided on the count sampled at cycle ``n`` lands at
 arriving (a SKP gap), the lane therefore needs 1 + 4 = 5 words at the
 sample, so ``DESKEW_THRESHOLD`` is 5.
 
-The earliest lane peaks at about the threshold plus the lane skew plus the
-four words in flight, and the hold after SKP_END adds at most the regenerated
-count less the SKP words the lane removed (one word). The skew tolerated at a
-depth ``D`` is therefore about ``D - 5 - 4 - 1`` words.
+A buffer that stands at the threshold when a SKP gap arrives stalls rather
+than drains, and the hold after SKP_END then keeps it from being read for up
+to the full regenerated count. The earliest lane therefore peaks at the
+threshold plus the four words in flight plus the lane skew plus the
+regenerated count. At depth ``D`` and a largest count of 7, the skew
+tolerated is ``D - 5 - 4 - 7`` words: 14 words (14 ns at 64 GT/s, 28 ns at
+32 GT/s) at the chosen depth of 30.
 
 Transmit side
 ~~~~~~~~~~~~~
@@ -377,13 +380,49 @@ are queued in arrival order. A flit is read only after its decode is done. The
 transmit side never stops while the link is up: at each flit boundary it
 sends the next ready flit, a forwarded ALIGN, or a SKP ordered set.
 
-Each received SKP ordered set is regenerated with its received count less one
-when the fill is above the target, plus one when it is below, and equal
-otherwise, never below one or above 7. The deskew read is held after each
-SKP_END for as many cycles as SKP words will be sent, so a flit that follows a
-SKP ordered set is not delayed behind the regenerated set. When no flit is
-ready at a boundary, the transmit side opens a SKP ordered set and closes it
-with SKP_END as the next item becomes ready, or after 7 SKP words.
+The deskew read is held after each SKP_END for as many cycles as SKP words
+will be sent, so a flit that follows a SKP ordered set is not delayed behind
+the regenerated set. The first held cycle is taken straight from lane 3's
+slice input register, and the FIFO control's request covers the rest. Holds
+from back-to-back SKP_END words add up. This relies on the partition taking
+exactly three cycles from the top's strobe register to the slice input
+register.
+
+Because of the hold, the FIFO itself stays near its minimum fill, and the
+clock offset accumulates in the deskew buffers instead. Each received SKP
+ordered set is therefore regenerated with:
+
+* one SKP word fewer when the fill is above ``FIFO_TARGET`` or the deskew
+  buffers have not run short since the previous SKP_END;
+* one more when the fill is below the target and the buffers have run short;
+* the same count otherwise;
+
+never fewer than one or more than 7. A received count of 0 is sent as one.
+``FIFO_TARGET`` only has an effect below about 8 beats.
+
+When nothing is queued at a flit boundary, the transmit side opens an idle
+SKP ordered set. It closes the set with SKP_END as soon as an item is queued
+or a token is arriving, or after 7 SKP words. Each idle SKP word counts as
+added. An open idle set is closed before a regenerated set starts, and the
+two are never merged. The first word after reset is an ALIGN, so a
+downstream receiver can lock before any data.
+
+A flit whose beat 0 finds all 16 slots taken, or fewer than two free queue
+entries, is dropped whole: nothing is written, no token is queued and its
+decode is ignored. Such flits are counted by ``CNT_FLITS`` only.
+
+Deskew alignment
+~~~~~~~~~~~~~~~~
+
+After a flush the deskew control starts popping only when every lane shows a
+marker at its head. Alignment is confirmed by an agreed data word following
+an agreed marker. Before that a kind mismatch only restarts the search, with
+no blame and no count, because runs of equal markers (back-to-back SKP sets
+or repeated ALIGN words) can alias across the skew. Once confirmed, a kind
+mismatch, an overflow, a lane out of lock or a lane in reset is a deskew
+error: every buffer is flushed, the error is counted once per event, and on
+a kind mismatch the lanes in the minority (more than four agree) are blamed
+and drop lock. STATUS bit 8 reports confirmed alignment.
 
 Clocks and modes
 ----------------
