@@ -20,7 +20,7 @@ def read_beats(path):
 
 def test_committed_cases_are_current(tmp_path):
     gen_cases.generate(tmp_path)
-    committed = sorted(path.name for path in gen_cases.CASES.iterdir())
+    committed = sorted(path.name for path in gen_cases.CASES.iterdir() if path.is_file())
     generated = sorted(path.name for path in tmp_path.iterdir())
     assert committed == generated
     match, mismatch, errors = filecmp.cmpfiles(gen_cases.CASES, tmp_path, generated, shallow=False)
