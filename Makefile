@@ -182,3 +182,4 @@ $(foreach block,$(BLOCKS),$(eval $(call alias_rules,$(block),$($(block)_ALIAS)))
 all: lane-place top-place
 check: lane-check top-check
 include ci.mk
+include sims.mk
