@@ -55,11 +55,17 @@ module rtm_aligner
     end
   end
 
+  // the window is compared only once its low half holds a received word, so leftover data from before a
+  // reset can never be taken for an ALIGN
+  logic primed;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      primed      <= 1'b0;
       match_valid <= 1'b0;
     end else begin
-      match_valid <= word_valid;
+      primed      <= primed || word_valid;
+      match_valid <= word_valid && primed;
     end
   end
 
