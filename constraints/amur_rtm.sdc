@@ -84,6 +84,21 @@ foreach lane $lanes {
   set_input_delay {*}$outside -min 0 $rx_inputs
 }
 
+# receive PHY, the partition's checks on the deselected receive clock
+if {$functional} {
+  set deselected_clock [dict get {func64 rx_clk_nrz func32 rx_clk_pam4} $mode]
+  foreach lane $lanes {
+    set partition [get_cells u_lane$lane]
+    # the partition's view checks receive data against both receive clocks, but its lane switch passes only the
+    # mode's own to the input registers, so the other clock's checks stand for no path in this mode
+    set_disable_timing -from $deselected_clock -to rx_valid $partition
+    for {set bit 0} {$bit < 64} {incr bit} {
+      # as for rx_valid, the deselected clock's checks on each data bit stand for no path in this mode
+      set_disable_timing -from $deselected_clock -to "rx_data\[$bit\]" $partition
+    }
+  }
+}
+
 # transmit PHY, against the mode's core source
 set core_clock [dict get {func64 clk_core_a func32 clk_core_b shift scan_clk} $mode]
 set core_period [dict get {func64 1000 func32 2000 shift 10000} $mode]
@@ -124,6 +139,16 @@ set lane_resets [get_pins {u_lane*/rx_rst_n}]
 set_max_delay -ignore_clock_latency 500 -to $lane_resets
 # a reset into a synchronizer takes no hold check
 set_false_path -hold -to $lane_resets
+
+if {$functional} {
+  foreach lane $lanes {
+    set lane_reset [get_ports rx${lane}_rst_n]
+    # the reset feeds only its partition's synchronizer, so it counts from the lane's receive clocks to give the layout
+    # flow a clocked arrival there; its bound above replaces the setup check, and hold stays cut
+    set_input_delay {*}[at_mean_arrival rx${lane}_clk_pam4] 0 $lane_reset
+    set_input_delay {*}[at_mean_arrival rx${lane}_clk_nrz] -add_delay 0 $lane_reset
+  }
+}
 
 # crossings between the bus clock and the core clock
 if {$functional} {

@@ -120,6 +120,13 @@ if {$functional} {
   # synchronizer first stages take no hold check
   set_false_path -hold -from [get_clocks clk_core] -to $core_to_rx
 
+  # lane clock switch: rate select into both sides' synchronizers
+  set rate_select [get_ports lane_rate]
+  # the rate select feeds only these first stages, so it counts from both receive clocks to give the layout flow a
+  # clocked arrival there; its bound above replaces the setup check, and hold stays cut
+  set_input_delay {*}[at_mean_arrival rx_clk_pam4] 0 $rate_select
+  set_input_delay {*}[at_mean_arrival rx_clk_nrz] -add_delay 0 $rate_select
+
   # lane clock switch: each side's enable into the other side's synchronizer
   set enable_in_nrz [get_pins {u_clock.u_switch.u_sync_b.stage1*/D}]
   set enable_in_pam4 [get_pins {u_clock.u_switch.u_sync_a.stage1*/D}]

@@ -151,8 +151,35 @@ a clock. They stay out of the scan chains.
 The ``views`` mode defines both receive clocks and ``clk_core`` at 1000 ps and
 holds neither the switch enables nor ``test_mode``, so every receive register
 sees all three clocks. The partition's timing views then carry arcs for every
-top-level mode. It leaves out the input drivers, because the timing model would
+top-level mode: receive data against ``rx_clk_pam4``, ``rx_clk_nrz`` and
+``clk_core`` (the scan clock in ``shift``), and the scan ports against
+``clk_core``. It leaves out the input drivers, because the timing model would
 add a driver's delay to every arc.
+
+Receive clocks at the top
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both receive clocks of a lane toggle in every functional mode, and the lane's
+clock switch inside the partition passes exactly one of them to the receive
+registers. The top sees the partition only through its timing view, which has
+no case analysis, so without more constraints ``rxK_data`` on
+``rxK_clk_nrz`` would be checked against the PAM4 arcs in ``func32`` (and PAM4
+data against the NRZ arcs in ``func64``). Those checks stand for no path in
+the layout, and they failed ``func32`` by 90 ps at placement.
+
+Each functional mode therefore disables, on every partition instance, the
+view's check arcs from the deselected receive clock (``rx_clk_nrz`` in
+``func64``, ``rx_clk_pam4`` in ``func32``) to ``rx_valid`` and each bit of
+``rx_data``. This is the top's counterpart of the partition's case analysis on
+the switch enables. The arcs of ``lane_rate`` stay, because both sides'
+synchronizers in the switch run on the raw receive clocks in every mode.
+
+Clock groups between ``rxK_clk_pam4`` and ``rxK_clk_nrz`` would cut the same
+checks, but sign-off counts the cut paths as crossings without a bound,
+because the switch that makes the clocks exclusive is hidden in the view. A
+view per mode would need no exception, but sign-off takes one Liberty view
+per corner for a hardened block, and every functional mode must define both
+receive clocks.
 
 Port budgets
 ------------
@@ -251,6 +278,13 @@ inside. Each exception names the clock it starts from and the synchronizer
 first stages or held registers it ends at, so paths inside one clock keep
 their setup and hold checks. No clock groups and no full false paths are used.
 
+Two asynchronous inputs feed nothing but a synchronizer: ``lane_rate`` in the
+partition and ``rxK_rst_n`` at the top. The layout flow's check counts such an
+endpoint as unconstrained unless some arrival there is clocked, whatever bound
+it has. In the functional modes each of these inputs therefore gets an input
+delay of 0 against both receive clocks of its lane. The bound still replaces
+the setup check and hold stays cut, so the delay changes no figure.
+
 .. list-table::
    :header-rows: 1
 
@@ -298,6 +332,11 @@ their setup and hold checks. No clock groups and no full false paths are used.
      - ``u_laneK/rx_rst_n``
      - 500
      - reset synchronizer inside the partition
+   * - top
+     - the deselected receive clock's pin of ``u_laneK``
+     - ``u_laneK/rx_valid``, ``u_laneK/rx_data``
+     - arc disabled
+     - the lane's clock switch passes only the mode's receive clock
    * - top
      - ``hclk``
      - ``u_laneK/cfg_enable``, ``u_laneK/lane_rate``
