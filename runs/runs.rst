@@ -74,3 +74,25 @@ overflow and DRC are read from routing, which no run has reached yet.
      - not run
      - not run
      - 4,250 own cells at synthesis
+   * - :doc:`placement_constraints`
+     - ``rtm_lane``
+     - placement
+     - +115.8
+     - 0
+     - +115.8
+     - 0
+     - not run
+     - not run
+     - not run
+     - 2,247 (62%)
+   * - :doc:`placement_constraints`
+     - ``amur_rtm``
+     - placement
+     - +115.2
+     - 0
+     - +116.5
+     - 0
+     - not run
+     - not run
+     - not run
+     - 4,247 own cells at synthesis
