@@ -11,9 +11,8 @@ module amur_rtm_tb;
   localparam int WARMUP     = 32;
   localparam int SCAN_WIDTH = rtm_pkg::SCAN_CHAINS;
 
-  // The earliest lane peaks at the threshold plus the skew plus four words in flight around the strobe loop,
-  // and the hold after SKP_END adds one word, so a buffer of DESKEW_DEPTH takes this much skew.
-  localparam int SKEW_LIMIT = rtm_pkg::DESKEW_DEPTH - rtm_pkg::DESKEW_THRESHOLD - 4 - 1;
+  // skew tolerated by the specification: threshold, four words in flight and a hold of up to 7 SKP words
+  localparam int SKEW_LIMIT = rtm_pkg::DESKEW_DEPTH - rtm_pkg::DESKEW_THRESHOLD - 4 - rtm_pkg::SKP_COUNT_MAX;
 
 
   localparam int WORD_DATA    = 0;
