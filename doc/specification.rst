@@ -24,15 +24,30 @@ Levels
    * - Level
      - Module
      - Instances
-     - Planned cells
+     - Cells at first synthesis
    * - Lane partition, hardened once
      - ``rtm_lane``
      - ``u_lane0`` to ``u_lane7``
-     - 10,000 to 14,000 (corrected after trial synthesis)
+     - 10,978, of which 3,884 registers
    * - Top
      - ``amur_rtm``
      - none
-     - about 32,000 (corrected after trial synthesis)
+     - 27,747 of its own, of which 5,957 registers
+
+Sizes
+~~~~~
+
+The requirements estimated about 20,000 cells a partition and 18,000 at the
+top, 178,000 in all. Trial synthesis with the deskew depth at 24 gave 10,345
+cells a partition and 27,761 at the top. The deskew depth is the one sizing
+parameter, and each entry costs about 100 cells a partition, so the top of
+its range, 30, comes nearest the estimate: 8 x 10,978 + 27,747 = 115,571
+cells, 35% below it. The partition's receive path is smaller than first
+estimated (the crossing FIFO and deskew buffer are the only wide stores), and
+the top is larger because of the 512-bit CRC network and the class partials.
+The planned sizes are corrected to these figures. The design is neither padded
+nor cut to meet the estimate. Counts exclude the clock tree and the buffers
+added by placement and routing.
 
 The eight SRAMs are the kit's ``fakeregfile_64x64`` (64 words of 64 bits, one
 read port and one write port, 8.36 x 28 um). Each stands behind
