@@ -14,6 +14,9 @@ SRAM := fakeregfile_64x64
 SRAM_LIB := $(LIB_DIR)/$(SRAM).lib
 SRAM_LEF := $(PLATFORM)/lef/$(SRAM).lef
 
+# the kit's SRAM view has no layout
+GDS_ALLOW_EMPTY := fakeregfile_.*
+
 # never used: the platform's small cells and flops without a scan twin
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ*
 SYNTH_DONT_USE := $(DONT_USE) SDF* DHL* DLL*
@@ -34,10 +37,18 @@ SCAN_BAND := 4.32
 SCAN_FIRST := 0
 PIN_LAYER_H := M4
 PIN_LAYER_V := M5
+PICTURE_WIDTH := 400
 CORNERS := SS
+
+# behind the tree every mode is timed at the slow and fast corners
+LATE_CORNERS := SS FF
+CTS_SETUP_MARGIN := 20
+HOLD_MARGIN := 6
+ROUTE_SLACK_FLOOR := 50
 
 # constraints by level and mode
 sdc = constraints/$(1).$(2).sdc
+sdc_files = $(wildcard constraints/$(1).sdc) $(foreach mode,$(MODES),$(call sdc,$(1),$(mode)))
 setting = $(if $($(1)_$(2)),$($(1)_$(2)),$($(2)))
 
 FLOW_COMMON := flow/setup.tcl flow/scan.tcl flow/pins.tcl
@@ -58,7 +69,7 @@ $(1)_SYNTH_ENV := DESIGN=$(1) SYNTH_DIR=$$($(1)_DIR)/synth SYNTH_THREADS=$(SYNTH
 
 $(1)_PNR_ENV := DESIGN=$(1) FLOW_DIR=flow RESULT_DIR=$$($(1)_DIR) PNR_THREADS=$(PNR_THREADS) \
   PNR_HOOK_DIR=$(PNR_HOOK_DIR) CORNERS="$(CORNERS)" MACRO_LEFS="$$($(1)_MACRO_LEFS)" \
-  MACRO_LIBS="$$($(1)_MACRO_LIBS)" TYPICAL_ONLY_MACROS="$$($(1)_TYPICAL_ONLY_MACROS)" \
+  MACRO_LIBS="$$(or $$($(1)_PNR_MACRO_LIBS),$$($(1)_MACRO_LIBS))" TYPICAL_ONLY_MACROS="$$($(1)_TYPICAL_ONLY_MACROS)" \
   PNR_DONT_USE="$(PNR_DONT_USE)" NETLIST=$$($(1)_DIR)/synth/netlist.v SDC=$$($(1)_SDC) \
   CORE_MARGIN=$$(call setting,$(1),CORE_MARGIN) PIN_LAYER_H=$(PIN_LAYER_H) PIN_LAYER_V=$(PIN_LAYER_V) \
   SCAN_ENABLE=scan_en SCAN_EXCLUDED_CLOCKS="$$($(1)_SCAN_EXCLUDED_CLOCKS)" \
@@ -67,6 +78,9 @@ $(1)_PNR_ENV := DESIGN=$(1) FLOW_DIR=flow RESULT_DIR=$$($(1)_DIR) PNR_THREADS=$(
   SCAN_BAND=$(SCAN_BAND) PLACE_DENSITY=$$(call setting,$(1),PLACE_DENSITY) \
   SETUP_MARGIN=$$(call setting,$(1),SETUP_MARGIN) TOP_ROUTING_LAYER=$$($(1)_TOP_ROUTING_LAYER) \
   HELD_CELLS="$$($(1)_HELD_CELLS)"
+$(1)_LATE_ENV := CORNERS="$(LATE_CORNERS)" MODES="$(MODES)" SDC_PATTERN=$$(call sdc,$(1),MODE) \
+  CTS_SETUP_MARGIN=$$(call setting,$(1),CTS_SETUP_MARGIN) HOLD_MARGIN=$$(call setting,$(1),HOLD_MARGIN) \
+  ROUTE_SLACK_FLOOR=$$(call setting,$(1),ROUTE_SLACK_FLOOR) CLOCK_ROOTS="$$($(1)_CLOCK_ROOTS)"
 
 # synthesis
 $$($(1)_DIR)/synth.stamp: FORCE $$($(1)_MACRO_LIBS)
@@ -88,7 +102,7 @@ $$($(1)_DIR)/core.tcl: $$($(1)_DIR)/synth/netlist.v $$($(1)_CORE_INPUTS)
 # floorplan, pins, taps, grid and scan swap
 $$($(1)_DIR)/floorplan.stamp: FORCE $$($(1)_DIR)/synth/netlist.v $$($(1)_DIR)/core.tcl $$($(1)_MACRO_LEFS)
 	@$$(STAMP) $$@ $$($(1)_DIR)/synth/netlist.v $$($(1)_DIR)/core.tcl $$($(1)_SDC) \
-	  $(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl $$(wildcard flow/$(1)/*.tcl) $(PNR_TOOL_FILES) \
+	  $(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl $$(filter-out flow/$(1)/cts.tcl,$$(wildcard flow/$(1)/*.tcl)) $(PNR_TOOL_FILES) \
 	  $$($(1)_MACRO_LEFS) --set '$$($(1)_PNR_ENV)' --set '$(PNR_VERSION)'
 
 $$($(1)_DIR)/1_floorplan.odb: $$($(1)_DIR)/floorplan.stamp
@@ -105,6 +119,41 @@ $$($(1)_DIR)/2_place.odb: $$($(1)_DIR)/place.stamp
 	@echo "placement: $(1)"
 	@$$($(1)_PNR_ENV) $$(call run_layout,flow/place.tcl,$$($(1)_DIR)/logs/2_place.log)
 
+# clock trees, then setup and hold repair in every mode and corner
+$$($(1)_DIR)/cts.stamp: FORCE $$($(1)_DIR)/2_place.odb $$($(1)_LATE_INPUTS)
+	@$$(STAMP) $$@ $$($(1)_DIR)/2_place.odb $$($(1)_LATE_INPUTS) $$(call sdc_files,$(1)) $(FLOW_COMMON) flow/cts.tcl \
+	  $$(wildcard flow/$(1)/cts.tcl) $(PNR_TOOL_FILES) --set '$$($(1)_PNR_ENV) $$($(1)_LATE_ENV)' --set '$(PNR_VERSION)'
+
+$$($(1)_DIR)/3_cts.odb: $$($(1)_DIR)/cts.stamp
+	@echo "clock tree: $(1)"
+	@$$($(1)_PNR_ENV) $$($(1)_LATE_ENV) $$(call run_layout,flow/cts.tcl,$$($(1)_DIR)/logs/3_cts.log)
+
+# global route, judged before the detailed route
+$$($(1)_DIR)/route.stamp: FORCE $$($(1)_DIR)/3_cts.odb $$($(1)_LATE_INPUTS)
+	@$$(STAMP) $$@ $$($(1)_DIR)/3_cts.odb $$($(1)_LATE_INPUTS) $$(call sdc_files,$(1)) flow/setup.tcl flow/route.tcl \
+	  $(PNR_TOOL_FILES) --set '$$($(1)_PNR_ENV) $$($(1)_LATE_ENV)' --set '$(PNR_VERSION)'
+
+$$($(1)_DIR)/4_route.odb: $$($(1)_DIR)/route.stamp
+	@echo "routing: $(1)"
+	@$$($(1)_PNR_ENV) $$($(1)_LATE_ENV) $$(call run_layout,flow/route.tcl,$$($(1)_DIR)/logs/4_route.log)
+
+# fill and the final database, DEF, netlist and parasitics
+$$($(1)_DIR)/final.stamp: FORCE $$($(1)_DIR)/4_route.odb $$($(1)_LATE_INPUTS)
+	@$$(STAMP) $$@ $$($(1)_DIR)/4_route.odb $$($(1)_LATE_INPUTS) $$(call sdc_files,$(1)) flow/setup.tcl flow/finish.tcl \
+	  $(PNR_TOOL_FILES) --set '$$($(1)_PNR_ENV) $$($(1)_LATE_ENV)' --set '$(PNR_VERSION)'
+
+$$($(1)_DIR)/final.odb: $$($(1)_DIR)/final.stamp
+	@echo "finish: $(1)"
+	@$$($(1)_PNR_ENV) $$($(1)_LATE_ENV) $$(call run_layout,flow/finish.tcl,$$($(1)_DIR)/logs/5_final.log)
+
+# the layout's GDS with the kit's cells and the level's blocks as instances
+$$($(1)_DIR)/final.gds: $$($(1)_DIR)/final.odb scripts/gds_merge.py $$($(1)_GDS)
+	@echo "gds: $(1)"
+	$(PYTHON) scripts/gds_merge.py $$($(1)_DIR)/final.def $$@ --lefs "$$($(1)_MACRO_LEFS)" \
+	  --gds "$$($(1)_GDS)" --allow-empty '$(GDS_ALLOW_EMPTY)' > $$($(1)_DIR)/logs/6_gds.log 2>&1 \
+	  || { tail -20 $$($(1)_DIR)/logs/6_gds.log; exit 1; }
+	@tail -3 $$($(1)_DIR)/logs/6_gds.log
+
 # the placed netlist against the synthesized one, with the scan chains held still
 .PHONY: $(1)-equiv
 $(1)-equiv: $$($(1)_DIR)/2_place.odb
@@ -114,15 +163,21 @@ $(1)-equiv: $$($(1)_DIR)/2_place.odb
 	  --remove-output scan_out --ignore-cell TAPCELL_ASAP7_75t_R \
 	  $$(foreach lib,$$(call corner_libs,SS) $$($(1)_MACRO_LIBS),--lib $$(lib))
 
-# picture
+# pictures
 $$($(1)_DIR)/$(1).place.png: $$($(1)_DIR)/2_place.odb scripts/layout_picture.py
 	$(PYTHON) scripts/layout_picture.py $$($(1)_DIR)/2_place.def $$@ --lefs "$$($(1)_MACRO_LEFS)"
+
+# the routed level's picture for the documents, kept small
+doc/$(1).png: $$($(1)_DIR)/final.odb scripts/layout_picture.py
+	$(PYTHON) scripts/layout_picture.py $$($(1)_DIR)/final.def $$@ --lefs "$$($(1)_MACRO_LEFS)" \
+	  --width $$(call setting,$(1),PICTURE_WIDTH) --colors 32
 endef
 
 # a partition's abstract, one corner a session, so that no view takes another corner's delays
 define abstract_rules
 $$($(1)_DIR)/abstract.stamp: FORCE $$($(1)_DIR)/$(2).odb
-	@$$(STAMP) $$@ $$($(1)_DIR)/$(2).odb $$(call sdc,$(1),views) flow/abstract.tcl flow/setup.tcl $(PNR_TOOL_FILES)
+	@$$(STAMP) $$@ $$($(1)_DIR)/$(2).odb $$(wildcard constraints/$(1).sdc) $$(call sdc,$(1),views) flow/abstract.tcl \
+	  flow/setup.tcl $(PNR_TOOL_FILES)
 
 $$($(1)_DIR)/abstract/$(1).lef: $$($(1)_DIR)/abstract.stamp
 	@echo "abstract: $(1) $(2)"
@@ -135,18 +190,23 @@ $$($(1)_DIR)/abstract/$(1).lef: $$($(1)_DIR)/abstract.stamp
 endef
 
 define mode_rules
+$(1)_STAGE_ENV_$(3) := $(if $(filter 2_place,$(3)),,$$($(1)_LATE_ENV))
+
 $$($(1)_DIR)/reports/$(3).$(2).stamp: FORCE $$($(1)_DIR)/$(3).odb
-	@$$(STAMP) $$@ $$($(1)_DIR)/$(3).odb $$(call sdc,$(1),$(2)) flow/report.tcl flow/setup.tcl $(PNR_TOOL_FILES)
+	@$$(STAMP) $$@ $$($(1)_DIR)/$(3).odb $$(call sdc_files,$(1)) flow/report.tcl flow/setup.tcl $(PNR_TOOL_FILES) \
+	  --set '$$($(1)_STAGE_ENV_$(3))'
 
 $$($(1)_DIR)/reports/$(3).$(2).wns.rpt: $$($(1)_DIR)/reports/$(3).$(2).stamp
 	@echo "timing: $(1) $(3) $(2)"
-	@$$($(1)_PNR_ENV) STAGE=$(3) MODE=$(2) SDC=$$(call sdc,$(1),$(2)) \
+	@$$($(1)_PNR_ENV) $$($(1)_STAGE_ENV_$(3)) STAGE=$(3) MODE=$(2) SDC=$$(call sdc,$(1),$(2)) \
 	  $$(call run_layout,flow/report.tcl,$$($(1)_DIR)/logs/$(3).$(2).log)
 	@cat $$@ $$($(1)_DIR)/reports/$(3).$(2).tns.rpt
 
-$(1)_REPORTS += $$($(1)_DIR)/reports/$(3).$(2).wns.rpt
+$(1)_REPORTS_$(3) += $$($(1)_DIR)/reports/$(3).$(2).wns.rpt
+endef
 
 # constraints that match nothing, open endpoints, illegal cells and cut supplies fail the flow
+define check_rules
 .PHONY: $(1)-check-$(2)
 $(1)-check-$(2): $$($(1)_DIR)/$(3).odb
 	@echo "check: $(1) $(3) $(2)"
@@ -161,16 +221,23 @@ include flow/rtm_lane/block.mk
 include flow/amur_rtm/block.mk
 
 $(foreach block,$(BLOCKS),$(eval $(call block_rules,$(block))))
-$(foreach block,$(BLOCKS),$(foreach mode,$(MODES),$(eval $(call mode_rules,$(block),$(mode),2_place))))
+REPORT_STAGES := 2_place 3_cts 4_route final
+$(foreach block,$(BLOCKS),$(foreach stage,$(REPORT_STAGES),$(foreach mode,$(MODES),$(eval $(call mode_rules,$(block),$(mode),$(stage))))))
+$(foreach block,$(BLOCKS),$(foreach mode,$(MODES),$(eval $(call check_rules,$(block),$(mode),2_place))))
 
-$(eval $(call abstract_rules,rtm_lane,2_place))
+$(eval $(call abstract_rules,rtm_lane,final))
 
 define alias_rules
-.PHONY: synth-$(2) $(2)-floorplan $(2)-place $(2)-reports $(2)-picture $(2)-abstract $(2)-check $(2)-equiv
+.PHONY: synth-$(2) $(2)-floorplan $(2)-place $(2)-cts $(2)-route $(2)-final $(2)-gds $(2)-reports $(2)-picture
+.PHONY: $(2)-abstract $(2)-check $(2)-equiv
 synth-$(2): $$($(1)_DIR)/synth/netlist.v
 $(2)-floorplan: $$($(1)_DIR)/1_floorplan.odb
-$(2)-place: $$($(1)_DIR)/2_place.odb $$($(1)_REPORTS) $$($(1)_DIR)/$(1).place.png
-$(2)-reports: $$($(1)_REPORTS)
+$(2)-place: $$($(1)_DIR)/2_place.odb $$($(1)_REPORTS_2_place) $$($(1)_DIR)/$(1).place.png
+$(2)-cts: $$($(1)_DIR)/3_cts.odb $$($(1)_REPORTS_3_cts)
+$(2)-route: $$($(1)_DIR)/4_route.odb $$($(1)_REPORTS_4_route)
+$(2)-final: $$($(1)_DIR)/final.odb $$($(1)_REPORTS_final) $$($(1)_DIR)/final.gds doc/$(1).png
+$(2)-gds: $$($(1)_DIR)/final.gds
+$(2)-reports: $$($(1)_REPORTS_2_place)
 $(2)-picture: $$($(1)_DIR)/$(1).place.png
 $(2)-abstract: $$($(1)_DIR)/abstract/$(1).lef
 $(2)-check: $$($(1)_CHECKS)
@@ -179,7 +246,7 @@ endef
 $(foreach block,$(BLOCKS),$(eval $(call alias_rules,$(block),$($(block)_ALIAS))))
 
 .PHONY: all check
-all: lane-place top-place
+all: lane-final lane-abstract top-final
 check: lane-check top-check
 include ci.mk
 include sims.mk

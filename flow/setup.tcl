@@ -31,20 +31,28 @@ proc corner_libraries {corner} {
   return $files
 }
 
-set corners $::env(CORNERS)
-if {[llength $corners] > 1} {
-  define_corners {*}[string tolower $corners]
-}
-foreach corner $corners {
-  set corner_option {}
-  if {[llength $corners] > 1} {
-    set corner_option [list -corner [string tolower $corner]]
-  }
-  foreach lib [corner_libraries $corner] {
-    read_liberty {*}$corner_option $lib
-  }
+# a macro's Liberty may name its corner, as in NAME.CORNER.lib
+proc macro_libraries {corner} {
+  set files {}
   foreach lib $::env(MACRO_LIBS) {
-    read_liberty {*}$corner_option $lib
+    lappend files [string map [list CORNER $corner] $lib]
+  }
+  return $files
+}
+
+# every corner's libraries; scenes pick them by corner. The first corner is read last, because a session
+# without scenes takes its delays from the last library read.
+set corners $::env(CORNERS)
+set macro_files_read {}
+foreach corner [lreverse $corners] {
+  foreach lib [corner_libraries $corner] {
+    read_liberty $lib
+  }
+  foreach lib [macro_libraries $corner] {
+    if {[lsearch -exact $macro_files_read $lib] < 0} {
+      read_liberty $lib
+      lappend macro_files_read $lib
+    }
   }
 }
 
@@ -56,12 +64,35 @@ proc read_constraints {sdc} {
   global platform
   read_sdc $sdc
   source $platform/setRC.tcl
+  typical_only_derates
+  set_dont_use $::env(PNR_DONT_USE)
+}
 
-  # the kit's typical-only SRAM view gets a 10% derate at every corner
+# the kit's typical-only SRAM view gets a 10% derate at every corner
+proc typical_only_derates {} {
   foreach macro $::env(TYPICAL_ONLY_MACROS) {
     set_timing_derate -cell_delay -late 1.10 [get_lib_cells */$macro]
     set_timing_derate -cell_delay -early 0.90 [get_lib_cells */$macro]
   }
+}
+
+# each mode from its own constraints, timed at every corner as a scene of its own;
+# the first mode takes the place of the constraints read before
+proc read_modes {pattern modes} {
+  global platform corners
+  foreach mode $modes {
+    read_sdc -mode $mode [string map [list MODE $mode] $pattern]
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+    typical_only_derates
+  }
+  foreach mode $modes {
+    foreach corner $corners {
+      define_scene ${mode}_$corner -mode $mode -liberty [concat [corner_libraries $corner] [macro_libraries $corner]]
+    }
+  }
+  set_mode [lindex $modes 0]
+  source $platform/setRC.tcl
   set_dont_use $::env(PNR_DONT_USE)
 }
 

@@ -19,6 +19,7 @@ def main():
     parser.add_argument("--lefs", default="", help="macro and block LEFs, space separated")
     parser.add_argument("--supplies", action="store_true", help="draw the power grid over the cells")
     parser.add_argument("--width", type=int, default=1600, help="pixels across the die")
+    parser.add_argument("--colors", type=int, default=0, help="quantize to this many colours, for a small file")
     args = parser.parse_args()
 
     lefs = [PLATFORM / "lef" / "asap7_tech_1x_201209.lef"]
@@ -57,6 +58,8 @@ def main():
     if result.returncode != 0 or not pathlib.Path(args.png).is_file():
         sys.stderr.write(result.stdout[-3000:] + result.stderr[-3000:])
         sys.exit("layout_picture: no image written")
+    if args.colors:
+        subprocess.run(["convert", args.png, "-colors", str(args.colors), f"PNG8:{args.png}"], check=True, timeout=300)
     print(f"layout_picture: {args.png}")
 
 

@@ -6,6 +6,11 @@ amur_rtm_DESIGN_JSON := design.json
 LANE_ABSTRACT := $(BUILD)/rtm_lane/abstract
 amur_rtm_MACRO_LEFS := $(LANE_ABSTRACT)/rtm_lane.lef $(SRAM_LEF)
 amur_rtm_MACRO_LIBS := $(LANE_ABSTRACT)/rtm_lane.SS.lib $(SRAM_LIB)
+
+# layout reads the partition's view of each corner that it times, the GDS merge its routed layout
+amur_rtm_PNR_MACRO_LIBS := $(LANE_ABSTRACT)/rtm_lane.CORNER.lib $(SRAM_LIB)
+amur_rtm_LATE_INPUTS := $(foreach corner,$(LATE_CORNERS),$(LANE_ABSTRACT)/rtm_lane.$(corner).lib)
+amur_rtm_GDS := $(BUILD)/rtm_lane/final.gds
 amur_rtm_TYPICAL_ONLY_MACROS := $(SRAM)
 amur_rtm_CORE_MARGIN := 2.16
 
@@ -37,7 +42,13 @@ amur_rtm_HELD_CELLS := u_core_clock.u_switch.u_gate_? u_core_clock.u_switch.u_me
   u_core_clock.u_switch.u_bypass.u_* u_core_clock.u_bus_bypass.u_*
 
 # the partition's views come with its LEF
-$(LANE_ABSTRACT)/rtm_lane.SS.lib: $(LANE_ABSTRACT)/rtm_lane.lef
+$(LANE_ABSTRACT)/rtm_lane.SS.lib $(LANE_ABSTRACT)/rtm_lane.TT.lib $(LANE_ABSTRACT)/rtm_lane.FF.lib: $(LANE_ABSTRACT)/rtm_lane.lef
+
+# insertion delay counts from the core switch's output and from the bus clock's scan bypass
+amur_rtm_CLOCK_ROOTS := u_core_clock.u_switch.u_bypass.u_mux/Y u_core_clock.u_bus_bypass.u_mux/Y
+
+# the die is three times as wide as tall
+amur_rtm_PICTURE_WIDTH := 800
 
 # repair keeps 50 ps in hand at placement for the clock tree's skew to come
 amur_rtm_SETUP_MARGIN := 50

@@ -26,6 +26,9 @@ rtm_lane_TOP_ROUTING_LAYER := M6
 # the lane clock switch as the rtl placed it
 rtm_lane_HELD_CELLS := u_clock.u_switch.u_gate_? u_clock.u_switch.u_merge u_clock.u_switch.u_bypass.u_*
 
+# insertion delay counts from the core clock port and from the lane clock switch's output
+rtm_lane_CLOCK_ROOTS := clk_core u_clock.u_switch.u_bypass.u_mux/Y
+
 # repair keeps 50 ps in hand at placement for the clock tree's skew to come
 rtm_lane_SETUP_MARGIN := 50
 

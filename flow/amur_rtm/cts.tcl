@@ -1,0 +1,59 @@
+# Both scan bypasses stay off the trees, which they feed only in shift. The SRAMs' clock pins stay off too,
+# or the builder puts them on a macro tree of their own, clocked well before the registers.
+set switch_flops [detach_switch_flops u_core_clock.u_switch]
+set bypasses [detach_clock_pins {u_core_clock.u_switch.u_bypass.u_mux/B1 u_core_clock.u_bus_bypass.u_mux/B1}]
+set sram_clocks [detach_clock_pins {u_ram?.u_macro/rclk u_ram?.u_macro/wclk}]
+
+# each receive clock runs from its port straight up to the partition pin above it, so it gets no tree here
+set_cts_config -skip_nets [get_nets {rx?_clk_pam4 rx?_clk_nrz}]
+
+# core tree from the core switch's output to the top's registers and each partition's clk_core,
+# which the builder meets at the latency of the partition's view
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list $clock_buffers {*}$::clock_tree_options
+
+rejoin_switch_flops u_core_clock.u_switch $switch_flops
+foreach {iterm net} $bypasses {
+  attach_clock_pin $iterm $net
+}
+
+# each SRAM clock pin on the nearest leaf of the core tree, so it is clocked with the registers beside it
+set block [ord::get_db_block]
+set leaves {}
+set nets [list [[$block findITerm u_core_clock.u_switch.u_bypass.u_mux/Y] getNet]]
+while {[llength $nets] > 0} {
+  set nets [lassign $nets net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^BUF} $master]} {
+      lappend nets [[$inst findITerm Y] getNet]
+    } elseif {[regexp {^SDF} $master] && [lsearch -exact $leaves $net] < 0} {
+      lappend leaves $net
+    }
+  }
+}
+puts "cts: [llength $leaves] leaf nets of the core tree"
+foreach {iterm net} $sram_clocks {
+  set pin_box [$iterm getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    foreach driver [$leaf getITerms] {
+      if {[$driver isOutputSignal]} {
+        lassign [instance_center [$driver getInst]] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $leaf
+          set best_distance $distance
+        }
+      }
+    }
+  }
+  attach_clock_pin $iterm $best
+  puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um away"
+}
