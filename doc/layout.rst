@@ -12,6 +12,11 @@ and the flow derives it again on each run (``scripts/core_size.py``).
 Lane partition
 --------------
 
+.. figure:: rtm_lane.png
+   :width: 200
+
+   The routed partition, drawn by ``make lane-final`` (``scripts/layout_picture.py``).
+
 Core
 ~~~~
 
@@ -91,6 +96,51 @@ Rails on M1 and M2 follow the rows. Straps run upright on M5 (0.12 um) and
 across on M6 (0.288 um), each at a pitch of 4.32 um. The M6 straps are the
 partition's supply pins, which the top reaches from M7. The partition routes
 on M2 to M6, clocks from M4.
+
+Clock trees
+~~~~~~~~~~~
+
+The core tree runs from the ``clk_core`` port to every core register and
+clock gate. The lane tree runs from the lane switch's output
+(``u_clock.u_switch.u_bypass.u_mux/Y``) and serves both receive rates with the
+same buffers. The switch's own flops and the bypass input that carries
+``clk_core`` in shift are taken off their nets while the trees are built and
+put back afterwards: each flop on the net of its side's clock gate, which keeps
+the switch's enables in step with their gates, and the bypass on the port. A
+receive clock left with only those sinks on its port gets one ``BUFx4``. The
+trees use ``BUFx12`` at the root and ``BUFx4`` to ``BUFx12`` below, with clock
+wires estimated on M5, and are built on the slow corner's delays.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Target
+     - Insertion, slow corner
+     - Skew, slow corner
+   * - core, from the port
+     - short, the partition's share of 600 ps
+     - 225.4 ps
+     - 15.9 ps
+   * - lane, from the switch output
+     - 350 ps, skew 80 ps
+     - 160.6 ps
+     - 15.2 ps
+
+The core figure includes the port's ``BUFx4`` driver. The partition's timing
+views, written without a driver, give the top 211 to 250 ps of core clock
+latency at the slow corner, and the top's tree meets each partition's
+``clk_core`` pin that much earlier than its own registers.
+
+Routing and views
+~~~~~~~~~~~~~~~~~
+
+The partition routes on M2 to M6 and clocks on M4 to M6. Every input port that
+meets logic has a ``BUFx2`` at its pin, held against repair. Hold is repaired
+with 6 ps in hand, since hold inside a block reads 4 to 6 ps worse in flat
+timing. Every gap in the rows is filled. The LEF abstract and the Liberty
+views of the slow, typical and fast corners come from the routed layout, each
+corner in a session of its own, from the views constraints.
 
 Top
 ---
@@ -210,7 +260,7 @@ parity and ``scan_order.tsv`` the order.
 Flow
 ----
 
-``make`` runs both levels through placement. Each stage writes its database,
+``make`` runs both levels to GDS, the partition first. Each stage writes its database,
 DEF and netlist under ``build/flow/LEVEL`` and reruns only when the content of
 its inputs or settings changes, by the stamps of ``scripts/stamp.py``. The
 programs behind each step are listed in ``tools/README.rst``.
@@ -226,7 +276,13 @@ programs behind each step are listed in ``tools/README.rst``.
      - ``1_floorplan.odb`` and ``.def``: core, macros, pins, taps, grid, scan flops
    * - ``lane-place``, ``top-place``
      - ``2_place.odb`` and ``.def``: placement, chains, repair, timing by mode, picture
+   * - ``lane-cts``, ``top-cts``
+     - ``3_cts.odb``: clock trees, setup and hold repair in every mode at SS and FF, timing and insertion by mode
+   * - ``lane-route``, ``top-route``
+     - ``4_route.odb``: global route (overflow stops the flow), repair, detailed route when setup misses by at most 50 ps
+   * - ``lane-final``, ``top-final``
+     - ``final.odb``, ``final.def``, ``final.v``, ``final.spef``, ``final.gds`` and the picture in ``doc/``
    * - ``lane-abstract``
-     - the placed partition's LEF and its Liberty view at each corner, one corner a session, from the views constraints
+     - the routed partition's LEF and its Liberty view at SS, TT and FF, one corner a session, from the views constraints
    * - ``lane-check``, ``top-check``
      - fails on a constraint that matches nothing, an open endpoint, an illegal cell or a cut supply

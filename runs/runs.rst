@@ -2,8 +2,10 @@ Runs
 ====
 
 Each row is one run of the flow from a clean build folder. Slack and TNS are
-at the slow corner, by estimated wires and ideal clocks at placement. Hold,
-overflow and DRC are read from routing, which no run has reached yet.
+at the slow corner, by estimated wires and ideal clocks at placement, and by
+sign-off's extraction and propagated clocks once routed. Hold is the worst of
+all modes and corners, overflow that of the global route, and DRC the
+router's and the sign-off deck's markers that stock blocks do not have.
 
 .. list-table::
    :header-rows: 1
@@ -96,3 +98,14 @@ overflow and DRC are read from routing, which no run has reached yet.
      - not run
      - not run
      - 4,247 own cells at synthesis
+   * - :doc:`lane_route`
+     - ``rtm_lane``
+     - routed, sign-off
+     - +97.5
+     - 0
+     - +112.8
+     - 0
+     - +5.9 (FF)
+     - 0
+     - 0
+     - 2,352 (65.9%)
