@@ -1150,6 +1150,7 @@ module rtm_lane_tb;
 
   task automatic run_slip();
     int falls;
+    int waited;
     bring_up();
     wait_cycles(300);
 
@@ -1164,6 +1165,31 @@ module rtm_lane_tb;
       wait_cycles(300);
       check_flow("after a slip", 300);
     end
+
+    // one-bit slips through all 64 offsets, each relocked before the next
+    note("offset sweep");
+    for (int i = 0; i < 64; i++) begin
+      ignore_until_unlock = 1'b1;
+      slip_request        = 1;
+      waited              = 0;
+      while (sts_locked && (waited < 400)) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      if (sts_locked) begin
+        fail($sformatf("lock kept through slip %0d of the offset sweep", i));
+      end
+      while (!sts_locked && (waited < 2000)) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      if (!sts_locked) begin
+        fail($sformatf("no relock after slip %0d of the offset sweep", i));
+      end
+      close_jumps();
+    end
+    wait_cycles(300);
+    check_flow("after the offset sweep", 300);
 
     // ordered-set timeout: 127 flits keep lock, 128 lose it
     note("127 flits without an ordered set");
@@ -1195,7 +1221,7 @@ module rtm_lane_tb;
     wait_cycles(300);
     check_flow("after the misplaced ALIGN", 300);
 
-    expected_realigns = 5;
+    expected_realigns = 69;
   endtask
 
   task automatic run_rate();
