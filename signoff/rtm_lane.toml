@@ -72,7 +72,8 @@ reason = "lane number, tied at the top"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_crossing.write_gray*", "u_crossing.read_gray*"]
-reason = "Gray-coded crossing FIFO pointers, one bit changing per word"
+gated_by = ["u_crossing.write_run", "u_crossing.read_run"]
+reason = "Gray-coded crossing FIFO pointers, one bit changing per word; each side's synchronizer is cleared while that side is not running the restart handshake"
 
 [[crossing]]
 scheme = "synchroniser"
