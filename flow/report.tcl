@@ -89,29 +89,36 @@ if {$stage != "2_place"} {
   }
   close $out
 
-  # insertion delay below each tree's root, the port or the clock switch's output, by scene
+  # insertion delay below each tree's root, the port or the clock switch's output, by scene; registers
+  # apart from each kind of macro, whose pins a tree meets early by their own latency
   set out [open $prefix.clocks.rpt w]
-  puts $out [format "%-12s %-40s %8s %8s %8s %8s %6s" scene root arrival first last insertion skew]
+  puts $out [format "%-12s %-40s %-18s %8s %8s %8s %8s %6s" scene root sinks arrival first last insertion skew]
   foreach root $::env(CLOCK_ROOTS) {
-    set sinks [tree_sinks $root]
+    set groups {}
+    foreach pin [tree_sinks $root] {
+      set master [[[[ord::get_db_block] findInst [file dirname $pin]] getMaster] getName]
+      dict lappend groups [expr {[regexp {^(SDF|DFF|DLL|ASYNC|ICG)} $master] ? "registers" : $master}] $pin
+    }
     foreach corner $corners {
       set scene ${mode}_$corner
       set start [rise_arrival $scene $root]
       if {$start eq ""} {
         continue
       }
-      set latencies [lsort -real [lmap pin $sinks {
-        set arrival [rise_arrival $scene $pin]
-        if {$arrival eq ""} continue
-        set arrival
-      }]]
-      if {[llength $latencies] == 0} {
-        continue
+      dict for {group pins} $groups {
+        set latencies [lsort -real [lmap pin $pins {
+          set arrival [rise_arrival $scene $pin]
+          if {$arrival eq ""} continue
+          set arrival
+        }]]
+        if {[llength $latencies] == 0} {
+          continue
+        }
+        set first [lindex $latencies 0]
+        set last [lindex $latencies end]
+        puts $out [format "%-12s %-40s %-18s %8.1f %8.1f %8.1f %8.1f %6.1f" $scene $root $group $start $first $last \
+          [expr {$last - $start}] [expr {$last - $first}]]
       }
-      set first [lindex $latencies 0]
-      set last [lindex $latencies end]
-      puts $out [format "%-12s %-40s %8.1f %8.1f %8.1f %8.1f %6.1f" $scene $root $start $first $last \
-        [expr {$last - $start}] [expr {$last - $first}]]
     }
   }
   close $out

@@ -37,6 +37,15 @@ def main():
     top = layout.top_cell()
     print(f"gds_merge: {args.def_file} read, top cell {top.name}, {layout.cells()} cells")
 
+    # the design's own pin shapes also go on the drawn metal, inside the die, so the level above joins
+    # them in metal
+    die = db.Region(top.begin_shapes_rec(layout.layer(235, 0)))
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        if info.datatype == 251:
+            pins = db.Region(top.shapes(index)) & die
+            top.shapes(layout.layer(info.layer, 0)).insert(pins)
+
     # cells placed in the DEF are emptied, then filled from their GDS by name
     placed = set()
     for index in top.each_child_cell():
@@ -59,7 +68,11 @@ def main():
         if cell.cell_index() != top.cell_index():
             layout.prune_cell(cell.cell_index(), -1)
 
-    layout.write(args.gds)
+    # no time stamps, so the same layout always gives the same file
+    save = db.SaveLayoutOptions()
+    save.format = "GDS2"
+    save.gds2_write_timestamps = False
+    layout.write(args.gds, save)
     print(f"gds_merge: {args.gds} written, {len(placed)} kinds of cell placed")
 
 

@@ -7,6 +7,13 @@ set sram_clocks [detach_clock_pins {u_ram?.u_macro/rclk u_ram?.u_macro/wclk}]
 # each receive clock runs from its port straight up to the partition pin above it, so it gets no tree here
 set_cts_config -skip_nets [get_nets {rx?_clk_pam4 rx?_clk_nrz}]
 
+# PHY data runs straight between its ports and the partition, whose own budget covers it. The top reads
+# these ports against an ideal clock, since it has no register of its own on them, so hold repair would
+# pile up buffers against the partition's internal latency; the nets are held as wired.
+set phy_nets [get_nets {rx?_valid rx?_data[*] tx?_valid tx?_data[*]}]
+set_dont_touch $phy_nets
+puts "cts: [llength $phy_nets] PHY nets held"
+
 # core tree from the core switch's output to the top's registers and each partition's clk_core,
 # which the builder meets at the latency of the partition's view
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list $clock_buffers {*}$::clock_tree_options
