@@ -211,7 +211,8 @@
       "+test=resets",
       "+test=slip",
       "+test=rate_switch",
-      "+test=os_damage"
+      "+test=os_damage",
+      "+test=lock_loss"
     ]
   },
   "spec": "doc/specification.rst",

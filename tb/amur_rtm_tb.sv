@@ -6,8 +6,8 @@ module amur_rtm_tb;
   import rtm_tb_pkg::*;
 
   localparam int LANES      = 8;
-  localparam int MAX_FLITS  = 1024;
-  localparam int MAX_WORDS  = 8192;
+  localparam int MAX_FLITS  = 2048;
+  localparam int MAX_WORDS  = 12288;
   localparam int WARMUP     = 32;
   localparam int SCAN_WIDTH = rtm_pkg::SCAN_CHAINS;
 
@@ -19,6 +19,10 @@ module amur_rtm_tb;
   localparam int WORD_SKP     = 1;
   localparam int WORD_SKP_END = 2;
   localparam int WORD_ALIGN   = 3;
+
+  localparam int FAULT_SKP   = 1;
+  localparam int FAULT_ALIGN = 2;
+  localparam int QUIET_FLITS = 128;
 
   localparam logic [11:0] REG_ID          = 12'h000;
   localparam logic [11:0] REG_CTRL        = 12'h004;
@@ -167,6 +171,13 @@ module amur_rtm_tb;
   bit    damage_ordered_sets;
   int    fifo_target;
   bit    use_cases;
+  int    fault_events;
+  int    fault_first;
+  int    fault_spacing;
+  int    quiet_first;
+  int    quiet_pause;
+  bit    uncorrectable_between_pauses;
+  int    correctable_flits;
 
   // partner stream, the same word positions on every lane
   logic [63:0] stream_word [LANES][MAX_WORDS];
@@ -178,6 +189,9 @@ module amur_rtm_tb;
   int          training_pause_word;
   int          pause_word;
   int          lanes_in_pause;
+  int          quiet_pause_word;
+  int          lanes_in_quiet;
+  int          flit_word [MAX_FLITS];
   logic [22:0] partner_lfsr [LANES];
 
   // flits as sent and as they must come out
@@ -268,6 +282,13 @@ module amur_rtm_tb;
     damage_ordered_sets = 1'b0;
     fifo_target = -1;
     use_cases = 1'b0;
+    fault_events = 0;
+    fault_first = 0;
+    fault_spacing = 0;
+    quiet_first = -1;
+    quiet_pause = 0;
+    uncorrectable_between_pauses = 1'b0;
+    correctable_flits = 0;
 
     case (test_name)
       "workload64": begin
@@ -316,15 +337,17 @@ module amur_rtm_tb;
       end
       "resets": begin
         ppm = 100.0;
-        flit_count = 900;
+        flit_count = 1340;
         skp_interval = 12;
         align_words = 2;
         align_after_skp = 1'b1;
         align_interval = 1000;
         fifo_target = 12;
-        pause_flit = 560;
-        second_pause_flit = 800;
+        pause_flit = 1000;
+        second_pause_flit = 1240;
         pause_idle = 250;
+        uncorrectable_between_pauses = 1'b1;
+        correctable_flits = 40;
       end
       "slip": begin
         flit_count = 450;
@@ -339,6 +362,19 @@ module amur_rtm_tb;
         align_words = 2;
         align_after_skp = 1'b1;
         align_interval = 1000;
+      end
+      "lock_loss": begin
+        ppm = -100.0;
+        skp_interval = 8;
+        align_words = 2;
+        align_after_skp = 1'b1;
+        align_interval = 1000;
+        fault_events = 2 * LANES;
+        fault_first = 24;
+        fault_spacing = 40;
+        quiet_first = fault_first + fault_spacing * fault_events;
+        quiet_pause = 300;
+        flit_count = quiet_first + QUIET_FLITS + 48;
       end
       "os_damage": begin
         skp_interval = 8;
@@ -358,6 +394,7 @@ module amur_rtm_tb;
     flit_count += WARMUP;
     pause_flit += (pause_flit >= 0) ? WARMUP : 0;
     second_pause_flit += (second_pause_flit >= 0) ? WARMUP : 0;
+    quiet_first += (quiet_first >= 0) ? WARMUP : 0;
     one_word_first += WARMUP;
     one_word_last += WARMUP;
 
@@ -443,6 +480,7 @@ module amur_rtm_tb;
   endfunction
 
   function automatic void add_flit(input int flit);
+    flit_word[flit] = stream_length;
     for (int beat = 0; beat < 4; beat++) begin
       for (int k = 0; k < LANES; k++) begin
         stream_word[k][stream_length] = lane_word(flit_received[flit], k, beat) ^ scrambler_mask(partner_lfsr[k]);
@@ -450,6 +488,28 @@ module amur_rtm_tb;
       end
       add_word(WORD_DATA, flit, beat);
     end
+  endfunction
+
+  // lane faults of the lock_loss run: a damaged SKP set on each lane in turn, then an ALIGN inside a flit
+  function automatic int fault_lane(input int index);
+    return index % LANES;
+  endfunction
+
+  function automatic int fault_kind(input int index);
+    return (index < LANES) ? FAULT_SKP : FAULT_ALIGN;
+  endfunction
+
+  function automatic int fault_flit(input int index);
+    return WARMUP + fault_first + fault_spacing * index + ((fault_kind(index) == FAULT_ALIGN) ? skp_interval / 2 : 0);
+  endfunction
+
+  function automatic int fault_at(input int flit);
+    for (int i = 0; i < fault_events; i++) begin
+      if (fault_flit(i) == flit) begin
+        return i;
+      end
+    end
+    return -1;
   endfunction
 
   function automatic flit_t random_flit(input int serial);
@@ -465,6 +525,17 @@ module amur_rtm_tb;
     for (int f = 0; f < flit_count; f++) begin
       if (!use_cases || f < WARMUP) begin
         flit_received[f] = random_flit(f);
+      end
+
+      // one bad symbol in each of the first flits, so the corrected count runs before the core reset
+      if (f >= WARMUP && f < WARMUP + correctable_flits) begin
+        flit_received[f][8*100 +: 8] = flit_received[f][8*100 +: 8] ^ 8'h5A;
+      end
+
+      // two equal errors in codeword 0 leave S0 at zero, so the flit is uncorrectable
+      if (uncorrectable_between_pauses && f >= pause_flit && f < second_pause_flit) begin
+        flit_received[f][8*30 +: 8] = flit_received[f][8*30 +: 8] ^ 8'h5A;
+        flit_received[f][8*33 +: 8] = flit_received[f][8*33 +: 8] ^ 8'h5A;
       end
       decode_flit(flit_received[f], flit_expected[f], flit_verdict[f], flit_crc_fail[f]);
       flit_rx_first[f] = 1.0e12;
@@ -483,7 +554,11 @@ module amur_rtm_tb;
 
   function automatic void build_stream();
     bit one_word;
+    bit quiet;
+    int fault;
+    int first_skp;
     stream_length = 0;
+    quiet_pause_word = -1;
     for (int k = 0; k < LANES; k++) begin
       partner_lfsr[k] = scrambler_seed(k);
     end
@@ -506,20 +581,39 @@ module amur_rtm_tb;
 
     // flits with ordered sets between them
     for (int f = WARMUP; f < flit_count; f++) begin
+      quiet = (quiet_first >= 0) && (f > quiet_first) && (f < quiet_first + QUIET_FLITS);
+      fault = fault_at(f);
       if (f == pause_flit || f == second_pause_flit) begin
         add_pause(pause_idle);
       end
-      if (f > WARMUP && (f - WARMUP) % skp_interval == 0) begin
+      if (f > WARMUP && (f - WARMUP) % skp_interval == 0 && !quiet) begin
         one_word = (f >= one_word_first) && (f <= one_word_last);
+        first_skp = stream_length;
         add_skp_set(one_word ? 1 : 3, damage_ordered_sets);
+
+        // two damaged symbols make the first SKP word data, so the lane passes the whole set as data
+        if (fault >= 0 && fault_kind(fault) == FAULT_SKP) begin
+          stream_word[fault_lane(fault)][first_skp] = OS_SKP ^ 64'h0000_0000_0000_A55A;
+        end
         if (align_after_skp) begin
           add_align(damage_ordered_sets);
         end
       end
-      if (f > WARMUP && (f - WARMUP) % align_interval == 0) begin
+      if (f > WARMUP && (f - WARMUP) % align_interval == 0 && !quiet) begin
         add_align(damage_ordered_sets);
       end
       add_flit(f);
+
+      // an exact ALIGN in beat 2, which must cost the lane its lock
+      if (fault >= 0 && fault_kind(fault) == FAULT_ALIGN) begin
+        stream_word[fault_lane(fault)][flit_word[f] + 2] = OS_ALIGN;
+      end
+
+      // the partner stops before the last word of the last flit without an ordered set
+      if (quiet_first >= 0 && f == quiet_first + QUIET_FLITS - 1) begin
+        quiet_pause_word = flit_word[f] + 3;
+        stream_idle[quiet_pause_word] = quiet_pause;
+      end
     end
 
     // the trailer fills the deskew buffers past their threshold, so the last flit leaves
@@ -750,6 +844,7 @@ module amur_rtm_tb;
         raw = stream_word[k][index];
         position++;
         lanes_in_pause += (index == training_pause_word - 1) ? 1 : 0;
+        lanes_in_quiet += (index == quiet_pause_word - 1) ? 1 : 0;
         if (stream_kind[index] == WORD_DATA) begin
           flit = stream_flit[index];
           if (stream_beat[index] == 0 && $realtime < flit_rx_first[flit]) begin
@@ -916,6 +1011,7 @@ module amur_rtm_tb;
   int          gaps_seen;
   int          flits_lost;
   real         last_gap_time;
+  int          last_gap_first;
   bit          damage_open;
   int          damaged_flits;
   int          damaged_in_window;
@@ -996,6 +1092,7 @@ module amur_rtm_tb;
       gaps_seen++;
       flits_lost += serial - next_flit;
       last_gap_time = start;
+      last_gap_first = next_flit;
       $display("[%0.1f ns] flits %0d to %0d lost, delivery resumes with flit %0d", $realtime, next_flit, serial - 1,
                serial);
       accept_flit(serial, start);
@@ -1154,6 +1251,7 @@ module amur_rtm_tb;
 
   task automatic bring_up();
     logic [31:0] data;
+    logic [31:0] values [8];
     rx_rst_n = '0;
     core_rst_n = 1'b0;
     hresetn = 1'b0;
@@ -1189,7 +1287,58 @@ module amur_rtm_tb;
     expect_register(REG_CTRL, 32'h0000_0004, "CTRL after reset");
     expect_register(REG_FIFO_TARGET, 32'h0000_0008, "FIFO_TARGET after reset");
 
+    // every counter reads zero once the first snapshot after reset is in, before any traffic
+    repeat (48) @(negedge hclk);
+    read_counters(values);
+    for (int i = 0; i < 8; i++) begin
+      if (values[i] !== 32'd0) begin
+        fail($sformatf("%s reads %0d after reset, before any traffic", counter_name(i), values[i]));
+      end
+    end
+
     if (test_name == "workload64") begin
+      // an address phase with hready low is no transfer, so no read data follows it
+      @(negedge hclk);
+      hsel = 1'b1;
+      haddr = REG_ID;
+      htrans = 2'b10;
+      hwrite = 1'b0;
+      hsize = 3'd2;
+      hready = 1'b0;
+      @(negedge hclk);
+      if (hrdata !== 32'd0) begin
+        fail($sformatf("hrdata 0x%08h after an address phase with hready low", hrdata));
+      end
+      hready = 1'b1;
+      @(negedge hclk);
+      ahb_idle();
+      ahb_check_response(REG_ID);
+      if (hrdata !== 32'h5254_4D01) begin
+        fail($sformatf("ID reads 0x%08h once hready rose under its address phase", hrdata));
+      end
+
+      // A write held by hready low takes only its own data phase. While the address waits, the data bus still
+      // carries the stalled transfer's data, here with the rate bit set.
+      @(negedge hclk);
+      hsel = 1'b1;
+      haddr = REG_CTRL;
+      htrans = 2'b10;
+      hwrite = 1'b1;
+      hsize = 3'd2;
+      hready = 1'b0;
+      hwdata = 32'h0000_0006;
+      @(negedge hclk);
+      hready = 1'b1;
+      @(negedge hclk);
+      ahb_idle();
+      hwdata = 32'h0000_0004;
+      ahb_check_response(REG_CTRL);
+      ahb_read(REG_STATUS, data);
+      if (data[10:9] !== 2'b00) begin
+        fail($sformatf("STATUS reads 0x%08h after a CTRL write held by hready low: a rate change started", data));
+      end
+      expect_register(REG_CTRL, 32'h0000_0004, "CTRL after a write held by hready low");
+
       ahb_read(REG_STATUS, data);
       if (data[9:0] !== 10'd0) begin
         fail($sformatf("STATUS reads 0x%08h with the link disabled", data));
@@ -1313,6 +1462,12 @@ module amur_rtm_tb;
     int          low_count;
     int          total;
     int          snapshot;
+    int          total_uncorrectable;
+    int          snapshot_uncorrectable;
+    int          expected_between;
+    real         release_time;
+    real         elapsed;
+    bit          dropped;
 
     wait_flits(WARMUP + 60, 5000.0, "traffic before the core reset");
 
@@ -1333,13 +1488,25 @@ module amur_rtm_tb;
     expect_register(REG_COUNTERS + 12'(4 * CNT_FLITS), 32'd0, "CNT_FLITS with the core in reset");
     @(negedge clk_core_a);
     core_rst_n = 1'b1;
+    release_time = $realtime;
     ahb_read(REG_STATUS, data);
     if (data[10:9] !== 2'b00) begin
       fail($sformatf("STATUS reads 0x%08h right after a core reset, rate bits changed", data));
     end
+
+    // counting restarts from zero at the release, so no counter can hold more than the events since then
+    repeat (16) @(negedge hclk);
+    read_counters(counts_after);
+    elapsed = ($realtime - release_time) / core_period;
+    for (int i = 0; i < 8; i++) begin
+      if (counts_after[i] > 32'((i <= CNT_CRC_FAIL) ? int'(elapsed) / 4 + 1 : 8 * int'(elapsed))) begin
+        fail($sformatf("%s reads %0d %0.0f cycles after a core reset (%0d before it)", counter_name(i), counts_after[i],
+                       elapsed, counts_before[i]));
+      end
+    end
     wait_recovery(gaps_before, 30, 3000.0, "recovery after a core reset", recovered);
-    $display("[%0.1f ns] core reset: %0d flits lost, traffic back %0.1f ns after the reset", $realtime, flits_lost,
-             recovered - start);
+    $display("[%0.1f ns] core reset: %0d flits lost, traffic back %0.1f ns after the reset, %0d flits and %0d corrected counted before it",
+             $realtime, flits_lost, recovered - start, counts_before[CNT_FLITS], counts_before[CNT_CORRECTED]);
     disruption = 1'b0;
 
     // fabric reset alone, from a non-default configuration
@@ -1385,32 +1552,42 @@ module amur_rtm_tb;
              recovered - start);
     disruption = 1'b0;
 
-    // one lane's reset alone, words on the lane in the first cycle after release
-    read_counters(counts_before);
-    gaps_before = gaps_seen;
-    gaps_allowed++;
-    lane = random_below(LANES);
-    @(negedge rx_clk_pam4[lane]);
-    rx_rst_n[lane] = 1'b0;
-    start = $realtime;
-    #20;
-    @(negedge rx_clk_pam4[lane]);
-    rx_rst_n[lane] = 1'b1;
-    wait_recovery(gaps_before, 30, 3000.0, "recovery after a lane reset", recovered);
-    read_counters(counts_after);
-    $display("[%0.1f ns] lane %0d reset: traffic back %0.1f ns after the reset, realign +%0d, deskew errors +%0d", $realtime,
-             lane, recovered - start, counts_after[CNT_REALIGN] - counts_before[CNT_REALIGN],
-             counts_after[CNT_DESKEW_ERR] - counts_before[CNT_DESKEW_ERR]);
-    if (counts_after[CNT_REALIGN] == counts_before[CNT_REALIGN]) begin
-      fail($sformatf("CNT_REALIGN did not move after lane %0d was reset", lane));
-    end
-    if (counts_after[CNT_DESKEW_ERR] == counts_before[CNT_DESKEW_ERR]) begin
-      fail($sformatf("CNT_DESKEW_ERR did not move after lane %0d was reset", lane));
+    // each lane's reset alone: the lane drops out while held, and words reach it in the first cycle after release
+    for (lane = 0; lane < LANES; lane++) begin
+      read_counters(counts_before);
+      gaps_before = gaps_seen;
+      gaps_allowed++;
+      @(negedge rx_clk_pam4[lane]);
+      rx_rst_n[lane] = 1'b0;
+      start = $realtime;
+      dropped = 1'b0;
+      while ($realtime < start + 40.0) begin
+        ahb_read(REG_STATUS, data);
+        dropped = dropped || !data[lane];
+      end
+      if (!dropped) begin
+        fail($sformatf("STATUS reads lane %0d locked through 40 ns of its receive reset", lane));
+      end
+      @(negedge rx_clk_pam4[lane]);
+      rx_rst_n[lane] = 1'b1;
+      wait_recovery(gaps_before, 16, 3000.0, "recovery after a lane reset", recovered);
+      read_counters(counts_after);
+      $display("[%0.1f ns] lane %0d reset: traffic back %0.1f ns after the reset, realign +%0d, deskew errors +%0d", $realtime,
+               lane, recovered - start, counts_after[CNT_REALIGN] - counts_before[CNT_REALIGN],
+               counts_after[CNT_DESKEW_ERR] - counts_before[CNT_DESKEW_ERR]);
+      if (counts_after[CNT_REALIGN] == counts_before[CNT_REALIGN]) begin
+        fail($sformatf("CNT_REALIGN did not move after lane %0d was reset", lane));
+      end
+      if (counts_after[CNT_DESKEW_ERR] == counts_before[CNT_DESKEW_ERR]) begin
+        fail($sformatf("CNT_DESKEW_ERR did not move after lane %0d was reset", lane));
+      end
+      check_status_up();
     end
 
     // Counter clears. A clear in a pause of the traffic starts an exact count at a known flit. Clears under
     // traffic then meet increments: each cleared snapshot holds the count since the clear before it, so the
-    // snapshots and the last count must add up to the flits between the two pauses exactly.
+    // snapshots and the last count must add up to the flits between the two pauses exactly. Those flits are all
+    // uncorrectable, so CNT_UNCORRECTABLE is held to the same sum.
     if (next_flit >= pause_flit) begin
       fail($sformatf("bench timeline: flit %0d passed before the pause at flit %0d", next_flit, pause_flit));
     end
@@ -1423,23 +1600,34 @@ module amur_rtm_tb;
                      flit_rx_first[pause_flit] - clear_time));
     end
     total = 0;
+    total_uncorrectable = 0;
     for (int i = 0; i < 8; i++) begin
       #(17.0 + 3.3 * real'(i));
-      cleared_snapshot(snapshot);
+      cleared_snapshot(snapshot, snapshot_uncorrectable);
       total += snapshot;
+      total_uncorrectable += snapshot_uncorrectable;
     end
     if (next_flit >= second_pause_flit) begin
       fail($sformatf("bench timeline: flit %0d passed before the pause at flit %0d", next_flit, second_pause_flit));
     end
     wait_flits(second_pause_flit, 5000.0, "traffic up to the second pause");
-    cleared_snapshot(snapshot);
+    cleared_snapshot(snapshot, snapshot_uncorrectable);
     clear_time = $realtime;
     total += snapshot;
-    $display("[%0.1f ns] nine cleared snapshots add up to %0d flits, %0d sent between the pauses", $realtime, total,
-             second_pause_flit - pause_flit);
+    total_uncorrectable += snapshot_uncorrectable;
+    expected_between = 0;
+    for (int f = pause_flit; f < second_pause_flit; f++) begin
+      expected_between += (flit_verdict[f] == VERDICT_UNCORRECTABLE) ? 1 : 0;
+    end
+    $display("[%0.1f ns] nine cleared snapshots add up to %0d flits and %0d uncorrectable, %0d and %0d sent between the pauses",
+             $realtime, total, total_uncorrectable, second_pause_flit - pause_flit, expected_between);
     if (total != second_pause_flit - pause_flit) begin
       fail($sformatf("cleared snapshots of CNT_FLITS add up to %0d, but %0d flits were sent between the pauses", total,
                      second_pause_flit - pause_flit));
+    end
+    if (total_uncorrectable != expected_between || expected_between != second_pause_flit - pause_flit) begin
+      fail($sformatf("cleared snapshots of CNT_UNCORRECTABLE add up to %0d, but %0d uncorrectable flits were sent between the pauses",
+                     total_uncorrectable, expected_between));
     end
     finish_stream(10000.0);
     if (flit_rx_first[second_pause_flit] < clear_time + 60.0) begin
@@ -1455,26 +1643,38 @@ module amur_rtm_tb;
     expect_counter(counts_after, CNT_DESKEW_ERR, 0);
   endtask
 
-  // clear, then read CNT_FLITS back to back until it falls; the last value before the fall is the snapshot that
-  // carried the clear
-  task automatic cleared_snapshot(output int value);
+  // Clear, then read CNT_FLITS and CNT_UNCORRECTABLE in turn until each falls. The last value before the fall
+  // is the snapshot that carried the clear. Each register is read every four hclk cycles, and a snapshot stands
+  // for at least five, so none is missed.
+  task automatic cleared_snapshot(output int flits, output int uncorrectable);
     logic [31:0] data;
-    logic [31:0] previous;
+    logic [31:0] previous [2];
+    bit          fallen [2];
+    int          index [2];
     real         limit;
+    index[0] = CNT_FLITS;
+    index[1] = CNT_UNCORRECTABLE;
     ahb_write(REG_CNT_CTRL, 32'd1);
-    ahb_read(REG_COUNTERS + 12'(4 * CNT_FLITS), previous);
+    for (int i = 0; i < 2; i++) begin
+      ahb_read(REG_COUNTERS + 12'(4 * index[i]), previous[i]);
+      fallen[i] = 1'b0;
+    end
     limit = $realtime + 500.0;
-    forever begin
-      ahb_read(REG_COUNTERS + 12'(4 * CNT_FLITS), data);
-      if (data < previous) begin
-        value = int'(previous);
-        return;
+    while (!fallen[0] || !fallen[1]) begin
+      for (int i = 0; i < 2; i++) begin
+        ahb_read(REG_COUNTERS + 12'(4 * index[i]), data);
+        if (!fallen[i] && data < previous[i]) begin
+          fallen[i] = 1'b1;
+        end else if (!fallen[i]) begin
+          previous[i] = data;
+        end
       end
-      previous = data;
       if ($realtime > limit) begin
-        fail($sformatf("CNT_FLITS never restarted within 500 ns of a clear (reads %0d)", data));
+        fail($sformatf("%s never restarted within 500 ns of a clear", counter_name(fallen[0] ? index[1] : index[0])));
       end
     end
+    flits = int'(previous[0]);
+    uncorrectable = int'(previous[1]);
   endtask
 
   task automatic run_slip();
@@ -1529,6 +1729,81 @@ module amur_rtm_tb;
       fail($sformatf("%0d damaged flits delivered, but CNT_UNCORRECTABLE and CNT_CRC_FAIL moved by %0d", damaged_flits,
                      counts_after[CNT_UNCORRECTABLE] - counts_before[CNT_UNCORRECTABLE] + counts_after[CNT_CRC_FAIL] - counts_before[CNT_CRC_FAIL]));
     end
+  endtask
+
+  // Lane faults one at a time. A SKP word with two damaged symbols is data, so the lane's set turns into data
+  // words where the others pass SKP_END, and the deskew blames that lane. An exact ALIGN inside a flit costs the
+  // lane its lock. Either way the lane gains lock once more.
+  task automatic run_lock_loss();
+    logic [31:0] realign_before;
+    logic [31:0] realign_after;
+    logic [31:0] errors_before;
+    logic [31:0] errors_after;
+    logic [31:0] status;
+    real         recovered;
+    real         pause_start;
+    int          gaps_before;
+    string       what;
+
+    wait_flits(WARMUP + 8, 5000.0, "first flits");
+    ahb_read(REG_COUNTERS + 12'(4 * CNT_REALIGN), realign_before);
+    ahb_read(REG_COUNTERS + 12'(4 * CNT_DESKEW_ERR), errors_before);
+    for (int i = 0; i < fault_events; i++) begin
+      what = (fault_kind(i) == FAULT_SKP) ? "SKP with two damaged symbols" : "ALIGN inside a flit";
+      what = $sformatf("%s on lane %0d at flit %0d", what, fault_lane(i), fault_flit(i));
+      if (next_flit >= fault_flit(i) - 2) begin
+        fail($sformatf("bench timeline: flit %0d delivered before the %s", next_flit - 1, what));
+      end
+      gaps_before = gaps_seen;
+      gaps_allowed++;
+      damage_open = 1'b1;
+      damaged_in_window = 0;
+      wait_recovery(gaps_before, 6, 1000.0, what, recovered);
+      damage_open = 1'b0;
+      if (last_gap_first > fault_flit(i) + skp_interval) begin
+        fail($sformatf("no flit lost to the %s", what));
+      end
+      #40;
+      ahb_read(REG_COUNTERS + 12'(4 * CNT_REALIGN), realign_after);
+      ahb_read(REG_COUNTERS + 12'(4 * CNT_DESKEW_ERR), errors_after);
+      $display("[%0.1f ns] %s: traffic back at %0.1f ns, realign +%0d, deskew errors +%0d", $realtime, what, recovered,
+               realign_after - realign_before, errors_after - errors_before);
+      if (realign_after == realign_before) begin
+        fail($sformatf("lane %0d never lost lock after the %s", fault_lane(i), what));
+      end
+      if (errors_after == errors_before) begin
+        fail($sformatf("no deskew error counted for the %s", what));
+      end
+      realign_before = realign_after;
+      errors_before = errors_after;
+    end
+
+    // 127 flits and three words without an ordered set keep lock through a pause of the partner
+    gaps_before = gaps_seen;
+    gaps_allowed++;
+    wait (lanes_in_quiet == LANES);
+    pause_start = $realtime;
+    wait_flits(quiet_first + QUIET_FLITS - 1, 200.0, "the 127th flit without an ordered set");
+    ahb_read(REG_STATUS, status);
+    if (status[8:0] !== 9'h1FF) begin
+      fail($sformatf("STATUS reads 0x%08h after 127 flits and three words without an ordered set", status));
+    end
+    if ($realtime > pause_start + 0.5 * real'(quiet_pause) * core_period) begin
+      fail("bench timeline: the partner's pause ended before STATUS was read");
+    end
+
+    // the fourth word of the 128th flit drops lock on every lane
+    wait_recovery(gaps_before, 6, 2000.0, "relock after the ordered-set timeout", recovered);
+    #40;
+    ahb_read(REG_COUNTERS + 12'(4 * CNT_REALIGN), realign_after);
+    $display("[%0.1f ns] ordered-set timeout: traffic back at %0.1f ns, realign +%0d", $realtime, recovered,
+             realign_after - realign_before);
+    if (realign_after - realign_before < LANES) begin
+      fail($sformatf("CNT_REALIGN moved by %0d over the ordered-set timeout, expected one for each lane",
+                     realign_after - realign_before));
+    end
+    finish_stream(5000.0);
+    check_status_up();
   endtask
 
   task automatic run_rate_switch();
@@ -1628,9 +1903,11 @@ module amur_rtm_tb;
     next_flit = 0;
     delivered = 0;
     lanes_in_pause = 0;
+    lanes_in_quiet = 0;
     gaps_allowed = 0;
     gaps_seen = 0;
     flits_lost = 0;
+    last_gap_first = 0;
     damage_open = 1'b0;
     damaged_flits = 0;
     damaged_in_window = 0;
@@ -1660,6 +1937,7 @@ module amur_rtm_tb;
       "resets":      run_resets();
       "slip":        run_slip();
       "rate_switch": run_rate_switch();
+      "lock_loss":   run_lock_loss();
       default:       run_plain();
     endcase
     close_run();
