@@ -1,9 +1,9 @@
 CI_DIR := build/ci
 CI_STEPS := model function flow equivalence early floorplan
-CI_JOBS := 4
+CI_JOBS := 8
 
-# mutants join once the benches pass, coverage at RTL freeze
-CI_FUNCTION_CHECKS := lock,design,bench
+# coverage joins at RTL freeze
+CI_FUNCTION_CHECKS := lock,design,bench,mutants
 
 # a real fault can run the proof to its budget and end with no answer, which fails too
 CI_EQUIVALENCE_BUDGET := 900
