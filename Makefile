@@ -250,3 +250,4 @@ all: lane-final lane-abstract top-final
 check: lane-check top-check
 include ci.mk
 include sims.mk
+include analysis.mk

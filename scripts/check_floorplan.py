@@ -165,7 +165,8 @@ def layer_number(layer):
     return int(found.group(1))
 
 
-def check_utilization(design, sizes, classes, sites, target, results):
+def cell_and_free_area(design, sizes, classes, sites, skip=None):
+    """Cell area, and row area less macros and blockages; masters that skip matches are left out."""
     faults = []
     row_area = 0.0
     for site, _, _, count, step in design["rows"]:
@@ -176,6 +177,8 @@ def check_utilization(design, sizes, classes, sites, target, results):
     cell_area = 0.0
     blocked = 0.0
     for name, component in design["components"].items():
+        if skip and skip.match(component["master"]):
+            continue
         if component["master"] not in sizes:
             faults.append(f"{name}: cell {component['master']} is in no LEF")
             continue
@@ -185,16 +188,21 @@ def check_utilization(design, sizes, classes, sites, target, results):
         else:
             cell_area += width * height
     blocked += sum((box[2] - box[0]) * (box[3] - box[1]) for box in design["blockages"])
-    if row_area <= blocked:
+    return cell_area, row_area - blocked, faults
+
+
+def check_utilization(design, sizes, classes, sites, target, results):
+    cell_area, free_area, faults = cell_and_free_area(design, sizes, classes, sites)
+    if free_area <= 0:
         faults.append("no free core area")
         results.report("utilization", faults, "no free core area")
         return
-    utilization = cell_area / (row_area - blocked)
+    utilization = cell_area / free_area
     low, high = target - UTILIZATION_BAND, target + UTILIZATION_BAND
     if not low <= utilization <= high:
         faults.append(f"{100 * utilization:.1f}% of the free core area is outside {100 * low:.0f}% to {100 * high:.0f}%")
     results.report("utilization", faults,
-                   f"{100 * utilization:.1f}% ({cell_area:.1f} of {row_area - blocked:.1f} um2), "
+                   f"{100 * utilization:.1f}% ({cell_area:.1f} of {free_area:.1f} um2), "
                    f"target {100 * target:.0f}% within {100 * low:.0f}% to {100 * high:.0f}%")
 
 

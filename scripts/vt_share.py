@@ -10,7 +10,8 @@ FLAVORS = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
 
 def main():
     netlist = open(sys.argv[1]).read()
-    counts = collections.Counter(re.findall(r"^\s*\w+_ASAP7_75t_(R|L|SL)\s", netlist, re.M))
+    # fillers and taps of a layout netlist are no logic cells
+    counts = collections.Counter(re.findall(r"^\s*(?!FILLER|DECAP|TAPCELL)\w+_ASAP7_75t_(R|L|SL)\s", netlist, re.M))
     total = sum(counts.values())
     if total == 0:
         sys.exit("vt_share: no kit cells found")

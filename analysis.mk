@@ -1,0 +1,74 @@
+# timing across the hierarchy, clock insertion, floorplan figures and sign-off power, beyond what sign-off measures
+ANALYSIS_DIR := build/analysis
+ANALYSIS_TARGETS := signoff/targets.toml
+ANALYSIS_JOBS := 4
+ANALYSIS_TIMEOUT := 3600
+
+# each level's netlist and parasitics as sign-off extracted them; CORNER is put in per session
+LANE_SIGNOFF_DIR := build/signoff/rtm_lane
+TOP_SIGNOFF_DIR := build/signoff/amur_rtm
+FLAT_LANE_NETLIST := $(LANE_SIGNOFF_DIR)/layout/final.v
+FLAT_LANE_SPEF := $(LANE_SIGNOFF_DIR)/parasitics/CORNER.spef
+FLAT_TOP_NETLIST := $(TOP_SIGNOFF_DIR)/layout/final.v
+FLAT_TOP_SPEF := $(TOP_SIGNOFF_DIR)/parasitics/CORNER.spef
+SIGNOFF_REPORT := $(TOP_SIGNOFF_DIR)/report.json
+
+# the roots that the layout flow counts insertion from: the top's core switch and the partition's lane switch
+CORE_CLOCK_ROOT := $(firstword $(amur_rtm_CLOCK_ROOTS))
+LANE_CLOCK_ROOT := $(lastword $(rtm_lane_CLOCK_ROOTS))
+CLOCK_MODES := func64 func32
+
+FLAT_INPUTS = --top-netlist $(FLAT_TOP_NETLIST) --top-spef $(FLAT_TOP_SPEF) \
+  --lane-netlist $(FLAT_LANE_NETLIST) --lane-spef $(FLAT_LANE_SPEF)
+ANALYSIS_RUN = --targets $(ANALYSIS_TARGETS) --jobs $(ANALYSIS_JOBS) --timeout $(ANALYSIS_TIMEOUT)
+FLOORPLAN_LEFS = $(KIT_LEFS) $(LANE_ABSTRACT)/rtm_lane.lef $(SRAM_LEF)
+
+.PHONY: analysis flat-timing clock-insertion lane-clock-insertion floorplan-figures signoff-figures analysis-selftest
+
+flat-timing:
+	$(PYTHON) scripts/flat_timing.py $(FLAT_INPUTS) --modes $(MODES) --corners $(LATE_CORNERS) \
+	  --check-modes $(CHECK_MODES) --out $(ANALYSIS_DIR)/flat_timing $(ANALYSIS_RUN)
+
+clock-insertion:
+	$(PYTHON) scripts/clock_insertion.py --level flat $(FLAT_INPUTS) --core-root $(CORE_CLOCK_ROOT) \
+	  --lane-root $(LANE_CLOCK_ROOT) --modes $(CLOCK_MODES) --corners $(LATE_CORNERS) \
+	  --out $(ANALYSIS_DIR)/clock_insertion $(ANALYSIS_RUN)
+
+# the partition alone: its lane clocks, and its share of the core clock from the port
+lane-clock-insertion:
+	$(PYTHON) scripts/clock_insertion.py --level lane --lane-netlist $(FLAT_LANE_NETLIST) --lane-spef $(FLAT_LANE_SPEF) \
+	  --core-root clk_core --lane-root $(LANE_CLOCK_ROOT) --modes $(CLOCK_MODES) --corners $(LATE_CORNERS) \
+	  --out $(ANALYSIS_DIR)/lane_clock_insertion $(ANALYSIS_RUN)
+
+floorplan-figures:
+	$(PYTHON) scripts/floorplan_figures.py --lane-def $(rtm_lane_DIR)/final.def --lane-netlist $(rtm_lane_DIR)/final.v \
+	  --top-def $(amur_rtm_DIR)/final.def --top-netlist $(amur_rtm_DIR)/final.v --lef $(FLOORPLAN_LEFS) \
+	  --targets $(ANALYSIS_TARGETS)
+
+signoff-figures:
+	$(PYTHON) scripts/signoff_figures.py $(SIGNOFF_REPORT)
+
+# every step runs, and any failure fails the whole
+analysis:
+	@failed=0; for step in flat-timing clock-insertion lane-clock-insertion floorplan-figures signoff-figures; do \
+	  $(MAKE) --no-print-directory $$step || failed=$$((failed + 1)); \
+	done; echo "analysis: $$failed steps failed"; test $$failed -eq 0
+
+# each script must fail on a tighter target or a missing input
+ANALYSIS_SELFTEST := $(ANALYSIS_DIR)/selftest
+TIGHT_TARGETS := tests/cases/analysis/tight_targets.toml
+
+analysis-selftest:
+	@mkdir -p $(ANALYSIS_SELFTEST)
+	@! $(MAKE) --no-print-directory floorplan-figures ANALYSIS_TARGETS=$(TIGHT_TARGETS) > $(ANALYSIS_SELFTEST)/floorplan.log 2>&1
+	@grep "^FAIL" $(ANALYSIS_SELFTEST)/floorplan.log
+	@! $(MAKE) --no-print-directory flat-timing FLAT_TOP_SPEF=$(ANALYSIS_SELFTEST)/missing.spef \
+	  > $(ANALYSIS_SELFTEST)/flat_missing_spef.log 2>&1
+	@grep -m1 "missing.spef does not exist" $(ANALYSIS_SELFTEST)/flat_missing_spef.log
+	@! $(MAKE) --no-print-directory lane-clock-insertion ANALYSIS_TARGETS=$(TIGHT_TARGETS) CLOCK_MODES=func64 \
+	  LATE_CORNERS=SS ANALYSIS_DIR=$(ANALYSIS_SELFTEST) > $(ANALYSIS_SELFTEST)/lane_clock.log 2>&1
+	@grep "lane: insertion .* more than\|lane: skew .* more than" $(ANALYSIS_SELFTEST)/lane_clock.log
+	@! $(MAKE) --no-print-directory signoff-figures SIGNOFF_REPORT=$(ANALYSIS_SELFTEST)/missing.json \
+	  > $(ANALYSIS_SELFTEST)/signoff_missing.log 2>&1
+	@grep "can't read" $(ANALYSIS_SELFTEST)/signoff_missing.log
+	@echo "4 passed, 0 failed"

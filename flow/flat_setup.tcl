@@ -1,0 +1,176 @@
+set level $::env(LEVEL)
+set mode $::env(MODE)
+set corner $::env(CORNER)
+set out_dir $::env(OUT_DIR)
+file mkdir $out_dir
+set results [open $out_dir/results.txt w]
+suppress_msg 1212
+
+proc result {args} {
+  puts $::results [join $args " "]
+  flush $::results
+}
+
+# kit cells at the session's one corner, and the SRAM's typical view
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+foreach group {AO INVBUF OA SIMPLE SEQ} {
+  foreach flavor {RVT LVT SLVT} {
+    # where the kit ships two releases of a library, the later one
+    read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${flavor}_${corner}_nldm_*.lib*]] end]
+  }
+}
+read_liberty $lib_dir/fakeregfile_64x64.lib
+
+# netlists, the partition's once for all its instances
+read_verilog $::env(LANE_NETLIST)
+if {$level eq "flat"} {
+  read_verilog $::env(TOP_NETLIST)
+  link_design amur_rtm
+  set partitions [get_cells -filter "ref_name == rtm_lane" *]
+} else {
+  link_design rtm_lane
+  set partitions {}
+}
+result partitions [llength $partitions]
+
+# parasitics, each partition's copy under its instance
+if {$level eq "flat"} {
+  read_spef $::env(TOP_SPEF)
+  foreach partition $partitions {
+    read_spef -path [get_full_name $partition] $::env(LANE_SPEF)
+  }
+} else {
+  read_spef $::env(LANE_SPEF)
+}
+report_parasitic_annotation -report_unannotated > $out_dir/annotation.rpt
+
+# The timer reads each calling frame's command as a list to find the constraint's line, so the wrappers below
+# call through uplevel with a command built as a list.
+# The top's constraints were written for the partition's timing view: they disable the view's arcs and bound paths
+# to its pins, which a flat netlist holds only as hierarchical pins that start and end no path. Such constraints are
+# held back here, and each must be restated for the flat netlist by the partition's flat constraints.
+set held_back {}
+set restated {}
+
+proc hierarchical {object} {
+  expr {![catch {get_property $object is_hierarchical} value] && $value}
+}
+
+proc exception_points {arguments} {
+  set points {}
+  for {set index 0} {$index < [llength $arguments]} {incr index} {
+    if {[regexp {^-(rise_|fall_)?(from|to|through)$} [lindex $arguments $index] -> edge kind]} {
+      incr index
+      foreach object [lindex $arguments $index] {
+        lappend points $kind $object
+      }
+    }
+  }
+  return $points
+}
+
+proc exception_kind {command arguments} {
+  set kind $command
+  foreach flag {-setup -hold} {
+    if {$flag in $arguments} {
+      append kind " $flag"
+    }
+  }
+  return $kind
+}
+
+foreach command {set_max_delay set_min_delay set_false_path set_multicycle_path} {
+  rename $command flat_$command
+  proc $command {args} [string map [list COMMAND $command] {
+    set kind [exception_kind COMMAND $args]
+    set ends {}
+    set throughs {}
+    foreach {point object} [exception_points $args] {
+      if {[hierarchical $object]} {
+        if {$point eq "through"} {
+          lappend throughs [get_full_name $object]
+        } else {
+          lappend ends [get_full_name $object]
+        }
+      }
+    }
+    if {[llength $ends] > 0} {
+      foreach pin $ends {
+        lappend ::held_back [list $kind $pin]
+      }
+      return
+    }
+    foreach pin $throughs {
+      lappend ::restated [list $kind $pin]
+    }
+    uplevel 1 [linsert $args 0 flat_COMMAND]
+  }]
+}
+
+rename set_disable_timing flat_set_disable_timing
+proc set_disable_timing {args} {
+  set objects [lindex $args end]
+  if {[llength $objects] == 1 && [hierarchical $objects]} {
+    set from [lindex $args [expr {[lsearch $args -from] + 1}]]
+    set to [lindex $args [expr {[lsearch $args -to] + 1}]]
+    lappend ::held_back [list set_disable_timing [get_full_name $objects] $from $to]
+    return
+  }
+  uplevel 1 [linsert $args 0 flat_set_disable_timing]
+}
+
+# the mode's constraints, then the partitions' own in flat form
+set ::clock_tree_built 1
+puts "flat: constraints begin"
+if {$level eq "flat"} {
+  source constraints/amur_rtm.$mode.sdc
+  source constraints/rtm_lane.flat.sdc
+} else {
+  source constraints/rtm_lane.$mode.sdc
+}
+set_propagated_clock [all_clocks]
+puts "flat: constraints end"
+
+# held-back bounds must stand again as bounds through the same pins
+foreach entry [lsort -unique $held_back] {
+  lassign $entry kind pin from to
+  if {$kind eq "set_disable_timing"} {
+    continue
+  }
+  if {[lsearch -exact $restated [list $kind $pin]] < 0} {
+    result unmatched "$kind to or from the partition pin $pin is not restated through it"
+  } else {
+    result restated "$kind $pin"
+  }
+}
+
+# held-back arcs of a partition's view: no path through the pin may be captured by the clock on the arc's pin
+foreach entry [lsort -unique $held_back] {
+  lassign $entry kind instance from to
+  if {$kind ne "set_disable_timing"} {
+    continue
+  }
+  dict lappend disabled $instance/$from $instance/$to
+}
+if {[info exists disabled]} {
+  dict for {clock_pin data_pins} $disabled {
+    set clocks {}
+    foreach clock [all_clocks] {
+      foreach source [get_property $clock sources] {
+        if {[get_full_name [get_nets -of_objects $source]] eq [get_full_name [get_nets -of_objects [get_pins $clock_pin]]]} {
+          lappend clocks $clock
+        }
+      }
+    }
+    if {[llength $clocks] == 0} {
+      result restated "set_disable_timing from $clock_pin: no clock in this mode"
+      continue
+    }
+    set paths [find_timing_paths -through [get_pins $data_pins] -to $clocks -path_delay min_max -unconstrained]
+    if {[llength $paths] > 0} {
+      result unmatched "set_disable_timing from $clock_pin: [llength $paths] paths through its data pins are captured by [get_full_name [lindex $clocks 0]]"
+    } else {
+      result restated "set_disable_timing from $clock_pin to [llength $data_pins] pins"
+    }
+  }
+}

@@ -1,0 +1,83 @@
+#!/usr/bin/env python3
+"""Time the top flat, with every partition's routed netlist and parasitics, one mode and corner a session."""
+
+import argparse
+import pathlib
+import sys
+import tomllib
+
+import sta_sessions
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--top-netlist", required=True)
+    parser.add_argument("--top-spef", required=True, help="CORNER stands for the session's corner")
+    parser.add_argument("--lane-netlist", required=True)
+    parser.add_argument("--lane-spef", required=True, help="CORNER stands for the session's corner")
+    parser.add_argument("--modes", nargs="+", required=True)
+    parser.add_argument("--corners", nargs="+", required=True)
+    parser.add_argument("--check-modes", nargs="*", default=[], help="modes held to no open endpoint")
+    parser.add_argument("--targets", required=True)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--timeout", type=int, default=3600)
+    args = parser.parse_args()
+
+    with open(args.targets, "rb") as handle:
+        limits = tomllib.load(handle)["timing"]
+    floors = {"setup": limits["min_setup_slack_ps"], "hold": limits["min_hold_slack_ps"]}
+
+    sessions = [sta_sessions.Session(mode, corner, pathlib.Path(args.out) / f"{mode}_{corner}")
+                for mode in args.modes for corner in args.corners]
+    inputs = {"TOP_NETLIST": args.top_netlist, "TOP_SPEF": args.top_spef,
+              "LANE_NETLIST": args.lane_netlist, "LANE_SPEF": args.lane_spef}
+    sta_sessions.run("flow/flat_timing.tcl", "flat", sessions, inputs, args.jobs, args.timeout)
+
+    failed = 0
+    for session in sessions:
+        partitions = session.lines("partitions")
+        if not partitions or int(partitions[0][0]) == 0:
+            session.faults.append("no partition instance in the top's netlist")
+
+        # open endpoints and unclocked registers
+        check = session.out_dir / "check.rpt"
+        if session.mode in args.check_modes and check.is_file() and check.stat().st_size > 0:
+            text = check.read_text().splitlines()
+            session.faults.append(f"constraints leave endpoints open or registers unclocked, {check}: " + text[0])
+            session.faults.extend("  " + line for line in text[1:6])
+
+        # slack
+        for kind in ("wns", "tns"):
+            for check_name, value in session.lines(kind):
+                print(f"FIGURE flat_{check_name}_{kind}_{session.tag}_ps {float(value):.1f}")
+        for check_name, value in session.lines("wns"):
+            if float(value) < floors[check_name]:
+                session.faults.append(f"{check_name} slack {float(value):.1f} ps, below {floors[check_name]:.1f}")
+
+        # worst paths across a partition boundary
+        for check_name in ("setup", "hold"):
+            crossing = [fields for fields in session.lines("crossing") if fields[0] == check_name]
+            if crossing:
+                print(f"FIGURE flat_crossing_{check_name}_{session.tag}_ps {float(crossing[0][1]):.1f}")
+            for _, slack, start, end in crossing[:3]:
+                print(f"  {session.tag} {check_name} {float(slack):8.1f} ps  {start} -> {end}")
+
+        for fields in session.lines("restated"):
+            print(f"  {session.tag} restated flat: {' '.join(fields)}")
+        if session.faults:
+            failed += 1
+            print(f"FAIL flat timing {session.tag}")
+            for fault in session.faults:
+                print(f"       {fault}")
+        else:
+            print(f"PASS flat timing {session.tag}")
+
+    if failed:
+        print(f"flat_timing: {failed} of {len(sessions)} sessions failed")
+        sys.exit(1)
+    print(f"flat_timing: all {len(sessions)} sessions passed")
+
+
+if __name__ == "__main__":
+    main()
