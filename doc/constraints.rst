@@ -185,7 +185,7 @@ Port budgets
 ------------
 
 Budgets count from the mean clock arrival at the registers, through the
-sign-off helper ``at_mean_arrival``. Minimum delays are 0 everywhere.
+sign-off procedure ``at_mean_arrival``. Minimum delays are 0 everywhere.
 
 Top
 ~~~

@@ -896,7 +896,7 @@ module rtm_lane_tb;
     realign_before = sts_realign;
   end
 
-  // sequence helpers
+  // stimulus sequences
   task automatic wait_cycles(input int count);
     repeat (count) begin
       @(posedge clk_core);
