@@ -251,3 +251,4 @@ check: lane-check top-check
 include ci.mk
 include sims.mk
 include analysis.mk
+include signoff.mk
