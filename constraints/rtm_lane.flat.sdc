@@ -26,17 +26,18 @@ foreach partition $partitions {
   # a reset into a synchronizer takes no hold check
   set_false_path -hold -through $lane_reset
 
+  # link enable and rate select through the partition pins
+  set bus_to_lane [get_pins "$name/cfg_enable $name/lane_rate"]
+  # the top's half of the fast period to the pins and the partition's half from them, as one bound through the pins;
+  # the partition bounds them in shift too, where the top's bus register runs on the scan clock
+  set_max_delay -ignore_clock_latency 1000 -through $bus_to_lane
+  # synchronizer first stages take no hold check, in any mode, as in the partition's own constraints
+  set_false_path -hold -through $bus_to_lane
+
   if {!$functional} {
     continue
   }
   set rx_clocks [get_clocks "rx${lane}_clk_pam4 rx${lane}_clk_nrz"]
-
-  # link enable and rate select through the partition pins
-  set bus_to_lane [get_pins "$name/cfg_enable $name/lane_rate"]
-  # the top's half of the fast period to the pins and the partition's half from them, as one bound through the pins
-  set_max_delay -ignore_clock_latency 1000 -from [get_clocks hclk] -through $bus_to_lane
-  # synchronizer first stages take no hold check
-  set_false_path -hold -from [get_clocks hclk] -through $bus_to_lane
 
   # receive to core: Gray write pointer, FIFO handshake, lock, realign toggle, live state
   set rx_to_core [get_pins "$name/u_crossing.u_sync_write_pointer.stage1*/D $name/u_crossing.u_sync_answer.stage1*/D $name/u_locked_in_core.stage1*/D $name/u_realign_in_core.u_sync.stage1*/D $name/u_rx_live_in_core.stage1*/D"]

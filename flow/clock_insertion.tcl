@@ -11,10 +11,16 @@ proc measure {label clock root} {
     set_propagated_clock $clock
   }
   set name [get_full_name $clock]
-  # clock gates are part of the tree, and scan lockup latches pass data only in shift, where they are timed
+
+  # The register list follows the clock network regardless of case analysis, so it also holds the other tree behind a
+  # scan bypass; a pin counts only where the clock arrives. Clock gates are part of the tree, and scan lockup latches
+  # pass data only in shift, where they are timed.
   set sinks {}
   set lockups 0
   foreach pin [all_registers -clock $clock -clock_pins] {
+    if {$name ni [lmap found [get_property $pin clocks] { get_full_name $found }]} {
+      continue
+    }
     set master [get_property [get_cells -of_objects $pin] ref_name]
     if {[string match DLL* $master]} {
       incr lockups

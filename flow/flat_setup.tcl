@@ -44,6 +44,25 @@ if {$level eq "flat"} {
 }
 report_parasitic_annotation -report_unannotated > $out_dir/annotation.rpt
 
+# an output that drives no load has no wire to extract, so only loaded drivers count against the annotation
+set annotation [open $out_dir/annotation.rpt]
+foreach line [split [read $annotation] \n] {
+  if {[regexp {^Found (\d+) partially} $line -> count] && $count > 0} {
+    result unannotated "$count drivers partially annotated"
+  }
+  if {[regexp {^\s+(\S+)$} $line -> name]} {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 0} {
+      set pin [get_ports -quiet $name]
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $pin] == 0 || [llength $net] == 0 || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+      result unannotated $name
+    }
+  }
+}
+close $annotation
+
 # The timer reads each calling frame's command as a list to find the constraint's line, so the wrappers below
 # call through uplevel with a command built as a list.
 # The top's constraints were written for the partition's timing view: they disable the view's arcs and bound paths
@@ -154,10 +173,12 @@ foreach entry [lsort -unique $held_back] {
 }
 if {[info exists disabled]} {
   dict for {clock_pin data_pins} $disabled {
+    # partition K's receive clock pins come from the top's ports rxK_clk_pam4 and rxK_clk_nrz
+    regexp {(\d+)/rx_(\S+)$} $clock_pin -> lane pin
     set clocks {}
     foreach clock [all_clocks] {
       foreach source [get_property $clock sources] {
-        if {[get_full_name [get_nets -of_objects $source]] eq [get_full_name [get_nets -of_objects [get_pins $clock_pin]]]} {
+        if {[get_full_name $source] eq "rx${lane}_$pin"} {
           lappend clocks $clock
         }
       }

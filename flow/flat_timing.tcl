@@ -19,7 +19,7 @@ if {[llength $partitions] > 0} {
       > $out_dir/crossing_$check.rpt
     set paths [find_timing_paths -path_delay $delay -through $boundary -group_path_count 10 -sort_by_slack]
     foreach path $paths {
-      result crossing $check [sta::time_sta_ui [get_property $path slack]] \
+      result crossing $check [get_property $path slack] \
         [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]
     }
   }

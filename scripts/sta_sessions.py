@@ -91,10 +91,8 @@ def read_back(session, log, status):
         if fields[0] == "unmatched":
             session.faults.append("constraint: " + " ".join(fields[1:]))
 
-    annotation = session.out_dir / "annotation.rpt"
-    if not annotation.is_file():
+    if not (session.out_dir / "annotation.rpt").is_file():
         session.faults.append("no parasitic annotation report")
-    else:
-        unannotated = re.search(r"Not annotated nets\s*:?\s*(\d+)", annotation.read_text(), re.I)
-        if unannotated and int(unannotated.group(1)) > 0:
-            session.faults.append(f"{unannotated.group(1)} nets have no parasitics, see {annotation}")
+    unannotated = [fields[1:] for fields in session.results if fields[0] == "unannotated"]
+    if unannotated:
+        session.faults.append(f"{len(unannotated)} loaded drivers have no parasitics, first {' '.join(unannotated[0])}")
