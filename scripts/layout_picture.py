@@ -59,7 +59,8 @@ def main():
         sys.stderr.write(result.stdout[-3000:] + result.stderr[-3000:])
         sys.exit("layout_picture: no image written")
     if args.colors:
-        subprocess.run(["convert", args.png, "-colors", str(args.colors), f"PNG8:{args.png}"], check=True, timeout=300)
+        subprocess.run(["convert", args.png, "-colors", str(args.colors), "-define", "png:exclude-chunks=date,time",
+                        f"PNG8:{args.png}"], check=True, timeout=300)
     print(f"layout_picture: {args.png}")
 
 
