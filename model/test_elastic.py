@@ -96,3 +96,26 @@ def test_excess_skew_is_an_error_not_a_wrong_beat():
         markers = [el.Deskew.is_marker(entry) for entry in beat]
         assert all(markers) or not any(markers)
         assert len(kinds) == 1
+
+
+def forwarded_items(sent):
+    items = []
+    for item in sent:
+        if item[0] == "idle":
+            items.append(("skp", item[1]))
+        else:
+            items.append(item)
+    return items
+
+
+# the originator's three-word sets, two retimers each 3,000 ppm slower than the one before
+def test_two_retimers_in_series():
+    first = el.simulate_elastic(received_items(60, 3), 3000, target=8)
+    assert not first.overflow
+    assert min(item[1] for item in first.sent if item[0] == "skp") == 2
+
+    second = el.simulate_elastic(forwarded_items(first.sent), 3000, target=8)
+    flits = [item[1] for item in second.sent if item[0] == "flit"]
+    assert flits == list(range(60 * 64))
+    assert not second.overflow
+    assert min(item[1] for item in second.sent if item[0] in ("skp", "idle")) >= 1
