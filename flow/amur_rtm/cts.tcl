@@ -43,10 +43,21 @@ while {[llength $nets] > 0} {
   }
 }
 puts "cts: [llength $leaves] leaf nets of the core tree"
+
+# Each SRAM's two clock pins hang on the nearest leaf behind a buffer of their own, since their load on the
+# leaf itself slowed its registers' clock edges past the slew limit.
+set srams {}
 foreach {iterm net} $sram_clocks {
-  set pin_box [$iterm getBBox]
-  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  dict lappend srams [[$iterm getInst] getName] $iterm
+}
+dict for {sram iterms} $srams {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    set pin_box [$iterm getBBox]
+    incr x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 / [llength $iterms]}]
+    incr y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2 / [llength $iterms]}]
+  }
   set best ""
   set best_distance 0
   foreach leaf $leaves {
@@ -61,6 +72,13 @@ foreach {iterm net} $sram_clocks {
       }
     }
   }
-  attach_clock_pin $iterm $best
-  puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um away"
+  foreach iterm $iterms {
+    attach_clock_pin $iterm $best
+  }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set name [string map {. _} $sram]
+  insert_buffer -load_pins [lmap iterm $iterms { format %s/%s $sram [[$iterm getMTerm] getName] }] \
+    -buffer_cell BUFx4_ASAP7_75t_R -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name ${name}_clock_buffer -net_name ${name}_clock
+  puts "cts: $sram clock pins behind a buffer on [$best getName], [format %.1f [expr {double($best_distance) / $dbu}]] um away"
 }
