@@ -145,6 +145,11 @@ corner in a session of its own, from the views constraints.
 Top
 ---
 
+.. figure:: amur_rtm.png
+   :width: 600
+
+   The routed top, drawn by ``make top-final`` (``scripts/layout_picture.py``).
+
 Partitions and channels
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -220,6 +225,49 @@ partition's M6 pins. V6 cuts stand at a pitch of 78 nm, since pdngen's own
 pitch leaves them 34 nm apart where the deck asks for 45. Each SRAM has M5
 straps at 2.16 um over its M4 supply pins, which the strip's M6 straps meet.
 The top routes on M2 to M7.
+
+Clock trees
+~~~~~~~~~~~
+
+The core tree runs from the core switch's output
+(``u_core_clock.u_switch.u_bypass.u_mux/Y``) to the top's registers, the
+SRAMs and each partition's ``clk_core`` pin, and the bus tree from the bus
+clock's scan bypass. As in the partition, the switch's own flops and both
+bypass inputs that carry ``scan_clk`` stay off the trees while they are built.
+The SRAMs' clock pins stay off too, since the tree builder would put them on a
+macro tree of their own. Each SRAM's two pins then hang behind a ``BUFx4`` of
+their own on the nearest leaf net of the register tree, since on the leaf
+itself their load slowed its registers' clock edges to 76 ps at the typical
+corner, against the limit of 60 ps. The SRAMs are then clocked about 130 ps
+after the registers beside them at the slow corner. The builder meets each partition pin earlier than the top's
+registers by the latency that the partition's view gives. Each receive clock
+runs from its port straight to the partition pin above it and gets no tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks of the core tree
+     - Insertion from the switch, slow corner
+     - Skew, slow corner
+   * - top registers
+     - 438.4 ps
+     - 29.6 ps
+   * - SRAM clock pins
+     - 569.9 ps
+     - 15.9 ps
+   * - partition ``clk_core`` pins
+     - 226.8 ps, and about 210 to 225 ps inside the partition
+     - 18.2 ps
+
+Routing
+~~~~~~~
+
+The top routes on M2 to M7 and crosses the partitions on M7 only. The PHY
+nets between the ports and the partitions are held as wired. The top has no
+register on them, so it reads their budgets against an ideal clock, while the
+partition's views count its internal clock latency, and hold repair would only
+stack buffers against that latency. Every gap in the rows is filled, and the
+GDS holds the eight partitions as instances of the partition's routed GDS.
 
 Scan
 ----

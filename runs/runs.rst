@@ -109,3 +109,14 @@ router's and the sign-off deck's markers that stock blocks do not have.
      - 0
      - 0
      - 2,352 (65.9%)
+   * - :doc:`top_route`
+     - ``amur_rtm``
+     - routed, sign-off
+     - +43.6
+     - 0
+     - +26.4
+     - 0
+     - -474 (func64 SS)
+     - 0
+     - 0
+     - 5,819 own cells, die 51,060 um2
