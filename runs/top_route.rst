@@ -105,9 +105,11 @@ The clock slew miss was the flow's. The SRAM clock pins had been hung straight
 on the nearest leaf nets, and their load slowed the edges of every register on
 those leaves. Each SRAM's two pins now hang behind a ``BUFx4`` of their own on
 that leaf. That layout, rebuilt from the tree on, was checked with
-``--only clocks,slack,electrical``: slack and electrical fail only on the
-pending items (1,048 unbuffered ports, hold -474.6 ps at the same pins), and
-setup is +41.1 ps in func64 and +22.1 ps in func32 by the flow's extraction.
+``--only clocks,slack,electrical``: the clock checks pass, slack and
+electrical fail only on the pending items (1,048 unbuffered ports, hold
+-474.6 ps at the same pins), clock slew is 29.4 ps at the typical corner, and
+setup is +19.9 ps at worst (func32 SS). The whole run was
+not repeated on this layout.
 
 .. list-table::
    :header-rows: 1
