@@ -79,9 +79,16 @@ from = ["core_rst_n"]
 reason = "core reset, asserted at once and released through the two-flop reset synchronizer on the switched core clock"
 
 [[crossing]]
-scheme = "reset"
+scheme = "other"
 from = ["rx*_rst_n"]
-reason = "lane receive resets, synchronized inside each partition"
+reason = "lane receive resets, wired straight to the partition pins; the reset synchronizer stands inside each partition, whose own sign-off verifies it"
+
+# bus clock into the partitions, whose own sign-off verifies the synchronizers behind these pins
+[[crossing]]
+scheme = "other"
+from = ["u_regs.rate_select", "u_regs.link_active"]
+to = ["u_lane*.lane_rate", "u_lane*.cfg_enable"]
+reason = "rate select and link enable reach each partition's lane_rate and cfg_enable pins, which its clock switch and link synchronizers take in both receive clocks and the core clock"
 
 # bus clock to core clock
 [[crossing]]
@@ -117,7 +124,7 @@ reason = "counter snapshot acknowledge, a level that follows the request"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["locked_seen*", "aligned"]
+from = ["locked_seen*", "u_deskew.confirmed"]
 reason = "lane lock and deskew status levels read by the bus"
 
 [[crossing]]
@@ -137,3 +144,15 @@ reason = "scan flops are swapped in after the floorplan and chains stitched afte
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "DLLx1 lockup latches on the launching tree, added by the flow's scan stitching at each change of clock tree in a chain"
+
+# zero wait states and an OKAY response on every transfer
+[[allow]]
+what = "constant_output"
+names = ["hreadyout", "hresp"]
+reason = "the register block answers every transfer at once with OKAY, so hreadyout is tied high and hresp low"
+
+# address bits below the word, the sequential bit of htrans and write data above the widest field
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]", "htrans[0]", "hwdata[6]", "hwdata[7]", "hwdata[8]", "hwdata[9]", "hwdata[10]", "hwdata[11]", "hwdata[12]", "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "registers are whole words (haddr[1:0] unused), NONSEQ and SEQ transfers are treated alike (htrans[0] unused), and no register field lies above bit 5"
