@@ -2,8 +2,8 @@ CI_DIR := build/ci
 CI_STEPS := model function flow equivalence early floorplan
 CI_JOBS := 8
 
-# coverage joins at RTL freeze
-CI_FUNCTION_CHECKS := lock,design,bench,mutants
+# coverage from RTL freeze on
+CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
 # a real fault can run the proof to its budget and end with no answer, which fails too
 CI_EQUIVALENCE_BUDGET := 900
