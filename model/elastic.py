@@ -4,7 +4,7 @@ from dataclasses import dataclass, field
 from .lane import KIND_ALIGN, KIND_SKP_END, SKP_COUNT_MAX
 
 FIFO_BEATS = 64
-DESKEW_DEPTH = 24
+DESKEW_DEPTH = 30
 DESKEW_THRESHOLD = 5
 
 
