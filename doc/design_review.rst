@@ -58,7 +58,7 @@ failing case, its severity, the fix or the reason for none, and the bench run
      - A rate change is a retrain. The link enable drops before either switch
        moves and returns after both have finished, and the lanes relock on
        ALIGN.
-     - ``rate_switch``; netlist clock-switch simulation (next stage)
+     - ``rate_switch``; netlist clock-switch simulation of the routed top
    * - R7
      - serious
      - A lane held in reset, or one that slips a bit, stalls the common strobe
@@ -66,7 +66,7 @@ failing case, its severity, the fix or the reason for none, and the bench run
      - Overflow, a lane out of lock or in reset, and a marker popped alone are
        deskew errors that flush every buffer. The minority lane is blamed and
        drops lock.
-     - ``resets``, ``slip``
+     - ``resets``, ``slip``, ``lock_loss``
    * - R8
      - serious
      - A synchronizer on ``hresetn`` delays the slave past the first address
@@ -84,7 +84,7 @@ failing case, its severity, the fix or the reason for none, and the bench run
      - The switch simulation runs with unit delays, and a second run at the
        slow and fast corners reports the duty-cycle distortion. The output
        stage is an OR2 and an AO22 with close rise and fall delays.
-     - netlist clock-switch simulation (next stage)
+     - netlist clock-switch simulation of the routed top, at unit delays and at SS and FF
    * - R10
      - minor
      - Reset synchronizers on raw clocks can release while a switch is
@@ -93,14 +93,14 @@ failing case, its severity, the fix or the reason for none, and the bench run
      - Synchronizers sit on the switched clocks, the switches have no reset,
        and ``core_rst_n`` is synchronized once at the top and distributed with
        equal depth.
-     - four-state reset simulation (next stage); ``resets``
+     - four-state reset simulation of both routed levels; ``resets``
    * - R11
      - minor
      - ``DFFHQx4`` has Q where ``SDFHx1`` has only QN, so a swap inverts the
        output. The platform's don't-use list bars scan flops and clock gates.
      - Synthesis maps to ``DFFHQN`` types. The don't-use list is the
        project's own.
-     - scanned-netlist equivalence; scan shift simulation (next stage)
+     - equivalence of the placed netlist with scan held off (CI); scan shift simulation of every chain of the routed levels
    * - R12
      - serious
      - The top's planned 18,000 cells leave out the 512-bit CRC and the
@@ -113,7 +113,7 @@ failing case, its severity, the fix or the reason for none, and the bench run
      - The SRAM's Liberty gives about 5.4 mW at 1 GHz against the 2 mW basis
        for IR drop, so a grid sized for 2 mW sees 2.7 times the drop.
      - The grid is sized for the Liberty figure at the workload's activity.
-     - sign-off power and IR drop at the top (next stage)
+     - sign-off power and IR drop at the top: 124.4 mW, of which 102.9 mW in the SRAMs, and 0.67% drop against 2.0%
    * - R14
      - minor
      - The latency pipeline is 6 cycles, and a flit may wait for SKP_END, so
@@ -134,7 +134,7 @@ failing case, its severity, the fix or the reason for none, and the bench run
        until the next ALIGN, up to 256 flits.
      - At a flit boundary a word is an ordered set when at least seven of its
        eight symbols match.
-     - ``os_damage``; model test of the 7-of-8 match
+     - ``os_damage``, ``lock_loss`` (two damaged symbols); model test of the 7-of-8 match
    * - C2
      - serious
      - Regeneration turns a legal two-word set into one word, and an idle
@@ -142,7 +142,7 @@ failing case, its severity, the fix or the reason for none, and the bench run
        may reject.
      - Originators send three SKP words. Every receiver accepts one or more,
        with the count saturating at 7. Idle sets close after 7 SKP words.
-     - ``ppm_plus`` with one-word sets; model test of two retimers in series
+     - ``ppm_minus`` with one-word sets; model test of two retimers in series
    * - C3
      - serious
      - A flit that follows a SKP set waits behind the regenerated set and
