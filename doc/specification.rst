@@ -520,8 +520,16 @@ ALIGN.
 DFT
 ---
 
-Full scan replaces every flop except the clock switches' enable and
-synchronizer flops and the reset synchronizers with ``SDFHx1``. Each
-partition has ``LANE_SCAN_CHAINS`` chains and the top ``TOP_SCAN_CHAINS`` of
-its own. Clock gates are ``ICGx1_ASAP7_75t_R`` behind ``rtm_clock_gate``, with
-``SE`` on ``scan_en``.
+Full scan replaces every flop with ``SDFHx1``, except the clock switches'
+enable and synchronizer flops and the reset synchronizers, whose
+asynchronous reset no scan flop has. These stay out of the chains: 10 switch
+flops and 2 reset-synchronizer flops in each partition, and the core
+switch's and the core reset synchronizer's flops at the top. Each partition
+has ``LANE_SCAN_CHAINS`` (4) chains of 967 to 969 flops, and the top has
+``TOP_SCAN_CHAINS`` (8) of its own of 742 to 744 flops, on the last eight
+``scan_in`` and ``scan_out`` bits. Every chain opens and closes on the core
+clock's tree and has a ``DLLx1`` lockup latch at each change of tree, and no
+chain ends on a synchronizer's first stage. In ``shift`` every clock switch
+passes the scan clock, so the whole design shifts on one clock. Clock gates
+are ``ICGx1_ASAP7_75t_R`` behind ``rtm_clock_gate``, with ``SE`` on
+``scan_en``.
