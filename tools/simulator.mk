@@ -3,5 +3,5 @@ SIM_EXE := poppy
 SIM_TIMEOUT := 1800
 SIM_VERSION := $(shell $(SIM_EXE) --version 2>/dev/null | head -1)
 
-# $(call run_simulation,file list,top,log,defines include folders and plusargs); the caller judges the exit code
-run_simulation = timeout $(SIM_TIMEOUT) $(SIM_EXE) sim -f $(1) --top $(2) --seed 1 --timescale 1ps/1ps $(4) > $(3) 2>&1
+# $(call run_simulation,file list,top modules,log,defines include folders and plusargs); the caller judges the exit code
+run_simulation = timeout $(SIM_TIMEOUT) $(SIM_EXE) sim -f $(1) $(foreach top,$(2),--top $(top)) --seed 1 --timescale 1ps/1ps $(4) > $(3) 2>&1
