@@ -1,4 +1,4 @@
-# netlist simulations: scan shift, reset from X and the clock switches
+# netlist simulations: scan shift, reset from X and the clock switches, and the core latency on the RTL
 include tools/simulator.mk
 
 SIM_DIR := build/sim
@@ -41,7 +41,8 @@ sim_verdict = sim_status=$$?; $(PYTHON) scripts/netlist_sim_check.py $(2) > $(1)
 # each chain shifts twice its length, so that every chain shows a whole stream behind its flops
 scan_cycles = $$(awk '/^chain/ { if ($$6 > longest) longest = $$6 } END { print 2 * longest + 100 }' $(1))
 
-.PHONY: lane-scan-sim top-scan-sim lane-reset-sim top-reset-sim switch-sim switch-sim-unit switch-sim-SS switch-sim-FF sims sims-selftest
+.PHONY: lane-scan-sim top-scan-sim lane-reset-sim top-reset-sim switch-sim switch-sim-unit switch-sim-SS switch-sim-FF \
+  latency-sim sims sims-selftest
 
 # scan shift: test_mode and scan_en high, every chain at once
 lane-scan-sim: $(SIM_CELLS)/cells.v $(SIM_LANE_NETLIST) $(SIM_LANE_SCAN_REPORT)
@@ -104,7 +105,21 @@ $(eval $(call switch_rules,FF,cells_FF.v,))
 switch-sim: switch-sim-unit switch-sim-SS switch-sim-FF
 	@cat $(foreach tag,unit SS FF,$(SIM_WORK)/switch/$(tag)/result.txt) | grep "^FIGURE"
 
-sims: lane-scan-sim top-scan-sim lane-reset-sim top-reset-sim switch-sim
+# latency at minimum fill inside the top, measured by the probe beside the top-level testbench
+bench_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(1))
+
+latency-sim:
+	@mkdir -p $(SIM_WORK)/latency
+	@printf '%s\n' $(amur_rtm_RTL) $(call bench_files,$(amur_rtm_DESIGN_JSON)) tb/amur_rtm_latency_probe.sv \
+	  > $(SIM_WORK)/latency/files.f
+	@echo "latency simulation: minfill on the RTL"
+	@$(call run_simulation,$(SIM_WORK)/latency/files.f,amur_rtm_tb amur_rtm_latency_probe,$(SIM_WORK)/latency/sim.log,\
+	  +test=minfill); \
+	  sim_status=$$?; grep "^LATENCY\|^BENCH" $(SIM_WORK)/latency/sim.log; \
+	  test $$sim_status -eq 0 || echo "simulation exit $$sim_status, log $(SIM_WORK)/latency/sim.log"; \
+	  test $$sim_status -eq 0
+
+sims: lane-scan-sim top-scan-sim lane-reset-sim top-reset-sim switch-sim latency-sim
 
 # each check must fail on a netlist copy with one fault put in
 SIM_SELFTEST := $(SIM_DIR)/selftest

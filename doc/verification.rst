@@ -55,10 +55,24 @@ ordered set, divided by the flits between them. ``min_fill_latency_cycles``
 is the worst port-to-port time from a flit's last word on its latest lane to
 its first transmitted beat, less the specified depths of the partition's
 receive path (8 lane cycles and 5 core cycles) and transmit path (2 core
-cycles). The bench cannot see inside the design, so the figure still holds
-the deskew residence and the crossing phase, and reads 19 against the
-specification's 8 for the top's own pipeline, which is 6 cycles by design.
-This stands as an open item.
+cycles). This is the figure that sign-off takes from the bench. The bench
+sees only the ports, so the figure still holds the deskew residence and the
+crossing phase, and reads 19.
+
+The specification's limit of 8 core cycles applies inside the top, from the
+cycle in which a flit's last beat stands in the slices' input registers to
+the cycle in which its corrected beat 0 stands in their output registers.
+``make latency-sim`` measures it on the RTL in the ``minfill`` run, with
+``tb/amur_rtm_latency_probe.sv`` compiled as a second top-level module beside
+the bench. The probe reads the slices' registers by hierarchical reference. A
+flit is known on entry by its serial field and four beats as sent, and on
+exit by the same as corrected. The run fails when a flit leaves without
+having entered, when a flit after warm-up goes unmeasured, or when the worst
+latency exceeds 8. It reads 6 against the specification's 8. With three
+register stages added ahead of the slices' output registers it reads 9 and
+fails. ``make sims`` includes this run. The sign-off goal for
+``min_fill_latency_cycles`` stays open, because sign-off reads the
+port-to-port figure.
 
 Partition bench
 ---------------
