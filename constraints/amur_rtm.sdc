@@ -92,9 +92,14 @@ if {$functional} {
     # the partition's view checks receive data against both receive clocks, but its lane switch passes only the
     # mode's own to the input registers, so the other clock's checks stand for no path in this mode
     set_disable_timing -from $deselected_clock -to rx_valid $partition
+    # the view also checks receive data against clk_core, which reaches the input registers through the scan bypass
+    # only while test_mode is high, so those checks stand for no path in the functional modes
+    set_disable_timing -from clk_core -to rx_valid $partition
     for {set bit 0} {$bit < 64} {incr bit} {
       # as for rx_valid, the deselected clock's checks on each data bit stand for no path in this mode
       set_disable_timing -from $deselected_clock -to "rx_data\[$bit\]" $partition
+      # as for rx_valid, the scan bypass's checks on each data bit stand for no path in this mode
+      set_disable_timing -from clk_core -to "rx_data\[$bit\]" $partition
     }
   }
 }
