@@ -77,14 +77,15 @@ $(1)_PNR_ENV := DESIGN=$(1) FLOW_DIR=flow RESULT_DIR=$$($(1)_DIR) PNR_THREADS=$(
   SCAN_END_TREE=$$($(1)_SCAN_END_TREE) \
   SCAN_BAND=$(SCAN_BAND) PLACE_DENSITY=$$(call setting,$(1),PLACE_DENSITY) \
   SETUP_MARGIN=$$(call setting,$(1),SETUP_MARGIN) TOP_ROUTING_LAYER=$$($(1)_TOP_ROUTING_LAYER) \
-  HELD_CELLS="$$($(1)_HELD_CELLS)"
+  HELD_CELLS="$$($(1)_HELD_CELLS)" REPAIR_HELD_PORTS="$$($(1)_REPAIR_HELD_PORTS)" \
+  DELAY_CELLS="$$($(1)_DELAY_CELLS)"
 $(1)_LATE_ENV := CORNERS="$(LATE_CORNERS)" MODES="$(MODES)" SDC_PATTERN=$$(call sdc,$(1),MODE) \
   CTS_SETUP_MARGIN=$$(call setting,$(1),CTS_SETUP_MARGIN) HOLD_MARGIN=$$(call setting,$(1),HOLD_MARGIN) \
   ROUTE_SLACK_FLOOR=$$(call setting,$(1),ROUTE_SLACK_FLOOR) CLOCK_ROOTS="$$($(1)_CLOCK_ROOTS)"
 
 # synthesis
 $$($(1)_DIR)/synth.stamp: FORCE $$($(1)_MACRO_LIBS)
-	@$$(STAMP) $$@ $$($(1)_DESIGN_JSON) $$($(1)_RTL) $$($(1)_SDC) $(SYNTH_TOOL_FILES) $$($(1)_MACRO_LIBS) \
+	@$$(STAMP) $$@ $$($(1)_DESIGN_JSON) $$($(1)_RTL) $$(call sdc_files,$(1)) $(SYNTH_TOOL_FILES) $$($(1)_MACRO_LIBS) \
 	  --set '$$($(1)_SYNTH_ENV)' --set '$(SYNTH_VERSION)'
 
 $$($(1)_DIR)/synth/netlist.v: $$($(1)_DIR)/synth.stamp scripts/vt_share.py
@@ -101,7 +102,7 @@ $$($(1)_DIR)/core.tcl: $$($(1)_DIR)/synth/netlist.v $$($(1)_CORE_INPUTS)
 
 # floorplan, pins, taps, grid and scan swap
 $$($(1)_DIR)/floorplan.stamp: FORCE $$($(1)_DIR)/synth/netlist.v $$($(1)_DIR)/core.tcl $$($(1)_MACRO_LEFS)
-	@$$(STAMP) $$@ $$($(1)_DIR)/synth/netlist.v $$($(1)_DIR)/core.tcl $$($(1)_SDC) \
+	@$$(STAMP) $$@ $$($(1)_DIR)/synth/netlist.v $$($(1)_DIR)/core.tcl $$(call sdc_files,$(1)) \
 	  $(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl $$(filter-out flow/$(1)/cts.tcl,$$(wildcard flow/$(1)/*.tcl)) $(PNR_TOOL_FILES) \
 	  $$($(1)_MACRO_LEFS) --set '$$($(1)_PNR_ENV)' --set '$(PNR_VERSION)'
 
@@ -112,7 +113,7 @@ $$($(1)_DIR)/1_floorplan.odb: $$($(1)_DIR)/floorplan.stamp
 
 # placement, scan stitching and setup repair
 $$($(1)_DIR)/place.stamp: FORCE $$($(1)_DIR)/1_floorplan.odb
-	@$$(STAMP) $$@ $$($(1)_DIR)/1_floorplan.odb $$($(1)_SDC) $(FLOW_COMMON) flow/place.tcl \
+	@$$(STAMP) $$@ $$($(1)_DIR)/1_floorplan.odb $$(call sdc_files,$(1)) $(FLOW_COMMON) flow/place.tcl \
 	  $(PNR_TOOL_FILES) --set '$$($(1)_PNR_ENV)' --set '$(PNR_VERSION)'
 
 $$($(1)_DIR)/2_place.odb: $$($(1)_DIR)/place.stamp

@@ -59,8 +59,49 @@ puts "place: [llength $port_buffers] input ports buffered"
 
 # placement with the chains, driven by timing
 global_placement -timing_driven -skip_initial_place -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+
+# A buffer at each port that meets only a hardened block's pins, at the port itself: the legalization below
+# puts it in the rows nearest the port, which at the top is the band under the partitions. Held like the
+# input buffers above.
+set edge_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getSigType] != "SIGNAL" || $net == "NULL" || [lsearch -exact $clock_ports [$bterm getName]] >= 0} {
+    continue
+  }
+  set masters [lmap iterm [$net getITerms] { [$iterm getInst] getMaster }]
+  if {[llength $masters] == 0} {
+    continue
+  }
+  set blocks_only [expr {[lsearch -exact [lmap master $masters { $master isBlock }] 0] < 0}]
+  if {$blocks_only && [$bterm getIoType] in {INPUT OUTPUT}} {
+    set name [regsub -all {[][]} [$bterm getName] _]
+    set pin [$bterm getBBox]
+    set location [list [expr {double([$pin xMin] + [$pin xMax]) / 2 / $dbu}] [expr {double([$pin yMin] + [$pin yMax]) / 2 / $dbu}]]
+    lappend edge_buffers [insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R -location $location \
+      -buffer_name ${name}_port_buffer -net_name ${name}_buffered]
+  }
+}
+if {[llength $edge_buffers] > 0} {
+  set_dont_touch $edge_buffers
+}
+puts "place: [llength $edge_buffers] ports at hardened blocks buffered"
+
+# Repair buffers the listed test controls as if they switched, since sign-off limits their slew although every
+# mode holds them still by case analysis, which repair honours. The mode's values come back after.
+set held_values {}
+foreach port [get_ports -quiet $::env(REPAIR_HELD_PORTS)] {
+  set value [sta::pin_case_logic_value [sta::get_port_pin $port]]
+  if {$value ne "X"} {
+    lappend held_values $port $value
+    unset_case_analysis $port
+  }
+}
 estimate_parasitics -placement
 repair_design
+foreach {port value} $held_values {
+  set_case_analysis $value $port
+}
 detailed_placement
 optimize_mirroring
 

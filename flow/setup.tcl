@@ -66,6 +66,9 @@ proc read_constraints {sdc} {
   source $platform/setRC.tcl
   typical_only_derates
   set_dont_use $::env(PNR_DONT_USE)
+  if {$::env(DELAY_CELLS) ne ""} {
+    unset_dont_use $::env(DELAY_CELLS)
+  }
 }
 
 # the kit's typical-only SRAM view gets a 10% derate at every corner
@@ -94,6 +97,9 @@ proc read_modes {pattern modes} {
   set_mode [lindex $modes 0]
   source $platform/setRC.tcl
   set_dont_use $::env(PNR_DONT_USE)
+  if {$::env(DELAY_CELLS) ne ""} {
+    unset_dont_use $::env(DELAY_CELLS)
+  }
 }
 
 proc write_stage {name} {

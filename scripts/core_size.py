@@ -43,6 +43,7 @@ def main():
     parser.add_argument("--partitions", type=int, default=0)
     parser.add_argument("--channel", type=float, default=0.0, help="between partitions, um")
     parser.add_argument("--gap", type=float, default=0.0, help="between the partitions and the logic behind them, um")
+    parser.add_argument("--band", type=float, default=0.0, help="rows under the partitions for their port buffers, um")
     parser.add_argument("--macro-lef", help="a macro that stands in the logic")
     parser.add_argument("--macros", type=int, default=0)
     parser.add_argument("--macro-halo", type=float, default=0.0)
@@ -67,11 +68,12 @@ def main():
         strip = math.ceil(logic_area / width / ROW_PITCH) * ROW_PITCH
         if args.macro_lef:
             strip = max(strip, math.ceil((macro_height + 2 * args.macro_halo) / ROW_PITCH + 1) * ROW_PITCH)
-        height = partition_height + args.gap + strip
+        height = args.band + partition_height + args.gap + strip
         out.write(f"set partition_width {partition_width:.3f}\n")
         out.write(f"set partition_height {partition_height:.3f}\n")
         out.write(f"set partition_channel {args.channel:.3f}\n")
         out.write(f"set partition_gap {args.gap:.3f}\n")
+        out.write(f"set partition_band {args.band:.3f}\n")
         out.write(f"set strip_height {strip:.3f}\n")
     else:
         width = math.ceil(math.sqrt(logic_area / args.aspect) / SITE_PITCH) * SITE_PITCH

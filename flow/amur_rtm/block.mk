@@ -18,10 +18,12 @@ amur_rtm_CORE_MARGIN := 2.16
 amur_rtm_UTILIZATION := 0.60
 amur_rtm_CHANNEL := 4.32
 amur_rtm_GAP := 4.32
+# rows under the partitions for the PHY ports' buffers; the taps' 2 um halo takes the upper part of the band
+amur_rtm_BAND := 4.32
 amur_rtm_CORE_INPUTS := scripts/core_size.py $(LANE_ABSTRACT)/rtm_lane.lef
 amur_rtm_CORE_COMMAND = $(PYTHON) scripts/core_size.py $(amur_rtm_DIR)/synth/cells.rpt $@ \
   --utilization $(amur_rtm_UTILIZATION) --partition-lef $(LANE_ABSTRACT)/rtm_lane.lef --partitions 8 \
-  --channel $(amur_rtm_CHANNEL) --gap $(amur_rtm_GAP) --macro-lef $(SRAM_LEF) --macros 8 --macro-halo 2 \
+  --channel $(amur_rtm_CHANNEL) --gap $(amur_rtm_GAP) --band $(amur_rtm_BAND) --macro-lef $(SRAM_LEF) --macros 8 --macro-halo 2 \
   --exclude rtm_lane --exclude $(SRAM)
 
 # the core switch's own flops sit on the raw core sources and stay out of the chains
@@ -33,6 +35,13 @@ amur_rtm_SCAN_EXCLUDED_CLOCKS := clk_core_a clk_core_b
 
 # the scan ports are timed against the core clock, so every chain opens and closes on the core switch's tree
 amur_rtm_SCAN_END_TREE := u_core_clock.u_switch.u_bypass.u_mux
+
+# test controls that run the die's width to every partition, repaired for slew although each mode holds them
+amur_rtm_REPAIR_HELD_PORTS := test_mode scan_en
+
+# The partitions' views ask 145 ps of hold at SS on every receive pin, since the receive tree inside runs about
+# 300 ps, so the top's hold repair may use the kit's delay cells, which the don't-use list otherwise bars.
+amur_rtm_DELAY_CELLS := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # the top routes to M7, over the partitions
 amur_rtm_TOP_ROUTING_LAYER := M7

@@ -35,29 +35,30 @@ proc place_fixed {inst x y orientation} {
   $inst setPlacementStatus FIRM
 }
 
-# partitions in lane order along the south edge, facing their PHYs
+# partitions in lane order along the south edge, facing their PHYs, above a band of rows for the PHY ports' buffers
 set lanes [instances_of rtm_lane]
 if {[llength $lanes] != 8} {
   error "floorplan: [llength $lanes] partitions found, 8 expected"
 }
 set pitch [expr {$partition_width + $partition_channel}]
+set partition_y [expr {$core_y + $partition_band}]
 foreach entry $lanes {
   lassign $entry index inst
-  place_fixed $inst [expr {$core_x + $index * $pitch}] $core_y R0
+  place_fixed $inst [expr {$core_x + $index * $pitch}] $partition_y R0
 }
 
-# no cells in the channels, which carry only wires
+# no cells in the channels, which carry only wires; the band below stays open across them
 foreach entry [lrange $lanes 0 end-1] {
   lassign $entry index inst
   set left [expr {$core_x + $index * $pitch + $partition_width}]
-  odb::dbBlockage_create $block [expr {round($left * $dbu)}] [expr {round($core_y * $dbu)}] \
-    [expr {round(($left + $partition_channel) * $dbu)}] [expr {round(($core_y + $partition_height) * $dbu)}]
+  odb::dbBlockage_create $block [expr {round($left * $dbu)}] [expr {round($partition_y * $dbu)}] \
+    [expr {round(($left + $partition_channel) * $dbu)}] [expr {round(($partition_y + $partition_height) * $dbu)}]
 }
 
 # slice columns narrower than the partitions, packed toward the die's ends, leave a centre column above partitions 3 and 4
 set centre_width 60.0
 set slice_width [expr {floor(($core_width - $centre_width) / 8 / 0.432) * 0.432}]
-set strip_y [expr {$core_y + $partition_height}]
+set strip_y [expr {$partition_y + $partition_height}]
 set core_top [expr {$core_y + $core_height}]
 proc slice_left {index} {
   global core_x core_width slice_width
