@@ -83,7 +83,7 @@ report_worst_slack -min
 
 # setup, then hold in every mode and corner; the hold margin covers the top's flat timing
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_hold $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 

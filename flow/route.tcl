@@ -14,7 +14,7 @@ report_worst_slack -min
 
 # repair on the global routes, then route them again
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_hold $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 global_route -congestion_report_file $report_dir/congestion.rpt

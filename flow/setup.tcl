@@ -66,9 +66,6 @@ proc read_constraints {sdc} {
   source $platform/setRC.tcl
   typical_only_derates
   set_dont_use $::env(PNR_DONT_USE)
-  if {$::env(DELAY_CELLS) ne ""} {
-    unset_dont_use $::env(DELAY_CELLS)
-  }
 }
 
 # the kit's typical-only SRAM view gets a 10% derate at every corner
@@ -97,9 +94,6 @@ proc read_modes {pattern modes} {
   set_mode [lindex $modes 0]
   source $platform/setRC.tcl
   set_dont_use $::env(PNR_DONT_USE)
-  if {$::env(DELAY_CELLS) ne ""} {
-    unset_dont_use $::env(DELAY_CELLS)
-  }
 }
 
 proc write_stage {name} {
@@ -112,5 +106,16 @@ proc write_stage {name} {
 proc run_hook {name} {
   if {[info exists ::env(PNR_HOOK_DIR)] && [file exists $::env(PNR_HOOK_DIR)/$name.tcl]} {
     source $::env(PNR_HOOK_DIR)/$name.tcl
+  }
+}
+
+# hold repair alone may use the block's delay cells, which would make weak repeaters elsewhere
+proc repair_hold {margin} {
+  if {$::env(DELAY_CELLS) ne ""} {
+    unset_dont_use $::env(DELAY_CELLS)
+  }
+  repair_timing -hold -hold_margin $margin
+  if {$::env(DELAY_CELLS) ne ""} {
+    set_dont_use $::env(DELAY_CELLS)
   }
 }
