@@ -174,6 +174,12 @@ view's check arcs from the deselected receive clock (``rx_clk_nrz`` in
 the switch enables. The arcs of ``lane_rate`` stay, because both sides'
 synchronizers in the switch run on the raw receive clocks in every mode.
 
+The view also checks receive data against ``clk_core``, which reaches the
+receive registers through the partition's scan bypass only while
+``test_mode`` is high. The functional modes disable those arcs as well. Left
+in, they timed the PHY's receive data against the core clock's arrival inside
+the partition and failed hold by 474 ps.
+
 Clock groups between ``rxK_clk_pam4`` and ``rxK_clk_nrz`` would cut the same
 checks, but sign-off counts the cut paths as crossings without a bound,
 because the switch that makes the clocks exclusive is hidden in the view. A
@@ -212,7 +218,12 @@ Top
      - ``clk_core_a``, ``clk_core_b``, ``scan_clk``
      - 40% each way
 
-The receive, transmit and AHB-Lite shares are the specification's.
+The receive, transmit and AHB-Lite shares are the specification's. A receive
+clock reaches no register of the top, only its partition's pin, so the
+receive budgets count from the clock at the port. The partition's receive tree
+runs about 300 ps from that pin, and its views ask for 145 ps of hold at the
+slow corner and 77 ps at the fast one on every receive pin, which the layout
+meets with delay cells on the receive nets.
 ``hresetn`` is released on a rising edge of ``hclk`` and is timed as a bus
 input.
 
@@ -337,6 +348,11 @@ the setup check and hold stays cut, so the delay changes no figure.
      - ``u_laneK/rx_valid``, ``u_laneK/rx_data``
      - arc disabled
      - the lane's clock switch passes only the mode's receive clock
+   * - top
+     - the ``clk_core`` pin of ``u_laneK``
+     - ``u_laneK/rx_valid``, ``u_laneK/rx_data``
+     - arc disabled in ``func64`` and ``func32``
+     - the scan bypass passes ``clk_core`` to the receive registers only in test
    * - top
      - ``hclk``
      - ``u_laneK/cfg_enable``, ``u_laneK/lane_rate``

@@ -153,12 +153,20 @@ Top
 Partitions and channels
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The partitions stand on the core's south edge, 4.32 um apart, which keeps
-the specification's channel limit of 8 um. The channels carry wires only, so
-cells are blocked there. The top's PHY ports stand on the die's south edge
-straight below the partition pin that each one feeds, on the same layer, so a
-receive or transmit wire of lane K crosses only the 2.16 um margin below
-partition K.
+The partitions stand 4.32 um above the core's south edge, 4.32 um apart,
+which keeps the specification's channel limit of 8 um. The channels carry
+wires only, so cells are blocked there. The top's PHY ports stand on the die's
+south edge straight below the partition pin that each one feeds, on the same
+layer.
+
+Every PHY port has a ``BUFx2`` of the top between it and the partition pin,
+since sign-off takes a partition pin for logic. The buffers stand in the band
+of rows under the partitions. The taps keep 2 um clear of each partition, so
+the band's lower eight rows hold cells, about ten times the row length that
+the 131 PHY buffers of a lane take under its partition. Each buffer is inserted at its
+port after the timing-driven placement, and legalization puts it in the band
+straight above the port. A receive or transmit wire of lane K therefore runs
+from the die's edge to a buffer in the band and on to partition K.
 
 Strip behind the partitions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -186,11 +194,11 @@ the SRAMs with a 2 um halo, and the SRAM's height with its halo and one row.
      - 28 + 2 x 2 um and one row, on the row grid
      - 34.56 um
    * - core height
-     - partition + gap + strip
-     - 125.280 um
+     - band + partition + gap + strip
+     - 129.600 um
    * - die
      - core + 2 x 2.16 um
-     - 393.984 x 129.600 um, 3.04 times as wide as tall
+     - 393.984 x 133.920 um, 2.94 times as wide as tall
 
 Slice columns and SRAMs
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -262,12 +270,25 @@ runs from its port straight to the partition pin above it and gets no tree.
 Routing
 ~~~~~~~
 
-The top routes on M2 to M7 and crosses the partitions on M7 only. The PHY
-nets between the ports and the partitions are held as wired. The top has no
-register on them, so it reads their budgets against an ideal clock, while the
-partition's views count its internal clock latency, and hold repair would only
-stack buffers against that latency. Every gap in the rows is filled, and the
-GDS holds the eight partitions as instances of the partition's routed GDS.
+The top routes on M2 to M7 and crosses the partitions on M7 only. Every
+gap in the rows is filled, and the GDS holds the eight partitions as
+instances of the partition's routed GDS.
+
+A receive clock reaches no register of the top, so the receive budgets count
+from the clock at the port, while each partition's view asks for 145 ps of
+hold at the slow corner (77 ps at the fast one) on every receive pin, because
+its receive tree runs about 300 ps from the pin. Transfers between the
+partitions and the top's slices are register to register with about 450 ps
+of clock insertion on each side, so the 5% derates leave them short of hold
+as well. Hold repair may therefore use the kit's delay cells (``HB1xp67`` to
+``HB4xp67``), which the don't-use list otherwise bars. Only hold repair gets
+them, because slew repair took ``HB1xp67`` as a repeater on ``scan_en`` and
+left its edges at 369 ps against 320.
+
+Repair leaves nets alone that the mode holds constant, and ``test_mode`` and
+``scan_en`` are held in every mode. Sign-off still limits their slew, and
+``test_mode`` runs the die's width to all eight partitions, so the placement
+repair lifts their case analysis while it buffers and puts it back after.
 
 Scan
 ----
