@@ -173,12 +173,17 @@ foreach entry [lsort -unique $held_back] {
 }
 if {[info exists disabled]} {
   dict for {clock_pin data_pins} $disabled {
-    # partition K's receive clock pins come from the top's ports rxK_clk_pam4 and rxK_clk_nrz
-    regexp {(\d+)/rx_(\S+)$} $clock_pin -> lane pin
+    # partition K's receive clock pins come from the top's ports rxK_clk_pam4 and rxK_clk_nrz, and its core
+    # clock pin from the core switch, which both core sources feed
+    if {[regexp {(\d+)/rx_(\S+)$} $clock_pin -> lane pin]} {
+      set sources [list rx${lane}_$pin]
+    } else {
+      set sources {clk_core_a clk_core_b}
+    }
     set clocks {}
     foreach clock [all_clocks] {
       foreach source [get_property $clock sources] {
-        if {[get_full_name $source] eq "rx${lane}_$pin"} {
+        if {[get_full_name $source] in $sources} {
           lappend clocks $clock
         }
       }
