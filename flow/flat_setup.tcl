@@ -52,10 +52,13 @@ foreach line [split [read $annotation] \n] {
   }
   if {[regexp {^\s+(\S+)$} $line -> name]} {
     set pin [get_pins -quiet $name]
-    if {[llength $pin] == 0} {
+    if {[llength $pin] > 0} {
+      set net [get_nets -quiet -of_objects $pin]
+    } else {
+      # a port's net carries the port's name, and the timer finds no net of a port object
       set pin [get_ports -quiet $name]
+      set net [get_nets -quiet $name]
     }
-    set net [get_nets -quiet -of_objects $pin]
     if {[llength $pin] == 0 || [llength $net] == 0 || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
       result unannotated $name
     }
