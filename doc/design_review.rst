@@ -119,7 +119,7 @@ failing case, its severity, the fix or the reason for none, and the bench run
      - The latency pipeline is 6 cycles, and a flit may wait for SKP_END, so
        the margin is one cycle.
      - The plan states 7 cycles worst case against 8.
-     - ``minfill``
+     - ``minfill``, and the probe run ``latency-sim`` (6 cycles)
    * - R15
      - minor
      - Slices directly north of each partition leave only the channel for a

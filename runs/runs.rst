@@ -120,3 +120,14 @@ router's and the sign-off deck's markers that stock blocks do not have.
      - 0
      - 0
      - 5,819 own cells, die 51,060 um2
+   * - :doc:`top_port_band`
+     - ``amur_rtm``
+     - routed, sign-off
+     - +29.7
+     - 0
+     - +57.9
+     - 0
+     - +7.5 (FF)
+     - 0
+     - 0
+     - 6,061 own cells, die 52,762 um2
