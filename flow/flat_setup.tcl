@@ -141,6 +141,41 @@ proc set_disable_timing {args} {
   uplevel 1 [linsert $args 0 flat_set_disable_timing]
 }
 
+# The top's port budgets were signed off with the partitions as views, so they count from the mean arrival at
+# the top's own registers, and from the port where a clock reaches none. Flat, the sign-off procedure would
+# count the partitions' registers too, so once the constraints have sourced it, it gives way to one that
+# leaves them out.
+proc top_mean_reference {clock} {
+  set name [get_name [get_clocks $clock]]
+  set_propagated_clock [all_clocks]
+  set arrivals {}
+  foreach pin [all_registers -rise_clock $name -edge_triggered -clock_pins] {
+    if {![string match u_lane*/* [get_full_name $pin]]} {
+      set early [get_property $pin arrival_min_rise]
+      set late [get_property $pin arrival_max_rise]
+      if {$early ne "" && $late ne ""} {
+        lappend arrivals [list [expr {($early + $late) / 2}] $pin]
+      }
+    }
+  }
+  if {[llength $arrivals] == 0} {
+    return [list -clock $name]
+  }
+  set mean [expr {[tcl::mathop::+ {*}[lmap entry $arrivals { lindex $entry 0 }]] / [llength $arrivals]}]
+  set nearest [lindex [lsort -real -index 0 [lmap entry $arrivals { list [expr {abs([lindex $entry 0] - $mean)}] [lindex $entry 1] }]] 0 1]
+  result reference "$name [get_full_name $nearest] mean [format %.1f $mean]"
+  return [list -clock $name -reference_pin $nearest]
+}
+
+rename source flat_source
+proc source {args} {
+  set code [catch {uplevel 1 [linsert $args 0 flat_source]} value options]
+  if {$::level eq "flat" && [file tail [lindex $args end]] eq "sdc.tcl"} {
+    proc ::at_mean_arrival {clock} { top_mean_reference $clock }
+  }
+  return -options $options $value
+}
+
 # the mode's constraints, then the partitions' own in flat form
 set ::clock_tree_built 1
 puts "flat: constraints begin"
