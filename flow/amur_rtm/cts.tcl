@@ -7,9 +7,7 @@ set sram_clocks [detach_clock_pins {u_ram?.u_macro/rclk u_ram?.u_macro/wclk}]
 # each receive clock runs from its port straight up to the partition pin above it, so it gets no tree here
 set_cts_config -skip_nets [get_nets {rx?_clk_pam4 rx?_clk_nrz}]
 
-# PHY data runs straight between its ports and the partition, whose own budget covers it. The top reads
-# these ports against an ideal clock, since it has no register of its own on them, so hold repair would
-# pile up buffers against the partition's internal latency; the nets are held as wired.
+# each PHY port's own net, from the port to its buffer in the band, stays as wired
 set phy_nets [get_nets {rx?_valid rx?_data[*] tx?_valid tx?_data[*]}]
 set_dont_touch $phy_nets
 puts "cts: [llength $phy_nets] PHY nets held"
@@ -44,8 +42,8 @@ while {[llength $nets] > 0} {
 }
 puts "cts: [llength $leaves] leaf nets of the core tree"
 
-# Each SRAM's two clock pins hang on the nearest leaf behind a buffer of their own, since their load on the
-# leaf itself slowed its registers' clock edges past the slew limit.
+# Each SRAM's two clock pins hang behind a buffer of their own, since their load on a leaf itself slowed its
+# registers' clock edges past the slew limit.
 set srams {}
 foreach {iterm net} $sram_clocks {
   dict lappend srams [[$iterm getInst] getName] $iterm
@@ -72,13 +70,23 @@ dict for {sram iterms} $srams {
       }
     }
   }
+  # The buffer takes the place of the leaf's own buffer, one level up, so the SRAM is clocked with the
+  # leaf's registers rather than a buffer delay after them. The two pins load it with 50 fF, which gave a
+  # BUFx4 200 ps of slew and 130 ps of delay at the slow corner.
+  set leaf_driver ""
+  foreach driver [$best getITerms] {
+    if {[$driver isOutputSignal]} {
+      set leaf_driver [$driver getInst]
+    }
+  }
+  set parent [[$leaf_driver findITerm A] getNet]
   foreach iterm $iterms {
-    attach_clock_pin $iterm $best
+    attach_clock_pin $iterm $parent
   }
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set name [string map {. _} $sram]
   insert_buffer -load_pins [lmap iterm $iterms { format %s/%s $sram [[$iterm getMTerm] getName] }] \
-    -buffer_cell BUFx4_ASAP7_75t_R -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_cell BUFx12_ASAP7_75t_R -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
     -buffer_name ${name}_clock_buffer -net_name ${name}_clock
-  puts "cts: $sram clock pins behind a buffer on [$best getName], [format %.1f [expr {double($best_distance) / $dbu}]] um away"
+  puts "cts: $sram clock pins behind a buffer on [$parent getName], above leaf [$best getName] [format %.1f [expr {double($best_distance) / $dbu}]] um away"
 }
