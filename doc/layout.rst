@@ -243,29 +243,36 @@ SRAMs and each partition's ``clk_core`` pin, and the bus tree from the bus
 clock's scan bypass. As in the partition, the switch's own flops and both
 bypass inputs that carry ``scan_clk`` stay off the trees while they are built.
 The SRAMs' clock pins stay off too, since the tree builder would put them on a
-macro tree of their own. Each SRAM's two pins then hang behind a ``BUFx4`` of
-their own on the nearest leaf net of the register tree, since on the leaf
-itself their load slowed its registers' clock edges to 76 ps at the typical
-corner, against the limit of 60 ps. The SRAMs are then clocked about 130 ps
-after the registers beside them at the slow corner. The builder meets each partition pin earlier than the top's
+macro tree of their own. Each SRAM's two pins then hang behind a ``BUFx12`` of
+their own on the net that drives the nearest leaf's buffer, so that the SRAM's
+buffer stands level with the leaf buffer. On the leaf itself their load slowed
+its registers' clock edges to 76 ps at the typical corner, against the limit
+of 60 ps. Behind a ``BUFx4`` on the leaf the two pins (50 fF) took 200 ps of
+slew and were clocked about 130 ps after the registers beside them at the
+slow corner, which put the core clock's skew over the hierarchy at 180 ps.
+The builder meets each partition pin earlier than the top's
 registers by the latency that the partition's view gives. Each receive clock
 runs from its port straight to the partition pin above it and gets no tree.
 
 .. list-table::
    :header-rows: 1
 
-   * - Sinks of the core tree
-     - Insertion from the switch, slow corner
-     - Skew, slow corner
-   * - top registers
-     - 438.4 ps
-     - 29.6 ps
-   * - SRAM clock pins
-     - 569.9 ps
-     - 15.9 ps
-   * - partition ``clk_core`` pins
-     - 226.8 ps, and about 210 to 225 ps inside the partition
-     - 18.2 ps
+   * - Core tree from the switch, over the top's registers, the SRAMs and every
+       partition's registers
+     - Slow corner
+     - Fast corner
+   * - latest insertion
+     - 447.3 ps (an SRAM clock pin)
+     - 242.2 ps
+   * - earliest insertion
+     - 378.1 ps (a register of partition 5)
+     - 204.2 ps
+   * - skew
+     - 69.2 ps
+     - 38.0 ps
+
+The figures are those of flat clock insertion on the layout of the run record
+"Top with buffered PHY ports and the receive checks of the functional modes".
 
 Routing
 ~~~~~~~

@@ -123,11 +123,11 @@ router's and the sign-off deck's markers that stock blocks do not have.
    * - :doc:`top_port_band`
      - ``amur_rtm``
      - routed, sign-off
-     - +29.7
+     - +27.2
      - 0
-     - +57.9
+     - +61.4
      - 0
-     - +7.5 (FF)
+     - +8.8 (FF)
      - 0
      - 0
-     - 6,061 own cells, die 52,762 um2
+     - 5,974 own cells, die 52,762 um2

@@ -2,8 +2,10 @@ Top with buffered PHY ports and the receive checks of the functional modes
 ==========================================================================
 
 The top was rebuilt from synthesis to GDS (``make top-final``) and signed off
-whole with ``--record`` at commit ``82c63a4``, whose flow is that of
-``d12a836``. The design is that of the RTL freeze. The partition was rebuilt by the same flow, gave the
+whole with ``--record`` twice: at commit ``82c63a4`` (flow of ``d12a836``),
+and again at commit ``2623ed5`` after the SRAMs' clock buffers were moved
+(below). The figures below are those of the second run unless a column says
+otherwise. The design is that of the RTL freeze. The partition was rebuilt by the same flow, gave the
 same figures as its recorded run, and passed its own sign-off again on the GDS
 that the top holds. The verdict is SIGNOFF OPEN: every check passes but the
 latency goal, which stays in ``signoff/pending``.
@@ -56,6 +58,26 @@ Three faults of the first rebuilds were mended before the recorded run:
   final stage now drops placement regions and groups before it writes the
   database. The cells stay where placement put them.
 
+SRAM clocks
+-----------
+
+Flat clock insertion on the first recorded layout failed the core clock's
+skew over the hierarchy::
+
+    FIGURE clock_core_insertion_max_func64_SS_ps 559.3
+    FIGURE clock_core_insertion_min_func64_SS_ps 379.2
+    FIGURE clock_core_skew_func64_SS_ps 180.1
+    ... earliest u_lane5/u_deskew.g_entry[12].stored[16]$_DFF_P_/CLK, latest u_ram3.u_macro/wclk
+    FAIL clock insertion func64_SS
+
+Each SRAM's two clock pins (25 fF each) hung behind a ``BUFx4`` on the
+nearest leaf net, which gave them 200 ps of slew and 130 ps of delay at the
+slow corner, on top of the leaf's own arrival. The buffer is now a ``BUFx12``
+on the net that drives the nearest leaf's buffer, so it stands level with
+that buffer. At placement estimates the SRAM pins moved from about 80 ps to
+about 25 ps after the registers, and flat insertion now gives 447.3 ps at
+most and 69.2 ps of skew at SS (38.0 ps at FF).
+
 Sign-off
 --------
 
@@ -80,32 +102,98 @@ Sign-off
    :header-rows: 1
 
    * - Figure
-     - First layout
-     - This layout
+     - First layout (earlier record)
+     - Port band, first run
+     - Port band, SRAM clocks level
+   * - verdict
+     - FAIL
+     - OPEN (latency goal)
+     - OPEN (latency goal)
    * - setup, SS, ``func64`` / ``func32`` / ``shift`` (ps)
      - +43.6 / +26.4 / +686.3
      - +29.7 / +57.9 / +657.0
+     - +27.2 / +61.4 / +656.8
    * - hold, worst of all modes and corners (ps)
      - -474.1 (``func64`` SS)
      - +7.5 (FF)
+     - +8.8 (FF)
    * - PHY ports without a buffer
      - 1,051
      - 0
+     - 0
    * - hold cells
      - 4,278 buffers
-     - 7,287 delay cells
+     - 7,287
+     - 6,827, of which 6,576 delay cells
    * - die (um)
      - 393.984 x 129.600
+     - 393.984 x 133.920
      - 393.984 x 133.920, 2.94 times as wide as tall
    * - clock slew at TT (ps)
      - 75.9
      - 28.4
+     - 28.1
+   * - core clock skew over the hierarchy, flat, SS (ps)
+     - 81.5 (flow netlist)
+     - 180.1
+     - 69.2
+   * - flat setup, ``func64`` SS (ps)
+     - +2.6 (flow netlist)
+     - -198.2, then +15.2 with the reference below
+     - +21.7
    * - power, of which in the SRAMs' typical view (mW)
      - 124.4, 102.9
+     - 125.2, 102.9
      - 125.2, 102.9
    * - static IR drop
      - 0.67%
      - 0.67%
+     - 0.67%
+
+Flat timing
+-----------
+
+Flat timing (``make flat-timing``, both netlists and every partition copy's
+parasitics from the sign-off runs) first failed ``func64`` at SS by 198 ps on
+the receive inputs (``rx2_valid`` to ``u_lane2/u_aligner.word[10]``). Flat,
+the sign-off procedure ``at_mean_arrival`` took the receive budgets from the
+partitions' registers, about 300 ps down their receive trees, while the top's
+own sign-off, with the partitions as views, takes them from the port, and the
+layout padded hold to match. The flat session now measures every port budget
+as the top's sign-off does: from the mean arrival at the top's own registers,
+and from the port where a clock reaches none of them. It reports each
+reference register it takes. The same change mends the ``shift`` hold miss
+at FF (-2.2 ps) of the earlier record, whose reference register lay in
+partition 5. All six sessions pass on the final layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS
+     - Hold SS
+     - Setup FF
+     - Hold FF
+   * - ``func64``
+     - +21.7
+     - +22.1
+     - +196.2
+     - +5.9
+   * - ``func32``
+     - +61.4
+     - +22.1
+     - +164.7
+     - +5.9
+   * - ``shift``
+     - +499.9
+     - +22.1
+     - +743.1
+     - +7.8
+
+The partition's own hold (+5.9 ps at FF) is the smallest slack flat, as in
+its own sign-off. The netlist simulations (``make signoff-sims``) pass on the
+final netlists: all 40 chains shift, no control output is unknown after
+reset, and the nine switches give 500 ps and 11.9 ns at unit delays.
 
 Open and unchecked
 ------------------
@@ -115,11 +203,18 @@ see inside the design, and the specification's span, from the slices' input
 registers to their output registers, reads 6 in the probe run
 ``make latency-sim``.
 
-The hold repair is heavy. A sampled transfer from a partition to the slices
-(``u_lane0/rxc_data[5]`` to ``u_slice0.in_data[5]``) holds +55 ps at FF with
-three ``HB1xp67`` on it, and would hold about +12 ps without them. The repair
-ran at the tree stage on placement estimates, with both corners in one
-session. Fewer delay cells would save area and power but were not tried.
+The hold repair is heavy. On the first run's layout a sampled transfer from
+a partition to the slices (``u_lane0/rxc_data[5]`` to ``u_slice0.in_data[5]``)
+held +55 ps at FF with three ``HB1xp67`` on it, and would have held about
++12 ps without them. The repair ran at the tree stage on placement estimates,
+with both corners in one session. Fewer delay cells would save area and power
+but were not tried.
+
+The two conventions for the receive budgets differ by the partition's
+receive tree. The layout follows the top's sign-off, which counts from the
+PHY's clock at the port, and pads hold on every receive net. Under the
+partition's own sign-off, which counts from its registers, that padding would
+not be needed.
 
 The partition's GDS file changed when the final stage began to drop its
 placement region, so its own sign-off was run again on that GDS and passed
