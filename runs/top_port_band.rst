@@ -191,7 +191,10 @@ partition 5. All six sessions pass on the final layout:
      - +7.8
 
 The partition's own hold (+5.9 ps at FF) is the smallest slack flat, as in
-its own sign-off. The netlist simulations (``make signoff-sims``) pass on the
+its own sign-off. The floorplan figures (``make floorplan-figures``) are
+unchanged for the partition: 65.9% utilization routed and channels of
+4.32 um. SLVT cells are 0.3% of the partition, 4.2% of the top and 1.5% over
+both levels. The netlist simulations (``make signoff-sims``) pass on the
 final netlists: all 40 chains shift, no control output is unknown after
 reset, and the nine switches give 500 ps and 11.9 ns at unit delays.
 
