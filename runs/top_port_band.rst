@@ -210,8 +210,11 @@ The hold repair is heavy. On the first run's layout a sampled transfer from
 a partition to the slices (``u_lane0/rxc_data[5]`` to ``u_slice0.in_data[5]``)
 held +55 ps at FF with three ``HB1xp67`` on it, and would have held about
 +12 ps without them. The repair ran at the tree stage on placement estimates,
-with both corners in one session. Fewer delay cells would save area and power
-but were not tried.
+with both corners in one session. A scratch build of commit ``6017de0`` with
+no hold repair at the tree stage, leaving it all to the repair on the global
+routes, inserted 7,255 hold cells there, so the count does not come from the
+tree stage's estimates. It was not kept, and the surplus on the sampled path
+is not explained.
 
 The two conventions for the receive budgets differ by the partition's
 receive tree. The layout follows the top's sign-off, which counts from the
