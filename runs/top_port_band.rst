@@ -213,8 +213,12 @@ held +55 ps at FF with three ``HB1xp67`` on it, and would have held about
 with both corners in one session. A scratch build of commit ``6017de0`` with
 no hold repair at the tree stage, leaving it all to the repair on the global
 routes, inserted 7,255 hold cells there, so the count does not come from the
-tree stage's estimates. It was not kept, and the surplus on the sampled path
-is not explained.
+tree stage's estimates. It was not kept. On the final layout with its extracted parasitics, the
+512 slice input registers hold 43.9 to 97.3 ps at FF (median 57.8 ps) in
+both ``func64`` and ``shift``, against the 6 ps margin that the repair asks.
+Both repair stages therefore read these transfers far worse than extraction
+does. Removing the surplus cells by an ECO on the routed database, or making
+the estimates agree with extraction, would be the next step.
 
 The two conventions for the receive budgets differ by the partition's
 receive tree. The layout follows the top's sign-off, which counts from the
