@@ -40,3 +40,8 @@ name = ["clk_core"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.300]
+
+# outline: the core at 62% of the placed cells, 44.928 x 86.400 um as placed
+[[goal]]
+figure = "die_area_um2"
+max = 3900
