@@ -24,6 +24,10 @@ SWITCH_MIN_PULSE := 500
 SWITCH_MAX_COMPLETION := 16000
 SWITCH_COUNT := 9
 
+# a phase in a switch window may be no shorter than the steady phase of the same level at the same probe, so at
+# the corners the buffers' duty-cycle distortion is allowed and any shortening by the switch itself is not
+SWITCH_MAX_SHORTENING := 0
+
 $(SIM_CELLS)/cells.v $(SIM_CELLS)/cells_unit.v $(SIM_CELLS)/cells_SS.v &: scripts/cell_models.py
 	@echo "cell models: SS"
 	@$(PYTHON) scripts/cell_models.py --lib $(call corner_libs,SS) $(SIM_CELL_OPTIONS) \
@@ -94,10 +98,11 @@ switch-sim-$(1): $(SIM_CELLS)/$(2) $(SIM_LANE_NETLIST) $(SIM_TOP_NETLIST) script
 	@$$(call run_simulation,$(SIM_WORK)/switch/$(1)/files.f,amur_rtm_netlist_tb,$(SIM_WORK)/switch/$(1)/sim.log,\
 	  +define+SWITCH_PROBES +incdir+$(SIM_WORK)/switch/$(1) +test=switch); \
 	  $$(call sim_verdict,$(SIM_WORK)/switch/$(1),switch --log $(SIM_WORK)/switch/$(1)/sim.log --tag $(1) \
-	  --switches $(SWITCH_COUNT) --max-completion $(SWITCH_MAX_COMPLETION) $(3))
+	  --switches $(SWITCH_COUNT) --max-completion $(SWITCH_MAX_COMPLETION) --max-shortening $(SWITCH_MAX_SHORTENING) $(3))
 endef
 
-# the pulse limit holds at unit delays; at the corners the kit's unequal rise and fall narrow one phase by design
+# the pulse limit holds at unit delays; at the corners the kit's unequal rise and fall narrow one phase of every
+# clock, switch or not, so there the switch is held to the steady path instead
 $(eval $(call switch_rules,unit,cells_unit.v,--min-pulse $(SWITCH_MIN_PULSE)))
 $(eval $(call switch_rules,SS,cells_SS.v,))
 $(eval $(call switch_rules,FF,cells_FF.v,))
@@ -105,19 +110,67 @@ $(eval $(call switch_rules,FF,cells_FF.v,))
 switch-sim: switch-sim-unit switch-sim-SS switch-sim-FF
 	@cat $(foreach tag,unit SS FF,$(SIM_WORK)/switch/$(tag)/result.txt) | grep "^FIGURE"
 
-# latency at minimum fill inside the top, measured by the probe beside the top-level testbench
+# the shortening check must fail on the SS log with one core phase 1 ps short of the steady path, and at SS on a
+# copy of the top whose core switch has an AND gate for its clock gate
+SWITCH_SELFTEST := $(SIM_WORK)/selftest/switch
+SWITCH_CHECK_SS := --switches $(SWITCH_COUNT) --max-completion $(SWITCH_MAX_COMPLETION) \
+  --max-shortening $(SWITCH_MAX_SHORTENING) --tag SS
+
+.PHONY: switch-sim-selftest
+switch-sim-selftest: switch-sim-SS
+	@mkdir -p $(SWITCH_SELFTEST)
+	@awk '/^SWITCH core pulses/ { for (i = 1; i < NF; i++) if ($$i == "switched_low") $$(i + 1) -= 1 } { print }' \
+	  $(SIM_WORK)/switch/SS/sim.log > $(SWITCH_SELFTEST)/short_low.log
+	@! $(PYTHON) scripts/netlist_sim_check.py switch --log $(SWITCH_SELFTEST)/short_low.log $(SWITCH_CHECK_SS) \
+	  > $(SWITCH_SELFTEST)/short_low.txt
+	@grep -q "CHECK FAIL: core: low phase of .* 1 ps shorter than the steady path" $(SWITCH_SELFTEST)/short_low.txt
+	@grep "CHECK FAIL" $(SWITCH_SELFTEST)/short_low.txt
+	@$(PYTHON) scripts/netlist_mutate.py $(SIM_TOP_NETLIST) $(SWITCH_SELFTEST)/top_ungated.v \
+	  ungate --instance u_core_clock.u_switch.u_gate_a
+	@! $(MAKE) --no-print-directory switch-sim-SS SIM_TOP_NETLIST=$(SWITCH_SELFTEST)/top_ungated.v \
+	  SIM_WORK=$(SWITCH_SELFTEST)/ungated > $(SWITCH_SELFTEST)/ungated.log 2>&1
+	@grep -q "CHECK FAIL: core: .* phase of .* in a switch window" $(SWITCH_SELFTEST)/ungated/switch/SS/result.txt
+	@grep "^core\|CHECK FAIL" $(SWITCH_SELFTEST)/ungated/switch/SS/result.txt
+	@echo "2 passed, 0 failed"
+
+# latency at minimum fill inside the top, measured by the probe beside the top-level testbench, in one run of the
+# testbench for each case and starting rate (run:GT/s)
 bench_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(1))
+
+LATENCY_RUNS := minfill:64 minfill:32 ppm_plus:64 ppm_plus:32 ppm_minus:64 ppm_minus:32 rate_switch:64 rate_switch:32
+LATENCY_RTL = $(amur_rtm_RTL)
 
 latency-sim:
 	@mkdir -p $(SIM_WORK)/latency
-	@printf '%s\n' $(amur_rtm_RTL) $(call bench_files,$(amur_rtm_DESIGN_JSON)) tb/amur_rtm_latency_probe.sv \
+	@printf '%s\n' $(LATENCY_RTL) $(call bench_files,$(amur_rtm_DESIGN_JSON)) tb/amur_rtm_latency_probe.sv \
 	  > $(SIM_WORK)/latency/files.f
-	@echo "latency simulation: minfill on the RTL"
-	@$(call run_simulation,$(SIM_WORK)/latency/files.f,amur_rtm_tb amur_rtm_latency_probe,$(SIM_WORK)/latency/sim.log,\
-	  +test=minfill); \
-	  sim_status=$$?; grep "^LATENCY\|^BENCH" $(SIM_WORK)/latency/sim.log; \
-	  test $$sim_status -eq 0 || echo "simulation exit $$sim_status, log $(SIM_WORK)/latency/sim.log"; \
-	  test $$sim_status -eq 0
+	@echo "latency simulation on the RTL: $(LATENCY_RUNS)"
+	@failed=0; \
+	  for run in $(LATENCY_RUNS); do \
+	    log=$(SIM_WORK)/latency/$${run%:*}_$${run#*:}.log; \
+	    $(call run_simulation,$(SIM_WORK)/latency/files.f,amur_rtm_tb amur_rtm_latency_probe,$$log,\
+	      +test=$${run%:*} +latency_rate=$${run#*:}); \
+	    sim_status=$$?; grep "^LATENCY\|^BENCH" $$log; \
+	    test $$sim_status -eq 0 || { echo "simulation exit $$sim_status, log $$log"; failed=$$((failed + 1)); }; \
+	  done; \
+	  echo "latency runs failed: $$failed of $(words $(LATENCY_RUNS))"; \
+	  test $$failed -eq 0
+
+# the probe must fail every case on a copy whose slices take three more cycles to their output registers
+LATENCY_SELFTEST := $(SIM_WORK)/latency/selftest
+
+.PHONY: latency-selftest
+latency-selftest:
+	@mkdir -p $(LATENCY_SELFTEST)
+	@cp rtl/rtm_lane_slice.sv $(LATENCY_SELFTEST)/rtm_lane_slice.sv
+	@patch --quiet --fuzz=0 $(LATENCY_SELFTEST)/rtm_lane_slice.sv tb/amur_rtm_latency_selftest.patch
+	@! $(MAKE) --no-print-directory latency-sim SIM_WORK=$(LATENCY_SELFTEST) \
+	  LATENCY_RTL="$(patsubst rtl/rtm_lane_slice.sv,$(LATENCY_SELFTEST)/rtm_lane_slice.sv,$(amur_rtm_RTL))" \
+	  > $(LATENCY_SELFTEST)/latency.log 2>&1
+	@grep "^LATENCY FAIL .* worst" $(LATENCY_SELFTEST)/latency.log
+	@! grep "^LATENCY PASS" $(LATENCY_SELFTEST)/latency.log
+	@grep -q "^LATENCY FAIL min_fill at 64 GT/s: worst 9 " $(LATENCY_SELFTEST)/latency.log
+	@echo "latency self-test: every case fails on the longer copy"
 
 sims: lane-scan-sim top-scan-sim lane-reset-sim top-reset-sim switch-sim latency-sim
 

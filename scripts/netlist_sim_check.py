@@ -98,6 +98,14 @@ def reset(args):
         fail(problems)
 
 
+SWITCH_FIELDS = ("min_high", "min_low", "unknown", "to_b", "worst_to_b", "to_a", "worst_to_a", "pending", "distortion_a",
+                 "distortion_b", "steady_a", "steady_high_a", "steady_low_a", "steady_b", "steady_high_b", "steady_low_b",
+                 "switched", "switched_high", "switched_low")
+NO_PHASE = 1 << 30
+
+
+# a phase in a switch window is held to the shortest steady phase of the same level at the same probe, so the
+# buffers' duty-cycle distortion is told apart from shortening by the switch itself
 def switch(args):
     lines = read_log(args.log, "SWITCH done")
     problems = []
@@ -108,15 +116,28 @@ def switch(args):
     for line in lines:
         match = SWITCH_LINE.match(line)
         if match:
-            fields = dict(re.findall(r"(\w+) (-?\d+)", match.group(3)))
-            switches[match.group(1)] = {key: int(value) for key, value in fields.items()} | {"pulses": int(match.group(2))}
+            fields = {key: int(value) for key, value in re.findall(r"(\w+) (-?\d+)", match.group(3))}
+            missing = [key for key in SWITCH_FIELDS if key not in fields]
+            if missing:
+                fail([f"{match.group(1)}: no {', '.join(missing)} in '{line}'"])
+            switches[match.group(1)] = fields | {"pulses": int(match.group(2))}
     if len(switches) != args.switches:
         problems.append(f"{len(switches)} switches reported, {args.switches} expected")
 
-    print(f"{'switch':<8} {'pulses':>6} {'min high':>8} {'min low':>8} {'to B ps':>8} {'to A ps':>8} {'DCD A':>6} {'DCD B':>6}")
+    print(f"{'switch':<8} {'pulses':>6} {'steady':>7} {'steady':>7} {'switched':>8} {'switched':>8} {'shorter':>7} "
+          f"{'to B':>6} {'to A':>6} {'DCD A':>6} {'DCD B':>6}")
+    print(f"{'':<8} {'':>6} {'high':>7} {'low':>7} {'high':>8} {'low':>8} {'by':>7} {'ps':>6} {'ps':>6} {'ps':>6} {'ps':>6}")
     for name, figures in switches.items():
-        print(f"{name:<8} {figures['pulses']:>6} {figures['min_high']:>8} {figures['min_low']:>8} "
-              f"{figures['worst_to_b']:>8} {figures['worst_to_a']:>8} {figures['distortion_a']:>6} {figures['distortion_b']:>6}")
+        figures["steady_high"] = min(figures["steady_high_a"], figures["steady_high_b"])
+        figures["steady_low"] = min(figures["steady_low_a"], figures["steady_low_b"])
+        figures["shortening"] = max(figures["steady_high"] - figures["switched_high"],
+                                    figures["steady_low"] - figures["switched_low"])
+        figures["measured"] = all(figures[key] < NO_PHASE for key in ("steady_high", "steady_low", "switched_high",
+                                                                      "switched_low"))
+        shortening = figures["shortening"] if figures["measured"] else "none"
+        print(f"{name:<8} {figures['pulses']:>6} {figures['steady_high']:>7} {figures['steady_low']:>7} "
+              f"{figures['switched_high']:>8} {figures['switched_low']:>8} {shortening:>7} {figures['worst_to_b']:>6} "
+              f"{figures['worst_to_a']:>6} {figures['distortion_a']:>6} {figures['distortion_b']:>6}")
         if figures["unknown"]:
             problems.append(f"{name}: output unknown {figures['unknown']} times")
         if figures["to_b"] < 1 or figures["to_a"] < 1 or figures["pending"]:
@@ -127,11 +148,25 @@ def switch(args):
         shortest = min(figures["min_high"], figures["min_low"])
         if args.min_pulse is not None and shortest < args.min_pulse:
             problems.append(f"{name}: pulse of {shortest} ps, limit {args.min_pulse}")
+        if not figures["measured"] or figures["steady_a"] == 0 or figures["steady_b"] == 0:
+            problems.append(f"{name}: phases not measured, steady A {figures['steady_a']}, steady B {figures['steady_b']}, "
+                            f"in a switch window {figures['switched']}")
+            continue
+        for level in ("high", "low"):
+            steady, switched = figures[f"steady_{level}"], figures[f"switched_{level}"]
+            if steady - switched > args.max_shortening:
+                problems.append(f"{name}: {level} phase of {switched} ps in a switch window, {steady - switched} ps "
+                                f"shorter than the steady path's {steady} ps, limit {args.max_shortening}")
 
     if switches:
         tag = f"_{args.tag}" if args.tag else ""
+        measured = [figures for figures in switches.values() if figures["measured"]]
         print(f"FIGURE switch_count{tag} {len(switches)}")
         print(f"FIGURE switch_min_pulse_ps{tag} {min(min(f['min_high'], f['min_low']) for f in switches.values())}")
+        if measured:
+            print(f"FIGURE switch_min_pulse_steady_ps{tag} {min(min(f['steady_high'], f['steady_low']) for f in measured)}")
+            print(f"FIGURE switch_min_pulse_switched_ps{tag} {min(min(f['switched_high'], f['switched_low']) for f in measured)}")
+            print(f"FIGURE switch_shortening_ps{tag} {max(f['shortening'] for f in measured)}")
         print(f"FIGURE switch_max_completion_ps{tag} {max(max(f['worst_to_b'], f['worst_to_a']) for f in switches.values())}")
         print(f"FIGURE switch_dcd_1ghz_ps{tag} {max(f['distortion_a'] for f in switches.values())}")
         print(f"FIGURE switch_dcd_500mhz_ps{tag} {max(f['distortion_b'] for f in switches.values())}")
@@ -154,6 +189,8 @@ def main():
     command.add_argument("--switches", type=int, required=True)
     command.add_argument("--max-completion", type=int, required=True, help="ps")
     command.add_argument("--min-pulse", type=int, help="ps")
+    command.add_argument("--max-shortening", type=int, required=True,
+                         help="ps a phase in a switch window may fall short of the steady phase of the same level")
     command.add_argument("--tag", default="")
     args = parser.parse_args()
     {"scan": scan, "reset": reset, "switch": switch}[args.command](args)

@@ -1842,8 +1842,8 @@ module amur_rtm_tb;
     finish_stream(20000.0);
   endtask
 
-  // Minimum fill latency, from ports: the core cycles from the capture of a flit's last word on its latest lane
-  // to the launch of its first beat on the transmit ports, less the fixed depths that the specification gives.
+  // Port-to-port latency at minimum fill: the core cycles from the capture of a flit's last word on its latest
+  // lane to the launch of its first beat on the transmit ports, less the fixed depths that the specification gives.
   // Receive: the ninth rx_clk edge writes the crossing FIFO (8 lane cycles), then two synchronizer edges and one
   // edge into the deskew buffer, the pop onto rxc_* and the slices' input registers (5 core cycles). Transmit:
   // two core cycles after txc_*. The deskew buffer's residence and the crossing phase are not given and stay in
@@ -1952,7 +1952,7 @@ module amur_rtm_tb;
       latency = worst_latency_cycles();
       $display("[%0.1f ns] port to port %0.2f to %0.2f ns over %0d flits", $realtime, port_latency_best,
                port_latency_worst, flit_count - WARMUP);
-      $display("FIGURE min_fill_latency_cycles %0d", latency);
+      $display("FIGURE port_to_port_min_fill_latency_cycles %0d", latency);
     end
     $display("[%0.1f ns] %s: %0d flits delivered, %0d lost in %0d gaps, %0d damaged, %0d SKP sets sent (%0d to %0d words)",
              $realtime, test_name, delivered, flits_lost, gaps_seen, damaged_flits, skp_sets_seen, skp_set_min,

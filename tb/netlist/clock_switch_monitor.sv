@@ -2,7 +2,8 @@ module clock_switch_monitor #(
   parameter string NAME        = "switch",
   parameter int    HALF_A      = 500,
   parameter int    HALF_B      = 1000,
-  parameter int    COMPLETE_TOLERANCE = 100
+  parameter int    COMPLETE_TOLERANCE = 100,
+  parameter int    SETTLE      = 8 * HALF_B
 ) (
   input logic armed,
   input logic select_b,
@@ -29,17 +30,44 @@ module clock_switch_monitor #(
   int  worst_completion [2];
   int  distortion [2];
 
-  // a steady phase of either source, away from a switch, shows the path's duty-cycle distortion
-  function automatic void steady_phase(int width);
-    int offset_a;
-    int offset_b;
-    offset_a = (width > HALF_A) ? width - HALF_A : HALF_A - width;
-    offset_b = (width > HALF_B) ? width - HALF_B : HALF_B - width;
-    if (offset_a < COMPLETE_TOLERANCE && offset_a > distortion[0]) begin
-      distortion[0] = offset_a;
-    end
-    if (offset_b < COMPLETE_TOLERANCE && offset_b > distortion[1]) begin
-      distortion[1] = offset_b;
+  // phases away from any switch event, by source, against those in a switch window
+  bit  source_b;
+  bit  source_known;
+  time settled;
+  int  steady_high [2];
+  int  steady_low [2];
+  int  steady_phases [2];
+  int  switched_high = 1 << 30;
+  int  switched_low = 1 << 30;
+  int  switched_phases;
+
+  initial begin
+    steady_high = '{1 << 30, 1 << 30};
+    steady_low = '{1 << 30, 1 << 30};
+  end
+
+  // a phase that ends after the select changed, or starts before the new source has run for SETTLE, is in the
+  // switch window; any other phase belongs to the selected source alone and shows the path's duty-cycle distortion
+  function automatic void classify(int width, time start, bit high);
+    if (pending || start < settled) begin
+      switched_phases++;
+      if (high) begin
+        switched_high = (width < switched_high) ? width : switched_high;
+      end else begin
+        switched_low = (width < switched_low) ? width : switched_low;
+      end
+    end else if (source_known) begin
+      int half;
+      int offset;
+      half = source_b ? HALF_B : HALF_A;
+      offset = (width > half) ? width - half : half - width;
+      distortion[source_b] = (offset > distortion[source_b]) ? offset : distortion[source_b];
+      steady_phases[source_b]++;
+      if (high) begin
+        steady_high[source_b] = (width < steady_high[source_b]) ? width : steady_high[source_b];
+      end else begin
+        steady_low[source_b] = (width < steady_low[source_b]) ? width : steady_low[source_b];
+      end
     end
   endfunction
 
@@ -50,7 +78,7 @@ module clock_switch_monitor #(
         if (seen_fall) begin
           min_low = ($time - last_fall < min_low) ? int'($time - last_fall) : min_low;
           max_low = ($time - last_fall > max_low) ? int'($time - last_fall) : max_low;
-          steady_phase(int'($time - last_fall));
+          classify(int'($time - last_fall), last_fall, 1'b0);
         end
         last_rise = $time;
         seen_rise = 1'b1;
@@ -60,7 +88,7 @@ module clock_switch_monitor #(
           high = int'($time - last_rise);
           min_high = (high < min_high) ? high : min_high;
           max_high = (high > max_high) ? high : max_high;
-          steady_phase(high);
+          classify(high, last_rise, 1'b1);
           pulses++;
 
           // the first whole high phase of the new source after the select changed
@@ -73,6 +101,9 @@ module clock_switch_monitor #(
               completions[select_to_b]++;
               worst_completion[select_to_b] = (took > worst_completion[select_to_b]) ? took : worst_completion[select_to_b];
               pending = 1'b0;
+              source_b = select_to_b;
+              source_known = 1'b1;
+              settled = $time + SETTLE;
               $display("SWITCH %s %s complete %0d ps at %0t", NAME, select_to_b ? "to_b" : "to_a", took, $time);
             end
           end
@@ -85,6 +116,13 @@ module clock_switch_monitor #(
         seen_fall = 1'b0;
         $error("SWITCH %s output unknown at %0t", NAME, $time);
       end
+    end
+  end
+
+  always @(posedge armed) begin
+    if (select_b === 1'b0 || select_b === 1'b1) begin
+      source_b = select_b;
+      source_known = 1'b1;
     end
   end
 
@@ -103,9 +141,13 @@ module clock_switch_monitor #(
     if (pending) begin
       $error("SWITCH %s never completed the switch at %0t", NAME, select_time);
     end
-    $display("SWITCH %s pulses %0d min_high %0d min_low %0d max_high %0d max_low %0d unknown %0d to_b %0d worst_to_b %0d to_a %0d worst_to_a %0d pending %0d distortion_a %0d distortion_b %0d",
-             NAME, pulses, min_high, min_low, max_high, max_low, unknown, completions[1], worst_completion[1],
-             completions[0], worst_completion[0], pending, distortion[0], distortion[1]);
+    $write("SWITCH %s pulses %0d min_high %0d min_low %0d max_high %0d max_low %0d unknown %0d ", NAME, pulses, min_high,
+           min_low, max_high, max_low, unknown);
+    $write("to_b %0d worst_to_b %0d to_a %0d worst_to_a %0d pending %0d distortion_a %0d distortion_b %0d ", completions[1],
+           worst_completion[1], completions[0], worst_completion[0], pending, distortion[0], distortion[1]);
+    $write("steady_a %0d steady_high_a %0d steady_low_a %0d steady_b %0d steady_high_b %0d steady_low_b %0d ",
+           steady_phases[0], steady_high[0], steady_low[0], steady_phases[1], steady_high[1], steady_low[1]);
+    $display("switched %0d switched_high %0d switched_low %0d", switched_phases, switched_high, switched_low);
   endtask
 
 endmodule
