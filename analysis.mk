@@ -72,3 +72,22 @@ analysis-selftest:
 	  > $(ANALYSIS_SELFTEST)/signoff_missing.log 2>&1
 	@grep "can't read" $(ANALYSIS_SELFTEST)/signoff_missing.log
 	@echo "4 passed, 0 failed"
+
+# hold cells of the routed top by class of path, with their slack and the slack left without them
+HOLD_CLASSES_DIR := $(ANALYSIS_DIR)/hold_classes
+HOLD_CLASSES_ODB := $(amur_rtm_DIR)/final.odb
+HOLD_CLASSES_SPEF := $(amur_rtm_DIR)/final.spef
+HOLD_CLASSES_MODES := $(MODES)
+# corners in the flow's order, so that the same corner's library defines every cell and its arcs
+HOLD_CLASSES_CORNERS := $(LATE_CORNERS)
+HOLD_CLASSES_STAGES := tree=$(amur_rtm_DIR)/3_cts.v route=$(amur_rtm_DIR)/4_route.v
+BUS_CLOCK_ROOT := $(lastword $(amur_rtm_CLOCK_ROOTS))
+
+.PHONY: hold-classes
+hold-classes:
+	@$(amur_rtm_PNR_ENV) $(amur_rtm_LATE_ENV) $(PYTHON) scripts/hold_classes.py --layout "$(PNR_EXE)" \
+	  --odb $(HOLD_CLASSES_ODB) --spef $(HOLD_CLASSES_SPEF) --sdc-pattern $(call sdc,amur_rtm,MODE) \
+	  --modes $(HOLD_CLASSES_MODES) --corners $(HOLD_CLASSES_CORNERS) --class-corner FF \
+	  --margin $(call setting,amur_rtm,HOLD_MARGIN) --partition rtm_lane --bus-root $(BUS_CLOCK_ROOT) \
+	  --stage-netlists $(HOLD_CLASSES_STAGES) \
+	  --out $(HOLD_CLASSES_DIR) --jobs $(ANALYSIS_JOBS) --threads $(PNR_THREADS) --timeout $(ANALYSIS_TIMEOUT)
