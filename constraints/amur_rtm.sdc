@@ -194,4 +194,18 @@ if {$functional} {
   set_max_delay -ignore_clock_latency $crossing_bound -from $core_clocks -to $core_held
   # held values take no hold check
   set_false_path -hold -from $core_clocks -to $core_held
+
+  # scan chains that change tree, each through a lockup latch into the next register's scan input
+  set lockups [get_pins -quiet scan_lockup_*/Q]
+  # chains are stitched after placement, so synthesis and the floorplan see no lockup latches
+  if {[llength $lockups] > 0} {
+    # scan_en is 0 here, so these paths carry nothing and one fast cycle bounds them; shift times them in full
+    set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks hclk] -through $lockups -to $core_clocks
+    # scan-only crossing, no hold check outside shift
+    set_false_path -hold -from [get_clocks hclk] -through $lockups -to $core_clocks
+    # scan_en is 0 here, so these paths carry nothing and one fast cycle bounds them; shift times them in full
+    set_max_delay -ignore_clock_latency $crossing_bound -from $core_clocks -through $lockups -to [get_clocks hclk]
+    # scan-only crossing, no hold check outside shift
+    set_false_path -hold -from $core_clocks -through $lockups -to [get_clocks hclk]
+  }
 }

@@ -71,4 +71,18 @@ foreach partition $partitions {
   set_max_delay -ignore_clock_latency 1000 -from [get_clocks rx${lane}_clk_nrz] -to $enable_in_pam4
   # synchronizer first stages take no hold check
   set_false_path -hold -from [get_clocks rx${lane}_clk_nrz] -to $enable_in_pam4
+
+  # scan chains that change tree, each through a lockup latch into the next register's scan input
+  set lockups [get_pins -quiet $name/scan_lockup_*/Q]
+  # chains are stitched after placement, so synthesis and the floorplan see no lockup latches
+  if {[llength $lockups] > 0} {
+    # scan_en is 0 here, so these paths carry nothing and one fast cycle bounds them; shift times them in full
+    set_max_delay -ignore_clock_latency 1000 -from $core_clocks -through $lockups -to $rx_clocks
+    # scan-only crossing, no hold check outside shift
+    set_false_path -hold -from $core_clocks -through $lockups -to $rx_clocks
+    # scan_en is 0 here, so these paths carry nothing and one fast cycle bounds them; shift times them in full
+    set_max_delay -ignore_clock_latency 1000 -from $rx_clocks -through $lockups -to $core_clocks
+    # scan-only crossing, no hold check outside shift
+    set_false_path -hold -from $rx_clocks -through $lockups -to $core_clocks
+  }
 }

@@ -138,4 +138,18 @@ if {$functional} {
   set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks rx_clk_nrz] -to $enable_in_pam4
   # synchronizer first stages take no hold check
   set_false_path -hold -from [get_clocks rx_clk_nrz] -to $enable_in_pam4
+
+  # scan chains that change tree, each through a lockup latch into the next register's scan input
+  set lockups [get_pins -quiet scan_lockup_*/Q]
+  # chains are stitched after placement, so synthesis and the floorplan see no lockup latches
+  if {[llength $lockups] > 0} {
+    # scan_en is 0 here, so these paths carry nothing and one fast cycle bounds them; shift times them in full
+    set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk_core] -through $lockups -to $rx_clocks
+    # scan-only crossing, no hold check outside shift
+    set_false_path -hold -from [get_clocks clk_core] -through $lockups -to $rx_clocks
+    # scan_en is 0 here, so these paths carry nothing and one fast cycle bounds them; shift times them in full
+    set_max_delay -ignore_clock_latency $crossing_bound -from $rx_clocks -through $lockups -to [get_clocks clk_core]
+    # scan-only crossing, no hold check outside shift
+    set_false_path -hold -from $rx_clocks -through $lockups -to [get_clocks clk_core]
+  }
 }
