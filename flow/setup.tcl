@@ -109,12 +109,15 @@ proc run_hook {name} {
   }
 }
 
+# options of hold repair that a stage's hook may add
+set ::hold_repair_options {}
+
 # hold repair alone may use the block's delay cells, which would make weak repeaters elsewhere
 proc repair_hold {margin} {
   if {$::env(DELAY_CELLS) ne ""} {
     unset_dont_use $::env(DELAY_CELLS)
   }
-  repair_timing -hold -hold_margin $margin
+  repair_timing -hold -hold_margin $margin {*}$::hold_repair_options
   if {$::env(DELAY_CELLS) ne ""} {
     set_dont_use $::env(DELAY_CELLS)
   }
