@@ -12,6 +12,11 @@ set held [get_cells $::env(HELD_CELLS)]
 if {[llength $held] == 0} {
   error "place: no cell matches $::env(HELD_CELLS)"
 }
+
+# the bypass's output gate drives the root of the tree, and one size up takes about 15 ps off the clock at SS
+foreach {instance cell} $::env(HELD_RESIZE) {
+  replace_cell [get_cells $instance] $cell
+}
 set_dont_touch $held
 puts "place: [llength $held] clock switch cells held"
 

@@ -49,6 +49,8 @@ amur_rtm_TOP_ROUTING_LAYER := M7
 # the core clock switch and the bus clock bypass as the rtl placed them
 amur_rtm_HELD_CELLS := u_core_clock.u_switch.u_gate_? u_core_clock.u_switch.u_merge \
   u_core_clock.u_switch.u_bypass.u_* u_core_clock.u_bus_bypass.u_*
+# the bypass gate that drives the tree, one size up from the rtl's
+amur_rtm_HELD_RESIZE := u_core_clock.u_switch.u_bypass.u_mux AO22x2_ASAP7_75t_R
 
 # the partition's views come with its LEF
 $(LANE_ABSTRACT)/rtm_lane.SS.lib $(LANE_ABSTRACT)/rtm_lane.TT.lib $(LANE_ABSTRACT)/rtm_lane.FF.lib: $(LANE_ABSTRACT)/rtm_lane.lef

@@ -25,6 +25,8 @@ rtm_lane_TOP_ROUTING_LAYER := M6
 
 # the lane clock switch as the rtl placed it
 rtm_lane_HELD_CELLS := u_clock.u_switch.u_gate_? u_clock.u_switch.u_merge u_clock.u_switch.u_bypass.u_*
+# the bypass gate that drives the tree, one size up from the rtl's
+rtm_lane_HELD_RESIZE := u_clock.u_switch.u_bypass.u_mux AO22x2_ASAP7_75t_R
 
 # insertion delay counts from the core clock port and from the lane clock switch's output
 rtm_lane_CLOCK_ROOTS := clk_core u_clock.u_switch.u_bypass.u_mux/Y
