@@ -50,7 +50,7 @@ signoff-figures:
 
 # every step runs, and any failure fails the whole
 analysis:
-	@failed=0; for step in flat-timing clock-insertion lane-clock-insertion floorplan-figures signoff-figures; do \
+	@failed=0; for step in flat-timing clock-insertion lane-clock-insertion floorplan-figures signoff-figures hold-classes; do \
 	  $(MAKE) --no-print-directory $$step || failed=$$((failed + 1)); \
 	done; echo "analysis: $$failed steps failed"; test $$failed -eq 0
 
@@ -71,7 +71,10 @@ analysis-selftest:
 	@! $(MAKE) --no-print-directory signoff-figures SIGNOFF_REPORT=$(ANALYSIS_SELFTEST)/missing.json \
 	  > $(ANALYSIS_SELFTEST)/signoff_missing.log 2>&1
 	@grep "can't read" $(ANALYSIS_SELFTEST)/signoff_missing.log
-	@echo "4 passed, 0 failed"
+	@! $(MAKE) --no-print-directory hold-classes HOLD_CLASSES_SPEF=$(ANALYSIS_SELFTEST)/missing.spef \
+	  HOLD_CLASSES_DIR=$(ANALYSIS_SELFTEST)/hold_classes > $(ANALYSIS_SELFTEST)/hold_missing_spef.log 2>&1
+	@grep -m1 "missing.spef does not exist" $(ANALYSIS_SELFTEST)/hold_missing_spef.log
+	@echo "5 passed, 0 failed"
 
 # hold cells of the routed top by class of path, with their slack and the slack left without them
 HOLD_CLASSES_DIR := $(ANALYSIS_DIR)/hold_classes

@@ -22,10 +22,10 @@ layout: lane-final lane-abstract top-final
 
 # the partition first: the top's levels check reads its report
 signoff-lane:
-	signoff run signoff/rtm_lane.toml --out build/signoff/rtm_lane -j $(SIGNOFF_JOBS)
+	signoff run signoff/rtm_lane.toml --record --out build/signoff/rtm_lane -j $(SIGNOFF_JOBS)
 
 signoff-top:
-	signoff run signoff/amur_rtm.toml --out build/signoff/amur_rtm -j $(SIGNOFF_JOBS)
+	signoff run signoff/amur_rtm.toml --record --out build/signoff/amur_rtm -j $(SIGNOFF_JOBS)
 
 # routed netlists in the netlist simulations
 signoff-sims:

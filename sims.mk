@@ -197,4 +197,6 @@ sims-selftest: $(SIM_CELLS)/cells.v $(SIM_CELLS)/cells_unit.v $(SIM_LANE_NETLIST
 	  SIM_WORK=$(SIM_SELFTEST)/ungated > $(SIM_SELFTEST)/ungated.log 2>&1
 	@grep -q "CHECK FAIL: core: pulse of" $(SIM_SELFTEST)/ungated/switch/unit/result.txt
 	@grep "CHECK FAIL" $(SIM_SELFTEST)/ungated/switch/unit/result.txt
-	@echo "3 passed, 0 failed"
+	@$(MAKE) --no-print-directory switch-sim-selftest
+	@$(MAKE) --no-print-directory latency-selftest
+	@echo "5 passed, 0 failed"
