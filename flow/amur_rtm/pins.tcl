@@ -17,7 +17,8 @@ foreach bterm [$block getBTerms] {
       continue
     }
     set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
-    place_pin -pin_name [$bterm getName] -layer $::env(PIN_LAYER_V) -location [list $x 0] -pin_size {0.024 0.096}
+    # the location is the pin's centre, so half the pin's length above the edge keeps it inside the die
+    place_pin -pin_name [$bterm getName] -layer $::env(PIN_LAYER_V) -location [list $x 0.048] -pin_size {0.024 0.096}
     incr aligned
     break
   }
