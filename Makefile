@@ -253,3 +253,4 @@ include ci.mk
 include sims.mk
 include analysis.mk
 include signoff.mk
+include handoff.mk
