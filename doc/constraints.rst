@@ -379,6 +379,38 @@ the setup check and hold stays cut, so the delay changes no figure.
      - bus counter registers and read data
      - 1000
      - counter snapshot, used only behind the synchronized acknowledge
+   * - partition
+     - ``clk_core``, through a lockup latch
+     - receive clock
+     - 1000
+     - scan path only, ``scan_en`` is 0
+   * - partition
+     - receive clocks, through a lockup latch
+     - ``clk_core``
+     - 1000
+     - scan path only, ``scan_en`` is 0
+   * - top
+     - ``hclk``, through a lockup latch
+     - core sources
+     - 1000
+     - scan path only, ``scan_en`` is 0
+   * - top
+     - core sources, through a lockup latch
+     - ``hclk``
+     - 1000
+     - scan path only, ``scan_en`` is 0
 
 Functional exceptions are set only in ``func64`` and ``func32``. In ``shift``
 every register is on one scan clock and is timed normally.
+
+Scan chains change tree only through a lockup latch on the launching tree
+(``scan_lockup_CHAIN_N``), which drives the scan input of the first register
+on the next tree. In the functional modes ``scan_en`` is held at 0, so these
+paths carry no data, yet without an exception they are timed as 1 GHz
+transfers between asynchronous clocks and repaired for hold. Each partition
+has four such scan inputs on its receive tree and four on its core tree, and
+the top has eight on ``hclk`` and eight on the core tree. The exceptions go
+``-through`` the latches' outputs between the two clocks, so they match these
+paths (8 in each partition, 16 at the top) and no other. Synthesis and the floorplan see no latch, since
+the chains are stitched after placement, and the exceptions are then left
+out.

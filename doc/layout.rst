@@ -87,7 +87,13 @@ east third.
 
 Signal pins are on M5 across the north and south edges. The lane clock switch
 (``u_clock``) is held in a box of 0.11 of the die's width and 4.32 um height
-beside the receive clock pins, so the raw PHY clocks stay short.
+beside the receive clock pins, so the raw PHY clocks stay short. The switch's
+cells are kept as the RTL instantiates them, except the bypass's output gate
+(``u_clock.u_switch.u_bypass.u_mux``), which drives the root of the receive
+tree and is placed as ``AO22x2`` instead of ``AO22x1``. That takes about
+15 ps off the receive clock at the slow corner (6 ps at the fast one), and
+with it the hold that the top must add on every receive pin. The top's core
+switch gets the same gate.
 
 Supply grid
 ~~~~~~~~~~~
@@ -157,7 +163,7 @@ The partitions stand 4.32 um above the core's south edge, 4.32 um apart,
 which keeps the specification's channel limit of 8 um. The channels carry
 wires only, so cells are blocked there. The top's PHY ports stand on the die's
 south edge straight below the partition pin that each one feeds, on the same
-layer.
+layer, each pin 96 nm long and ending on the die's edge.
 
 Every PHY port has a ``BUFx2`` of the top between it and the partition pin,
 since sign-off takes a partition pin for logic. The buffers stand in the band
@@ -291,6 +297,15 @@ as well. Hold repair may therefore use the kit's delay cells (``HB1xp67`` to
 ``HB4xp67``), which the don't-use list otherwise bars. Only hold repair gets
 them, because slew repair took ``HB1xp67`` as a repeater on ``scan_en`` and
 left its edges at 369 ps against 320.
+
+Hold repair runs at the tree stage on placement estimates, at global route
+and on the extracted routes, each time with 6 ps in hand, and pads only the
+ends under that margin. The layout program's default also pads ends that meet
+the margin narrowly, and at global route it put 3,913 delay cells on paths
+that already held, most of them from the partitions' outputs to the slices
+and the transmit ports. The hold cells of the routed top by class of path,
+with the slack that each class would keep without them, come from
+``make hold-classes``.
 
 Repair leaves nets alone that the mode holds constant, and ``test_mode`` and
 ``scan_en`` are held in every mode. Sign-off still limits their slew, and
