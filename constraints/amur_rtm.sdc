@@ -155,6 +155,15 @@ if {$functional} {
   }
 }
 
+# Synchronizer first stages between the bus and core trees, which share the scan clock in shift. The scan flops
+# take SI while scan_en is 1, so their data pins carry nothing there, and hold repair for this mode alone would
+# otherwise delay the functional crossings behind the same drivers.
+if {!$functional} {
+  set synchronizers [get_pins {u_lane*/cfg_enable u_lane*/lane_rate u_core_clock.u_switch.u_sync_a.stage1*/D u_core_clock.u_switch.u_sync_b.stage1*/D u_link_sync.stage1*/D u_counters.u_sync_req.stage1*/D u_regs.u_sync_ack.stage1*/D u_regs.u_sync_status.stage1*/D}]
+  # data pins unused while scan_en is 1
+  set_false_path -hold -to $synchronizers
+}
+
 # crossings between the bus clock and the core clock
 if {$functional} {
   set crossing_bound 1000
