@@ -401,7 +401,16 @@ the setup check and hold stays cut, so the delay changes no figure.
      - scan path only, ``scan_en`` is 0
 
 Functional exceptions are set only in ``func64`` and ``func32``. In ``shift``
-every register is on one scan clock and is timed normally.
+every register is on one scan clock and is timed normally, with one exception
+at the top. The first stages of the synchronizers between the bus tree and
+the core tree (the link enable and rate select pins of the partitions, the
+core switch's select, link enable, snapshot request, acknowledge and status)
+take no hold check in ``shift``. The two trees meet the scan clock about
+130 ps apart, and hold repair for that mode alone put five buffers on the
+link enable's shared driver, which left its functional path to partition 0
+at +5.9 ps of its 500 ps bound. Every scan flop selects its scan input while
+``scan_en`` is 1, and ``shift`` holds ``scan_en`` at 1, so these data pins
+carry nothing in that mode.
 
 Scan chains change tree only through a lockup latch on the launching tree
 (``scan_lockup_CHAIN_N``), which drives the scan input of the first register
