@@ -143,13 +143,15 @@ if {$functional} {
   set lockups [get_pins -quiet scan_lockup_*/Q]
   # chains are stitched after placement, so synthesis and the floorplan see no lockup latches
   if {[llength $lockups] > 0} {
+    # the scan inputs that they drive
+    set scan_crossings [get_fanout -from $lockups -flat -endpoints_only]
     # scan_en is 0 here, so these paths carry nothing and one fast cycle bounds them; shift times them in full
-    set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk_core] -through $lockups -to $rx_clocks
+    set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk_core] -to $scan_crossings
     # scan-only crossing, no hold check outside shift
-    set_false_path -hold -from [get_clocks clk_core] -through $lockups -to $rx_clocks
+    set_false_path -hold -from [get_clocks clk_core] -to $scan_crossings
     # scan_en is 0 here, so these paths carry nothing and one fast cycle bounds them; shift times them in full
-    set_max_delay -ignore_clock_latency $crossing_bound -from $rx_clocks -through $lockups -to [get_clocks clk_core]
+    set_max_delay -ignore_clock_latency $crossing_bound -from $rx_clocks -to $scan_crossings
     # scan-only crossing, no hold check outside shift
-    set_false_path -hold -from $rx_clocks -through $lockups -to [get_clocks clk_core]
+    set_false_path -hold -from $rx_clocks -to $scan_crossings
   }
 }
