@@ -380,23 +380,23 @@ the setup check and hold stays cut, so the delay changes no figure.
      - 1000
      - counter snapshot, used only behind the synchronized acknowledge
    * - partition
-     - ``clk_core``, through a lockup latch
-     - receive clock
+     - ``clk_core``
+     - scan inputs behind a lockup latch
      - 1000
      - scan path only, ``scan_en`` is 0
    * - partition
-     - receive clocks, through a lockup latch
-     - ``clk_core``
+     - receive clocks
+     - scan inputs behind a lockup latch
      - 1000
      - scan path only, ``scan_en`` is 0
    * - top
-     - ``hclk``, through a lockup latch
-     - core sources
-     - 1000
-     - scan path only, ``scan_en`` is 0
-   * - top
-     - core sources, through a lockup latch
      - ``hclk``
+     - scan inputs behind a lockup latch
+     - 1000
+     - scan path only, ``scan_en`` is 0
+   * - top
+     - core sources
+     - scan inputs behind a lockup latch
      - 1000
      - scan path only, ``scan_en`` is 0
 
@@ -418,8 +418,10 @@ on the next tree. In the functional modes ``scan_en`` is held at 0, so these
 paths carry no data, yet without an exception they are timed as 1 GHz
 transfers between asynchronous clocks and repaired for hold. Each partition
 has four such scan inputs on its receive tree and four on its core tree, and
-the top has eight on ``hclk`` and eight on the core tree. The exceptions go
-``-through`` the latches' outputs between the two clocks, so they match these
-paths (8 in each partition, 16 at the top) and no other. Synthesis and the floorplan see no latch, since
+the top has eight on ``hclk`` and eight on the core tree. The exceptions run
+from the other tree's clock to the scan inputs that the latches drive, so they
+match these paths (8 in each partition, 16 at the top) and no other. A form
+that named the latches' outputs with ``-through`` found no path in the
+sign-off's exception audit, and failed it. Synthesis and the floorplan see no latch, since
 the chains are stitched after placement, and the exceptions are then left
 out.
