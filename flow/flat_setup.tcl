@@ -105,27 +105,43 @@ foreach command {set_max_delay set_min_delay set_false_path set_multicycle_path}
   rename $command flat_$command
   proc $command {args} [string map [list COMMAND $command] {
     set kind [exception_kind COMMAND $args]
-    set ends {}
     set throughs {}
     foreach {point object} [exception_points $args] {
-      if {[hierarchical $object]} {
-        if {$point eq "through"} {
-          lappend throughs [get_full_name $object]
-        } else {
-          lappend ends [get_full_name $object]
-        }
+      if {$point eq "through" && [hierarchical $object]} {
+        lappend throughs [get_full_name $object]
       }
     }
-    if {[llength $ends] > 0} {
-      foreach pin $ends {
-        lappend ::held_back [list $kind $pin]
+
+    # partition pins among the start and end points are held back; the leaf points keep the exception
+    set kept {}
+    set emptied 0
+    for {set index 0} {$index < [llength $args]} {incr index} {
+      set word [lindex $args $index]
+      lappend kept $word
+      if {![regexp {^-(rise_|fall_)?(from|to)$} $word]} {
+        continue
       }
+      incr index
+      set leaves {}
+      foreach object [lindex $args $index] {
+        if {[hierarchical $object]} {
+          lappend ::held_back [list $kind [get_full_name $object]]
+        } else {
+          lappend leaves $object
+        }
+      }
+      if {[llength $leaves] == 0} {
+        set emptied 1
+      }
+      lappend kept $leaves
+    }
+    if {$emptied} {
       return
     }
     foreach pin $throughs {
       lappend ::restated [list $kind $pin]
     }
-    uplevel 1 [linsert $args 0 flat_COMMAND]
+    uplevel 1 [linsert $kept 0 flat_COMMAND]
   }]
 }
 
