@@ -9,14 +9,13 @@ south edges, and the supplies come in on M7 straps over the whole block. Timing
 is checked at SS, TT and FF with 5% OCV, the targets standing at SS (0.63 V,
 100 C), and power is taken at TT.
 
-The block is not signed off. The partition passes the sign-off command in
-all three modes. The top's last recorded run ends SIGNOFF OPEN on the latency
-goal alone (``runs/top_port_band.rst``, commit 2623ed5), and every figure
-below is that run's unless its source says otherwise. Where a figure is not
-quoted in a run record, it was read from the same run's layout
-(``final.def``), its sign-off report, its bench logs or its flat clock
-insertion, and the source column says which. Figures from an older run name
-that run, so that all of them can be refreshed from the closing sign-off.
+The closing run is one ``make signoff`` from a clean clone at commit 5b86659
+(``runs/hold_closure.rst``). Both levels pass the sign-off command in all
+three modes, and every project script of the run passes: flat timing, clock
+insertion, floorplan figures, the netlist simulations and the latency probe.
+Every figure below is from this run, read from its layout (``final.def``),
+sign-off reports, simulation logs or analysis, unless its source names an
+older run.
 
 .. image:: amur_rtm.png
    :width: 600
@@ -37,25 +36,25 @@ corner.
      - Source
    * - die
      - 393.984 x 133.920 (52,762.3 um2), 2.94 times as wide as tall
-     - ``runs/top_port_band.rst`` (2623ed5)
+     - ``runs/hold_closure.rst`` (5b86659)
    * - core
      - 389.664 x 129.600, 2.16 um in from every edge of the die
-     - sign-off report (2623ed5)
+     - ``runs/hold_closure.rst`` (5b86659)
    * - partitions
      - 44.928 x 86.400 each, lower edge at y = 6.480, partition K at
        x = 2.160 + 49.248 K
-     - layout (2623ed5)
+     - ``runs/hold_closure.rst`` (5b86659)
    * - channels between partitions
      - 4.32
-     - ``runs/top_port_band.rst`` (2623ed5)
+     - ``runs/hold_closure.rst`` (5b86659)
    * - band of rows under the partitions, holding the PHY port buffers
      - 4.32
-     - ``runs/top_port_band.rst`` (2623ed5)
+     - ``runs/hold_closure.rst`` (5b86659)
    * - SRAMs (``u_ram0`` to ``u_ram7``)
      - 8.36 x 28.00 each at y = 97.200. SRAMs 0 to 3 at x = 4.320 + 41.040 K,
        mirrored (``FN``). SRAMs 4 to 7 at x = 258.184 + 41.040 (K - 4),
        ``N``. Pins on M4 face the centre.
-     - layout (2623ed5)
+     - ``runs/hold_closure.rst`` (5b86659)
    * - centre column, above partitions 3 and 4
      - 61.3 wide, with the register block and the core clock switch at the
        north edge
@@ -72,9 +71,11 @@ within stretches of the die's width (AHB-Lite inputs 0.30 to 0.47, core
 clocks and reset 0.47 to 0.53, AHB-Lite outputs 0.53 to 0.62, test 0.62 to
 0.72, set in ``flow/amur_rtm/pins.tcl``), and can move within them when the
 layout is rebuilt. The positions below are pin centres in the layout of
-2623ed5. The south pins are centred on the die's edge, so each reaches
-0.048 um below the outline, and the abstract's obstructions start there too.
-The north pins lie inside the outline.
+5b86659. Every pin lies inside the outline. A south pin is 0.096 um long and
+runs from the die's edge (y = 0) to y = 0.096, and a north pin is 0.084 um
+long and runs from y = 133.836 to the edge. The final DEF and the abstract
+written from the same database give these shapes, and the abstract's
+obstructions start at y = 0.
 
 South edge, one group per lane:
 
@@ -128,14 +129,14 @@ North edge, in order from west to east:
      - Share of the width
    * - ``hclk``, ``hresetn``, ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``,
        ``hwrite``, ``hsize[2:0]``, ``hready``, ``hwdata[31:0]``
-     - 136.188 to 141.276
-     - 0.346 to 0.359
+     - 180.060 to 185.148
+     - 0.457 to 0.470
    * - ``clk_core_a``, ``clk_core_b``, ``core_rst_n``
-     - 192.060 to 192.252
-     - 0.487 to 0.488
+     - 201.660 to 201.852
+     - 0.512
    * - ``hrdata[31:0]``, ``hreadyout``, ``hresp``
-     - 208.860 to 212.028
-     - 0.530 to 0.538
+     - 241.020 to 244.188
+     - 0.612 to 0.620
    * - ``test_mode``, ``scan_en``, ``scan_clk``, ``scan_in[39:0]``,
        ``scan_out[39:0]``
      - 244.284 to 252.156
@@ -204,27 +205,28 @@ the block, so the chip can route over it on those two layers alone.
      - 0
    * - M2
      - signals, rails
-     - 49,971
+     - 53,324
    * - M3
      - signals
-     - 74,658
+     - 74,855
    * - M4
      - signals, clocks, SRAM pins
-     - 90,292
+     - 92,917
    * - M5
      - signals, clocks, every block and partition signal pin, straps
-     - 47,069
+     - 47,684
    * - M6
      - signals, clocks, straps, partition supply pins
-     - 83,383
+     - 82,142
    * - M7
      - top's signals and clocks, supply straps and pins
-     - 17,577
+     - 21,135
    * - M8, M9
      - none
      - 0
 
-Wire lengths are from the sign-off report of 2623ed5.
+Wire lengths are from the top's sign-off report in ``runs/hold_closure.rst``
+(5b86659).
 
 Keep-outs
 ---------
@@ -288,17 +290,23 @@ clock switch and, in each partition, the receive clock through the lane
 switch. A switch hands over from one source to the other, so both sources of
 every switch must run while the rate changes. Each switch completes within
 16 ns (8 cycles of the slower clock), and the slowest took 11.9 ns in the
-netlist simulation of 2623ed5. The transmit PHY takes its word clock from
-the same PLL outputs, and no clock is forwarded. In ``shift`` every
-functional clock must be held low, and ``scan_clk`` reaches every register
-through the switches' test bypass.
+netlist simulation in ``runs/hold_closure.rst`` (5b86659). The transmit PHY
+takes its word clock from the same PLL outputs, and no clock is forwarded.
+In ``shift`` every functional clock must be held low, and ``scan_clk``
+reaches every register through the switches' test bypass.
+
+The gate that drives each switched tree (``u_bypass.u_mux`` in the core
+switch and in every lane switch) is placed as ``AO22x2`` instead of the RTL's
+``AO22x1``, at both levels (:doc:`layout`). The hand-off netlists therefore
+carry nine ``AO22x2`` gates where a netlist synthesized from the RTL has
+``AO22x1``. The bus clock's scan bypass keeps the RTL's gate.
 
 Setup uncertainty is 3% of each period and hold uncertainty 10 ps. Cells
 and wires are derated by 5% early and late.
 
 Core clock insertion, over the top's registers, the SRAMs and every
-partition's registers (``func64``, flat clock insertion of the layout of
-2623ed5):
+partition's registers (``func64``, flat clock insertion in
+``runs/hold_closure.rst``, 5b86659):
 
 .. list-table::
    :header-rows: 1
@@ -306,36 +314,31 @@ partition's registers (``func64``, flat clock insertion of the layout of
    * - Figure
      - SS (ps)
      - FF (ps)
-     - Source
    * - ``clk_core_a`` port to the switch output
-     - 130.0
-     - 66.1
-     - flat clock insertion (2623ed5)
+     - 127.1
+     - 65.1
    * - switch output to the earliest sink (a register of partition 5)
-     - 378.1
-     - 204.2
-     - :doc:`layout`, ``runs/top_port_band.rst`` (2623ed5)
-   * - switch output to the latest sink (an SRAM clock pin)
-     - 447.3
-     - 242.2
-     - :doc:`layout`, ``runs/top_port_band.rst`` (2623ed5)
+     - 356.1
+     - 184.6
+   * - switch output to the latest sink (an SRAM clock pin at SS, a
+       register of partition 0 at FF)
+     - 402.6
+     - 220.8
    * - skew over the hierarchy
-     - 69.2
-     - 38.0
-     - ``runs/top_port_band.rst`` (2623ed5)
+     - 46.5
+     - 36.2
    * - ``clk_core_a`` port to the mean arrival at the top's registers, the
        reference of the port budgets
-     - 503.8 (``func32``: 502.1)
-     - 267.9 (``func32``: 266.6)
-     - sign-off report (2623ed5)
+     - 468.4 (``func32``: 466.9)
+     - 245.4 (``func32``: 244.5)
 
-Each lane clock runs 137.8 ps (69.6 ps at FF) from its port to the lane
-switch output, and 155.8 to 159.8 ps (79.4 to 84.2 ps) further to the
-receive registers, with 4.0 ps of skew. Both rates share every buffer below
-the switches, so both give these figures. The lane figures were first
-recorded in ``runs/flat_analysis.rst`` (8999c1c) and are unchanged on the
-layout of 2623ed5. The limits are 600 ps and 100 ps on the core clock and
-350 ps and 80 ps on each lane clock, counted from the switches.
+Each lane clock runs 132.1 to 132.6 ps (67.4 to 67.6 ps at FF) from its port
+to the lane switch output, and 149.1 to 153.4 ps (76.3 to 82.0 ps) further to
+the receive registers, with 4.3 ps of skew (5.7 ps at FF). Both rates share
+every buffer below the switches, so both give the same figures there. These
+are from the same flat clock insertion. The limits are 600 ps and 100 ps on
+the core clock and 350 ps and 80 ps on each lane clock, counted from the
+switches.
 
 Port timing
 -----------
@@ -343,9 +346,9 @@ Port timing
 Every budget below is the share of the period that lies outside the block.
 It counts from the mean clock arrival at the top's own registers, or from
 the clock at the port where the clock reaches no register of the top.
-Minimum delays are 0 everywhere. Slack was read from the timing of the
-sign-off run of 2623ed5, at 64 GT/s with the setup slack at 32 GT/s beside
-it.
+Minimum delays are 0 everywhere. Slack was read from the top's sign-off
+timing in ``runs/hold_closure.rst`` (5b86659), at 64 GT/s with the setup
+slack at 32 GT/s beside it.
 
 .. list-table::
    :header-rows: 1
@@ -360,47 +363,51 @@ it.
    * - ``rxK_valid``, ``rxK_data``
      - 40% input
      - the receive clock at the port
-     - +96.3
-     - +665.1
-     - +49.7
-     - +13.4
+     - +162.9
+     - +730.7
+     - +37.9
+     - +6.8
    * - ``txK_valid``, ``txK_data``
      - 45% output
      - the core clock at the top's registers
-     - +27.2
-     - +547.2
-     - +180.6
-     - +88.7
+     - +163.0
+     - +683.0
+     - +158.0
+     - +68.4
    * - AHB-Lite inputs and ``hresetn``
      - 55% input
      - ``hclk`` at the bus registers
-     - +414.8
-     - +414.8
-     - +51.6
-     - +16.3
+     - +547.1
+     - +547.1
+     - +29.5
+     - +10.4
    * - AHB-Lite outputs
      - 55% output
      - ``hclk`` at the bus registers
-     - +480.1
-     - +480.1
-     - +392.1
-     - +182.8
+     - +495.8
+     - +495.8
+     - +319.6
+     - +152.4
 
 Sign-off times the top with the partitions as timing views. Flat timing of
-both levels together gives +21.7 ps of setup and +5.9 ps of hold at worst
-(``runs/top_port_band.rst``, Flat timing).
+both levels together gives +17.5 ps of setup (the syndrome loop, at SS) and
++4.9 ps of hold (at FF) at worst in ``func64`` and ``func32``, the same paths
+and figures as the top's sign-off. In ``shift`` every hold path holds, with
++19.9 ps at SS and +4.9 ps at FF at worst (``runs/hold_closure.rst``,
+5b86659). The synchronizers between the bus and core trees take no hold
+check in ``shift`` (:doc:`constraints`, Exceptions).
 
 Transmit
 ~~~~~~~~
 
 The transmit budget counts from the mean arrival of the core clock at the
-top's registers, 503.8 ps after the edge at ``clk_core_a`` at SS and
-267.9 ps at FF. The transmit PHY must capture on a clock from the same PLL
-output that arrives with that delay and tracks it across corners. The
-transmit port is the top's worst setup path at 64 GT/s (``u_lane7/tx_data[25]``
-to ``tx7_data[25]``, +27.2 ps at SS), so a PHY clock that arrives earlier
-than the reference loses that margin first, and one that arrives later eats
-into the hold margin of +88.7 ps at FF.
+top's registers, 468.4 ps after the edge at ``clk_core_a`` at SS and
+245.4 ps at FF. The transmit PHY must capture on a clock from the same PLL
+output that arrives with that delay and tracks it across corners. The worst
+transmit path at 64 GT/s (``u_lane3/tx_data[30]`` to ``tx3_data[30]``) keeps
++163.0 ps of setup at SS, so a PHY clock that arrives earlier than the
+reference loses that margin first, and one that arrives later eats into the
+hold margin of +68.4 ps at FF.
 
 Receive
 ~~~~~~~
@@ -410,12 +417,12 @@ its port to the partition pin 6.5 um above, with no buffer, so the receive
 budget counts from the PHY's clock at the port. Data may change no earlier
 than the clock edge there and must settle within 40% of the period after it
 (400 ps at 64 GT/s, 800 ps at 32 GT/s). Inside, each partition clocks its
-receive registers about 300 ps after the pin (293.6 to 297.6 ps at SS), so
-its timing views ask 145 ps of hold at SS and 77 ps at FF on every receive
-pin. The top meets this with delay cells on every receive net
-(:doc:`constraints`, ``runs/top_port_band.rst``). The chip must therefore
-deliver each lane's data and clocks to the ports together, with no data
-edge ahead of the clock edge by more than the 13.4 ps of hold left at FF.
+receive registers about 285 ps after the pin (281.2 to 286.0 ps at SS), so
+its timing views ask 146 to 160 ps of hold at SS and 82 to 89 ps at FF on
+the receive pins. The top meets this with delay cells on every receive net
+(:doc:`constraints`, ``runs/hold_closure.rst``). The chip must therefore
+deliver each lane's data and clocks to the ports together, with no data edge
+ahead of the clock edge by more than the 6.8 ps of hold left at FF.
 
 Lane-to-lane skew at the receive ports may reach 14 words (14 ns at 64 GT/s,
 28 ns at 32 GT/s) at the deskew depth of 30, and the link partner's clock may
@@ -552,13 +559,14 @@ inverted.
      - 744
      - no
 
-The lengths come from the scan reports of the layout of 2623ed5
-(``build/flow/*/reports/scan_chains.rpt``), whose 40 chains all shifted in
-the netlist simulation of that run. ``runs/scan_simulation.rst`` gives 967,
-969, 967, 969 for the partition from an earlier placed netlist. A load takes
-969 shift cycles, 9.69 us at 100 MHz. The chains hold 36,929 flops. The
-clock switches' own flops and the reset synchronizers stay out of them, 12
-flops in each partition and 12 at the top.
+The lengths come from the scan reports of the layout in
+``runs/hold_closure.rst`` (5b86659, ``build/flow/*/reports/scan_chains.rpt``),
+and all 40 chains shifted in the netlist simulation of that run.
+``runs/scan_simulation.rst`` gives 967, 969, 967, 969 for the partition from
+an earlier placed netlist. A load takes 969 shift cycles, 9.69 us at
+100 MHz. The chains hold 36,929 flops. The clock switches' own flops and the
+reset synchronizers stay out of them, 12 flops in each partition and 12 at
+the top.
 
 .. list-table::
    :header-rows: 1
@@ -575,8 +583,18 @@ flops in each partition and 12 at the top.
      - 100 MHz, the only clock in shift.
    * - ``scan_in``, ``scan_out``
      - 40% of the scan clock's period outside, each way. Hold slack in
-       shift is +41.0 ps at SS and +12.2 ps at FF on the inputs, and
-       +224.5 ps and +110.3 ps on the outputs. Setup slack exceeds 5 ns.
+       shift is +34.0 ps at SS and +9.1 ps at FF on the inputs, and
+       +129.2 ps and +56.4 ps on the outputs. Setup slack exceeds 5 ns.
+
+Two timing exceptions inside the block concern scan alone
+(:doc:`constraints`, Exceptions). In ``func64`` and ``func32`` the scan
+inputs behind the lockup latches (8 in each partition, 16 at the top) take a
+bound of one 1 GHz cycle and no hold check, since ``scan_en`` is held at 0
+there. In ``shift`` the first stages of the synchronizers between the bus tree
+and the core tree take no hold check, since every scan flop takes its scan
+input in that mode. Both end at registers inside the block, so neither
+changes a port budget or the scan ports' slack. They matter to the chip's
+test only in capture, which no mode times.
 
 Latency
 -------
@@ -584,13 +602,20 @@ Latency
 A link partner sees the port-to-port time of a flit, from its last word on
 the latest lane at the receive ports to its first beat at the transmit
 ports. The bench measures it in its ``minfill`` run (``FIFO_TARGET`` 0, lanes
-without skew, -300 ppm). Sign-off takes from it the figure
-``min_fill_latency_cycles``, which is the worst port-to-port time less the
-fixed depths of the partitions (8 lane cycles on receive, 5 core cycles to
-the slices and 2 core cycles on transmit). That figure still holds the
-deskew residence and the crossing phase. The specification's limit of 8
-core cycles applies to the top's own span, from the slices' input registers
-to their output registers, which the probe beside the bench measures.
+without skew, -300 ppm) and reports ``port_to_port_min_fill_latency_cycles``,
+the worst port-to-port time less the fixed depths of the partitions (8 lane
+cycles on receive, 5 core cycles to the slices and 2 core cycles on
+transmit). That figure still holds the deskew residence and the crossing
+phase, and sign-off sets it no limit.
+
+The specification's limit of 8 core cycles applies to the top's own span,
+from the slices' input registers to their output registers. The probe beside
+the bench (``make latency-sim``) measures it on the RTL in every hard case at
+both rates: minimum fill, a flit behind a received SKP set, a flit behind a
+set that the FIFO added, a partner 3,000 ppm fast and 3,000 ppm slow, a rate
+switch, and the first flits after a retrain (:doc:`verification`, Latency at
+minimum fill). Its ``minfill`` runs also print the bench's port-to-port
+times at each rate.
 
 .. list-table::
    :header-rows: 1
@@ -601,44 +626,31 @@ to their output registers, which the probe beside the bench measures.
      - Source
    * - port to port at minimum fill
      - 28.52 to 33.85 ns over 300 flits
-     - not measured
-     - bench log of the sign-off run (2623ed5)
-   * - the same less the fixed depths, in core cycles
+     - 56.10 to 66.34 ns over 300 flits
+     - ``minfill`` logs of the sign-off bench (64 GT/s) and of
+       ``make latency-sim`` (both rates) in ``runs/hold_closure.rst``
+       (5b86659)
+   * - ``port_to_port_min_fill_latency_cycles``, in core cycles of the rate
      - 19
-     - not measured
-     - ``runs/top_port_band.rst`` (2623ed5), and first the bench run
-       ``minfill`` (8999c1c)
-   * - the top's own span, in core cycles
+     - 19
+     - ``runs/hold_closure.rst`` (5b86659)
+   * - the top's own span in every hard case, in core cycles (limit 8)
      - 6
-     - not measured
-     - ``make latency-sim`` (d88a6e2)
-
-The probe is being extended. The rows below take their figures from its run
-record, and replace the rows above where they differ.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - 64 GT/s
-     - 32 GT/s
-     - Source
-   * - port to port at minimum fill, from the extended probe
-     - pending its run record
-     - pending its run record
-     - pending
-   * - the top's own span, from the extended probe
-     - pending its run record
-     - pending its run record
-     - pending
+     - 6
+     - ``make latency-sim`` in ``runs/hold_closure.rst`` (5b86659)
 
 Power and IR drop
 -----------------
 
 Power was measured at TT on the bench's ``workload64`` run (``func64``,
-2,801.6 ns, 350.6 nJ), with every partition counted at the 7.33 mW of the
-partition's own bench run (``runs/lane_route.rst``, 6215614). The SRAM has
-a typical-only view, so every figure that includes it is an estimate. The
+2,801.6 ns, 347.8 nJ). The top's sign-off counts every partition at the
+7.235 mW of the partition's own sign-off run (``rx64``), so the partitions
+stand in the total as 8 x 7.235 mW. The report's total is the block's, and
+its macro figure of 102.1 mW holds the eight partitions as well as the SRAMs.
+``scripts/signoff_figures.py`` prints both as the report gives them and adds
+nothing. The split below subtracts the partitions from the macro figure, and
+the SRAMs' share matches the sum of their own instances. The SRAM has a
+typical-only view, so every figure that includes it is an estimate. The
 requirements assume 2 mW per SRAM, and the second column puts that in place
 of the view's figure.
 
@@ -649,21 +661,20 @@ of the view's figure.
      - Workload (mW)
      - At 2 mW per SRAM (mW)
    * - top's own cells
-     - 22.2
-     - 22.2
+     - 22.0
+     - 22.0
    * - eight SRAMs
-     - 44.3 (5.52 to 5.59 each), estimate
+     - 44.2 (5.52 to 5.55 each), estimate
      - 16.0
    * - eight partitions
-     - 58.6
-     - 58.6
+     - 57.9
+     - 57.9
    * - block
-     - 125.2, estimate
-     - 96.8, estimate
+     - 124.1, estimate
+     - 95.9, estimate
 
-The total is recorded in ``runs/top_port_band.rst`` (2623ed5) and the split
-was read from that run's sign-off report. The record's 102.9 mW for the
-macros holds the eight partitions as well as the SRAMs.
+All figures are from the sign-off reports in ``runs/hold_closure.rst``
+(5b86659).
 
 Static IR drop is shared out between the levels, since their drops add.
 
@@ -674,34 +685,36 @@ Static IR drop is shared out between the levels, since their drops add.
      - Share of 3%
      - ``VDD``
      - ``VSS``
-     - Source
    * - partition
      - 1.0%
-     - 0.21% (1.48 mV)
-     - 0.22% (1.54 mV)
-     - ``runs/lane_route.rst`` (6215614)
+     - 0.29% (2.06 mV)
+     - 0.26% (1.80 mV)
    * - top
      - 2.0%
      - 0.67% (4.70 mV)
-     - 0.66% (4.59 mV)
-     - ``runs/top_port_band.rst`` (2623ed5)
+     - 0.68% (4.75 mV)
    * - both
      - 3.0%
-     - 0.88%
-     - 0.88%
-     -
+     - 0.97%
+     - 0.94%
 
-Both figures were measured at the SRAM view's power, not at 2 mW per SRAM,
-and are estimates. In a static analysis the drop at every node grows with
-each current drawn, so the drop at 2 mW per SRAM lies below them, but it was
-not run. The chip grid's own drop up to the M7 pins is not included.
+The drops are from the sign-off reports in ``runs/hold_closure.rst``
+(5b86659). The top's worst ``VDD`` node is at ``u_ram4``. Both levels were
+measured at the SRAM view's power, not at 2 mW per SRAM, and are estimates.
+In a static analysis the drop at every node grows with each current drawn,
+so the drop at 2 mW per SRAM lies below them, but it was not run. The chip
+grid's own drop up to the M7 pins is not included.
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the views of both levels from their routed
-databases into ``build/handoff/amur_rtm/`` and ``build/handoff/rtm_lane/``,
-reads every view back and then writes ``build/handoff/manifest.txt``.
+databases into ``build/handoff/amur_rtm/`` and ``build/handoff/rtm_lane/``.
+``scripts/check_views.py`` then reads every view back and writes
+``build/handoff/manifest.txt``, which holds the commit, the read-back's
+verdict with each failure, the conditions of each corner and a SHA-256 of
+every file. The manifest is written when the read-back fails too, so a copy
+of the views always carries its verdict.
 
 .. list-table::
    :header-rows: 1
@@ -717,19 +730,71 @@ reads every view back and then writes ``build/handoff/manifest.txt``.
      - the abstract, obstructing M1 to M7 over the whole outline
      - the abstract that the top was built with
    * - netlists
-     - the routed netlist, and a copy with supply connections (``.pg.v``)
+     - the routed netlist without supply ports, taps, fillers and decaps
+       (``.v``), and one with every cell and the supply ports (``.pg.v``)
      - the same
    * - Liberty
      - one view for each mode and corner (SS, TT, FF), since case analysis
        selects the legs of the clock switches
-     - one view for each corner, from the views constraints, which serves
-       every mode
+     - one view for each corner, written from the views constraints, which
+       keep both receive clocks and the scan bypass live, so it serves every
+       mode
    * - SPEF
      - one for each corner
      - one for each corner
    * - SDC
-     - one for each mode (``func64``, ``func32``, ``shift``)
+     - one for each mode (``func64``, ``func32``, ``shift``), as the timer
+       read it, sourcing no other file
      - one for each mode
+
+The read-back holds each level against itself and the level below:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Checked
+   * - LEF and GDS
+     - macro name and size, every pin inside the size, the GDS outline at
+       the origin and equal to the size with nothing outside it, layout for
+       every placed cell but the SRAM, each partition instance as large as
+       its LEF, and every LEF pin over a GDS pin shape with its label
+   * - netlists
+     - the ports of both netlists against the LEF pins, with directions
+   * - Liberty
+     - every port of the netlist with its direction, setup, hold and
+       clock-to-output arcs present, and arcs only on the mode's clocks
+   * - netlist, SPEF and SDC
+     - each level linked with the views below it, in every mode and corner,
+       with parasitics on every driven net and the constraints read without
+       a warning
+   * - timing views
+     - each output's clock-to-output within 2 ps and 1% of the timer's on
+       the routed netlist, both without OCV derates
+
+The views have these limits:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Limit
+     - Effect
+   * - path exceptions
+     - The timing-model writer leaves out exceptions given with
+       ``-through`` or ``-to``, so a view can be tighter than the
+       constraints. The top's functional views give ``rxK_rst_n`` setup
+       checks against the mode's core clock and both receive clocks, for
+       example, where the constraints give it only a 500 ps bound.
+   * - OCV
+     - The views carry no derate. The chip must apply its own 5%.
+   * - ``test_mode``, ``scan_en``
+     - No arcs, since both are held constant in every mode.
+   * - parasitics
+     - The kit has one extraction rule set, so the SPEF of every corner
+       comes from the same rules.
+   * - antennas
+     - The LEF has no antenna data, since the kit has no antenna rules.
 
 Not checked
 -----------
@@ -740,16 +805,18 @@ Not checked
 
    * - Item
      - State
-   * - latency goal
-     - Open. Sign-off reads 19 cycles from the ports against 8, and the
-       top's own span reads 6.
+   * - latency on the netlist
+     - The probe runs on the RTL only. The routed netlists rest on their
+       equivalence with it, which at the top is not a full proof (below).
    * - equivalence of the top with its RTL
-     - 452 of 20,787 compare points (parts of the CRC state among them)
+     - 464 of 20,787 compare points (parts of the CRC state among them)
        rest on 64 random runs of 20,000 cycles, not on proof. Scan is held
-       off and ``scan_out`` is not compared (sign-off report, 2623ed5).
+       off and ``scan_out`` is not compared (``runs/hold_closure.rst``,
+       5b86659).
    * - mutants
-     - Four survivors at the top cannot be seen at the ports
-       (:doc:`verification`, Mutants).
+     - The top's benches catch 28 of 30 mutants (18 of 20 in control
+       logic), and four survivors cannot be seen at the ports
+       (:doc:`verification`, Mutants). The partition's catch 30 of 30.
    * - reference model
      - It leaves out the deskew read hold after SKP_END, the deskew term of
        the SKP regeneration rule and the control loops' register delays.
@@ -769,8 +836,9 @@ Not checked
        pins only and took the SRAMs as their LEF pins.
    * - DRC
      - The deck ran on 112 of the top's 560 windows and 36 of the
-       partition's 45. 71,816 markers at the top lie in 13 rules that stock
-       blocks break too, and were not judged.
+       partition's 45. At the top 76,304 markers lie in 14 rules that stock
+       blocks break too, and in the partition 20,565 lie in 10 such rules.
+       They were not judged.
    * - antennas
      - The kit has no antenna rules.
    * - IR drop at 2 mW per SRAM
@@ -778,11 +846,11 @@ Not checked
    * - power at 32 GT/s
      - Not measured. Glitch power is left out, since the activity comes from
        a run without cell delays.
-   * - latency at 32 GT/s
-     - Not measured.
    * - scan capture
      - Not simulated, and no mode times it (``shift`` holds ``scan_en``
-       high). No test patterns or fault coverage exist.
+       high). No test patterns or fault coverage exist. With the scan clock
+       on both trees, the first stages of the synchronizers between the bus
+       and core trees are checked for hold in no mode.
    * - crossings
      - Checked for structure only. The top's check does not see inside the
        partitions, and Gray coding, pulse widths and data stability rest on
@@ -791,11 +859,16 @@ Not checked
      - The netlist simulation changed each switch only through the rate
        register, never again while a switch was in progress. A source
        stopped after a switch has left it was not simulated.
+   * - ``shift`` hold on the bus-to-core synchronizers
+     - These data pins take no hold check in ``shift``. The scan shift
+       simulation shows that their registers take the scan input there, not
+       that their data inputs changed during it.
+   * - hand-off views
+     - ``make handoff`` is not part of ``make signoff``. It was run on the
+       closing run's build folder after the sign-off, and the manifest of
+       each build of the views gives its own read-back verdict.
    * - hold padding
-     - 6,827 hold cells, of which 6,576 delay cells. On the slice input
-       registers extraction shows them largely surplus
-       (``runs/top_port_band.rst``).
-   * - partition GDS
-     - It changed when the final stage began to drop its placement region.
-       The partition's sign-off passed again on it, but what differs inside
-       the file was not looked at.
+     - Hold repair placed 2,463 cells at the top and 340 in each partition.
+       Of the top's, 1,565 (about three on every receive pin) meet the
+       partitions' hold on the receive pins, and 36 could still go in every
+       mode and corner (``runs/hold_closure.rst``, 5b86659).
