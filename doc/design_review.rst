@@ -3,9 +3,13 @@ Design review
 
 The plan was reviewed before design work began, in passes that each hunted one
 kind of failure: ordinary operation; limits, errors and mode changes; and the
-budgets. A second reading of the plan added cases C1 to C4. Each row gives the
+budgets. A second reading of the plan added cases C1 to C4. Reading the routed
+top, its constraints and the sign-off limits at closure added S1 to S3. Each row gives the
 failing case, its severity, the fix or the reason for none, and the bench run
 (``+test=NAME`` of the top's bench), model test or flow run that covers it.
+Every bench run, netlist simulation and sign-off figure named here was run in
+the closing ``make signoff`` at commit 5b86659 (``runs/hold_closure.rst``),
+whose sign-off bench check runs every test of both benches.
 
 .. list-table::
    :header-rows: 1
@@ -79,12 +83,12 @@ failing case, its severity, the fix or the reason for none, and the bench run
    * - R9
      - serious
      - With the kit's rise and fall delays a 1 GHz phase through the switch is
-       about 492 ps with no switch at all, so a delay-annotated simulation
-       fails the 500 ps limit by construction.
+       486 ps at SS on the routed netlist with no switch at all, so a
+       delay-annotated simulation fails the 500 ps limit by construction.
      - The switch simulation runs with unit delays, and a second run at the
        slow and fast corners reports the duty-cycle distortion. The output
        stage is an OR2 and an AO22 with close rise and fall delays.
-     - netlist clock-switch simulation of the routed top, at unit delays and at SS and FF
+     - netlist clock-switch simulation of the routed top, at unit delays and at SS and FF, with switched pulses compared with the steady path's (``runs/clock_switch_sim.rst``: no switch shortens a pulse)
    * - R10
      - minor
      - Reset synchronizers on raw clocks can release while a switch is
@@ -113,7 +117,7 @@ failing case, its severity, the fix or the reason for none, and the bench run
      - The SRAM's Liberty gives about 5.4 mW at 1 GHz against the 2 mW basis
        for IR drop, so a grid sized for 2 mW sees 2.7 times the drop.
      - The grid is sized for the Liberty figure at the workload's activity.
-     - sign-off power and IR drop at the top: 124.4 mW, of which 102.9 mW in the SRAMs, and 0.67% drop against 2.0%
+     - sign-off power and IR drop at the top: 124.1 mW, of which 44.2 mW in the SRAMs and 57.9 mW in the partitions, and 0.68% drop against 2.0%
    * - R14
      - minor
      - The latency pipeline is 6 cycles, and a flit may wait for SKP_END, so
@@ -158,3 +162,36 @@ failing case, its severity, the fix or the reason for none, and the bench run
      - The core holds its own copy of each setting, loaded only while its
        synchronized link enable is low.
      - ``resets`` (``hresetn`` in mid-traffic with non-default settings)
+   * - S1
+     - serious
+     - The bench's minimum-fill latency is measured port to port (19 cycles),
+       while the specification's 8 cycles span from a flit's last beat at the
+       top to its first corrected beat out of the FIFO, inside the top. A
+       goal on the bench's figure fails a design that meets the
+       specification, and a bench that reached inside would break sign-off's
+       black-box rule.
+     - The probe beside the bench measures the span in every hard case at
+       both rates and fails the make above 8. The bench keeps the port figure
+       as ``port_to_port_min_fill_latency_cycles``, with no limit.
+     - ``make latency-sim`` in ``make signoff`` (every case 6 cycles), and
+       ``make latency-selftest`` (9 on a copy three stages longer)
+   * - S2
+     - serious
+     - The top carried 6,827 hold cells, about a fifth of its cells, while
+       extraction showed the 512 slice input registers holding 44 to 97 ps at
+       FF against a margin of 6 ps. Hold repair at global route padded ends
+       that met the margin as well as the 110 that missed it.
+     - Hold repair pads only ends under the margin, at every stage. In
+       ``shift`` the synchronizers between the bus and core trees take no
+       hold check, since their data pins are unused there.
+     - ``make hold-classes`` before and after, in ``runs/hold_closure.rst``; hold cells 6,827 to 2,463
+   * - S3
+     - minor
+     - Scan paths from a lockup latch on one tree to a register on another
+       are timed in ``func64`` and ``func32`` as 1 GHz transfers between
+       asynchronous clocks, though ``scan_en`` is 0 there, and the flat worst
+       ``func64`` path was one of them.
+     - In the functional modes these paths take a one-cycle bound and no hold
+       check, matched to the scan inputs behind the lockup latches. ``shift`` times them
+       in full.
+     - flat timing and the sign-off runs in ``runs/hold_closure.rst``
