@@ -410,7 +410,16 @@ take no hold check in ``shift``. The two trees meet the scan clock about
 link enable's shared driver, which left its functional path to partition 0
 at +5.9 ps of its 500 ps bound. Every scan flop selects its scan input while
 ``scan_en`` is 1, and ``shift`` holds ``scan_en`` at 1, so these data pins
-carry nothing in that mode.
+carry nothing in that mode. Sign-off counts this as a false path inside one
+clock and asks for the project's evidence. It is the scan shift simulation of
+the routed netlists (``make top-scan-sim``): the top's synchronizer first
+stages (``u_link_sync``, ``u_counters.u_sync_req``, ``u_regs.u_sync_ack``,
+``u_regs.u_sync_status``) and each partition's ``u_rx_enable.stage1`` sit in
+the scan chains, whose streams arrive whole at the scan outputs, so each took
+its scan input at every shift. Whether their data inputs changed during that
+run was not checked. The core switch's own
+synchronizers and the lane switches' are in no chain and have no clock in
+``shift``.
 
 Scan chains change tree only through a lockup latch on the launching tree
 (``scan_lockup_CHAIN_N``), which drives the scan input of the first register
