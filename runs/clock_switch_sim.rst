@@ -176,3 +176,14 @@ rate register, once each way and at one phase of each source, never again
 before a switch had completed, and never through ``test_mode``. At SS the
 steady path alone gives 486 ps, below 500 ps; by the plan the specification's
 500 ps is judged at unit delays, where it holds.
+
+Routed netlists of ``7d848b3``
+------------------------------
+
+The closure run's ``make signoff`` ran the same simulations on the routed
+netlists of commit ``7d848b3``, whose bypass gate driving each tree is an
+``AO22x2``. No switch shortens a pulse. The steady phases are 517 and 483 ps
+at SS and 505 and 495 ps at FF, and 500 ps at unit delays. The larger gate
+falls more slowly against its rise than the ``AO22x1`` did, so the SS
+distortion grew from 14 to 17 ps. The slowest switch completes in 11,924 ps
+at unit delays, within the 16 ns limit.

@@ -131,3 +131,25 @@ router's and the sign-off deck's markers that stock blocks do not have.
      - 0
      - 0
      - 5,974 own cells, die 52,762 um2
+   * - :doc:`hold_closure`
+     - ``rtm_lane``
+     - routed, sign-off
+     - +127.3
+     - 0
+     - +128.8
+     - 0
+     - +5.2 (FF)
+     - 0
+     - 0
+     - 2,329 (65.3% with taps), die 3,882 um2
+   * - :doc:`hold_closure`
+     - ``amur_rtm``
+     - routed, sign-off
+     - +17.5
+     - 0
+     - +196.5
+     - 0
+     - +4.9 (FF)
+     - 0
+     - 0
+     - 5,773 own cells, die 52,762 um2
