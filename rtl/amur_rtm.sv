@@ -115,7 +115,7 @@ module amur_rtm
   logic         snap_req;
   logic         snap_clear;
   logic         snap_ack;
-  logic [255:0] snap_data;
+  logic [287:0] snap_data;
 
   rtm_regs u_regs (
     .hclk               (clk_bus),
@@ -875,10 +875,7 @@ module amur_rtm
   logic [SKP_COUNT_BITS-1:0] token_skp_count;
   logic                      flit_event;
 
-  // a flit dropped on a full fifo is counted among received flits only, having no register of its own
-  /* verilator lint_off UNUSEDSIGNAL */
   logic                      drop_event;
-  /* verilator lint_on UNUSEDSIGNAL */
 
   rtm_framer u_framer (
     .clk               (clk_core),
@@ -1021,6 +1018,7 @@ module amur_rtm
     .skp_dropped   (skp_dropped),
     .realign       (realign_seen),
     .deskew_err    (deskew_error),
+    .flit_dropped  (drop_event),
     .snap_req      (snap_req),
     .snap_clear    (snap_clear),
     .snap_ack      (snap_ack),

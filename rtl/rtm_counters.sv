@@ -9,10 +9,11 @@ module rtm_counters (
   input  logic [2:0]   skp_dropped,
   input  logic [7:0]   realign,
   input  logic         deskew_err,
+  input  logic         flit_dropped,
   input  logic         snap_req,
   input  logic         snap_clear,
   output logic         snap_ack,
-  output logic [255:0] snap_data
+  output logic [287:0] snap_data
 );
 
   // lanes gaining lock together
@@ -26,11 +27,11 @@ module rtm_counters (
   end
 
   // event registers
-  logic [3:0] increments [8];
+  logic [3:0] increments [9];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int i = 0; i < 8; i++) begin
+      for (int i = 0; i < 9; i++) begin
         increments[i] <= '0;
       end
     end else begin
@@ -42,6 +43,7 @@ module rtm_counters (
       increments[5] <= {1'b0, skp_dropped};
       increments[6] <= realign_count;
       increments[7] <= {3'd0, deskew_err};
+      increments[8] <= {3'd0, flit_dropped};
     end
   end
 
@@ -75,10 +77,10 @@ module rtm_counters (
 
   // counters and held snapshot
   // an event in the capture cycle is left out of the snapshot and counts toward the next one, also after a clear
-  logic [31:0] counts [8];
+  logic [31:0] counts [9];
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < 9; i++) begin
       if (!rst_n) begin
         counts[i]             <= '0;
         snap_data[32*i +: 32] <= '0;

@@ -22,7 +22,7 @@ module rtm_regs (
   output logic         snap_req,
   output logic         snap_clear,
   input  logic         snap_ack,
-  input  logic [255:0] snap_data
+  input  logic [287:0] snap_data
 );
 
   localparam logic [31:0] ID_VALUE = 32'h52544D01;
@@ -34,6 +34,7 @@ module rtm_regs (
   localparam logic [9:0] ADDR_STATUS      = 10'h003;
   localparam logic [9:0] ADDR_CNT_CTRL    = 10'h004;
   localparam logic [9:0] ADDR_CNT_FIRST   = 10'h008;
+  localparam logic [9:0] ADDR_CNT_DROPPED = 10'h010;
 
   // 12 counted cycles after the cycle in which the link drops (32.5 ns): the disable needs up to 8 ns at 500 MHz
   // to pass a two-flop synchronizer and one register, and the crossing FIFOs' resets as long again
@@ -209,17 +210,17 @@ module rtm_regs (
   end
 
   // counter registers
-  logic [31:0] counters [8];
-  logic [31:0] counters_next [8];
+  logic [31:0] counters [9];
+  logic [31:0] counters_next [9];
 
   always_comb begin
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < 9; i++) begin
       counters_next[i] = snap_load ? snap_data[32*i +: 32] : counters[i];
     end
   end
 
   always_ff @(posedge hclk) begin
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < 9; i++) begin
       if (!hresetn) begin
         counters[i] <= '0;
       end else begin
@@ -247,6 +248,8 @@ module rtm_regs (
       default: begin
         if (read_addr[9:3] == ADDR_CNT_FIRST[9:3]) begin
           read_value = counters_next[read_addr[2:0]];
+        end else if (read_addr == ADDR_CNT_DROPPED) begin
+          read_value = counters_next[8];
         end
       end
     endcase
