@@ -16,14 +16,17 @@ order, with no loss and no duplicate. Expected flits come from the model's
 cases in ``tests/cases`` or from the bench's own functions in
 ``tb/rtm_tb_pkg.sv``, which agree on all 432 case flits.
 
+.. list-table::" under the first paragraph to the row of ``lock_loss``):
+
 .. list-table::
    :header-rows: 1
 
    * - Run
      - Checks
    * - ``workload64``
-     - 400 flits at 64 GT/s, counters exact, register access rules, a
-       transfer held by ``hready`` low; prints ``cycles_per_flit``
+     - 400 flits at 64 GT/s, counters exact, register access rules (writes to
+       ``CNT_FLITS_DROPPED`` ignored, 0x044 unmapped), a transfer held by
+       ``hready`` low; prints ``cycles_per_flit``
    * - ``workload32``
      - the same at 32 GT/s
    * - ``minfill``
@@ -31,14 +34,20 @@ cases in ``tests/cases`` or from the bench's own functions in
    * - ``errors``
      - the model's cases: an error at each of the 256 byte positions, one
        error in each codeword, double errors, CRC errors alone; counters exact
-   * - ``ppm_plus``, ``ppm_minus``
-     - +3,000 and -3,000 ppm, SKP words dropped and added, one-word sets
+   * - ``ppm_plus``
+     - +3,000 ppm: 200 flits with three-word SKP ordered sets, SKP words
+       dropped, then 2,200 flits with one-word sets until a deskew buffer
+       overflows; exactly one deskew error and one gap, ``CNT_FLITS`` equal
+       to the flits delivered and ``CNT_FLITS_DROPPED`` zero
+   * - ``ppm_minus``
+     - -3,000 ppm, SKP words added, one-word sets
    * - ``skew``
      - the skew that the specification derives for the deskew depth
    * - ``resets``
-     - core, fabric and each lane's receive reset alone in mid-traffic, an
-       access or transfer in the first cycle after each, counter clears that
-       meet increments, counters zero after reset
+     - core, fabric and each lane's receive reset alone in mid-traffic, a read
+       of ``CNT_FLITS_DROPPED`` in the first cycle after each (followed by
+       ``STATUS`` or ``CTRL``), counter clears that meet increments, counters
+       zero after reset
    * - ``slip``
      - one-bit slips on two lanes, recovery and counters
    * - ``rate_switch``
@@ -48,6 +57,16 @@ cases in ``tests/cases`` or from the bench's own functions in
    * - ``lock_loss``
      - two damaged symbols in a SKP word and an ALIGN inside a flit on each
        lane in turn, the 128-flit loss of lock
+
+Every run reads all nine counters after reset, and every run that checks
+counters holds ``CNT_FLITS_DROPPED`` to zero, also after each clear and each
+reset in ``resets``. The runs that end with every counter exact (the two
+workloads, ``minfill``, ``errors``, ``ppm_plus``, ``ppm_minus``, ``skew`` and
+``os_damage``) hold ``CNT_FLITS`` to the flits sent less those lost in gaps,
+and ``CNT_DESKEW_ERR`` to the number of gaps. The strobe hold keeps the elastic FIFO
+at minimum fill, and no traffic at the ports fills it, so no run sees a flit
+dropped at the FIFO. The count of a drop, its clear and its snapshot are
+therefore not checked by the top bench.
 
 ``cycles_per_flit`` counts transmit-side core cycles between the first beats
 of the first and last flit of an unbroken run of at least 32 flits with no
@@ -133,7 +152,7 @@ A run fails when a case exceeds 8, when a flit of a case is above minimum
 fill, when a case that the run must show has no flit, when a flit leaves
 without having entered, or when a flit that the bench received at the ports
 was not measured. ``make sims`` includes ``make latency-sim``, whose eight
-runs take about 5 s.
+runs take about 8 s.
 
 ``make latency-selftest`` applies ``tb/amur_rtm_latency_selftest.patch`` to a
 copy of the lane slice, which adds three register stages ahead of its output
@@ -152,31 +171,157 @@ relocked) and ``rate``.
 Mutants
 -------
 
-The top's benches catch 28 of 30 mutants over all modules and 18 of 20 in
-control logic. The partition's catch 30 of 30 and 20 of 20. Four survivors
-at the top are not observable at the ports:
+The sign-off command draws 30 mutants over all modules and 20 more in control
+logic, and runs the top's bench on each in Verilator. It reads the RTL
+without its assertions, and the bench sees only the ports. The top's bench
+catches 28 of 30 and 18 of 20, after the command replaced one mutant that it
+proved equivalent and one that changes only a clock gate's test pin. The
+partition's bench catches 30 of 30 and 20 of 20. The four survivors at the
+top change nothing at the ports in any run of the bench, so each is answered
+by a check of the project's own, which the sign-off count does not see:
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
-     - Reason
+     - Effect
+     - Answered by
+   * - ``rtm_reset_sync`` of lane 2, second stage never reset
+     - the reset asserts one lane-clock edge late and admits one more word
+       after the reset input is asserted
+     - the reset synchronizer assertions in ``make assertion-sim``
+   * - ``rtm_cdc_fifo`` of lane 7, ``write_armed`` term stuck at 0
+     - after a receive reset shorter than the handshake, the writer restarts
+       on the reader's old request, and its words are lost until the
+       withdrawn request stops it again
+     - the crossing FIFO assertions in ``make assertion-sim``, on the
+       partition bench's ``resets`` run
    * - ``rtm_framer``, ``arrival_valid && !arrival_agree`` stuck at 0 in
        ``dropping``
-     - equivalent: ``dropping`` is written only for an agreed data word, so
-       the removed term never decides anything
+     - none: ``dropping`` is written only for an agreed data word, so the
+       removed term never decides anything
+     - proved equivalent by ``make framer-equiv``
    * - ``rtm_framer``, ``marker_word`` inverted in ``synced``
-     - popping starts only with a marker at every lane's head, so the first
-       word after the start is always an agreed marker and both versions
-       agree from there on
-   * - ``rtm_reset_sync`` of lane 2, second stage never reset
-     - the reset takes hold one lane-clock edge later, and the one extra word
-       it admits is flushed with the lane's loss of lock before it can be
-       popped
-   * - ``rtm_cdc_fifo`` of lane 7, ``write_armed`` term stuck at 0
-     - an early writer restart is stopped again by the reader's handshake,
-       so only the number of words dropped during relock differs, which the
-       specification does not fix
+     - an agreed data word with no marker before it is taken as a beat,
+       which the deskew control never delivers
+     - ``make framer-sim``, the framer's own testbench
+
+Assertion runs
+~~~~~~~~~~~~~~
+
+Assertion modules in ``tb/checks`` are bound into every instance of the
+reset synchronizer and of the crossing FIFO. Those of the crossing FIFO are
+written from the specification's rules for its restart (Lane partition,
+Receive side, item 6).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Assertion
+   * - ``rtm_reset_sync``
+     - the output is asserted one step after the input falls, also between
+       clock edges
+   * -
+     - the output is asserted at every clock edge at which the input is low
+   * -
+     - the output is released only on a clock edge
+   * - ``rtm_cdc_fifo``
+     - every start of the writer answers a request that the reader raised
+       after the writer's previous start
+   * -
+     - the reader raises its request only while the writer is idle with its
+       pointer cleared
+   * -
+     - a writer that stops while the request stands has been seen running by
+       the reader
+   * -
+     - the writer starts, and the reader links, with its own pointer cleared
+
+``make assertion-sim`` compiles the RTL with the assertions under each
+level's testbench in the simulator and runs the top's ``resets``,
+``rate_switch``, ``lock_loss`` and ``slip`` and the partition's ``resets``,
+``rate`` and ``slip``. A run passes when the simulator exits cleanly, no
+assertion fails and the last line is ``BENCH PASS``. The seven runs take
+about 6 s.
+
+Only the partition bench's ``resets`` run reaches the crossing FIFO's
+restart race, with its 0.3 ns pulse on ``rx_rst_n``. The top's bench holds
+each lane reset for at least 40 ns, and the handshake is done long before
+the writer leaves reset, in either version.
+
+``make assertion-selftest`` applies each planted fault in ``tests/faults`` to
+a copy of ``rtl/`` and requires ``make assertion-sim`` to fail with that
+fault's assertion. The clean sources must pass. The sign-off command's faults
+check plants the same two patches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Planted fault
+     - Failing runs
+     - Assertion
+   * - ``reset_sync_stage2.patch``
+     - all four of the top, the partition's ``resets``
+     - output not asserted at once by its input reset
+   * - ``cdc_fifo_write_armed.patch``
+     - the partition's ``resets``
+     - writer restarted without a new request from the reader
+
+A patch changes the module, so it reaches every instance, not only the lane
+of the drawn mutant. Every other assertion was also seen to fail once on a
+copy of the RTL made for it, a synchronizer whose output follows the input's
+release and crossing FIFOs that keep either pointer over a restart.
+
+Framer mutants
+~~~~~~~~~~~~~~
+
+``make framer-equiv`` applies each patch in ``tests/mutants`` to a copy of
+``rtm_framer`` and compares it with the original by sequential equivalence
+checking, from two clock cycles of ``rst_n`` low. The target fails when a
+verdict differs from the one listed in ``checks.mk``, or when the check ends
+without one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Verdict
+   * - ``framer_dropping_term.patch``
+     - proved equivalent
+   * - ``framer_synced_marker.patch``
+     - counterexample: with ``aligned`` high and agreed data words from the
+       end of reset, the mutant raises ``beat_valid`` a cycle later and the
+       original never does
+
+In the top the counterexample cannot occur. The deskew control starts
+popping only with a marker at every lane's head, and the first popped word
+reaches the framer four cycles after ``running`` rises. The framer's own
+testbench, ``tb/checks/rtm_framer_tb.sv``, drives it all the same, because a
+flit begins only at an ordered set:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Expected
+   * - data words before the first marker
+     - no beat, SRAM write or flit token
+   * - SKP_END, eight data words, ALIGN, four data words
+     - beats 0 to 3 three times, SRAM addresses 0 to 11, slots 0 to 2, one
+       SKP_END token with its count, one ALIGN token
+   * - a marker in the first cycle of ``aligned``
+     - the four words behind it form a flit
+   * - a disagreeing word inside a flit
+     - no beat until the next marker, and the partial flit is not committed
+   * - all 16 slots taken at beat 0
+     - the flit is dropped whole, counted as a flit and a drop, and the next
+       one takes the same slot
+   * - too few free queue entries
+     - neither the marker nor the flit leaves a token
+
+``make framer-sim`` runs it on the RTL. ``make framer-selftest`` requires it
+to fail on the ``synced`` mutant, which it does with 13 mismatches.
 
 Netlist simulations
 -------------------

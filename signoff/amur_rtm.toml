@@ -156,3 +156,14 @@ reason = "the register block answers every transfer at once with OKAY, so hready
 what = "unread_input"
 names = ["haddr[0]", "haddr[1]", "htrans[0]", "hwdata[6]", "hwdata[7]", "hwdata[8]", "hwdata[9]", "hwdata[10]", "hwdata[11]", "hwdata[12]", "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
 reason = "registers are whole words (haddr[1:0] unused), NONSEQ and SEQ transfers are treated alike (htrans[0] unused), and no register field lies above bit 5"
+
+# faults of the reset synchronizer and the crossing FIFO, each caught by the assertion runs
+[[fault]]
+patch = "tests/faults/reset_sync_stage2.patch"
+command = "make assertion-sim"
+says = "output not asserted at once by its input reset"
+
+[[fault]]
+patch = "tests/faults/cdc_fifo_write_armed.patch"
+command = "make assertion-sim"
+says = "writer restarted without a new request from the reader"

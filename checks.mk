@@ -1,0 +1,118 @@
+# assertions on the reset synchronizers and crossing FIFOs, bound into the RTL under both levels' testbenches
+ASSERTION_WORK := $(SIM_DIR)/assertions
+ASSERTION_RTL_DIR := rtl
+ASSERTION_CHECKS := tb/checks/reset_sync_checks.sv tb/checks/cdc_fifo_checks.sv tb/checks/binds.sv
+ASSERTION_TOP_RUNS := resets rate_switch lock_loss slip
+ASSERTION_LANE_RUNS := resets rate slip
+ASSERTION_TOP_JSON := design.json
+ASSERTION_LANE_JSON := designs/rtm_lane.json
+
+bench_top = $(shell $(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' $(1))
+
+# $(call source_copy,files,folder): the same RTL files taken from another folder
+source_copy = $(patsubst rtl/%,$(2)/%,$(1))
+
+ASSERTION_RUN_LIST = $(foreach test,$(ASSERTION_TOP_RUNS),amur_rtm:$(call bench_top,$(ASSERTION_TOP_JSON)):$(test)) \
+  $(foreach test,$(ASSERTION_LANE_RUNS),rtm_lane:$(call bench_top,$(ASSERTION_LANE_JSON)):$(test))
+
+.PHONY: assertion-sim assertion-selftest framer-equiv framer-sim framer-selftest
+
+# a run passes on exit 0, no failed check and BENCH PASS as its last line
+assertion-sim:
+	@mkdir -p $(ASSERTION_WORK)
+	@printf '%s\n' $(call source_copy,$(call design_files,$(ASSERTION_TOP_JSON)),$(ASSERTION_RTL_DIR)) \
+	  $(call bench_files,$(ASSERTION_TOP_JSON)) $(ASSERTION_CHECKS) > $(ASSERTION_WORK)/amur_rtm.f
+	@printf '%s\n' $(call source_copy,$(call design_files,$(ASSERTION_LANE_JSON)),$(ASSERTION_RTL_DIR)) \
+	  $(call bench_files,$(ASSERTION_LANE_JSON)) $(ASSERTION_CHECKS) > $(ASSERTION_WORK)/rtm_lane.f
+	@echo "assertion runs on $(ASSERTION_RTL_DIR): top $(ASSERTION_TOP_RUNS), partition $(ASSERTION_LANE_RUNS)"
+	@failed=0; runs=0; \
+	  for run in $(ASSERTION_RUN_LIST); do \
+	    level=$${run%%:*}; test=$${run##*:}; bench=$${run#*:}; bench=$${bench%:*}; \
+	    log=$(ASSERTION_WORK)/$${level}_$$test.log; runs=$$((runs + 1)); \
+	    $(call run_simulation,$(ASSERTION_WORK)/$$level.f,$$bench,$$log,+test=$$test); \
+	    status=$$?; checks=$$(grep -c "CHECK FAIL" $$log); \
+	    if [ $$status -eq 0 ] && [ "$$checks" = 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
+	      echo "PASS $$level +test=$$test"; \
+	    else \
+	      echo "FAIL $$level +test=$$test: exit $$status, $$checks failed assertions, log $$log"; \
+	      grep -o "CHECK FAIL.*" $$log | sed 's/ ([0-9].*//' | sort | uniq -c | head -20; \
+	      grep -m 5 "MISMATCH\|BENCH FAIL" $$log; \
+	      failed=$$((failed + 1)); \
+	    fi; \
+	  done; \
+	  echo "assertion runs failed: $$failed of $$runs"; \
+	  test $$runs -gt 0 -a $$failed -eq 0
+
+# each planted fault must fail the runs with its own assertion, on a patched copy of rtl/
+ASSERTION_SELFTEST := $(ASSERTION_WORK)/selftest
+ASSERTION_FAULTS := reset_sync_stage2 cdc_fifo_write_armed
+ASSERTION_SAYS_reset_sync_stage2 := output not asserted at once by its input reset
+ASSERTION_SAYS_cdc_fifo_write_armed := writer restarted without a new request from the reader
+
+define assertion_fault
+	@rm -rf $(ASSERTION_SELFTEST)/$(1) && mkdir -p $(ASSERTION_SELFTEST)/$(1)
+	@cp -r rtl $(ASSERTION_SELFTEST)/$(1)/
+	@cd $(ASSERTION_SELFTEST)/$(1) && patch --quiet --fuzz=0 -p1 < $(CURDIR)/tests/faults/$(1).patch
+	@! $(MAKE) --no-print-directory assertion-sim ASSERTION_RTL_DIR=$(ASSERTION_SELFTEST)/$(1)/rtl \
+	  ASSERTION_WORK=$(ASSERTION_SELFTEST)/$(1)/work > $(ASSERTION_SELFTEST)/$(1)/assertion-sim.log 2>&1
+	@grep -q "$(ASSERTION_SAYS_$(1))" $(ASSERTION_SELFTEST)/$(1)/assertion-sim.log
+	@echo "fault $(1):"
+	@grep "^FAIL\|$(ASSERTION_SAYS_$(1))\|^assertion runs failed" $(ASSERTION_SELFTEST)/$(1)/assertion-sim.log
+
+endef
+
+assertion-selftest:
+	@mkdir -p $(ASSERTION_SELFTEST)
+	@$(MAKE) --no-print-directory assertion-sim ASSERTION_WORK=$(ASSERTION_SELFTEST)/clean \
+	  > $(ASSERTION_SELFTEST)/clean.log 2>&1 || { cat $(ASSERTION_SELFTEST)/clean.log; exit 1; }
+	@echo "clean sources:"
+	@grep "^assertion runs failed" $(ASSERTION_SELFTEST)/clean.log
+	$(foreach fault,$(ASSERTION_FAULTS),$(call assertion_fault,$(fault)))
+	@echo "$(words clean $(ASSERTION_FAULTS)) passed, 0 failed"
+
+# framer mutants that the top's testbench can't tell apart, each against the original from reset
+FRAMER_WORK := $(SIM_DIR)/framer
+FRAMER_RTL := rtl/rtm_pkg.sv rtl/rtm_framer.sv
+FRAMER_RTL_DIR := rtl
+FRAMER_MUTANTS := framer_dropping_term:proved framer_synced_marker:counterexample
+FRAMER_KILLED := framer_synced_marker
+
+# $(call framer_copy,mutant): a patched copy of the framer's sources
+framer_copy = rm -rf $(FRAMER_WORK)/$(1) && mkdir -p $(FRAMER_WORK)/$(1)/rtl && cp $(FRAMER_RTL) $(FRAMER_WORK)/$(1)/rtl/ && \
+  (cd $(FRAMER_WORK)/$(1) && patch --quiet --fuzz=0 -p1 < $(CURDIR)/tests/mutants/$(1).patch)
+
+# a verdict other than the expected one fails, and so does a check that ends in no verdict
+framer-equiv:
+	@mkdir -p $(FRAMER_WORK)
+	@failed=0; \
+	  for entry in $(FRAMER_MUTANTS); do \
+	    mutant=$${entry%:*}; expected=$${entry#*:}; \
+	    $(call framer_copy,$$mutant) || { failed=$$((failed + 1)); continue; }; \
+	    $(PYTHON) tools/module_equiv.py --name $$mutant --top rtm_framer --golden $(FRAMER_RTL) \
+	      --candidate $(call source_copy,$(FRAMER_RTL),$(FRAMER_WORK)/$$mutant/rtl) --clock clk --reset rst_n=0 \
+	      --lib $(call corner_libs,SS) --work $(FRAMER_WORK)/$$mutant/equivalence > $(FRAMER_WORK)/$$mutant/verdict.txt 2>&1; \
+	    cat $(FRAMER_WORK)/$$mutant/verdict.txt; \
+	    grep -q "^EQUIVALENCE $$mutant: $$expected" $(FRAMER_WORK)/$$mutant/verdict.txt || \
+	      { echo "$$mutant: expected $$expected"; failed=$$((failed + 1)); }; \
+	  done; \
+	  echo "framer mutants off their expected verdict: $$failed of $(words $(FRAMER_MUTANTS))"; \
+	  test $$failed -eq 0
+
+# the framer's own testbench
+framer-sim:
+	@mkdir -p $(FRAMER_WORK)
+	@printf '%s\n' $(call source_copy,$(FRAMER_RTL),$(FRAMER_RTL_DIR)) tb/checks/rtm_framer_tb.sv > $(FRAMER_WORK)/files.f
+	@$(call run_simulation,$(FRAMER_WORK)/files.f,rtm_framer_tb,$(FRAMER_WORK)/sim.log,); \
+	  status=$$?; grep "MISMATCH\|^BENCH" $(FRAMER_WORK)/sim.log; \
+	  test $$status -eq 0 -a "$$(tail -n 1 $(FRAMER_WORK)/sim.log)" = "BENCH PASS"
+
+# the framer's testbench must fail on every mutant that the equivalence check does not prove
+framer-selftest: framer-sim
+	@for mutant in $(FRAMER_KILLED); do \
+	    $(call framer_copy,$$mutant) || exit 1; \
+	    ! $(MAKE) --no-print-directory framer-sim FRAMER_RTL_DIR=$(FRAMER_WORK)/$$mutant/rtl \
+	      FRAMER_WORK=$(FRAMER_WORK)/$$mutant/sim > $(FRAMER_WORK)/$$mutant/framer-sim.log 2>&1 || exit 1; \
+	    grep -q "^BENCH FAIL" $(FRAMER_WORK)/$$mutant/framer-sim.log || exit 1; \
+	    echo "$$mutant: $$(grep -c MISMATCH $(FRAMER_WORK)/$$mutant/framer-sim.log) mismatches"; \
+	  done
+	@echo "$(words $(FRAMER_KILLED)) passed, 0 failed"
