@@ -348,6 +348,11 @@ and ignore writes. ``hrdata`` is zero outside read data phases.
      - RO
      - 0
      - deskew errors
+   * - 0x040
+     - ``CNT_FLITS_DROPPED``
+     - RO
+     - 0
+     - flits dropped whole at the elastic FIFO, also counted by ``CNT_FLITS``
 
 Unused bits of every register read as zero. ``STATUS[8:0]`` is sampled through
 two-flop synchronizers on ``hclk`` and lags the lanes by up to three cycles.
@@ -418,6 +423,13 @@ advances by at most 1, except ``CNT_SKP_ADDED`` and ``CNT_SKP_DROPPED``
 (0 to 7 words) and ``CNT_REALIGN`` (one for each lane that gains lock in that
 cycle).
 
+A flit that the elastic FIFO drops is counted by ``CNT_FLITS`` and
+``CNT_FLITS_DROPPED`` in the same core cycle, at its last beat. The strobe
+hold after SKP_END keeps the FIFO at minimum fill, so the register reads zero
+in operation. A partner that runs fast and sends one-word SKP ordered sets
+overflows a deskew buffer instead. That is a deskew error, counted by
+``CNT_DESKEW_ERR``, and no flit is dropped at the FIFO.
+
 The counters reach ``hclk`` through a request and acknowledge snapshot that
 runs continuously, one snapshot every 5 to 7 ``hclk`` cycles while the core
 clock runs. Every counter register is loaded in the same ``hclk`` cycle, with
@@ -432,6 +444,21 @@ that cycle counts toward the new period. The sum of the cleared snapshot and
 every later count is therefore exactly the number of events, with none lost
 or counted twice. A clear written while a cleared snapshot is still pending
 is carried by the following request.
+
+Where events meet, the outcome is as follows:
+
+* A flit dropped in the capture cycle of a clear counts toward the new period
+  in both ``CNT_FLITS`` and ``CNT_FLITS_DROPPED``. It is in neither register
+  of the cleared snapshot.
+* A flit dropped in the same core cycle as a SKP word added or dropped is
+  counted in both registers, and the SKP word in ``CNT_SKP_ADDED`` or
+  ``CNT_SKP_DROPPED``. The counters are separate, so neither event is lost.
+* A read whose address phase falls in the ``hclk`` cycle that loads a
+  snapshot returns the new value, because read data are taken from the
+  values that the registers will hold in the data phase. Two reads can still
+  return values of different snapshots, so ``CNT_FLITS_DROPPED`` compared with
+  ``CNT_FLITS`` must come from one snapshot, for example read twice until both
+  repeat.
 
 Resets
 ~~~~~~

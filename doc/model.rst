@@ -28,14 +28,21 @@ Modules
        receive side (aligner, classifier, descrambler, SKP removal)
    * - ``elastic``
      - SKP count regeneration, a lockstep deskew model and a beat-level
-       elastic FIFO model driven at a clock offset
+       elastic FIFO model driven at a clock offset, which drops a flit that
+       finds all 16 slots taken or fewer than two free queue entries
+   * - ``counters``
+     - the counter registers, their offsets, and the snapshot with its clear
    * - ``gen_cases``
      - writes the testbench cases
 
 The deskew and elastic FIFO models leave out the register delays of the
 control loops. They check the rules (marker compare, overflow, count
 regeneration, fill held near its target at 3,000 ppm either way) rather than
-cycle timing.
+cycle timing. The FIFO model also leaves out the strobe hold after SKP_END,
+so the clock offset collects in its FIFO. In the design it collects in the
+deskew buffers. Where the model drops flits for a fast partner that sends
+one-word SKP ordered sets, the design overflows a deskew buffer and drops no
+flit at the FIFO.
 
 Running
 -------
@@ -67,6 +74,11 @@ recomputed check bytes that only the CRC detects. They also show that the
 class partials combined by the rule ``S1 = S1 * alpha^22 + P1`` and the lane
 CRC partials combined by ``state * x^512 mod G XOR partials`` equal the direct
 syndromes and CRC.
+
+The elastic FIFO tests drop a flit on a full FIFO and on a full queue, count
+it in both ``CNT_FLITS`` and ``CNT_FLITS_DROPPED``, and show that the cleared
+snapshots and the last count add up to every drop, with clears placed on
+drops. A drop in the capture cycle of a clear counts toward the new period.
 
 A double error in one codeword cannot always be detected, because the minimum
 distance is 3. It is miscorrected when the ratio of the syndromes points at a

@@ -223,9 +223,11 @@ sets of at least one SKP word every 64 flits, the words that cross are at most
 (257 / 258 x 1.003 = 0.9991), so the crossing is lossless.
 
 The elastic FIFO can only drop a SKP word from a set that has two or more. A
-partner that runs fast and sends one-word sets therefore fills the FIFO until
-it overflows. Originators send three SKP words, so compensation holds through
-up to two retimers in series, each within 3,000 ppm of its neighbours.
+partner that runs fast and sends one-word sets therefore fills the deskew
+buffers until one overflows, which is a deskew error. The strobe hold keeps the
+FIFO itself at minimum fill. Originators send three SKP words, so compensation
+holds through up to two retimers in series, each within 3,000 ppm of its
+neighbours.
 
 Lane partition
 --------------
@@ -424,7 +426,8 @@ downstream receiver can lock before any data.
 
 A flit whose beat 0 finds all 16 slots taken, or fewer than two free queue
 entries, is dropped whole: nothing is written, no token is queued and its
-decode is ignored. Such flits are counted by ``CNT_FLITS`` only.
+decode is ignored. Such flits are counted by ``CNT_FLITS`` and by
+``CNT_FLITS_DROPPED``.
 
 Deskew alignment
 ~~~~~~~~~~~~~~~~

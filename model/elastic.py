@@ -1,9 +1,11 @@
-from collections import deque
+from collections import Counter, deque
 from dataclasses import dataclass, field
 
+from .counters import Counters
 from .lane import KIND_ALIGN, KIND_SKP_END, SKP_COUNT_MAX
 
 FIFO_BEATS = 64
+QUEUE_DEPTH = 32
 DESKEW_DEPTH = 30
 DESKEW_THRESHOLD = 5
 
@@ -67,16 +69,106 @@ class Deskew:
 class ElasticResult:
     sent: list = field(default_factory=list)
     fills: list = field(default_factory=list)
-    skp_added: int = 0
-    skp_dropped: int = 0
-    idle_sets: int = 0
-    overflow: bool = False
+    events: list = field(default_factory=list)
+    totals: Counter = field(default_factory=Counter)
+    counts: dict = field(default_factory=dict)
+    snapshots: list = field(default_factory=list)
+
+    @property
+    def skp_added(self):
+        return self.totals["skp_added"]
+
+    @property
+    def skp_dropped(self):
+        return self.totals["skp_dropped"]
+
+    @property
+    def flits(self):
+        return self.totals["flits"]
+
+    @property
+    def flits_dropped(self):
+        return self.totals["flits_dropped"]
+
+    @property
+    def idle_sets(self):
+        return sum(1 for item in self.sent if item[0] == "idle")
+
+    @property
+    def overflow(self):
+        return self.flits_dropped > 0
+
+
+class ElasticFifo:
+
+    def __init__(self, target=8):
+        self.target = target
+        self.queue = deque()
+        self.fill = 0
+        self.busy = 0
+        self.idle_open = 0
+        self.events = Counter()
+
+    def queue_room(self):
+        return len(self.queue) < QUEUE_DEPTH - 1
+
+    # A flit that finds all 16 slots taken, or fewer than two free queue entries, is dropped whole and still
+    # counts as received. A token that finds no room is lost without a count.
+    def arrive(self, item):
+        if item[0] == "flit":
+            self.events["flits"] += 1
+            if self.fill >= FIFO_BEATS or not self.queue_room():
+                self.events["flits_dropped"] += 1
+                return False
+            self.fill += 4
+        elif not self.queue_room():
+            return False
+        elif item[0] == "skp":
+            count = regenerate_count(item[1], self.fill, self.target)
+            self.events["skp_added"] += max(0, count - item[1])
+            self.events["skp_dropped"] += max(0, item[1] - count)
+            item = ("skp", count)
+        self.queue.append(item)
+        return True
+
+    # one core cycle of the transmit side, returning the item or idle set that it completes or starts
+    def transmit(self):
+        if self.busy:
+            self.busy -= 1
+            return None
+        if self.queue:
+            if self.idle_open:
+                return self.close_idle(0)
+            item = self.queue.popleft()
+            if item[0] == "flit":
+                self.fill -= 4
+                self.busy = 3
+            elif item[0] == "skp":
+                self.busy = item[1]
+            return item
+        self.idle_open += 1
+        self.events["skp_added"] += 1
+        if self.idle_open == SKP_COUNT_MAX:
+            return self.close_idle(1)
+        return None
+
+    def close_idle(self, busy):
+        item = ("idle", self.idle_open)
+        self.idle_open = 0
+        self.busy = busy
+        return item
+
+    def take_events(self):
+        events = self.events
+        self.events = Counter()
+        return events
 
 
 # Received items are ("flit", tag), ("align",) or ("skp", count), one wire beat
 # every 1 / (1 + ppm) core cycles. SKP words never reach the FIFO but still take
 # their beat times. Sent sets opened because no flit was ready are ("idle", count).
-def simulate_elastic(items, ppm, target=8, cycles=None):
+# A cycle listed in clears captures the counters with a clear.
+def simulate_elastic(items, ppm, target=8, cycles=None, clears=()):
     arrivals = []
     time = 0.0
     beat_time = 1.0 / (1.0 + ppm * 1e-6)
@@ -93,51 +185,25 @@ def simulate_elastic(items, ppm, target=8, cycles=None):
         cycles = int(time) + 64
 
     result = ElasticResult()
-    queue = deque()
-    fill = 0
+    fifo = ElasticFifo(target)
+    counters = Counters()
+    clears = set(clears)
     next_arrival = 0
-    busy = 0
-    idle_open = 0
     for cycle in range(cycles):
         while next_arrival < len(arrivals) and arrivals[next_arrival][0] <= cycle:
-            item = arrivals[next_arrival][1]
+            fifo.arrive(arrivals[next_arrival][1])
             next_arrival += 1
-            if item[0] == "flit":
-                fill += 4
-            if item[0] == "skp":
-                count = regenerate_count(item[1], fill, target)
-                result.skp_added += max(0, count - item[1])
-                result.skp_dropped += max(0, item[1] - count)
-                item = ("skp", count)
-            queue.append(item)
-        if fill > FIFO_BEATS:
-            result.overflow = True
-        result.fills.append(fill)
+        result.fills.append(fifo.fill)
 
-        if busy:
-            busy -= 1
-            continue
+        sent = fifo.transmit()
+        if sent is not None:
+            result.sent.append(sent)
 
-        # transmit boundary
-        if queue:
-            if idle_open:
-                result.sent.append(("idle", idle_open))
-                result.idle_sets += 1
-                idle_open = 0
-                continue
-            item = queue.popleft()
-            result.sent.append(item)
-            if item[0] == "flit":
-                fill -= 4
-                busy = 3
-            elif item[0] == "skp":
-                busy = item[1]
-        else:
-            idle_open += 1
-            result.skp_added += 1
-            if idle_open == SKP_COUNT_MAX:
-                result.sent.append(("idle", idle_open))
-                result.idle_sets += 1
-                idle_open = 0
-                busy = 1
+        events = fifo.take_events()
+        result.events.append(events)
+        result.totals.update(events)
+        counters.cycle(events, capture=cycle in clears, clear=True)
+        if cycle in clears:
+            result.snapshots.append(counters.snapshot)
+    result.counts = counters.counts
     return result

@@ -34,6 +34,8 @@ def test_fill_held_near_target(ppm, count):
     flits = [item[1] for item in result.sent if item[0] == "flit"]
     assert flits == list(range(60 * 64))
     assert not result.overflow
+    assert result.counts["flits_dropped"] == 0
+    assert result.counts["flits"] == 60 * 64
     assert max(result.fills[1000:]) <= 16
 
     # once the fill has settled, the mean count sent matches the offset
@@ -45,6 +47,58 @@ def test_fill_held_near_target(ppm, count):
 def test_single_word_sets_cannot_absorb_a_fast_partner():
     result = el.simulate_elastic(received_items(120, 1), 3000, target=8)
     assert result.overflow
+    assert max(result.fills) == el.FIFO_BEATS
+
+    # every received flit is counted, and each one missing from the output once as dropped
+    flits = [item[1] for item in result.sent if item[0] == "flit"]
+    assert flits == sorted(flits)
+    assert result.counts["flits"] == 120 * 64
+    assert result.counts["flits_dropped"] == 120 * 64 - len(flits) > 0
+
+
+def test_flit_dropped_on_full_fifo():
+    fifo = el.ElasticFifo()
+    assert all(fifo.arrive(("flit", tag)) for tag in range(16))
+    assert fifo.fill == el.FIFO_BEATS
+    assert not fifo.arrive(("flit", 16))
+    assert fifo.arrive(("align",))
+    assert fifo.take_events() == {"flits": 17, "flits_dropped": 1}
+
+    # the slot is free again once the first flit has started to leave
+    assert fifo.transmit() == ("flit", 0)
+    assert fifo.arrive(("flit", 17))
+    assert [item for item in fifo.queue if item[0] == "flit"][-1] == ("flit", 17)
+    assert fifo.take_events() == {"flits": 1}
+
+
+def test_flit_dropped_on_full_queue():
+    fifo = el.ElasticFifo()
+    for _ in range(el.QUEUE_DEPTH - 2):
+        assert fifo.arrive(("align",))
+
+    # two free entries take one more flit, one free entry takes nothing
+    assert fifo.arrive(("flit", 0))
+    assert len(fifo.queue) == el.QUEUE_DEPTH - 1
+    assert not fifo.arrive(("flit", 1))
+    assert not fifo.arrive(("align",))
+    assert not fifo.arrive(("skp", 3))
+    assert fifo.fill == 4
+    assert fifo.take_events() == {"flits": 2, "flits_dropped": 1}
+
+
+def test_cleared_snapshots_add_up_to_the_drops():
+    items = received_items(120, 1)
+    plain = el.simulate_elastic(items, 3000, target=8)
+    drops = [cycle for cycle, events in enumerate(plain.events) if events["flits_dropped"]]
+    assert len(drops) > 2
+
+    # clears at a quiet cycle, in the middle of the drops and at the last one
+    clears = [drops[0] // 2, drops[len(drops) // 2], drops[-1]]
+    cleared = el.simulate_elastic(items, 3000, target=8, clears=clears)
+    assert cleared.sent == plain.sent
+    assert cleared.snapshots[0]["flits_dropped"] == 0
+    for name in ("flits", "flits_dropped"):
+        assert sum(snapshot[name] for snapshot in cleared.snapshots) + cleared.counts[name] == plain.counts[name]
 
 
 def lane_streams(rng, flits, skew):

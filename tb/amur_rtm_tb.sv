@@ -6,7 +6,7 @@ module amur_rtm_tb;
   import rtm_tb_pkg::*;
 
   localparam int LANES      = 8;
-  localparam int MAX_FLITS  = 2048;
+  localparam int MAX_FLITS  = 2560;
   localparam int MAX_WORDS  = 12288;
   localparam int WARMUP     = 32;
   localparam int SCAN_WIDTH = rtm_pkg::SCAN_CHAINS;
@@ -30,6 +30,7 @@ module amur_rtm_tb;
   localparam logic [11:0] REG_STATUS      = 12'h00C;
   localparam logic [11:0] REG_CNT_CTRL    = 12'h010;
   localparam logic [11:0] REG_COUNTERS    = 12'h020;
+  localparam logic [11:0] REG_UNMAPPED    = 12'h044;
 
   localparam int CNT_FLITS         = 0;
   localparam int CNT_CORRECTED     = 1;
@@ -39,6 +40,10 @@ module amur_rtm_tb;
   localparam int CNT_SKP_DROPPED   = 5;
   localparam int CNT_REALIGN       = 6;
   localparam int CNT_DESKEW_ERR    = 7;
+  localparam int CNT_FLITS_DROPPED = 8;
+  localparam int COUNTERS          = 9;
+
+  typedef logic [31:0] counter_values_t [COUNTERS];
 
   // ports
   logic [LANES-1:0]  rx_clk_pam4;
@@ -316,9 +321,11 @@ module amur_rtm_tb;
       end
       "ppm_plus": begin
         ppm = 3000.0;
-        flit_count = 400;
+        flit_count = 2400;
         skp_interval = 24;
         align_interval = 96;
+        one_word_first = 200;
+        one_word_last = flit_count;
       end
       "ppm_minus": begin
         ppm = -3000.0;
@@ -919,6 +926,24 @@ module amur_rtm_tb;
     data = hrdata;
   endtask
 
+  // two reads back to back, the first address phase in the current cycle, called on a falling edge of hclk
+  task automatic ahb_read_pair(input logic [11:0] first, input logic [11:0] second, output logic [31:0] first_data,
+                               output logic [31:0] second_data);
+    hsel = 1'b1;
+    haddr = first;
+    htrans = 2'b10;
+    hwrite = 1'b0;
+    hsize = 3'd2;
+    @(negedge hclk);
+    haddr = second;
+    ahb_check_response(first);
+    first_data = hrdata;
+    @(negedge hclk);
+    ahb_idle();
+    ahb_check_response(second);
+    second_data = hrdata;
+  endtask
+
   task automatic expect_register(input logic [11:0] address, input logic [31:0] expected, input string what);
     logic [31:0] data;
     ahb_read(address, data);
@@ -927,22 +952,26 @@ module amur_rtm_tb;
     end
   endtask
 
-  task automatic read_counters(output logic [31:0] values [8]);
-    for (int i = 0; i < 8; i++) begin
-      ahb_read(REG_COUNTERS + 12'(4 * i), values[i]);
+  function automatic logic [11:0] counter_address(input int index);
+    return REG_COUNTERS + 12'(4 * index);
+  endfunction
+
+  task automatic read_counters(output counter_values_t values);
+    for (int i = 0; i < COUNTERS; i++) begin
+      ahb_read(counter_address(i), values[i]);
     end
   endtask
 
   // counters once the snapshot has settled: two equal reads in a row
-  task automatic read_counters_settled(output logic [31:0] values [8]);
-    logic [31:0] again [8];
-    bit          same;
+  task automatic read_counters_settled(output counter_values_t values);
+    counter_values_t again;
+    bit              same;
     for (int attempt = 0; attempt < 20; attempt++) begin
       read_counters(values);
       #100;
       read_counters(again);
       same = 1'b1;
-      for (int i = 0; i < 8; i++) begin
+      for (int i = 0; i < COUNTERS; i++) begin
         if (i != CNT_SKP_ADDED && values[i] !== again[i]) begin
           same = 1'b0;
         end
@@ -963,11 +992,12 @@ module amur_rtm_tb;
       CNT_SKP_ADDED:     return "CNT_SKP_ADDED";
       CNT_SKP_DROPPED:   return "CNT_SKP_DROPPED";
       CNT_REALIGN:       return "CNT_REALIGN";
-      default:           return "CNT_DESKEW_ERR";
+      CNT_DESKEW_ERR:    return "CNT_DESKEW_ERR";
+      default:           return "CNT_FLITS_DROPPED";
     endcase
   endfunction
 
-  task automatic expect_counter(input logic [31:0] values [8], input int index, input int expected);
+  task automatic expect_counter(input counter_values_t values, input int index, input int expected);
     if (values[index] !== 32'(expected)) begin
       fail($sformatf("%s reads %0d, expected %0d", counter_name(index), values[index], expected));
     end
@@ -1250,8 +1280,8 @@ module amur_rtm_tb;
   endtask
 
   task automatic bring_up();
-    logic [31:0] data;
-    logic [31:0] values [8];
+    logic [31:0]     data;
+    counter_values_t values;
     rx_rst_n = '0;
     core_rst_n = 1'b0;
     hresetn = 1'b0;
@@ -1290,7 +1320,7 @@ module amur_rtm_tb;
     // every counter reads zero once the first snapshot after reset is in, before any traffic
     repeat (48) @(negedge hclk);
     read_counters(values);
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < COUNTERS; i++) begin
       if (values[i] !== 32'd0) begin
         fail($sformatf("%s reads %0d after reset, before any traffic", counter_name(i), values[i]));
       end
@@ -1347,7 +1377,11 @@ module amur_rtm_tb;
       expect_register(12'h7FC, 32'd0, "unmapped offset");
       ahb_write(REG_FIFO_TARGET, 32'd5, 3'd1);
       expect_register(REG_FIFO_TARGET, 32'd8, "halfword write ignored");
-      ahb_write(12'h040, 32'hFFFF_FFFF);
+      expect_register(REG_UNMAPPED, 32'd0, "unmapped offset after the counters");
+      ahb_write(REG_UNMAPPED, 32'hFFFF_FFFF);
+      expect_register(REG_UNMAPPED, 32'd0, "unmapped offset after a write");
+      ahb_write(counter_address(CNT_FLITS_DROPPED), 32'hFFFF_FFFF);
+      expect_register(counter_address(CNT_FLITS_DROPPED), 32'd0, "CNT_FLITS_DROPPED is read-only");
       expect_register(REG_ID, 32'h5254_4D01, "ID after a write");
       ahb_write(REG_ID, 32'h0);
       expect_register(REG_ID, 32'h5254_4D01, "ID is read-only");
@@ -1385,18 +1419,21 @@ module amur_rtm_tb;
     $display("[%0.1f ns] link up, counters cleared", $realtime);
   endtask
 
+  // Every flit that reaches the framer is counted, and one that the FIFO drops is counted again as dropped. The
+  // FIFO stays at minimum fill, so none is dropped, and a flit lost in a gap never reached the framer whole.
   task automatic check_clean_counters();
-    logic [31:0] values [8];
+    counter_values_t values;
     read_counters_settled(values);
-    expect_counter(values, CNT_FLITS, flit_count - WARMUP);
+    expect_counter(values, CNT_FLITS, flit_count - WARMUP - flits_lost);
+    expect_counter(values, CNT_FLITS_DROPPED, 0);
     expect_counter(values, CNT_CORRECTED, expected_corrected);
     expect_counter(values, CNT_UNCORRECTABLE, expected_uncorrectable);
     expect_counter(values, CNT_CRC_FAIL, expected_crc_fail);
     expect_counter(values, CNT_REALIGN, 0);
-    expect_counter(values, CNT_DESKEW_ERR, 0);
-    $display("[%0.1f ns] counters: flits %0d corrected %0d uncorrectable %0d crc_fail %0d skp_added %0d skp_dropped %0d",
-             $realtime, values[CNT_FLITS], values[CNT_CORRECTED], values[CNT_UNCORRECTABLE], values[CNT_CRC_FAIL],
-             values[CNT_SKP_ADDED], values[CNT_SKP_DROPPED]);
+    expect_counter(values, CNT_DESKEW_ERR, gaps_seen);
+    $display("[%0.1f ns] counters: flits %0d dropped %0d corrected %0d uncorrectable %0d crc_fail %0d skp_added %0d skp_dropped %0d deskew_err %0d",
+             $realtime, values[CNT_FLITS], values[CNT_FLITS_DROPPED], values[CNT_CORRECTED], values[CNT_UNCORRECTABLE],
+             values[CNT_CRC_FAIL], values[CNT_SKP_ADDED], values[CNT_SKP_DROPPED], values[CNT_DESKEW_ERR]);
   endtask
 
   task automatic finish_stream(input real timeout);
@@ -1418,17 +1455,19 @@ module amur_rtm_tb;
 
   // runs
   task automatic run_plain();
-    logic [31:0] start [8];
-    logic [31:0] values [8];
-    int          added;
-    int          dropped;
+    counter_values_t start;
+    counter_values_t values;
+    int              added;
+    int              dropped;
+    int              judged_end;
 
     // SKP sets and their counters are judged over the flits alone, not over the training pause
+    judged_end = (test_name == "ppm_plus") ? one_word_first : flit_count;
     wait_flits(WARMUP + 8, 5000.0, "first flits");
     read_counters(start);
     skp_set_min = 99;
     skp_set_max = 0;
-    wait_flits(flit_count - 8, 20000.0, "main traffic");
+    wait_flits(judged_end - 8, 20000.0, "main traffic");
     check_status_up();
     read_counters(values);
     added = int'(values[CNT_SKP_ADDED] - start[CNT_SKP_ADDED]);
@@ -1447,27 +1486,41 @@ module amur_rtm_tb;
                        skp_set_max));
       end
     end
-    finish_stream(20000.0);
+
+    // A fast partner's one-word sets leave nothing to drop, and the strobe hold keeps the FIFO at minimum fill, so
+    // the offset collects in the deskew buffers until one overflows. That costs one deskew error and the flits in
+    // the buffers, and no flit is dropped at the FIFO.
+    gaps_allowed += (test_name == "ppm_plus") ? 1 : 0;
+    finish_stream(40000.0);
+    if (test_name == "ppm_plus") begin
+      if (gaps_seen != 1 || last_gap_first < one_word_first) begin
+        fail($sformatf("one-word SKP sets from flit %0d at 3000 ppm fast: %0d gaps, the last from flit %0d",
+                       one_word_first, gaps_seen, last_gap_first));
+      end
+      $display("[%0.1f ns] one-word SKP sets from flit %0d: deskew overflow at flit %0d, %0d flits lost", $realtime,
+               one_word_first, last_gap_first, flits_lost);
+    end
     check_clean_counters();
   endtask
 
   task automatic run_resets();
-    logic [31:0] counts_before [8];
-    logic [31:0] counts_after [8];
-    logic [31:0] data;
-    real         start;
-    real         recovered;
-    int          gaps_before;
-    int          lane;
-    int          low_count;
-    int          total;
-    int          snapshot;
-    int          total_uncorrectable;
-    int          snapshot_uncorrectable;
-    int          expected_between;
-    real         release_time;
-    real         elapsed;
-    bit          dropped;
+    counter_values_t counts_before;
+    counter_values_t counts_after;
+    logic [31:0]     data;
+    logic [31:0]     dropped_flits;
+    real             start;
+    real             recovered;
+    int              gaps_before;
+    int              lane;
+    int              low_count;
+    int              total;
+    int              snapshot;
+    int              total_uncorrectable;
+    int              snapshot_uncorrectable;
+    int              expected_between;
+    real             release_time;
+    real             elapsed;
+    bit              dropped;
 
     wait_flits(WARMUP + 60, 5000.0, "traffic before the core reset");
 
@@ -1486,10 +1539,13 @@ module amur_rtm_tb;
     expect_register(REG_CTRL, 32'h0000_0005, "CTRL during a core reset");
     repeat (40) @(negedge clk_core_a);
     expect_register(REG_COUNTERS + 12'(4 * CNT_FLITS), 32'd0, "CNT_FLITS with the core in reset");
-    @(negedge clk_core_a);
+    @(negedge hclk);
     core_rst_n = 1'b1;
     release_time = $realtime;
-    ahb_read(REG_STATUS, data);
+    ahb_read_pair(counter_address(CNT_FLITS_DROPPED), REG_STATUS, dropped_flits, data);
+    if (dropped_flits !== 32'd0) begin
+      fail($sformatf("CNT_FLITS_DROPPED reads %0d in the first transfer after a core reset", dropped_flits));
+    end
     if (data[10:9] !== 2'b00) begin
       fail($sformatf("STATUS reads 0x%08h right after a core reset, rate bits changed", data));
     end
@@ -1498,13 +1554,14 @@ module amur_rtm_tb;
     repeat (16) @(negedge hclk);
     read_counters(counts_after);
     elapsed = ($realtime - release_time) / core_period;
-    for (int i = 0; i < 8; i++) begin
-      if (counts_after[i] > 32'((i <= CNT_CRC_FAIL) ? int'(elapsed) / 4 + 1 : 8 * int'(elapsed))) begin
+    for (int i = 0; i < COUNTERS; i++) begin
+      if (counts_after[i] > 32'((i <= CNT_CRC_FAIL || i == CNT_FLITS_DROPPED) ? int'(elapsed) / 4 + 1 : 8 * int'(elapsed))) begin
         fail($sformatf("%s reads %0d %0.0f cycles after a core reset (%0d before it)", counter_name(i), counts_after[i],
                        elapsed, counts_before[i]));
       end
     end
     wait_recovery(gaps_before, 30, 3000.0, "recovery after a core reset", recovered);
+    expect_register(counter_address(CNT_FLITS_DROPPED), 32'd0, "CNT_FLITS_DROPPED after a core reset");
     $display("[%0.1f ns] core reset: %0d flits lost, traffic back %0.1f ns after the reset, %0d flits and %0d corrected counted before it",
              $realtime, flits_lost, recovered - start, counts_before[CNT_FLITS], counts_before[CNT_CORRECTED]);
     disruption = 1'b0;
@@ -1519,16 +1576,12 @@ module amur_rtm_tb;
     start = $realtime;
     repeat (4) @(negedge hclk);
     hresetn = 1'b1;
-    hsel = 1'b1;
-    haddr = REG_CTRL;
-    htrans = 2'b10;
-    hwrite = 1'b0;
-    hsize = 3'd2;
-    @(negedge hclk);
-    ahb_idle();
-    ahb_check_response(REG_CTRL);
-    if (hrdata !== 32'h0000_0004) begin
-      fail($sformatf("CTRL reads 0x%08h in the first transfer after a fabric reset", hrdata));
+    ahb_read_pair(counter_address(CNT_FLITS_DROPPED), REG_CTRL, dropped_flits, data);
+    if (dropped_flits !== 32'd0) begin
+      fail($sformatf("CNT_FLITS_DROPPED reads %0d in the first transfer after a fabric reset", dropped_flits));
+    end
+    if (data !== 32'h0000_0004) begin
+      fail($sformatf("CTRL reads 0x%08h in the second transfer after a fabric reset", data));
     end
     expect_register(REG_FIFO_TARGET, 32'h0000_0008, "FIFO_TARGET after a fabric reset");
     expect_register(REG_COUNTERS + 12'(4 * CNT_FLITS), 32'd0, "CNT_FLITS before the first snapshot after a fabric reset");
@@ -1545,14 +1598,17 @@ module amur_rtm_tb;
     if (counts_after[CNT_FLITS] < counts_before[CNT_FLITS]) begin
       fail($sformatf("CNT_FLITS went back from %0d to %0d over a fabric reset", counts_before[CNT_FLITS], counts_after[CNT_FLITS]));
     end
+    expect_counter(counts_after, CNT_FLITS_DROPPED, 0);
     ahb_write(REG_FIFO_TARGET, 32'(fifo_target));
     set_link(1'b1, 1'b0);
     wait_recovery(gaps_before, 30, 3000.0, "recovery after a fabric reset", recovered);
+    expect_register(counter_address(CNT_FLITS_DROPPED), 32'd0, "CNT_FLITS_DROPPED after a fabric reset");
     $display("[%0.1f ns] fabric reset: %0d flits lost in all, traffic back %0.1f ns after the reset", $realtime, flits_lost,
              recovered - start);
     disruption = 1'b0;
 
-    // each lane's reset alone: the lane drops out while held, and words reach it in the first cycle after release
+    // Each lane's reset alone: the lane drops out while held, and words reach it in the first cycle after release.
+    // The release falls between two hclk edges, so that the bus takes a transfer in the first cycle after it.
     for (lane = 0; lane < LANES; lane++) begin
       read_counters(counts_before);
       gaps_before = gaps_seen;
@@ -1568,10 +1624,16 @@ module amur_rtm_tb;
       if (!dropped) begin
         fail($sformatf("STATUS reads lane %0d locked through 40 ns of its receive reset", lane));
       end
-      @(negedge rx_clk_pam4[lane]);
+      @(negedge hclk);
       rx_rst_n[lane] = 1'b1;
+      ahb_read_pair(counter_address(CNT_FLITS_DROPPED), REG_CTRL, dropped_flits, data);
+      if (dropped_flits !== 32'd0 || data !== 32'h0000_0005) begin
+        fail($sformatf("CNT_FLITS_DROPPED reads %0d and CTRL 0x%08h in the first transfers after lane %0d's reset",
+                       dropped_flits, data, lane));
+      end
       wait_recovery(gaps_before, 16, 3000.0, "recovery after a lane reset", recovered);
       read_counters(counts_after);
+      expect_counter(counts_after, CNT_FLITS_DROPPED, 0);
       $display("[%0.1f ns] lane %0d reset: traffic back %0.1f ns after the reset, realign +%0d, deskew errors +%0d", $realtime,
                lane, recovered - start, counts_after[CNT_REALIGN] - counts_before[CNT_REALIGN],
                counts_after[CNT_DESKEW_ERR] - counts_before[CNT_DESKEW_ERR]);
@@ -1594,6 +1656,8 @@ module amur_rtm_tb;
     wait_flits(pause_flit, 5000.0, "traffic up to the first pause");
     ahb_write(REG_CNT_CTRL, 32'd1);
     clear_time = $realtime;
+    repeat (16) @(negedge hclk);
+    expect_register(counter_address(CNT_FLITS_DROPPED), 32'd0, "CNT_FLITS_DROPPED after a clear in a pause");
     wait_flits(pause_flit + 20, 5000.0, "traffic after the first pause");
     if (flit_rx_first[pause_flit] < clear_time + 60.0) begin
       fail($sformatf("bench timeline: flit %0d reached the ports %0.1f ns after the clear", pause_flit,
@@ -1606,6 +1670,7 @@ module amur_rtm_tb;
       cleared_snapshot(snapshot, snapshot_uncorrectable);
       total += snapshot;
       total_uncorrectable += snapshot_uncorrectable;
+      expect_register(counter_address(CNT_FLITS_DROPPED), 32'd0, "CNT_FLITS_DROPPED after a clear under traffic");
     end
     if (next_flit >= second_pause_flit) begin
       fail($sformatf("bench timeline: flit %0d passed before the pause at flit %0d", next_flit, second_pause_flit));
@@ -1636,6 +1701,7 @@ module amur_rtm_tb;
     end
     read_counters_settled(counts_after);
     expect_counter(counts_after, CNT_FLITS, flit_count - second_pause_flit);
+    expect_counter(counts_after, CNT_FLITS_DROPPED, 0);
     expect_counter(counts_after, CNT_CORRECTED, 0);
     expect_counter(counts_after, CNT_UNCORRECTABLE, 0);
     expect_counter(counts_after, CNT_CRC_FAIL, 0);
@@ -1678,14 +1744,14 @@ module amur_rtm_tb;
   endtask
 
   task automatic run_slip();
-    logic [31:0] counts_before [8];
-    logic [31:0] counts_after [8];
-    real         start;
-    real         recovered;
-    int          gaps_before;
-    int          lanes [2];
-    int          directions [2];
-    int          damaged_before;
+    counter_values_t counts_before;
+    counter_values_t counts_after;
+    real             start;
+    real             recovered;
+    int              gaps_before;
+    int              lanes [2];
+    int              directions [2];
+    int              damaged_before;
 
     lanes[0] = 5;
     lanes[1] = 2;
@@ -1729,6 +1795,7 @@ module amur_rtm_tb;
       fail($sformatf("%0d damaged flits delivered, but CNT_UNCORRECTABLE and CNT_CRC_FAIL moved by %0d", damaged_flits,
                      counts_after[CNT_UNCORRECTABLE] - counts_before[CNT_UNCORRECTABLE] + counts_after[CNT_CRC_FAIL] - counts_before[CNT_CRC_FAIL]));
     end
+    expect_counter(counts_after, CNT_FLITS_DROPPED, 0);
   endtask
 
   // Lane faults one at a time. A SKP word with two damaged symbols is data, so the lane's set turns into data
@@ -1804,6 +1871,7 @@ module amur_rtm_tb;
     end
     finish_stream(5000.0);
     check_status_up();
+    expect_register(counter_address(CNT_FLITS_DROPPED), 32'd0, "CNT_FLITS_DROPPED after the lane faults");
   endtask
 
   task automatic run_rate_switch();
@@ -1840,6 +1908,7 @@ module amur_rtm_tb;
       disruption = 1'b0;
     end
     finish_stream(20000.0);
+    expect_register(counter_address(CNT_FLITS_DROPPED), 32'd0, "CNT_FLITS_DROPPED after two rate changes");
   endtask
 
   // Port-to-port latency at minimum fill: the core cycles from the capture of a flit's last word on its latest
