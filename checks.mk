@@ -116,3 +116,66 @@ framer-selftest: framer-sim
 	    echo "$$mutant: $$(grep -c MISMATCH $(FRAMER_WORK)/$$mutant/framer-sim.log) mismatches"; \
 	  done
 	@echo "$(words $(FRAMER_KILLED)) passed, 0 failed"
+
+# Traffic at the ports never fills the elastic FIFO, so a second top-level module takes over the top's testbench
+# after its training clear and forces the framer's or the FIFO control's nets. Runs are case:test.
+DROP_WORK := $(SIM_DIR)/drop
+DROP_RTL_DIR := rtl
+DROP_JSON := design.json
+DROP_RUNS := queue:resets full:workload64 clears:resets
+
+.PHONY: drop-sim drop-selftest
+
+# a run passes on exit 0, its own case's verdict and BENCH PASS as its last line
+drop-sim:
+	@mkdir -p $(DROP_WORK)
+	@printf '%s\n' $(call source_copy,$(call design_files,$(DROP_JSON)),$(DROP_RTL_DIR)) \
+	  $(call bench_files,$(DROP_JSON)) tb/checks/drop_force.sv > $(DROP_WORK)/files.f
+	@echo "drop runs on $(DROP_RTL_DIR): $(DROP_RUNS)"
+	@failed=0; runs=0; \
+	  for run in $(DROP_RUNS); do \
+	    case=$${run%%:*}; test=$${run#*:}; log=$(DROP_WORK)/$$case.log; runs=$$((runs + 1)); \
+	    start=$$(date +%s%N); \
+	    $(call run_simulation,$(DROP_WORK)/files.f,$(call bench_top,$(DROP_JSON)) amur_rtm_drop_force,$$log,\
+	      +test=$$test +drop=$$case); \
+	    status=$$?; tenths=$$((($$(date +%s%N) - start) / 100000000)); \
+	    if [ $$status -eq 0 ] && grep -q "^DROP PASS $$case:" $$log && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
+	      echo "PASS +drop=$$case +test=$$test in $$((tenths / 10)).$$((tenths % 10)) s: $$(grep "^DROP PASS" $$log | sed 's/^[^:]*: //')"; \
+	      grep "\] drop $$case: " $$log | sed 's/^/  /'; \
+	    else \
+	      echo "FAIL +drop=$$case +test=$$test: exit $$status, log $$log"; \
+	      grep -m 5 "^BENCH FAIL\|rror" $$log; \
+	      failed=$$((failed + 1)); \
+	    fi; \
+	  done; \
+	  echo "drop runs failed: $$failed of $$runs"; \
+	  test $$runs -gt 0 -a $$failed -eq 0
+
+# each planted fault of the drop counter must fail the drop runs with its own message, on a patched copy of rtl/
+DROP_SELFTEST := $(DROP_WORK)/selftest
+DROP_FAULTS := drop_not_counted drop_not_cleared drop_capture_lost drop_snapshot_kept
+DROP_SAYS_drop_not_counted := CNT_FLITS_DROPPED after a full queue is 0, expected
+DROP_SAYS_drop_not_cleared := CNT_FLITS_DROPPED never restarted within 500 ns of a clear
+DROP_SAYS_drop_capture_lost := CNT_FLITS_DROPPED in cleared snapshot [0-9]*, against CNT_FLITS, is
+DROP_SAYS_drop_snapshot_kept := CNT_FLITS_DROPPED in the first transfer after a core reset is [1-9]
+
+define drop_fault
+	@rm -rf $(DROP_SELFTEST)/$(1) && mkdir -p $(DROP_SELFTEST)/$(1)
+	@cp -r rtl $(DROP_SELFTEST)/$(1)/
+	@cd $(DROP_SELFTEST)/$(1) && patch --quiet --fuzz=0 -p1 < $(CURDIR)/tests/faults/$(1).patch
+	@! $(MAKE) --no-print-directory drop-sim DROP_RTL_DIR=$(DROP_SELFTEST)/$(1)/rtl \
+	  DROP_WORK=$(DROP_SELFTEST)/$(1)/work > $(DROP_SELFTEST)/$(1)/drop-sim.log 2>&1
+	@grep -q "$(DROP_SAYS_$(1))" $(DROP_SELFTEST)/$(1)/drop-sim.log
+	@echo "fault $(1):"
+	@grep "^PASS\|^FAIL\|^BENCH FAIL\|^drop runs failed" $(DROP_SELFTEST)/$(1)/drop-sim.log | sed 's/^/  /'
+
+endef
+
+drop-selftest:
+	@mkdir -p $(DROP_SELFTEST)
+	@$(MAKE) --no-print-directory drop-sim DROP_WORK=$(DROP_SELFTEST)/clean \
+	  > $(DROP_SELFTEST)/clean.log 2>&1 || { cat $(DROP_SELFTEST)/clean.log; exit 1; }
+	@echo "clean sources:"
+	@grep "^PASS\|^drop runs failed" $(DROP_SELFTEST)/clean.log | sed 's/^/  /'
+	$(foreach fault,$(DROP_FAULTS),$(call drop_fault,$(fault)))
+	@echo "$(words clean $(DROP_FAULTS)) passed, 0 failed"

@@ -66,7 +66,7 @@ workloads, ``minfill``, ``errors``, ``ppm_plus``, ``ppm_minus``, ``skew`` and
 and ``CNT_DESKEW_ERR`` to the number of gaps. The strobe hold keeps the elastic FIFO
 at minimum fill, and no traffic at the ports fills it, so no run sees a flit
 dropped at the FIFO. The count of a drop, its clear and its snapshot are
-therefore not checked by the top bench.
+therefore not checked by the top bench, but by ``make drop-sim``.
 
 ``cycles_per_flit`` counts transmit-side core cycles between the first beats
 of the first and last flit of an unbroken run of at least 32 flits with no
@@ -159,6 +159,97 @@ copy of the lane slice, which adds three register stages ahead of its output
 registers, and runs ``make latency-sim`` on it. The bench still passes every
 run, and every case reads 9 and fails. The target passes only when the inner
 run fails, no case passes and ``min_fill`` reads 9 at 64 GT/s.
+
+Drops at the elastic FIFO
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No traffic at the ports fills the elastic FIFO, so ``make drop-sim`` makes
+the drops by force. It runs the top bench with ``tb/checks/drop_force.sv``
+compiled as a second top-level module, ``amur_rtm_drop_force``, which is
+selected by ``+drop=CASE`` and does nothing without it. The module waits for
+the bench's clear in the training pause, stops the bench's own steps and runs
+its case on the same stimulus, with the bench's partner, transmit monitor and
+bus tasks. It forces nets of the framer or the FIFO control by hierarchical
+reference and reads ``CNT_FLITS_DROPPED`` and ``CNT_FLITS`` over the bus.
+Because it names the bench's own steps and variables, a change to them stops
+the runs from compiling rather than letting them pass.
+
+The expected drop count is the number of flits that the monitor finds missing
+at the transmit ports, and the expected ``CNT_FLITS`` is the number that the
+partner sent. Counters that are compared with each other come from one
+snapshot: either read twice alike after traffic has stopped, or as the last
+values before a clear takes effect. Every case also requires the framer's
+drop events to equal the flits lost and ``CNT_DESKEW_ERR`` to stay at zero,
+so that no other loss is taken for a drop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Run
+     - Forced
+     - Checks
+   * - ``queue``
+     - ``resets``
+     - ``queue_room`` low for 37 core cycles, three times: before a core
+       reset, after it, and after a clear in the partner's first pause
+     - ``CNT_FLITS_DROPPED`` equals the flits lost each time (9, 8 and 8).
+       It reads 0 in the first transfer after the core reset and after
+       recovery, and ``CNT_FLITS`` reads 0 in the second. At the end
+       ``CNT_FLITS`` counts all 340 flits sent after the clear, the dropped
+       ones included.
+   * - ``full``
+     - ``workload64``
+     - the FIFO control's ``release_slot`` stopped after flit 133
+     - All 16 slots are taken and delivery stops without a gap.
+       ``CNT_FLITS`` counts the 400 flits sent and ``CNT_FLITS_DROPPED`` the
+       281 never delivered. After a core reset both read 0 in the first two
+       transfers and the FIFO is empty.
+   * - ``clears``
+     - ``resets``
+     - the framer's ``slots_full`` high between the partner's two pauses
+     - All 240 flits between the pauses are dropped. The counters are
+       cleared under the drops until at least 8 clears are done and 2 of
+       them were captured in a cycle with a drop (11 clears, the last in the
+       second pause). Every cleared snapshot holds as many drops as flits,
+       the snapshots add up to 240 in both counters, and the bench sees 240
+       flits lost. Every drop fell in a cycle with a SKP word added or
+       dropped.
+
+A run passes when the simulator exits cleanly, the log holds the case's
+``DROP PASS`` line and the last line is ``BENCH PASS``. A case given with
+another run fails. The three runs take about 4 s.
+
+``make drop-selftest`` applies each planted fault in ``tests/faults`` below
+to a copy of ``rtl/`` and requires ``make drop-sim`` to fail with the listed
+message, after the clean sources have passed. The top bench's twelve runs
+pass on every one of these faults. The self-test takes about 18 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Planted fault
+     - Failing cases
+     - Message
+   * - ``drop_not_counted.patch``, the drop event register tied to zero
+     - all three
+     - ``CNT_FLITS_DROPPED after a full queue is 0``
+   * - ``drop_not_cleared.patch``, the clear passes over the drop counter
+     - ``queue``, ``clears``
+     - ``CNT_FLITS_DROPPED never restarted within 500 ns of a clear``
+   * - ``drop_capture_lost.patch``, a cleared drop counter restarts from
+       zero and loses a drop of the capture cycle
+     - ``clears``
+     - ``CNT_FLITS_DROPPED in cleared snapshot 4, against CNT_FLITS, is 17``
+   * - ``drop_snapshot_kept.patch``, the drop counter's snapshot left out
+       of the core reset
+     - ``queue``, ``full``
+     - ``CNT_FLITS_DROPPED in the first transfer after a core reset is 9``
+       (281 in ``full``)
+
+``CNT_SKP_ADDED`` and ``CNT_SKP_DROPPED`` are not compared with an expected
+count in the cycles in which a SKP word meets a drop. Only the meeting
+itself is required.
 
 Partition bench
 ---------------
