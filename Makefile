@@ -45,6 +45,7 @@ LATE_CORNERS := SS FF
 CTS_SETUP_MARGIN := 20
 HOLD_MARGIN := 6
 ROUTE_SLACK_FLOOR := 50
+ROUTED_ECO := flow/routed_eco.tcl
 
 # constraints by level and mode
 sdc = constraints/$(1).$(2).sdc
@@ -81,7 +82,8 @@ $(1)_PNR_ENV := DESIGN=$(1) FLOW_DIR=flow RESULT_DIR=$$($(1)_DIR) PNR_THREADS=$(
   DELAY_CELLS="$$($(1)_DELAY_CELLS)"
 $(1)_LATE_ENV := CORNERS="$(LATE_CORNERS)" MODES="$(MODES)" SDC_PATTERN=$$(call sdc,$(1),MODE) \
   CTS_SETUP_MARGIN=$$(call setting,$(1),CTS_SETUP_MARGIN) HOLD_MARGIN=$$(call setting,$(1),HOLD_MARGIN) \
-  ROUTE_SLACK_FLOOR=$$(call setting,$(1),ROUTE_SLACK_FLOOR) CLOCK_ROOTS="$$($(1)_CLOCK_ROOTS)"
+  ROUTE_SLACK_FLOOR=$$(call setting,$(1),ROUTE_SLACK_FLOOR) CLOCK_ROOTS="$$($(1)_CLOCK_ROOTS)" \
+  ROUTED_ECO=$$(call setting,$(1),ROUTED_ECO)
 
 # synthesis
 $$($(1)_DIR)/synth.stamp: FORCE $$($(1)_MACRO_LIBS)
@@ -103,7 +105,7 @@ $$($(1)_DIR)/core.tcl: $$($(1)_DIR)/synth/netlist.v $$($(1)_CORE_INPUTS)
 # floorplan, pins, taps, grid and scan swap
 $$($(1)_DIR)/floorplan.stamp: FORCE $$($(1)_DIR)/synth/netlist.v $$($(1)_DIR)/core.tcl $$($(1)_MACRO_LEFS)
 	@$$(STAMP) $$@ $$($(1)_DIR)/synth/netlist.v $$($(1)_DIR)/core.tcl $$(call sdc_files,$(1)) \
-	  $(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl $$(filter-out flow/$(1)/cts.tcl,$$(wildcard flow/$(1)/*.tcl)) $(PNR_TOOL_FILES) \
+	  $(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl $$(filter-out flow/$(1)/cts.tcl flow/$(1)/eco.tcl,$$(wildcard flow/$(1)/*.tcl)) $(PNR_TOOL_FILES) \
 	  $$($(1)_MACRO_LEFS) --set '$$($(1)_PNR_ENV)' --set '$(PNR_VERSION)'
 
 $$($(1)_DIR)/1_floorplan.odb: $$($(1)_DIR)/floorplan.stamp
@@ -132,7 +134,7 @@ $$($(1)_DIR)/3_cts.odb: $$($(1)_DIR)/cts.stamp
 # global route, judged before the detailed route
 $$($(1)_DIR)/route.stamp: FORCE $$($(1)_DIR)/3_cts.odb $$($(1)_LATE_INPUTS)
 	@$$(STAMP) $$@ $$($(1)_DIR)/3_cts.odb $$($(1)_LATE_INPUTS) $$(call sdc_files,$(1)) flow/setup.tcl flow/route.tcl \
-	  $(PNR_TOOL_FILES) --set '$$($(1)_PNR_ENV) $$($(1)_LATE_ENV)' --set '$(PNR_VERSION)'
+	  $$(call setting,$(1),ROUTED_ECO) $(PNR_TOOL_FILES) --set '$$($(1)_PNR_ENV) $$($(1)_LATE_ENV)' --set '$(PNR_VERSION)'
 
 $$($(1)_DIR)/4_route.odb: $$($(1)_DIR)/route.stamp
 	@echo "routing: $(1)"
@@ -169,8 +171,8 @@ $$($(1)_DIR)/$(1).place.png: $$($(1)_DIR)/2_place.odb scripts/layout_picture.py
 	$(PYTHON) scripts/layout_picture.py $$($(1)_DIR)/2_place.def $$@ --lefs "$$($(1)_MACRO_LEFS)"
 
 # the routed level's picture for the documents, kept small
-doc/$(1).png: $$($(1)_DIR)/final.odb scripts/layout_picture.py
-	$(PYTHON) scripts/layout_picture.py $$($(1)_DIR)/final.def $$@ --lefs "$$($(1)_MACRO_LEFS)" \
+doc/$(1).png: $$(or $$($(1)_PICTURE_DIR),$$($(1)_DIR))/final.odb scripts/layout_picture.py
+	$(PYTHON) scripts/layout_picture.py $$(or $$($(1)_PICTURE_DIR),$$($(1)_DIR))/final.def $$@ --lefs "$$($(1)_MACRO_LEFS)" \
 	  --width $$(call setting,$(1),PICTURE_WIDTH) --colors 32
 endef
 
@@ -222,6 +224,9 @@ include flow/rtm_lane/block.mk
 include flow/amur_rtm/block.mk
 
 $(foreach block,$(BLOCKS),$(eval $(call block_rules,$(block))))
+
+# the top as released: release 1.0's routed top with the functional ECO of release 1.1
+TOP_OUT_DIR := $(amur_rtm_DIR)/eco
 REPORT_STAGES := 2_place 3_cts 4_route final
 $(foreach block,$(BLOCKS),$(foreach stage,$(REPORT_STAGES),$(foreach mode,$(MODES),$(eval $(call mode_rules,$(block),$(mode),$(stage))))))
 $(foreach block,$(BLOCKS),$(foreach mode,$(MODES),$(eval $(call check_rules,$(block),$(mode),2_place))))
@@ -247,10 +252,12 @@ endef
 $(foreach block,$(BLOCKS),$(eval $(call alias_rules,$(block),$($(block)_ALIAS))))
 
 .PHONY: all check
-all: lane-final lane-abstract top-final
+all: lane-final lane-abstract top-final top-eco
 check: lane-check top-check
 include ci.mk
 include sims.mk
 include analysis.mk
 include signoff.mk
 include handoff.mk
+include checks.mk
+include eco.mk

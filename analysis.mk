@@ -42,7 +42,7 @@ lane-clock-insertion:
 
 floorplan-figures:
 	$(PYTHON) scripts/floorplan_figures.py --lane-def $(rtm_lane_DIR)/final.def --lane-netlist $(rtm_lane_DIR)/final.v \
-	  --top-def $(amur_rtm_DIR)/final.def --top-netlist $(amur_rtm_DIR)/final.v --lef $(FLOORPLAN_LEFS) \
+	  --top-def $(TOP_OUT_DIR)/final.def --top-netlist $(TOP_OUT_DIR)/final.v --lef $(FLOORPLAN_LEFS) \
 	  --targets $(ANALYSIS_TARGETS)
 
 signoff-figures:
@@ -78,8 +78,8 @@ analysis-selftest:
 
 # hold cells of the routed top by class of path, with their slack and the slack left without them
 HOLD_CLASSES_DIR := $(ANALYSIS_DIR)/hold_classes
-HOLD_CLASSES_ODB := $(amur_rtm_DIR)/final.odb
-HOLD_CLASSES_SPEF := $(amur_rtm_DIR)/final.spef
+HOLD_CLASSES_ODB := $(TOP_OUT_DIR)/final.odb
+HOLD_CLASSES_SPEF := $(TOP_OUT_DIR)/final.spef
 HOLD_CLASSES_MODES := $(MODES)
 # corners in the flow's order, so that the same corner's library defines every cell and its arcs
 HOLD_CLASSES_CORNERS := $(LATE_CORNERS)

@@ -1,5 +1,5 @@
 CI_DIR := build/ci
-CI_STEPS := model function flow equivalence early floorplan
+CI_STEPS := model function checks flow equivalence early floorplan
 CI_JOBS := 8
 
 # coverage from RTL freeze on
@@ -9,6 +9,8 @@ CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 CI_EQUIVALENCE_BUDGET := 900
 
 KIT_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(sort $(wildcard $(PLATFORM)/lef/asap7sc7p5t_28_*_1x_220121a.lef))
+
+CI_CHECKS := assertion-selftest framer-equiv framer-selftest drop-selftest
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS)) ci-function-lane ci-function-top ci-flow-placed ci-early-lane ci-early-top
 
@@ -36,6 +38,9 @@ ci-model:
 # RTL and benches at both levels
 ci-function: ci-function-lane ci-function-top
 
+# the project's own checks beside the benches, each with its planted faults
+ci-checks: $(CI_CHECKS)
+
 ci-function-lane:
 	signoff run signoff/rtm_lane.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/lane -j $(CI_JOBS)
 
@@ -62,8 +67,8 @@ ci-early: ci-early-lane ci-early-top
 ci-early-lane: $(rtm_lane_DIR)/2_place.odb
 	signoff run signoff/rtm_lane.toml --early $(rtm_lane_DIR)/2_place.def --out $(CI_DIR)/lane.early -j $(CI_JOBS)
 
-ci-early-top: $(amur_rtm_DIR)/synth/netlist.v
-	signoff run signoff/amur_rtm.toml --early $(amur_rtm_DIR)/synth/netlist.v --out $(CI_DIR)/top.early -j $(CI_JOBS)
+ci-early-top: $(TOP_OUT_DIR)/synth/netlist.v
+	signoff run signoff/amur_rtm.toml --early $(TOP_OUT_DIR)/synth/netlist.v --out $(CI_DIR)/top.early -j $(CI_JOBS)
 
 # floorplan and scan targets of the placed partition, after the check's own cases
 ci-floorplan: $(rtm_lane_DIR)/2_place.odb

@@ -37,16 +37,16 @@ rtm_lane_HANDOFF_VIEWS += $(addprefix $(LANE_HANDOFF)/,$(LANE_VIEWS))
 
 # The top's clocks differ by mode, and case analysis picks the legs of its clock switches, so it gets one
 # timing view a mode, each written in a session of its own from its corner's parasitics.
-$(TOP_HANDOFF)/amur_rtm.%.spef: $(amur_rtm_DIR)/final.odb $(LANE_ABSTRACT)/rtm_lane.lef $(HANDOFF_SCRIPTS)
+$(TOP_HANDOFF)/amur_rtm.%.spef: $(TOP_OUT_DIR)/final.odb $(LANE_ABSTRACT)/rtm_lane.lef $(HANDOFF_SCRIPTS)
 	@mkdir -p $(@D) $(HANDOFF_LOG_DIR)
 	@echo "hand-off: amur_rtm parasitics $*"
-	@$(amur_rtm_PNR_ENV) $(amur_rtm_LATE_ENV) CORNERS=$* HANDOFF_STEP=parasitics HANDOFF_DIR=$(@D) \
+	@$(amur_rtm_PNR_ENV) $(amur_rtm_LATE_ENV) RESULT_DIR=$(TOP_OUT_DIR) CORNERS=$* HANDOFF_STEP=parasitics HANDOFF_DIR=$(@D) \
 	  $(call run_layout,flow/handoff.tcl,$(HANDOFF_LOG_DIR)/amur_rtm.$*.log)
 
 define top_view_rules
 $(TOP_HANDOFF)/amur_rtm.$(1).$(2).lib: $(TOP_HANDOFF)/amur_rtm.$(2).spef $(call sdc_files,amur_rtm) $(HANDOFF_SCRIPTS)
 	@echo "hand-off: amur_rtm view $(1) $(2)"
-	@$$(amur_rtm_PNR_ENV) $$(amur_rtm_LATE_ENV) CORNERS=$(2) MODES=$(1) HANDOFF_STEP=views HANDOFF_DIR=$$(@D) \
+	@$$(amur_rtm_PNR_ENV) $$(amur_rtm_LATE_ENV) RESULT_DIR=$(TOP_OUT_DIR) CORNERS=$(2) MODES=$(1) HANDOFF_STEP=views HANDOFF_DIR=$$(@D) \
 	  HANDOFF_LOG_DIR=$(HANDOFF_LOG_DIR) $$(call run_layout,flow/handoff.tcl,$(HANDOFF_LOG_DIR)/amur_rtm.$(1).$(2).log)
 
 TOP_LIBS += $(TOP_HANDOFF)/amur_rtm.$(1).$(2).lib

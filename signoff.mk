@@ -18,7 +18,7 @@ signoff:
 	  echo "$$passed passed, $$failed failed"; \
 	  test $$failed -eq 0
 
-layout: lane-final lane-abstract top-final
+layout: lane-final lane-abstract top-final top-eco eco-edits-check release-sources-check
 
 # the partition first: the top's levels check reads its report
 signoff-lane:
@@ -29,6 +29,7 @@ signoff-top:
 
 # routed netlists in the netlist simulations
 signoff-sims:
-	$(MAKE) --no-print-directory sims SIM_LANE_NETLIST=$(rtm_lane_DIR)/final.v SIM_TOP_NETLIST=$(amur_rtm_DIR)/final.v
+	$(MAKE) --no-print-directory sims SIM_LANE_NETLIST=$(rtm_lane_DIR)/final.v SIM_TOP_NETLIST=$(TOP_OUT_DIR)/final.v \
+	  SIM_TOP_SCAN_REPORT=$(TOP_OUT_DIR)/reports/scan_chains.rpt
 
 signoff-analysis: analysis

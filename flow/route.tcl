@@ -31,7 +31,7 @@ if {$setup_slack < -$::env(ROUTE_SLACK_FLOOR)} {
 }
 
 detailed_route -output_drc $report_dir/4_route.drc.rpt -verbose 1
-run_hook routed
+source $::env(ROUTED_ECO)
 check_placement -verbose
 
 report_design_area

@@ -9,10 +9,16 @@ flow_dir = "build/flow/amur_rtm"
 lane_views = "build/flow/rtm_lane/abstract"
 lane_gds = "build/flow/rtm_lane/final.gds"
 
+# release 1.1 is release 1.0's routed top with the dropped-flit counter added by a functional ECO
 [files]
-synth = "$flow_dir/synth/netlist.v"
-def = "$flow_dir/final.def"
-gds = "$flow_dir/final.gds"
+synth = "$flow_dir/eco/synth/netlist.v"
+def = "$flow_dir/eco/final.def"
+gds = "$flow_dir/eco/final.gds"
+
+# every cell of release 1.0 stays where it was placed, and the die, core and pins with it
+[frozen]
+start = "$flow_dir/final.def"
+keep = ["pins", "pin_order", "outline", "placement"]
 
 # modes on one layout, each from its own constraint file
 [[mode]]
@@ -167,3 +173,14 @@ says = "output not asserted at once by its input reset"
 patch = "tests/faults/cdc_fifo_write_armed.patch"
 command = "make assertion-sim"
 says = "writer restarted without a new request from the reader"
+
+# faults of the dropped-flit counter, which no traffic at the ports reaches, each caught by the forced drop runs
+[[fault]]
+patch = "tests/faults/drop_not_counted.patch"
+command = "make drop-sim"
+says = "CNT_FLITS_DROPPED after a full queue is 0, expected"
+
+[[fault]]
+patch = "tests/faults/drop_snapshot_kept.patch"
+command = "make drop-sim"
+says = "CNT_FLITS_DROPPED in the first transfer after a core reset is"

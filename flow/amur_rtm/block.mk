@@ -1,6 +1,7 @@
 BLOCKS += amur_rtm
 amur_rtm_ALIAS := top
-amur_rtm_DESIGN_JSON := design.json
+# release 1.0, the start of the functional ECO
+amur_rtm_DESIGN_JSON := releases/1.0/design.json
 
 # the partition stands in as its placed abstract, the SRAMs as the kit's macro
 LANE_ABSTRACT := $(BUILD)/rtm_lane/abstract
@@ -57,6 +58,9 @@ $(LANE_ABSTRACT)/rtm_lane.SS.lib $(LANE_ABSTRACT)/rtm_lane.TT.lib $(LANE_ABSTRAC
 
 # insertion delay counts from the core switch's output and from the bus clock's scan bypass
 amur_rtm_CLOCK_ROOTS := u_core_clock.u_switch.u_bypass.u_mux/Y u_core_clock.u_bus_bypass.u_mux/Y
+
+# the picture shows the top as released, after the ECO
+amur_rtm_PICTURE_DIR := $(BUILD)/amur_rtm/eco
 
 # the die is three times as wide as tall
 amur_rtm_PICTURE_WIDTH := 800

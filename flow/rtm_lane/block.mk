@@ -31,6 +31,9 @@ rtm_lane_HELD_RESIZE := u_clock.u_switch.u_bypass.u_mux AO22x2_ASAP7_75t_R
 # insertion delay counts from the core clock port and from the lane clock switch's output
 rtm_lane_CLOCK_ROOTS := clk_core u_clock.u_switch.u_bypass.u_mux/Y
 
+# the partition's own repair after routing
+rtm_lane_ROUTED_ECO := flow/rtm_lane/eco.tcl
+
 # repair keeps 50 ps in hand at placement for the clock tree's skew to come
 rtm_lane_SETUP_MARGIN := 50
 
