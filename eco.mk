@@ -34,16 +34,22 @@ $(ECO_DIR)/patch/netlist.v: $(ECO_DIR)/patch.stamp
 	@echo "synthesis: ECO patch"
 	@$(ECO_PATCH_ENV) $(call run_synthesis,$(ECO_DIR)/logs/patch.log)
 
-# the edit list, generated from the patch and the anchor tables; the committed copy is what the layout reads
+# the edit list, generated from the patch and the anchor tables; the committed copy is what the layout reads.
+# The generator also applies the patch to release 1.0's synthesized netlist: sign-off's netlist check compares
+# the ECO's layout with that, as it compared release 1.0's layout with release 1.0's synthesis.
 ECO_EDITS_COMMAND = $(PYTHON) scripts/eco_edits.py --patch $(ECO_DIR)/patch/netlist.v --anchors $(ECO_SOURCES)/anchors.txt \
   --registers $(ECO_SOURCES)/registers.txt --names $(ECO_DIR)/synth/netlist.v
+
+$(ECO_DIR)/patched/netlist.v: $(ECO_DIR)/patch/netlist.v $(ECO_DIR)/synth/netlist.v $(amur_rtm_DIR)/synth/netlist.v \
+  scripts/eco_edits.py $(ECO_SOURCES)/anchors.txt $(ECO_SOURCES)/registers.txt
+	@mkdir -p $(@D)
+	@$(ECO_EDITS_COMMAND) --output $(ECO_DIR)/edits.tcl --start-netlist $(amur_rtm_DIR)/synth/netlist.v --netlist $@
 
 .PHONY: eco-edits eco-edits-check
 eco-edits: $(ECO_DIR)/patch/netlist.v $(ECO_DIR)/synth/netlist.v
 	$(ECO_EDITS_COMMAND) --output $(ECO_EDITS)
 
-eco-edits-check: $(ECO_DIR)/patch/netlist.v $(ECO_DIR)/synth/netlist.v
-	@$(ECO_EDITS_COMMAND) --output $(ECO_DIR)/edits.tcl
+eco-edits-check: $(ECO_DIR)/patched/netlist.v
 	@diff -q $(ECO_EDITS) $(ECO_DIR)/edits.tcl > /dev/null \
 	  || { echo "eco: $(ECO_EDITS) is not what scripts/eco_edits.py generates; run make eco-edits"; exit 1; }
 	@echo "eco: $(ECO_EDITS) matches its generator"
@@ -82,9 +88,18 @@ $(ECO_DIR)/reports/final.%.wns.rpt: $(ECO_DIR)/final.odb
 	@cat $@ $(ECO_DIR)/reports/final.$*.tns.rpt
 
 .PHONY: top-eco
-top-eco: $(ECO_DIR)/final.gds $(foreach mode,$(MODES),$(ECO_DIR)/reports/final.$(mode).wns.rpt)
+top-eco: $(ECO_DIR)/final.gds $(ECO_DIR)/patched/netlist.v $(foreach mode,$(MODES),$(ECO_DIR)/reports/final.$(mode).wns.rpt)
 
 # release 1.0's sources of the files that release 1.1 changed, against the release commit
 .PHONY: release-sources-check
 release-sources-check:
 	$(PYTHON) scripts/release_sources.py --commit $(RELEASE_1_0) --out releases/1.0 --check
+
+# the ECO netlist against the resynthesized 1.1 rtl, scan held still, by the project's own equivalence check
+.PHONY: eco-equiv
+eco-equiv: $(ECO_DIR)/final.odb $(ECO_DIR)/synth/netlist.v
+	@echo "equivalence: amur_rtm release 1.1 ECO against its resynthesized rtl"
+	@$(EQUIV_RUN) --top amur_rtm --golden $(ECO_DIR)/synth/netlist.v --candidate $(ECO_DIR)/final.v \
+	  --work $(ECO_DIR)/equiv $(foreach clock,$(amur_rtm_CLOCKS),--clock $(clock)) --const scan_en=0 \
+	  --remove-output scan_out --ignore-cell TAPCELL_ASAP7_75t_R \
+	  $(foreach lib,$(call corner_libs,SS) $(amur_rtm_MACRO_LIBS),--lib $(lib))

@@ -6,12 +6,14 @@ related_clocks = [["clk_core_a", "clk_core_b"]]
 
 [vars]
 flow_dir = "build/flow/amur_rtm"
+# release 1.0's synthesized netlist with the ECO's patch; -D reference=synth/netlist.v names the 1.1 rtl resynthesized
+reference = "patched/netlist.v"
 lane_views = "build/flow/rtm_lane/abstract"
 lane_gds = "build/flow/rtm_lane/final.gds"
 
 # release 1.1 is release 1.0's routed top with the dropped-flit counter added by a functional ECO
 [files]
-synth = "$flow_dir/eco/synth/netlist.v"
+synth = "$flow_dir/eco/$reference"
 def = "$flow_dir/eco/final.def"
 gds = "$flow_dir/eco/final.gds"
 

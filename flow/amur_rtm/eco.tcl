@@ -224,8 +224,8 @@ check_placement -verbose
 global_connect
 
 # clock and scan: each new register hangs on the leaf of the nearest start register of its neighbour's tree, at
-# most a few to a leaf, and enters the chain right ahead of that register, so no lockup changes. The new
-# registers of a block take scan enable from one new buffer, so that a single enable net of the start is touched.
+# most a few to a leaf, and takes its scan enable and its place in the chain right ahead of it, so no lockup
+# changes
 set tree_flops {}
 foreach inst [$block getInsts] {
   if {[dict exists $start_status [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
@@ -234,7 +234,6 @@ foreach inst [$block getInsts] {
   }
 }
 set leaf_loads {}
-set scan_enables {}
 foreach entry $eco_flops {
   lassign $entry name neighbour
   set inst [$block findInst $name]
@@ -257,15 +256,7 @@ foreach entry $eco_flops {
   set leaf [[$host findITerm CLK] getNet]
   dict incr leaf_loads [$leaf getName]
   eco_connect [$inst findITerm CLK] $leaf
-  set group [lindex [split $neighbour .] 0]
-  if {![dict exists $scan_enables $group]} {
-    set buffer [eco_cell eco_dropped_scan_enable_buffer_$group BUFx4_ASAP7_75t_R]
-    eco_connect [$buffer findITerm A] [[$host findITerm SE] getNet]
-    set enable_net [eco_net_named eco_dropped_scan_enable_$group]
-    eco_connect [$buffer findITerm Y] $enable_net
-    dict set scan_enables $group $enable_net
-  }
-  eco_connect [$inst findITerm SE] [dict get $scan_enables $group]
+  eco_connect [$inst findITerm SE] [[$host findITerm SE] getNet]
   set next [$host findITerm SI]
   set previous [$next getNet]
   $next disconnect
@@ -275,22 +266,6 @@ foreach entry $eco_flops {
 }
 puts "eco: new registers on [dict size $leaf_loads] clock leaves, at most [tcl::mathfunc::max {*}[dict values $leaf_loads]] on one"
 
-# the scan enable buffers at the middle of their registers
-foreach {group net} $scan_enables {
-  set xs {}
-  set ys {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lassign [instance_center [$iterm getInst]] x y
-      lappend xs $x
-      lappend ys $y
-    }
-  }
-  set buffer [$block findInst eco_dropped_scan_enable_buffer_$group]
-  $buffer setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
-  $buffer setPlacementStatus PLACED
-}
-legalize_new_cells
 
 # moved distance of the new cells from their first places, and the start's cells that moved
 set moved 0
@@ -402,7 +377,7 @@ foreach name [dict keys $touched] {
   incr rerouted
 }
 puts "eco: $rerouted nets to route"
-global_route -end_incremental -congestion_report_file $report_dir/eco.congestion.rpt {*}$::env(ECO_GRT_OPTIONS)
+global_route -end_incremental -congestion_report_file $report_dir/eco.congestion.rpt
 detailed_route -output_drc $report_dir/eco.drc.rpt -verbose 1
 
 # fill: the start's fill cells back where no new cell stands, then the remaining gaps
