@@ -225,8 +225,10 @@ include flow/amur_rtm/block.mk
 
 $(foreach block,$(BLOCKS),$(eval $(call block_rules,$(block))))
 
-# the top as released: release 1.0's routed top with the functional ECO of release 1.1
+# the top as released: release 1.0's routed top with the functional ECO of release 1.1, and its RTL
 TOP_OUT_DIR := $(amur_rtm_DIR)/eco
+TOP_DESIGN_JSON := design.json
+TOP_RTL := $(call design_files,$(TOP_DESIGN_JSON))
 REPORT_STAGES := 2_place 3_cts 4_route final
 $(foreach block,$(BLOCKS),$(foreach stage,$(REPORT_STAGES),$(foreach mode,$(MODES),$(eval $(call mode_rules,$(block),$(mode),$(stage))))))
 $(foreach block,$(BLOCKS),$(foreach mode,$(MODES),$(eval $(call check_rules,$(block),$(mode),2_place))))

@@ -138,11 +138,11 @@ switch-sim-selftest: switch-sim-SS
 bench_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(1))
 
 LATENCY_RUNS := minfill:64 minfill:32 ppm_plus:64 ppm_plus:32 ppm_minus:64 ppm_minus:32 rate_switch:64 rate_switch:32
-LATENCY_RTL = $(amur_rtm_RTL)
+LATENCY_RTL = $(TOP_RTL)
 
 latency-sim:
 	@mkdir -p $(SIM_WORK)/latency
-	@printf '%s\n' $(LATENCY_RTL) $(call bench_files,$(amur_rtm_DESIGN_JSON)) tb/amur_rtm_latency_probe.sv \
+	@printf '%s\n' $(LATENCY_RTL) $(call bench_files,$(TOP_DESIGN_JSON)) tb/amur_rtm_latency_probe.sv \
 	  > $(SIM_WORK)/latency/files.f
 	@echo "latency simulation on the RTL: $(LATENCY_RUNS)"
 	@failed=0; \
@@ -165,7 +165,7 @@ latency-selftest:
 	@cp rtl/rtm_lane_slice.sv $(LATENCY_SELFTEST)/rtm_lane_slice.sv
 	@patch --quiet --fuzz=0 $(LATENCY_SELFTEST)/rtm_lane_slice.sv tb/amur_rtm_latency_selftest.patch
 	@! $(MAKE) --no-print-directory latency-sim SIM_WORK=$(LATENCY_SELFTEST) \
-	  LATENCY_RTL="$(patsubst rtl/rtm_lane_slice.sv,$(LATENCY_SELFTEST)/rtm_lane_slice.sv,$(amur_rtm_RTL))" \
+	  LATENCY_RTL="$(patsubst rtl/rtm_lane_slice.sv,$(LATENCY_SELFTEST)/rtm_lane_slice.sv,$(TOP_RTL))" \
 	  > $(LATENCY_SELFTEST)/latency.log 2>&1
 	@grep "^LATENCY FAIL .* worst" $(LATENCY_SELFTEST)/latency.log
 	@! grep "^LATENCY PASS" $(LATENCY_SELFTEST)/latency.log
