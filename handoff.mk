@@ -7,16 +7,16 @@ HANDOFF_SCRIPTS := flow/handoff.tcl flow/setup.tcl $(PNR_TOOL_FILES)
 LANE_HANDOFF := $(HANDOFF_DIR)/rtm_lane
 TOP_HANDOFF := $(HANDOFF_DIR)/amur_rtm
 
-# GDS as the flow merged it, netlists and each mode's constraints
+# GDS as the flow merged it, netlists and each mode's constraints, from the level's released layout
 define handoff_rules
-$(HANDOFF_DIR)/$(1)/$(1).gds: $$($(1)_DIR)/final.gds
+$(HANDOFF_DIR)/$(1)/$(1).gds: $(3)/final.gds
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF_DIR)/$(1)/$(1).v: $$($(1)_DIR)/final.odb $$(call sdc_files,$(1)) $$($(1)_LATE_INPUTS) $(HANDOFF_SCRIPTS)
+$(HANDOFF_DIR)/$(1)/$(1).v: $(3)/final.odb $$(call sdc_files,$(1)) $$($(1)_LATE_INPUTS) $(HANDOFF_SCRIPTS)
 	@mkdir -p $$(@D) $(HANDOFF_LOG_DIR)
 	@echo "hand-off: $(1) netlists and constraints"
-	@$$($(1)_PNR_ENV) $$($(1)_LATE_ENV) HANDOFF_STEP=layout HANDOFF_DIR=$$(@D) WRITE_LEF=$(2) \
+	@$$($(1)_PNR_ENV) $$($(1)_LATE_ENV) RESULT_DIR=$(3) HANDOFF_STEP=layout HANDOFF_DIR=$$(@D) WRITE_LEF=$(2) \
 	  $$(call run_layout,flow/handoff.tcl,$(HANDOFF_LOG_DIR)/$(1).layout.log)
 
 $(HANDOFF_DIR)/$(1)/$(1).pg.v $(foreach mode,$(MODES),$(HANDOFF_DIR)/$(1)/$(1).$(mode).sdc): $(HANDOFF_DIR)/$(1)/$(1).v
@@ -24,8 +24,9 @@ $(HANDOFF_DIR)/$(1)/$(1).pg.v $(foreach mode,$(MODES),$(HANDOFF_DIR)/$(1)/$(1).$
 $(1)_HANDOFF_VIEWS := $(foreach name,gds v pg.v $(addsuffix .sdc,$(MODES)),$(HANDOFF_DIR)/$(1)/$(1).$(name))
 endef
 
-$(eval $(call handoff_rules,rtm_lane,0))
-$(eval $(call handoff_rules,amur_rtm,1))
+$(eval $(call handoff_rules,rtm_lane,0,$(rtm_lane_DIR)))
+# the top as released is the ECO's layout
+$(eval $(call handoff_rules,amur_rtm,1,$(TOP_OUT_DIR)))
 
 # The partition's abstract, timing views and parasitics are those that the top was built with. Their
 # constraints keep both receive clocks and the scan bypass live, so one view a corner serves every mode.
