@@ -4,12 +4,16 @@ Design review
 The plan was reviewed before design work began, in passes that each hunted one
 kind of failure: ordinary operation; limits, errors and mode changes; and the
 budgets. A second reading of the plan added cases C1 to C4. Reading the routed
-top, its constraints and the sign-off limits at closure added S1 to S3. Each row gives the
+top, its constraints and the sign-off limits at closure added S1 to S3. For
+release 1.1, the surviving mutants of release 1.0 added M1 to M3, and the plan
+of the dropped-flit counter's ECO (function, ECO netlist, placement, scan and
+clock hook-up) was reviewed before any layout work by a reviewer who had only
+the specification and that plan, which added E1 to E14. Each row gives the
 failing case, its severity, the fix or the reason for none, and the bench run
-(``+test=NAME`` of the top's bench), model test or flow run that covers it.
-Every bench run, netlist simulation and sign-off figure named here was run in
-the closing ``make signoff`` at commit 5b86659 (``runs/hold_closure.rst``),
-whose sign-off bench check runs every test of both benches.
+(``+test=NAME`` of the top's bench), model test, check or flow run that covers
+it. Rows R1 to S3 name runs of the closing ``make signoff`` of release 1.0 at
+commit 5b86659 (``runs/hold_closure.rst``); rows M1 to E14 name those of
+release 1.1 (``runs/eco_release_1_1.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -195,3 +199,205 @@ whose sign-off bench check runs every test of both benches.
        check, matched to the scan inputs behind the lockup latches. ``shift`` times them
        in full.
      - flat timing and the sign-off runs in ``runs/hold_closure.rst``
+   * - M1
+     - serious
+     - Lane 2's receive reset is asserted between lane-clock edges, as the
+       top's bench does it, on a reset synchronizer whose second stage has
+       lost its asynchronous reset. The synchronized reset asserts one
+       lane-clock edge late, and the partition takes one more word while its
+       input reset is asserted, against the rule that no port accepts a
+       transfer while the logic behind it is in reset. The word is flushed
+       with the lane's loss of lock, so the bench passes and the mutant
+       survives sign-off.
+     - No change to the RTL, which resets both stages. Assertions bound into
+       every reset synchronizer require the output asserted one step after
+       the input falls, asserted at every clock edge while the input is low,
+       and released only on a clock edge.
+     - ``make assertion-sim`` (top ``resets``, ``rate_switch``,
+       ``lock_loss``, ``slip`` and partition ``resets``, ``rate``, ``slip``,
+       all with the assertions bound); ``make assertion-selftest`` and the
+       sign-off faults check with the planted fault
+       ``tests/faults/reset_sync_stage2.patch``, which fails five of the
+       seven runs
+   * - M2
+     - minor
+     - A receive reset shorter than the crossing FIFO's handshake (the
+       partition bench's 0.3 ns pulse on ``rx_rst_n``) on a crossing FIFO
+       whose writer stays armed after it starts (lane 7's ``write_armed``
+       term stuck at 0). The writer restarts on the reader's old request
+       before the reader has cleared its pointer and asked again, writes
+       words that are never read, and is stopped again when the withdrawn
+       request arrives. The ports see only more words lost during relock,
+       which the specification does not fix. The top's bench holds every
+       lane reset for at least 40 ns, long enough for the handshake to finish
+       in either version, so it cannot reach the case.
+     - No change to the RTL. Assertions bound into every crossing FIFO,
+       written from the specification's description of the FIFO, require
+       every writer start to answer a request that the reader raised after
+       the previous start, the reader to ask only an idle writer with its
+       pointer cleared, a writer stopped under a standing request to have
+       been seen running, and both pointers cleared when words move again.
+     - ``make assertion-sim`` (partition ``resets``); ``make
+       assertion-selftest`` and the sign-off faults check with the planted
+       fault ``tests/faults/cdc_fifo_write_armed.patch``, which fails the
+       partition's ``resets`` run only
+   * - M3
+     - minor
+     - Two framer mutants survive the top's bench. One drops
+       ``arrival_valid && !arrival_agree`` from the condition of
+       ``dropping``. The other inverts ``marker_word`` in the condition of
+       ``synced``, which then rises on any aligned word but a marker, so an
+       agreed data word with no marker before it is taken as a beat.
+     - None in the RTL. Equivalence checking from reset proves the first
+       mutant equal to the original, because ``dropping`` is written only for
+       an agreed data word. For the second it finds a difference at
+       ``beat_valid``, on an input that the deskew control never delivers,
+       because popping starts only with a marker at every lane's head and
+       the first popped word lands four cycles after ``running`` rises. The
+       framer's own testbench drives that input and holds the framer to
+       counting beats only from an agreed marker.
+     - ``make framer-equiv`` (proved, and a counterexample at
+       ``beat_valid``); ``make framer-sim``; ``make framer-selftest`` (the
+       second mutant fails the framer's testbench with 13 mismatches)
+   * - E1
+     - serious
+     - The ECO taps the D nets of ``u_framer.flit_event`` and
+       ``u_framer.token_flit`` and the D nets of the read data registers,
+       assuming each carries the register's next state in true polarity. If
+       synthesis had moved an inversion to the D side, ``flit.D & !token.D``
+       would never be 1 and the new address would read zero while every
+       other address still reads correctly.
+     - Synthesis keeps every register's polarity (``-same_polarity``), and the
+       new ``u_framer.drop_event`` register stays, as in the RTL, so the
+       equivalence checks pair every register. The sign-off ``equiv`` check
+       proves every register's next state and every output of the ECO
+       netlist against the resynthesized 1.1 RTL, and ``rtl`` against the RTL
+       itself.
+     - sign-off ``equiv`` and ``rtl``; ``make drop-sim`` (the counter moves
+       with forced drops)
+   * - E2
+     - serious
+     - The edit adds loads to release 1.0's nets (framer D nets, port buffers,
+       the reset and clear branches, clock leaves), puts an OR gate on every
+       read data path and reroutes the touched nets. A 1.0 path could lose
+       setup or hold, and delay cells on new ends alone cannot mend it.
+     - The ECO stage times every mode at SS and FF after extraction and
+       reports the paths through the new logic, and sign-off's slack check
+       covers the whole top. Each clock leaf takes at most four new
+       registers. Hold is padded where a short path enters the new logic, not
+       on 1.0 ends.
+     - sign-off ``slack`` in all three modes; before and after table in
+       ``runs/eco_release_1_1.rst``
+   * - E3
+     - minor
+     - If the clear's and snapshot's exceptions named only end points, the
+       address decode into ``hrdata`` and the incrementer into
+       ``counts[8]`` would lose their hold checks.
+     - The exceptions run ``-from`` the other clock to the held registers'
+       D pins (``u_counters.counts*``, ``u_regs.counters*``,
+       ``u_regs.hrdata*``), so same-clock paths into them keep full setup
+       and hold checks. The constraints are read after the edit, so their
+       patterns take in the new registers.
+     - ECO stage path report (``counts[8]`` setup in ``clk_core_a``),
+       sign-off ``exceptions`` and ``constrained``
+   * - E4
+     - minor
+     - A leaf gated by another counter's enable would clock the new counter
+       only on that counter's events, and added loads move the insertion of
+       the 1.0 registers on the same leaf.
+     - No counter clock is gated: the top's only clock gates are the core
+       clock switch's.
+       Each new register joins the leaf of a nearby register of its tree, at
+       most four on one leaf, and the run record gives insertion and skew.
+     - sign-off ``clocks``; ``make clock-insertion`` in ``make signoff``
+   * - E5
+     - minor
+     - ``capture`` and ``snap_load`` are rebuilt from register outputs. If the
+       1.0 strobe had a further term, the new counter would load in another
+       cycle than the others and a snapshot could read more drops than
+       flits.
+     - Both are rebuilt exactly as the RTL writes them, from the registers
+       that the RTL names, and the equivalence checks prove the new
+       registers' next states against the 1.1 RTL in every state.
+     - sign-off ``equiv`` and ``rtl``; ``make drop-sim`` (``clears``: each
+       cleared snapshot holds as many drops as flits)
+   * - E6
+     - minor
+     - "The ``top_rst_n`` register" as the reset anchor could be a stage
+       earlier or later than the reset of the other counters.
+     - The reset is taken from the pin of the cell that resets
+       ``counts[7][0]`` (``_35944_/A1``), and the clear from the branch that
+       reaches the counter block behind release 1.0's own hold delays
+       (``_35331_/A``). Both are named in ``flow/amur_rtm/eco/anchors.txt``
+       and proved by the equivalence checks.
+     - sign-off ``equiv``; ``make drop-sim`` (``queue``: both counters read 0
+       after a core reset)
+   * - E7
+     - minor
+     - A new register inserted after a lockup latch or before a register of
+       another tree would leave a tree change without a latch; the new
+       registers lengthen the chains; the scan tests must follow.
+     - Each new register goes right ahead of a 1.0 register of its own tree
+       and on that register's clock leaf, so a latch before it stays at the
+       change of tree. The ECO traces every chain again from its scan input
+       and writes the chain report that the scan simulation checks.
+     - ``make top-scan-sim`` on the ECO netlist (all chains shift); chain
+       lengths in ``runs/eco_release_1_1.rst``
+   * - E8
+     - minor
+     - The specification said that dropped flits count only in
+       ``CNT_FLITS``. ``ID`` stays 0x52544D01, so software that reads 0 at
+       0x040 cannot tell a part without drops from a release 1.0 part.
+     - The specification and interface name the new register. ``ID`` is not
+       changed: release 1.1 adds exactly one register, and a new ``ID`` would
+       be a second change to the signed-off logic. Left open for the chip
+       team.
+     - documents; open item in the README
+   * - E9
+     - note
+     - A drop is decided at beat 0 and counted at the flit's last beat. A
+       flit that loses sync between the two is counted nowhere; a clear in
+       between puts the drop into the new period.
+     - Both ``CNT_FLITS`` and ``CNT_FLITS_DROPPED`` count at the last beat,
+       through increment registers of equal latency, so a snapshot never
+       holds more drops than flits. The interface document says where the
+       count falls.
+     - ``make drop-sim`` (``clears``)
+   * - E10
+     - note
+     - ``hresetn`` during a pending clear may or may not clear the counters.
+     - Release 1.0's behaviour, unchanged; the new counter takes the same
+       clear as the other eight in the same cycle.
+     - ``+test=resets``
+   * - E11
+     - note
+     - ``increments[8][3:1]`` are held at 0. A resynthesis could remove them,
+       and after a scan load they can hold ones until a core reset.
+     - Synthesis keeps every written register, so the resynthesized netlist
+       has them and the ECO adds them as scan flops, as release 1.0 has
+       ``increments[7][3:1]``. A core reset follows scan, as for every counter.
+     - sign-off ``equiv``
+   * - E12
+     - note
+     - Word address 0x010 and byte offset 0x010 (``CNT_CTRL``) are easy to
+       confuse.
+     - The documents use byte addresses only (0x040); the RTL names the word
+       address ``ADDR_CNT_DROPPED``.
+     - ``+test=workload64`` (a write to 0x040 is ignored, 0x044 unmapped)
+   * - E13
+     - note
+     - The plan placed neither ``drop_event`` nor the decode, and set no
+       bound on legalization's moves or a check of congestion.
+     - Each new register starts beside its neighbour (``drop_event`` beside
+       ``flit_event``), other cells at the mean of their connections, and the
+       legalizer's largest move and the router's result are in the record.
+     - ECO stage log; sign-off ``routing``, ``placement`` and ``frozen``
+   * - E14
+     - note
+     - A chip team needs the full list of checks after an ECO: equivalence,
+       timing in every mode and corner, electrical limits on loaded nets,
+       crossings, clock reports, scan, a register-map regression at gate
+       level, DRC, LVS and density.
+     - One ``make signoff`` with ``--record`` runs every one of these, and
+       ``make handoff`` renews the views.
+     - ``runs/eco_release_1_1.rst``

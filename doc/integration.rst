@@ -9,23 +9,79 @@ south edges, and the supplies come in on M7 straps over the whole block. Timing
 is checked at SS, TT and FF with 5% OCV, the targets standing at SS (0.63 V,
 100 C), and power is taken at TT.
 
-The closing run is one ``make signoff`` from a clean clone at commit 5b86659
-(``runs/hold_closure.rst``). Both levels pass the sign-off command in all
-three modes, and every project script of the run passes: flat timing, clock
-insertion, floorplan figures, the netlist simulations and the latency probe.
-Every figure below is from this run, read from its layout (``final.def``),
-sign-off reports, simulation logs or analysis, unless its source names an
-older run.
+Release 1.1 is the routed top of release 1.0 with one register added by a
+functional ECO, the dropped-flit counter. The outline, the pins and their
+order, the supply grid and the place of each cell of release 1.0 are
+unchanged, and so is the partition, whose views are the same to the byte as
+those of release 1.0. The constraints are those of release 1.0.
+
+The closing run is one ``make signoff`` from a clean clone at commit 54527e3
+(``runs/eco_release_1_1.rst``). Both levels pass the sign-off command in all
+three modes, and flat timing, clock insertion, floorplan figures, hold
+classes and the netlist simulations of the scan chains, the reset and the
+clock switches pass. Every figure below is from this run, read from the ECO's
+layout (``eco/final.def``), sign-off reports, simulation logs or analysis,
+unless its source names an older run, such as release 1.0's closing run
+(5b86659, ``runs/hold_closure.rst``).
 
 .. image:: amur_rtm.png
    :width: 600
+
+Release 1.1
+-----------
+
+The new register is ``CNT_FLITS_DROPPED`` at byte address 0x040, read-only,
+which counts the flits that the elastic FIFO drops whole. Such a flit is
+counted in ``CNT_FLITS`` as well. Its behaviour at resets, clears and
+snapshots is given in :doc:`interface` (Registers, Counters).
+
+The ECO placed the counter's logic into release 1.0's routed and filled top.
+Release 1.0's cells keep their places and sizes. The nets whose pins changed
+were routed again, together with some of their neighbours where the new wires
+met congestion. The new registers join 30 existing leaves of the core and bus
+clock trees and enter scan chains 32 to 39, which therefore grow (Scan,
+below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO figure
+     - Value
+   * - cells added
+     - 503, of which 101 registers and 2 delay cells for hold
+   * - cells of release 1.0 removed, resized or moved
+     - 0
+   * - fill cells taken out under the new cells
+     - 2,547 of 214,493, with 242 new fill cells in the gaps left
+   * - nets routed again
+     - 1,164
+   * - placed cells
+     - 40,336 (39,833 in release 1.0)
+   * - core utilization, with the SRAMs, partitions and taps
+     - 76.92% (76.78% in release 1.0)
+
+The counts of added, removed, resized and moved cells and of rerouted nets are
+sign-off's own comparison with release 1.0's layout. The fill cells are from
+the ECO's log, and the release 1.0 figures from its layout timed by the same
+sign-off version (``runs/eco_release_1_1.rst``).
+
+Sign-off proves the routed top equal to release 1.0's synthesized netlist
+with the ECO's patch applied, and equivalence checking proves the ECO's
+netlist equal to a synthesis of the release 1.1 RTL, both with ``scan_en``
+held at 0. The new register's read path now sets the worst setup slack of the
+AHB-Lite inputs (Port timing, below).
+
+The top's hand-off views of release 1.0 do not hold the counter, so every view
+of ``amur_rtm`` must be taken again from release 1.1. The views of
+``rtm_lane`` are unchanged.
 
 Outline
 -------
 
 The block is placed in its own orientation (``N``), with the south edge
 toward the PHYs. All coordinates are in um from the block's lower left
-corner.
+corner. Release 1.1 keeps these figures, so their source is release 1.0's
+run.
 
 .. list-table::
    :header-rows: 1
@@ -71,11 +127,11 @@ within stretches of the die's width (AHB-Lite inputs 0.30 to 0.47, core
 clocks and reset 0.47 to 0.53, AHB-Lite outputs 0.53 to 0.62, test 0.62 to
 0.72, set in ``flow/amur_rtm/pins.tcl``), and can move within them when the
 layout is rebuilt. The positions below are pin centres in the layout of
-5b86659. Every pin lies inside the outline. A south pin is 0.096 um long and
-runs from the die's edge (y = 0) to y = 0.096, and a north pin is 0.084 um
-long and runs from y = 133.836 to the edge. The final DEF and the abstract
-written from the same database give these shapes, and the abstract's
-obstructions start at y = 0.
+5b86659, which release 1.1 keeps. Every pin lies inside the outline. A south
+pin is 0.096 um long and runs from the die's edge (y = 0) to y = 0.096, and a
+north pin is 0.084 um long and runs from y = 133.836 to the edge. The final
+DEF and the abstract written from the same database give these shapes, and
+the abstract's obstructions start at y = 0.
 
 South edge, one group per lane:
 
@@ -205,28 +261,28 @@ the block, so the chip can route over it on those two layers alone.
      - 0
    * - M2
      - signals, rails
-     - 53,324
+     - 55,150
    * - M3
      - signals
-     - 74,855
+     - 76,844
    * - M4
      - signals, clocks, SRAM pins
-     - 92,917
+     - 98,026
    * - M5
      - signals, clocks, every block and partition signal pin, straps
-     - 47,684
+     - 49,356
    * - M6
      - signals, clocks, straps, partition supply pins
-     - 82,142
+     - 84,707
    * - M7
      - top's signals and clocks, supply straps and pins
-     - 21,135
+     - 21,968
    * - M8, M9
      - none
      - 0
 
-Wire lengths are from the top's sign-off report in ``runs/hold_closure.rst``
-(5b86659).
+Wire lengths are from the top's sign-off report in
+``runs/eco_release_1_1.rst`` (54527e3).
 
 Keep-outs
 ---------
@@ -290,8 +346,8 @@ clock switch and, in each partition, the receive clock through the lane
 switch. A switch hands over from one source to the other, so both sources of
 every switch must run while the rate changes. Each switch completes within
 16 ns (8 cycles of the slower clock), and the slowest took 11.9 ns in the
-netlist simulation in ``runs/hold_closure.rst`` (5b86659). The transmit PHY
-takes its word clock from the same PLL outputs, and no clock is forwarded.
+netlist simulation in ``runs/eco_release_1_1.rst`` (54527e3). The transmit
+PHY takes its word clock from the same PLL outputs, and no clock is forwarded.
 In ``shift`` every functional clock must be held low, and ``scan_clk``
 reaches every register through the switches' test bypass.
 
@@ -306,7 +362,7 @@ and wires are derated by 5% early and late.
 
 Core clock insertion, over the top's registers, the SRAMs and every
 partition's registers (``func64``, flat clock insertion in
-``runs/hold_closure.rst``, 5b86659):
+``runs/eco_release_1_1.rst``, 54527e3):
 
 .. list-table::
    :header-rows: 1
@@ -315,10 +371,10 @@ partition's registers (``func64``, flat clock insertion in
      - SS (ps)
      - FF (ps)
    * - ``clk_core_a`` port to the switch output
-     - 127.1
+     - 127.2
      - 65.1
    * - switch output to the earliest sink (a register of partition 5)
-     - 356.1
+     - 356.2
      - 184.6
    * - switch output to the latest sink (an SRAM clock pin at SS, a
        register of partition 0 at FF)
@@ -329,8 +385,8 @@ partition's registers (``func64``, flat clock insertion in
      - 36.2
    * - ``clk_core_a`` port to the mean arrival at the top's registers, the
        reference of the port budgets
-     - 468.4 (``func32``: 466.9)
-     - 245.4 (``func32``: 244.5)
+     - 468.8 (``func32``: 467.3)
+     - 245.6 (``func32``: 244.7)
 
 Each lane clock runs 132.1 to 132.6 ps (67.4 to 67.6 ps at FF) from its port
 to the lane switch output, and 149.1 to 153.4 ps (76.3 to 82.0 ps) further to
@@ -347,7 +403,7 @@ Every budget below is the share of the period that lies outside the block.
 It counts from the mean clock arrival at the top's own registers, or from
 the clock at the port where the clock reaches no register of the top.
 Minimum delays are 0 everywhere. Slack was read from the top's sign-off
-timing in ``runs/hold_closure.rst`` (5b86659), at 64 GT/s with the setup
+timing in ``runs/eco_release_1_1.rst`` (54527e3), at 64 GT/s with the setup
 slack at 32 GT/s beside it.
 
 .. list-table::
@@ -370,44 +426,48 @@ slack at 32 GT/s beside it.
    * - ``txK_valid``, ``txK_data``
      - 45% output
      - the core clock at the top's registers
-     - +163.0
-     - +683.0
-     - +158.0
-     - +68.4
+     - +163.2
+     - +683.2
+     - +157.7
+     - +68.8
    * - AHB-Lite inputs and ``hresetn``
      - 55% input
      - ``hclk`` at the bus registers
-     - +547.1
-     - +547.1
-     - +29.5
-     - +10.4
+     - +231.3
+     - +231.3
+     - +35.0
+     - +13.8
    * - AHB-Lite outputs
      - 55% output
      - ``hclk`` at the bus registers
-     - +495.8
-     - +495.8
-     - +319.6
-     - +152.4
+     - +489.9
+     - +489.9
+     - +324.0
+     - +154.0
+
+The worst AHB-Lite input path runs from ``haddr[4]`` through the read
+multiplexer of the new register to ``u_regs.hrdata[28]``. Release 1.0 kept
++547.1 ps of setup on these inputs.
 
 Sign-off times the top with the partitions as timing views. Flat timing of
-both levels together gives +17.5 ps of setup (the syndrome loop, at SS) and
-+4.9 ps of hold (at FF) at worst in ``func64`` and ``func32``, the same paths
+both levels together gives +16.2 ps of setup (the syndrome loop, at SS) and
++3.6 ps of hold (at FF) at worst in ``func64`` and ``func32``, the same paths
 and figures as the top's sign-off. In ``shift`` every hold path holds, with
-+19.9 ps at SS and +4.9 ps at FF at worst (``runs/hold_closure.rst``,
-5b86659). The synchronizers between the bus and core trees take no hold
++17.3 ps at SS and +3.6 ps at FF at worst (``runs/eco_release_1_1.rst``,
+54527e3). The synchronizers between the bus and core trees take no hold
 check in ``shift`` (:doc:`constraints`, Exceptions).
 
 Transmit
 ~~~~~~~~
 
 The transmit budget counts from the mean arrival of the core clock at the
-top's registers, 468.4 ps after the edge at ``clk_core_a`` at SS and
-245.4 ps at FF. The transmit PHY must capture on a clock from the same PLL
+top's registers, 468.8 ps after the edge at ``clk_core_a`` at SS and
+245.6 ps at FF. The transmit PHY must capture on a clock from the same PLL
 output that arrives with that delay and tracks it across corners. The worst
 transmit path at 64 GT/s (``u_lane3/tx_data[30]`` to ``tx3_data[30]``) keeps
-+163.0 ps of setup at SS, so a PHY clock that arrives earlier than the
++163.2 ps of setup at SS, so a PHY clock that arrives earlier than the
 reference loses that margin first, and one that arrives later eats into the
-hold margin of +68.4 ps at FF.
+hold margin of +68.8 ps at FF.
 
 Receive
 ~~~~~~~
@@ -549,22 +609,32 @@ inverted.
    * - 4K + 3
      - 969
      - yes
-   * - 32, 33, 34, 35
-     - 742, 744, 742, 744
-     - no
-   * - 36, 37, 38
-     - 743 each
+   * - 32, 33
+     - 765, 759
      - yes
-   * - 39
-     - 744
+   * - 34, 35
+     - 746, 744
      - no
+   * - 36
+     - 747
+     - yes
+   * - 37, 38
+     - 750, 770
+     - no
+   * - 39
+     - 765
+     - yes
 
 The lengths come from the scan reports of the layout in
-``runs/hold_closure.rst`` (5b86659, ``build/flow/*/reports/scan_chains.rpt``),
-and all 40 chains shifted in the netlist simulation of that run.
+``runs/eco_release_1_1.rst`` (54527e3,
+``build/flow/rtm_lane/reports/scan_chains.rpt`` and
+``build/flow/amur_rtm/eco/reports/scan_chains.rpt``), and all 40 chains
+shifted in the netlist simulation of that run. The ECO's 101 registers made
+the top's chains longer than release 1.0's (742 to 744 flops), and changed
+which of them invert.
 ``runs/scan_simulation.rst`` gives 967, 969, 967, 969 for the partition from
 an earlier placed netlist. A load takes 969 shift cycles, 9.69 us at
-100 MHz. The chains hold 36,929 flops. The clock switches' own flops and the
+100 MHz. The chains hold 37,030 flops. The clock switches' own flops and the
 reset synchronizers stay out of them, 12 flops in each partition and 12 at
 the top.
 
@@ -583,8 +653,8 @@ the top.
      - 100 MHz, the only clock in shift.
    * - ``scan_in``, ``scan_out``
      - 40% of the scan clock's period outside, each way. Hold slack in
-       shift is +34.0 ps at SS and +9.1 ps at FF on the inputs, and
-       +129.2 ps and +56.4 ps on the outputs. Setup slack exceeds 5 ns.
+       shift is +32.2 ps at SS and +9.0 ps at FF on the inputs, and
+       +138.4 ps and +59.9 ps on the outputs. Setup slack exceeds 5 ns.
 
 Two timing exceptions inside the block concern scan alone
 (:doc:`constraints`, Exceptions). In ``func64`` and ``func32`` the scan
@@ -627,13 +697,15 @@ times at each rate.
    * - port to port at minimum fill
      - 28.52 to 33.85 ns over 300 flits
      - 56.10 to 66.34 ns over 300 flits
-     - ``minfill`` logs of the sign-off bench (64 GT/s) and of
-       ``make latency-sim`` (both rates) in ``runs/hold_closure.rst``
-       (5b86659)
+     - ``minfill`` log of the sign-off bench in ``runs/eco_release_1_1.rst``
+       (54527e3, 64 GT/s), and of ``make latency-sim`` in
+       ``runs/hold_closure.rst`` (5b86659, both rates)
    * - ``port_to_port_min_fill_latency_cycles``, in core cycles of the rate
      - 19
      - 19
-     - ``runs/hold_closure.rst`` (5b86659)
+     - sign-off in ``runs/eco_release_1_1.rst`` (54527e3, 64 GT/s), and
+       ``make latency-sim`` in ``runs/hold_closure.rst`` (5b86659, both
+       rates)
    * - the top's own span in every hard case, in core cycles (limit 8)
      - 6
      - 6
@@ -643,7 +715,7 @@ Power and IR drop
 -----------------
 
 Power was measured at TT on the bench's ``workload64`` run (``func64``,
-2,801.6 ns, 347.8 nJ). The top's sign-off counts every partition at the
+2,846.6 ns, 353.4 nJ). The top's sign-off counts every partition at the
 7.235 mW of the partition's own sign-off run (``rx64``), so the partitions
 stand in the total as 8 x 7.235 mW. The report's total is the block's, and
 its macro figure of 102.1 mW holds the eight partitions as well as the SRAMs.
@@ -673,8 +745,8 @@ of the view's figure.
      - 124.1, estimate
      - 95.9, estimate
 
-All figures are from the sign-off reports in ``runs/hold_closure.rst``
-(5b86659).
+All figures are from the sign-off reports in ``runs/eco_release_1_1.rst``
+(54527e3). The ECO changed none of them at the precision shown.
 
 Static IR drop is shared out between the levels, since their drops add.
 
@@ -698,12 +770,13 @@ Static IR drop is shared out between the levels, since their drops add.
      - 0.97%
      - 0.94%
 
-The drops are from the sign-off reports in ``runs/hold_closure.rst``
-(5b86659). The top's worst ``VDD`` node is at ``u_ram4``. Both levels were
-measured at the SRAM view's power, not at 2 mW per SRAM, and are estimates.
-In a static analysis the drop at every node grows with each current drawn,
-so the drop at 2 mW per SRAM lies below them, but it was not run. The chip
-grid's own drop up to the M7 pins is not included.
+The drops are from the sign-off reports in ``runs/eco_release_1_1.rst``
+(54527e3), and equal release 1.0's at the precision shown. The top's worst
+``VDD`` node is at ``u_ram4``. Both levels were measured at the SRAM view's
+power, not at 2 mW per SRAM, and are estimates. In a static analysis the drop
+at every node grows with each current drawn, so the drop at 2 mW per SRAM
+lies below them, but it was not run. The chip grid's own drop up to the M7
+pins is not included.
 
 Hand-off views
 --------------
@@ -714,7 +787,9 @@ databases into ``build/handoff/amur_rtm/`` and ``build/handoff/rtm_lane/``.
 ``build/handoff/manifest.txt``, which holds the commit, the read-back's
 verdict with each failure, the conditions of each corner and a SHA-256 of
 every file. The manifest is written when the read-back fails too, so a copy
-of the views always carries its verdict.
+of the views always carries its verdict. The top's views of release 1.1 are
+those written from the ECO's routed database (``build/flow/amur_rtm/eco``),
+with a manifest that names commit 54527e3.
 
 .. list-table::
    :header-rows: 1
@@ -809,10 +884,10 @@ Not checked
      - The probe runs on the RTL only. The routed netlists rest on their
        equivalence with it, which at the top is not a full proof (below).
    * - equivalence of the top with its RTL
-     - 464 of 20,787 compare points (parts of the CRC state among them)
+     - 460 of 21,090 compare points (parts of the CRC state among them)
        rest on 64 random runs of 20,000 cycles, not on proof. Scan is held
-       off and ``scan_out`` is not compared (``runs/hold_closure.rst``,
-       5b86659).
+       off and ``scan_out`` is not compared (``runs/eco_release_1_1.rst``,
+       54527e3).
    * - mutants
      - The top's benches catch 28 of 30 mutants (18 of 20 in control
        logic), and four survivors cannot be seen at the ports
@@ -825,8 +900,10 @@ Not checked
      - ``hresetn`` returns every switch to 64 GT/s at once, without the
        rate change's intervals. The bench applies it at 64 GT/s only.
    * - dropped flits
-     - A flit dropped whole at a full FIFO has no counter of its own. It is
-       counted only in ``CNT_FLITS``.
+     - No traffic at the ports fills the elastic FIFO, so the top's bench
+       sees no drop. ``CNT_FLITS_DROPPED`` is checked by the forced drop runs
+       (``make drop-sim``) on the RTL only, with nets of the framer and the
+       FIFO control forced (:doc:`verification`).
    * - SRAM
      - The view is typical only, derated by 10% at every corner. SRAM path
        timing, power and IR drop are estimates.
@@ -836,7 +913,7 @@ Not checked
        pins only and took the SRAMs as their LEF pins.
    * - DRC
      - The deck ran on 112 of the top's 560 windows and 36 of the
-       partition's 45. At the top 76,304 markers lie in 14 rules that stock
+       partition's 45. At the top 77,319 markers lie in 14 rules that stock
        blocks break too, and in the partition 20,565 lie in 10 such rules.
        They were not judged.
    * - antennas
@@ -864,11 +941,13 @@ Not checked
        simulation shows that their registers take the scan input there, not
        that their data inputs changed during it.
    * - hand-off views
-     - ``make handoff`` is not part of ``make signoff``. It was run on the
+     - ``make handoff`` is not part of ``make signoff``. It is run on the
        closing run's build folder after the sign-off, and the manifest of
        each build of the views gives its own read-back verdict.
    * - hold padding
-     - Hold repair placed 2,463 cells at the top and 340 in each partition.
-       Of the top's, 1,565 (about three on every receive pin) meet the
-       partitions' hold on the receive pins, and 36 could still go in every
-       mode and corner (``runs/hold_closure.rst``, 5b86659).
+     - The top holds 2,471 hold cells, two of them the ECO's delay cells,
+       and each partition 340. Of the top's, 1,565 (about three on every
+       receive pin) meet the partitions' hold on the receive pins, and 37
+       could still go in every mode and corner (``make hold-classes`` in
+       ``runs/eco_release_1_1.rst``, 54527e3, and for the partition
+       ``runs/hold_closure.rst``, 5b86659).

@@ -154,7 +154,8 @@ Top
 .. figure:: amur_rtm.png
    :width: 600
 
-   The routed top, drawn by ``make top-final`` (``scripts/layout_picture.py``).
+   The routed top of release 1.1, after the ECO, drawn by ``make top-eco``
+   (``scripts/layout_picture.py``) in the run of ``runs/eco_release_1_1.rst``.
 
 Partitions and channels
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -348,6 +349,29 @@ parity and ``scan_order.tsv`` the order.
      - ``scan_in[39:32]``, ``scan_out[39:32]``
      - 742 to 744
 
+Release 1.1 ECO
+~~~~~~~~~~~~~~~
+
+Release 1.1 adds ``CNT_FLITS_DROPPED`` to the routed top of release 1.0
+without a new implementation. The top's own stages still build release 1.0,
+from ``releases/1.0`` and the unchanged RTL, and the ECO stage
+(``flow/amur_rtm/eco.tcl``) changes that routed and filled database. The new
+logic is a module of its own (``flow/amur_rtm/eco/dropped_counter.sv``),
+synthesized alone, and ``scripts/eco_edits.py`` turns it into an edit list
+whose ports land on anchor pins of release 1.0 (``anchors.txt``) and whose
+registers carry the names that synthesis of the 1.1 RTL gives them
+(``registers.txt``).
+
+The stage locks every cell of release 1.0 while it legalizes the new ones, so
+none moves. A new register takes the clock leaf and scan enable of a nearby
+register of its tree, at most four on a leaf, and enters the scan chain right
+ahead of it, so a lockup latch still stands at each change of tree. The
+constraints are read after the edit, so that their patterns name the new
+registers. Hold is padded on the first new pin of a short path, and no end of
+release 1.0 gets a delay cell. Nets whose pins changed are routed again, and
+the fill cells clear of the new cells are put back under their own names. The
+figures are in ``runs/eco_release_1_1.rst``.
+
 Flow
 ----
 
@@ -375,5 +399,12 @@ programs behind each step are listed in ``tools/README.rst``.
      - ``final.odb``, ``final.def``, ``final.v``, ``final.spef``, ``final.gds`` and the picture in ``doc/``
    * - ``lane-abstract``
      - the routed partition's LEF and its Liberty view at SS, TT and FF, one corner a session, from the views constraints
+   * - ``top-eco``
+     - ``eco/final.odb``, ``.def``, ``.v``, ``.spef``, ``.gds``: release 1.0's routed top with the ECO of release 1.1,
+       its timing by mode, the traced chain report and the synthesis-level ECO netlist ``eco/patched/netlist.v``
+   * - ``eco-edits``, ``eco-edits-check``
+     - the ECO's edit list written, or compared with the committed one
+   * - ``eco-equiv``
+     - the ECO's netlist against the resynthesized 1.1 RTL
    * - ``lane-check``, ``top-check``
      - fails on a constraint that matches nothing, an open endpoint, an illegal cell or a cut supply

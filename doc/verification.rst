@@ -247,6 +247,10 @@ pass on every one of these faults. The self-test takes about 18 s.
      - ``CNT_FLITS_DROPPED in the first transfer after a core reset is 9``
        (281 in ``full``)
 
+The sign-off command's faults check plants ``drop_not_counted.patch`` and
+``drop_snapshot_kept.patch`` as well. Sign-off's mutant draw has no mutant in
+the new counter, so these planted faults stand for mutants of its logic.
+
 ``CNT_SKP_ADDED`` and ``CNT_SKP_DROPPED`` are not compared with an expected
 count in the cycles in which a SKP word meets a drop. Only the meeting
 itself is required.

@@ -8,7 +8,7 @@ project script passing, as the sign-off section below lists. The figures
 called *before* are those of the top's recorded run at ``ced3822`` (flow of
 ``2623ed5``, ``runs/top_port_band.rst``).
 
-.. image:: ../doc/amur_rtm.png
+.. image:: ../doc/amur_rtm.release_1_0.png
    :width: 600
 
 Hold cells by class

@@ -153,3 +153,25 @@ router's and the sign-off deck's markers that stock blocks do not have.
      - 0
      - 0
      - 5,773 own cells, die 52,762 um2
+   * - :doc:`eco_release_1_1`
+     - ``rtm_lane``
+     - routed, sign-off (release 1.0's, rebuilt)
+     - +127.3
+     - 0
+     - +128.8
+     - 0
+     - +5.2 (FF)
+     - 0
+     - 0
+     - 2,329 (65.3% with taps), die 3,882 um2
+   * - :doc:`eco_release_1_1`
+     - ``amur_rtm``
+     - ECO on release 1.0's routed top, sign-off
+     - +16.2
+     - 0
+     - +196.4
+     - 0
+     - +3.6 (FF)
+     - 53 before its rip-up, then 3 edges over the adjusted capacity with free tracks
+     - 0
+     - 5,842 own cells, die 52,762 um2
