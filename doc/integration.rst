@@ -18,8 +18,8 @@ those of release 1.0. The constraints are those of release 1.0.
 The closing run is one ``make signoff`` from a clean clone at commit 54527e3
 (``runs/eco_release_1_1.rst``). Both levels pass the sign-off command in all
 three modes, and flat timing, clock insertion, floorplan figures, hold
-classes and the netlist simulations of the scan chains, the reset and the
-clock switches pass. Every figure below is from this run, read from the ECO's
+classes, the netlist simulations of the scan chains, the reset and the clock
+switches, and the latency probe pass. Every figure below is from this run, read from the ECO's
 layout (``eco/final.def``), sign-off reports, simulation logs or analysis,
 unless its source names an older run, such as release 1.0's closing run
 (5b86659, ``runs/hold_closure.rst``).
@@ -696,20 +696,17 @@ times at each rate.
      - Source
    * - port to port at minimum fill
      - 28.52 to 33.85 ns over 300 flits
-     - 56.10 to 66.34 ns over 300 flits
-     - ``minfill`` log of the sign-off bench in ``runs/eco_release_1_1.rst``
-       (54527e3, 64 GT/s), and of ``make latency-sim`` in
-       ``runs/hold_closure.rst`` (5b86659, both rates)
+     - 56.62 to 67.27 ns over 300 flits
+     - ``make latency-sim`` in ``runs/eco_release_1_1.rst`` (54527e3)
    * - ``port_to_port_min_fill_latency_cycles``, in core cycles of the rate
      - 19
      - 19
-     - sign-off in ``runs/eco_release_1_1.rst`` (54527e3, 64 GT/s), and
-       ``make latency-sim`` in ``runs/hold_closure.rst`` (5b86659, both
-       rates)
+     - sign-off and ``make latency-sim`` in ``runs/eco_release_1_1.rst``
+       (54527e3)
    * - the top's own span in every hard case, in core cycles (limit 8)
      - 6
      - 6
-     - ``make latency-sim`` in ``runs/hold_closure.rst`` (5b86659)
+     - ``make latency-sim`` in ``runs/eco_release_1_1.rst`` (54527e3)
 
 Power and IR drop
 -----------------
