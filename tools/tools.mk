@@ -28,3 +28,6 @@ PNR_CONSTRAINT_MISMATCH := STA-0363|STA-0366|STA-0473|STA-3294|not found
 
 # equivalence of a layout netlist with the synthesized one
 EQUIV_RUN := python3 tools/equiv.py --threads 4 --wall 1800
+
+# synthesis summary lines: the design's size and whether it met the clock
+SYNTH_SUMMARY := FLOW-04[012]
