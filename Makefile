@@ -94,7 +94,7 @@ $$($(1)_DIR)/synth/netlist.v: $$($(1)_DIR)/synth.stamp scripts/vt_share.py
 	@mkdir -p $$(@D) $$($(1)_DIR)/logs
 	@echo "synthesis: $(1)"
 	@$$($(1)_SYNTH_ENV) $$(call run_synthesis,$$($(1)_DIR)/logs/synth.log)
-	@grep -E "FLOW-04[012]" $$($(1)_DIR)/logs/synth.log || true
+	@grep -E "$(SYNTH_SUMMARY)" $$($(1)_DIR)/logs/synth.log || true
 	$(PYTHON) scripts/vt_share.py $$@ > $$($(1)_DIR)/synth/vt_share.rpt
 	@cat $$($(1)_DIR)/synth/vt_share.rpt
 

@@ -84,13 +84,14 @@ ahead of that register. The constraints are read only after the edit, so
 their patterns take in the new registers. Hold is padded with delay cells on
 the first new pin of a short path, so that release 1.0's ends keep their
 cells. Nets whose pins changed lose their wires and are routed again, and
-fill cells clear of the new cells go back under their own names.
+fill cells clear of the new cells go back under their own names. The
+legalizer moved 62 new cells more than 12 rows from their first places, the
+farthest 10.6 um. The stage's own log:
 
 .. code-block:: text
 
    eco: 214493 fill cells taken out
    eco: 501 cells, 101 registers added
-   [WARNING DPL-9537] On the routed layout 62 cell(s) moved over 12 rows, u_counters.snap_data\[263\]$_SDFFE_PP0P_ by 10.6 um, ...
    eco: new registers on 30 clock leaves, at most 9 on one
    eco: start cells with a changed status 0
    eco: hold round 0, 2 pins to pad
