@@ -103,7 +103,7 @@ script of the run passes. ``signoff run --release`` passes at both levels.
 
 Open, and listed in the README: the router moved 433 nets of release 1.0 that
 the edit did not touch; sign-off's netlist check against the resynthesized
-1.1 RTL leaves 64 registers undecided, which the project's equivalence
+1.1 RTL leaves 48 registers undecided, which the project's equivalence
 checker proves; no traffic at the ports makes the FIFO drop a flit, so the
 counter is checked with forced drops; ``ID`` is unchanged, so software
 cannot tell the releases apart by it.

@@ -289,12 +289,13 @@ Equivalence
   generator): 6 of 6.
 * Against the resynthesized 1.1 RTL (``-D reference=synth/netlist.v``),
   ``equiv`` leaves registers undecided within its effort, so it does not
-  pass. On this run's build it left all 64 bits of ``u_slice2.crc_partial``
-  (``signoff run ... --only equiv``, 659 s); on a development build of the
-  same layout, 48 of them. These points are not proved by sign-off. Release
-  1.0's layout took its CRC cones from release 1.0's synthesis through the
-  repair of its layout, and a new synthesis forms them otherwise: two other
-  seeds left 49 and 50 registers open, and a build for proofs 386.
+  pass. On this run's build it left 48 bits of ``u_slice2.crc_partial``
+  (``signoff run ... --only equiv``, 636 s), and all 64 on a byte-identical
+  build under heavier load. These points are not proved by sign-off.
+  Release 1.0's layout took its CRC cones from release 1.0's synthesis
+  through the repair of its layout, and a new synthesis forms them
+  otherwise: two other seeds left 49 and 50 registers open, and a build for
+  proofs 386.
 * ``make eco-equiv`` proves the same pair, the ECO's netlist against the
   resynthesized 1.1 RTL, with the project's equivalence checker
   (EQUIVALENT, with ``scan_en`` at 0). Against release 1.0's synthesis it
@@ -376,9 +377,9 @@ Not checked, or open
 
 * 433 nets of release 1.0 that the edit did not touch were moved by the
   router.
-* Sign-off's ``equiv`` against the resynthesized 1.1 RTL leaves the 64 bits
-  of ``u_slice2.crc_partial`` undecided; the project's checker proves the
-  pair.
+* Sign-off's ``equiv`` against the resynthesized 1.1 RTL leaves 48 to 64
+  bits of ``u_slice2.crc_partial`` undecided; the project's checker proves
+  the pair.
 * The four mutants that sign-off's port-level bench cannot see still count
   as survivors in its draw (28 of 30, 18 of 20). Three are killed by the
   project's checks and one is proved equivalent (``doc/verification.rst``).
