@@ -1,19 +1,19 @@
 name,figure,value
 amur_rtm,bench_cycles_per_flit,4
 amur_rtm,bench_port_to_port_min_fill_latency_cycles,19
-amur_rtm,cell_area_um2,5772.46
+amur_rtm,cell_area_um2,5841.81
 amur_rtm,core_area_um2,50500.5
 amur_rtm,die_area_um2,52762.3
-amur_rtm,excepted_endpoints,2468
+amur_rtm,excepted_endpoints,2724
 amur_rtm,exceptions,32
-amur_rtm,hold_slack_ns,0.004917
+amur_rtm,hold_slack_ns,0.003617
 amur_rtm,max_delays_ns,1.5
 amur_rtm,period_ns,1
 amur_rtm,power_mw,124.142
-amur_rtm,setup_slack_ns,0.017475
-amur_rtm,synth_cells,27747
-amur_rtm,timed_endpoints,42768
-amur_rtm,wire_length_um,372057
+amur_rtm,setup_slack_ns,0.016207
+amur_rtm,synth_cells,28248
+amur_rtm,timed_endpoints,43365
+amur_rtm,wire_length_um,386050
 rtm_lane,cell_area_um2,2328.81
 rtm_lane,core_area_um2,3602.78
 rtm_lane,die_area_um2,3881.78
