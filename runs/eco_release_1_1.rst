@@ -372,6 +372,11 @@ rates), the ECO's edit list against its generator, ``make eco-equiv`` and
 release 1.0's sources against their commit. ``signoff run
 --release`` passes at both levels on the same layouts.
 
+``make handoff`` from another clean clone, at the last commit of the
+release's documents, rebuilt both levels byte for byte (the same hashes for
+the partition's views and the ECO's DEF and GDS) and read back every view:
+65 of 65 pass, in the views of ``amur_rtm`` taken from the ECO's layout.
+
 Not checked, or open
 --------------------
 
