@@ -263,3 +263,4 @@ include signoff.mk
 include handoff.mk
 include checks.mk
 include eco.mk
+include power.mk
