@@ -84,13 +84,82 @@ HOLD_CLASSES_MODES := $(MODES)
 # corners in the flow's order, so that the same corner's library defines every cell and its arcs
 HOLD_CLASSES_CORNERS := $(LATE_CORNERS)
 HOLD_CLASSES_STAGES := tree=$(amur_rtm_DIR)/3_cts.v route=$(amur_rtm_DIR)/4_route.v
+HOLD_CLASSES_RECEIVE := rx*_data[*] rx*_valid
+HOLD_CLASSES_RECEIVE_MODES := $(CHECK_MODES)
 BUS_CLOCK_ROOT := $(lastword $(amur_rtm_CLOCK_ROOTS))
 
-.PHONY: hold-classes
+.PHONY: hold-classes lane-hold-classes hold-total hold-total-selftest
 hold-classes:
-	@$(amur_rtm_PNR_ENV) $(amur_rtm_LATE_ENV) $(PYTHON) scripts/hold_classes.py --layout "$(PNR_EXE)" \
-	  --odb $(HOLD_CLASSES_ODB) --spef $(HOLD_CLASSES_SPEF) --sdc-pattern $(call sdc,amur_rtm,MODE) \
+	@$(amur_rtm_PNR_ENV) $(amur_rtm_LATE_ENV) $(PYTHON) scripts/hold_classes.py classes --level top \
+	  --layout "$(PNR_EXE)" --odb $(HOLD_CLASSES_ODB) --spef $(HOLD_CLASSES_SPEF) --sdc-pattern $(call sdc,amur_rtm,MODE) \
 	  --modes $(HOLD_CLASSES_MODES) --corners $(HOLD_CLASSES_CORNERS) --class-corner FF \
 	  --margin $(call setting,amur_rtm,HOLD_MARGIN) --partition rtm_lane --bus-root $(BUS_CLOCK_ROOT) \
+	  --receive-ports $(foreach port,$(HOLD_CLASSES_RECEIVE),'$(port)') --receive-modes $(HOLD_CLASSES_RECEIVE_MODES) \
 	  --stage-netlists $(HOLD_CLASSES_STAGES) \
 	  --out $(HOLD_CLASSES_DIR) --jobs $(ANALYSIS_JOBS) --threads $(PNR_THREADS) --timeout $(ANALYSIS_TIMEOUT)
+
+# the routed partition on its own constraints, one instance's worth
+HOLD_CLASSES_LANE_DIR := $(ANALYSIS_DIR)/lane_hold_classes
+HOLD_CLASSES_LANE_ODB := $(rtm_lane_DIR)/final.odb
+HOLD_CLASSES_LANE_SPEF := $(rtm_lane_DIR)/final.spef
+HOLD_CLASSES_LANE_STAGES := tree=$(rtm_lane_DIR)/3_cts.v route=$(rtm_lane_DIR)/4_route.v
+HOLD_CLASSES_LANE_RECEIVE := rx_data[*] rx_valid
+
+lane-hold-classes:
+	@$(rtm_lane_PNR_ENV) $(rtm_lane_LATE_ENV) $(PYTHON) scripts/hold_classes.py classes --level partition \
+	  --layout "$(PNR_EXE)" --odb $(HOLD_CLASSES_LANE_ODB) --spef $(HOLD_CLASSES_LANE_SPEF) \
+	  --sdc-pattern $(call sdc,rtm_lane,MODE) --modes $(HOLD_CLASSES_MODES) --corners $(HOLD_CLASSES_CORNERS) \
+	  --class-corner FF --margin $(call setting,rtm_lane,HOLD_MARGIN) \
+	  --receive-ports $(foreach port,$(HOLD_CLASSES_LANE_RECEIVE),'$(port)') \
+	  --receive-modes $(HOLD_CLASSES_RECEIVE_MODES) --stage-netlists $(HOLD_CLASSES_LANE_STAGES) \
+	  --out $(HOLD_CLASSES_LANE_DIR) --jobs $(ANALYSIS_JOBS) --threads $(PNR_THREADS) --timeout $(ANALYSIS_TIMEOUT)
+
+# hold cells over the hierarchy from the two runs above: the top's own and each partition instance's
+HOLD_TOTAL_MAX := 4150
+HOLD_TOTAL_TOP := $(HOLD_CLASSES_DIR)/hold_cells.json
+HOLD_TOTAL_LANE := $(HOLD_CLASSES_LANE_DIR)/hold_cells.json
+HOLD_TOTAL_OUT := $(ANALYSIS_DIR)/hold_total.txt
+
+hold-total:
+	@$(PYTHON) scripts/hold_classes.py total --top $(HOLD_TOTAL_TOP) --partition $(HOLD_TOTAL_LANE) \
+	  --max-total $(HOLD_TOTAL_MAX) --out $(HOLD_TOTAL_OUT)
+
+# the total must fail on a missing, unreadable or stale result, a result of the wrong level and a count above the bound
+HOLD_TOTAL_SELFTEST := $(ANALYSIS_DIR)/hold_total_selftest
+
+hold-total-selftest:
+	@mkdir -p $(HOLD_TOTAL_SELFTEST)
+	@touch $(HOLD_TOTAL_SELFTEST)/top.odb $(HOLD_TOTAL_SELFTEST)/lane.odb
+	@printf '{"generator": "make hold-total-selftest", "level": "top", "design": "amur_rtm", "database": "%s", ' \
+	  $(abspath $(HOLD_TOTAL_SELFTEST)/top.odb) > $(HOLD_TOTAL_SELFTEST)/top.json
+	@printf '"hold_cells": 2471, "partition": "rtm_lane", "partition_instances": 8}\n' >> $(HOLD_TOTAL_SELFTEST)/top.json
+	@printf '{"generator": "make hold-total-selftest", "level": "partition", "design": "rtm_lane", "database": "%s", ' \
+	  $(abspath $(HOLD_TOTAL_SELFTEST)/lane.odb) > $(HOLD_TOTAL_SELFTEST)/lane.json
+	@printf '"hold_cells": 340, "partition": null, "partition_instances": 0}\n' >> $(HOLD_TOTAL_SELFTEST)/lane.json
+	@head -c 60 $(HOLD_TOTAL_SELFTEST)/lane.json > $(HOLD_TOTAL_SELFTEST)/truncated.json
+	@! $(MAKE) --no-print-directory hold-total HOLD_TOTAL_TOP=$(HOLD_TOTAL_SELFTEST)/top.json \
+	  HOLD_TOTAL_LANE=$(HOLD_TOTAL_SELFTEST)/missing.json HOLD_TOTAL_OUT=$(HOLD_TOTAL_SELFTEST)/total.txt \
+	  > $(HOLD_TOTAL_SELFTEST)/missing.log 2>&1
+	@grep "missing.json does not exist" $(HOLD_TOTAL_SELFTEST)/missing.log
+	@! $(MAKE) --no-print-directory hold-total HOLD_TOTAL_TOP=$(HOLD_TOTAL_SELFTEST)/top.json \
+	  HOLD_TOTAL_LANE=$(HOLD_TOTAL_SELFTEST)/truncated.json HOLD_TOTAL_OUT=$(HOLD_TOTAL_SELFTEST)/total.txt \
+	  > $(HOLD_TOTAL_SELFTEST)/truncated.log 2>&1
+	@grep "cannot read the partition result" $(HOLD_TOTAL_SELFTEST)/truncated.log
+	@! $(MAKE) --no-print-directory hold-total HOLD_TOTAL_TOP=$(HOLD_TOTAL_SELFTEST)/top.json \
+	  HOLD_TOTAL_LANE=$(HOLD_TOTAL_SELFTEST)/top.json HOLD_TOTAL_OUT=$(HOLD_TOTAL_SELFTEST)/total.txt \
+	  > $(HOLD_TOTAL_SELFTEST)/level.log 2>&1
+	@grep "holds the top level" $(HOLD_TOTAL_SELFTEST)/level.log
+	@! $(MAKE) --no-print-directory hold-total HOLD_TOTAL_TOP=$(HOLD_TOTAL_SELFTEST)/top.json \
+	  HOLD_TOTAL_LANE=$(HOLD_TOTAL_SELFTEST)/lane.json HOLD_TOTAL_OUT=$(HOLD_TOTAL_SELFTEST)/total.txt \
+	  HOLD_TOTAL_MAX=5190 > $(HOLD_TOTAL_SELFTEST)/above.log 2>&1
+	@grep "5191 hold cells, 1 above the bound" $(HOLD_TOTAL_SELFTEST)/above.log
+	@$(MAKE) --no-print-directory hold-total HOLD_TOTAL_TOP=$(HOLD_TOTAL_SELFTEST)/top.json \
+	  HOLD_TOTAL_LANE=$(HOLD_TOTAL_SELFTEST)/lane.json HOLD_TOTAL_OUT=$(HOLD_TOTAL_SELFTEST)/total.txt \
+	  HOLD_TOTAL_MAX=5191 > $(HOLD_TOTAL_SELFTEST)/within.log 2>&1
+	@grep "5191 hold cells, 0 within the bound" $(HOLD_TOTAL_SELFTEST)/within.log
+	@touch $(HOLD_TOTAL_SELFTEST)/lane.odb
+	@! $(MAKE) --no-print-directory hold-total HOLD_TOTAL_TOP=$(HOLD_TOTAL_SELFTEST)/top.json \
+	  HOLD_TOTAL_LANE=$(HOLD_TOTAL_SELFTEST)/lane.json HOLD_TOTAL_OUT=$(HOLD_TOTAL_SELFTEST)/total.txt \
+	  HOLD_TOTAL_MAX=5191 > $(HOLD_TOTAL_SELFTEST)/stale.log 2>&1
+	@grep "lane.odb is newer than its count" $(HOLD_TOTAL_SELFTEST)/stale.log
+	@echo "6 passed, 0 failed"

@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
-"""Hold cells of the routed top by class of path, with the hold slack they give and the slack left without them."""
+"""Hold cells of a routed level by class of path, with the hold slack they give and the slack left without them,
+the receive arrivals at the pins that capture the PHY's data, and the hold cells of the whole hierarchy."""
 
 import argparse
 import concurrent.futures
 import csv
+import json
 import os
 import pathlib
 import re
@@ -72,7 +74,7 @@ proc kind_of {pin} {
     return port
   }
   set cell [get_cells $instance]
-  if {[get_property $cell ref_name] eq $::env(PARTITION)} {
+  if {$::env(PARTITION) ne "" && [get_property $cell ref_name] eq $::env(PARTITION)} {
     return partition
   }
   if {[get_property $cell is_memory]} {
@@ -97,8 +99,10 @@ foreach master $::env(DELAY_CELLS) {
   }
 }
 result cells [dict size $masters]
-foreach cell [get_cells -quiet -filter "ref_name == $::env(PARTITION)" *] {
-  result partition [get_full_name $cell]
+if {$::env(PARTITION) ne ""} {
+  foreach cell [get_cells -quiet -filter "ref_name == $::env(PARTITION)" *] {
+    result partition [get_full_name $cell]
+  }
 }
 
 # each cell's place in its chain: the hold cells that it drives, and whether it drives anything else
@@ -351,20 +355,40 @@ foreach corner $::env(HOLD_CORNERS) {
   }
 }
 close $points
+
+# receive paths from the PHY's ports to the first pins that check them, with both clock paths
+if {$::env(RECEIVE_PORTS) ne "" && $mode in $::env(RECEIVE_MODES)} {
+  set receive_ports [get_ports -quiet $::env(RECEIVE_PORTS)]
+  set receive_ends {}
+  if {[llength $receive_ports] > 0} {
+    set receive_ends [get_fanout -from $receive_ports -endpoints_only -flat]
+  }
+  result receive [llength $receive_ports] [llength $receive_ends]
+  if {[llength $receive_ends] > 0} {
+    foreach corner $::env(HOLD_CORNERS) {
+      set scene ${mode}_$corner
+      report_checks -path_delay min -from $receive_ports -to $receive_ends -scenes $scene \
+        -group_path_count [llength $receive_ends] -endpoint_path_count 1 -format json > $out_dir/receive.$scene.json
+    }
+  }
+}
 result done
 close $results
 """
 
 # fields of each record that the session writes
 RECORDS = {"scene": 1, "cells": 1, "partition": 1, "chain": 4, "path": 18, "untimed": 3, "unannotated": 1,
-           "unparsed": 2, "done": 0}
+           "unparsed": 2, "receive": 2, "done": 0}
 PATH_FIELDS = ["scene", "root", "slack", "start", "start_kind", "end", "end_kind", "start_clock", "end_clock",
                "start_tree", "end_tree", "chain_delay", "hold_delay", "hold_count", "without_chain", "without_all",
                "exits", "timed"]
 
-CLASSES = ["receive", "partition to slice", "slice to partition", "transmit", "bus", "scan", "other"]
+CLASSES = {"top": ["receive", "partition to slice", "slice to partition", "transmit", "bus", "scan", "other"],
+           "partition": ["receive", "core input", "scan", "crossing", "other"]}
 
 RECEIVE_PORT = re.compile(r"^rx\d+_(data|valid)\b")
+LANE_RECEIVE_PORT = re.compile(r"^rx_(data|valid)\b")
+LANE_SCAN_PORT = re.compile(r"^scan_(in|out|en)\b")
 RECEIVE_PIN = re.compile(r"/rx_(data|valid)\b")
 TRANSMIT_PORT = re.compile(r"^tx\d+_(data|valid)\b")
 SCAN_PORT = re.compile(r"^scan_(in|out)\b")
@@ -391,6 +415,7 @@ class Scene:
         self.classes = {}
         self.scan_only = set()
         self.points = {}
+        self.receive = []
 
     @property
     def tag(self):
@@ -406,6 +431,8 @@ class Session:
         self.chains = {}
         self.partitions = set()
         self.cells = None
+        self.receive_ports = None
+        self.receive_ends = None
 
 
 def required_inputs(args):
@@ -426,9 +453,10 @@ def run_session(session, args):
     env = dict(os.environ, MODES=session.mode, CORNERS=" ".join(args.corners), HOLD_CORNERS=" ".join(args.corners),
                OUT_DIR=str(session.out_dir), RESULT_DIR=str(session.out_dir), PNR_THREADS=str(args.threads),
                HOLD_ODB=args.odb, HOLD_SPEF=args.spef, SDC_PATTERN=args.sdc_pattern, HOLD_NAMES=args.hold_names,
-               PARTITION=args.partition)
+               PARTITION=args.partition or "", RECEIVE_PORTS=" ".join(args.receive_ports),
+               RECEIVE_MODES=" ".join(args.receive_modes))
     log = session.out_dir / "session.log"
-    for stale in ("results.tsv", "points.tsv"):
+    for stale in ["results.tsv", "points.tsv"] + [f"receive.{scene.tag}.json" for scene in session.scenes.values()]:
         (session.out_dir / stale).unlink(missing_ok=True)
     try:
         with open(log, "w") as handle:
@@ -445,12 +473,13 @@ def run_session(session, args):
     for line in log.read_text(errors="replace").splitlines():
         if re.match(r"^(Error|\[ERROR)", line):
             session.faults.append(line)
-    read_results(session)
+    read_results(session, args)
     read_points(session)
+    read_receive(session, args)
     return session
 
 
-def read_results(session):
+def read_results(session, args):
     results = session.out_dir / "results.tsv"
     if not results.is_file():
         session.faults.append(f"no results from the session, {results} is missing")
@@ -491,6 +520,8 @@ def read_results(session):
                 path = parse_path(values, session)
                 if path is not None:
                     scenes[scene].paths[root] = path
+        elif kind == "receive":
+            session.receive_ports, session.receive_ends = int(values[0]), int(values[1])
         elif kind == "unannotated":
             unannotated.append(values[0])
         elif kind == "unparsed":
@@ -503,8 +534,8 @@ def read_results(session):
     elif sum(chain.cells for chain in session.chains.values()) != session.cells:
         session.faults.append(f"{session.cells} hold cells, but the chains hold "
                               f"{sum(chain.cells for chain in session.chains.values())}")
-    if not session.partitions:
-        session.faults.append("no partition instance in the database")
+    if args.partition and not session.partitions:
+        session.faults.append(f"no instance of the partition {args.partition} in the database")
     for tag, scene in scenes.items():
         if tag not in seen:
             session.faults.append(f"scene {tag} was not timed")
@@ -543,6 +574,57 @@ def read_points(session):
                 return
 
 
+def read_receive(session, args):
+    """Each receive pin's worst hold path in each scene, from the report that the session wrote."""
+    if session.mode not in args.receive_modes or not args.receive_ports:
+        return
+    if session.receive_ends is None:
+        session.faults.append("the session gave no receive record")
+        return
+    if session.receive_ports == 0 or session.receive_ends == 0:
+        session.faults.append(f"{session.receive_ports} ports match {' '.join(args.receive_ports)}, "
+                              f"reaching {session.receive_ends} checked pins")
+        return
+    members = {cell for chain in session.chains.values() for cell in chain.members}
+    for scene in session.scenes.values():
+        report = session.out_dir / f"receive.{scene.tag}.json"
+        try:
+            checks = json.loads(report.read_text())["checks"]
+            scene.receive = [receive_point(check, members) for check in checks]
+        except (OSError, ValueError, KeyError, IndexError, TypeError) as error:
+            session.faults.append(f"cannot read the receive report {report}: {error!r}")
+            continue
+        ends = {point["end"] for point in scene.receive}
+        if len(ends) != session.receive_ends or len(scene.receive) != session.receive_ends:
+            session.faults.append(f"{scene.tag}: {len(scene.receive)} paths to {len(ends)} of "
+                                  f"{session.receive_ends} receive pins")
+
+
+def receive_point(check, members):
+    """Arrivals of one hold check in ps; the report gives seconds."""
+    ps = 1e12
+    source = check["source_path"]
+    capture = check["target_clock_path"][-1]
+    hold_delay = 0.0
+    hold_cells = set()
+    first = last = None
+    for point in source + [{"instance": "", "arrival": None}]:
+        if point["instance"] in members:
+            hold_cells.add(point["instance"])
+            first = point["arrival"] if first is None else first
+            last = point["arrival"]
+        elif first is not None:
+            hold_delay += (last - first) * ps
+            first = None
+    data = float(check["data_arrival_time"]) * ps
+    slack = float(check["slack"]) * ps
+    return {"end": check["endpoint"], "start": check["startpoint"], "capture": capture["pin"],
+            "port": float(source[0]["arrival"]) * ps, "clock": float(capture["arrival"]) * ps, "data": data,
+            "data_without": data - hold_delay, "hold_time": -float(check["margin"]) * ps,
+            "required": float(check["required_time"]) * ps, "slack": slack, "slack_without": slack - hold_delay,
+            "hold_cells": len(hold_cells)}
+
+
 def read_stages(stage_netlists):
     """The first stage whose netlist holds an instance, by instance name."""
     first = {}
@@ -576,9 +658,22 @@ def classify(path, bus_root):
     return "other"
 
 
-def classify_scene(scene, bus_root):
+def classify_partition(path):
+    start, end = path["start"], path["end"]
+    if end.endswith("/SI") or LANE_SCAN_PORT.match(start) or LANE_SCAN_PORT.match(end):
+        return "scan"
+    if LANE_RECEIVE_PORT.match(start):
+        return "receive"
+    if path["start_kind"] == "port":
+        return "core input"
+    if "none" not in (path["start_clock"], path["end_clock"]) and path["start_clock"] != path["end_clock"]:
+        return "crossing"
+    return "other"
+
+
+def classify_scene(scene, level, bus_root):
     for root, path in scene.paths.items():
-        scene.classes[root] = classify(path, bus_root)
+        scene.classes[root] = classify(path, bus_root) if level == "top" else classify_partition(path)
 
         # a scan input fed across from another tree, which only the shift needs
         if (scene.classes[root] == "scan" and path["end"].endswith("/SI")
@@ -592,9 +687,9 @@ def median(values):
     return statistics.median(values) if values else None
 
 
-def summary_rows(session, scene, margin, stages):
+def summary_rows(session, scene, classes, margin, stages):
     rows = []
-    for name in CLASSES + ["untimed"]:
+    for name in classes + ["untimed"]:
         chains = [session.chains[root] for root, found in scene.classes.items() if found == name]
         paths = [scene.paths[chain.root] for chain in chains if chain.root in scene.paths]
         row = {"mode": scene.mode, "corner": scene.corner, "class": name, "chains": len(chains),
@@ -657,9 +752,9 @@ def write_units(handle, session, scene, margin):
         handle.write(f"  {name:<20} {start:>16} -> {end:<16} {cells:6d} ({removable})\n")
 
 
-def write_samples(handle, session, scene):
+def write_samples(handle, session, scene, classes):
     """The median chain of each class, with its worst path point by point."""
-    for name in CLASSES:
+    for name in classes:
         roots = sorted((root for root, found in scene.classes.items() if found == name),
                        key=lambda root: scene.paths[root]["slack"])
         if not roots:
@@ -680,7 +775,7 @@ def write_samples(handle, session, scene):
         handle.write("\n")
 
 
-def all_scene_rows(sessions, corner, margin, stages):
+def all_scene_rows(sessions, corner, classes, margin, stages):
     """Each chain under its class in the first mode at the given corner, with its least bypassed slack over all."""
     first = sessions[0].scenes[corner]
     least = {}
@@ -692,7 +787,7 @@ def all_scene_rows(sessions, corner, margin, stages):
                     least[root] = min(least.get(root, value), value)
     chains = sessions[0].chains
     rows = []
-    for name in CLASSES + ["untimed"]:
+    for name in classes + ["untimed"]:
         roots = [root for root, found in first.classes.items() if found == name]
         values = [least[root] for root in roots if root in least]
         row = {"mode": "all", "corner": "all", "class": name, "chains": len(roots),
@@ -708,43 +803,132 @@ def all_scene_rows(sessions, corner, margin, stages):
     return rows
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--layout", required=True, help="the layout tool's command")
-    parser.add_argument("--odb", required=True, help="the routed top's database")
-    parser.add_argument("--spef", required=True, help="the routed top's extracted parasitics")
-    parser.add_argument("--sdc-pattern", required=True, help="MODE stands for the mode")
-    parser.add_argument("--modes", nargs="+", required=True)
-    parser.add_argument("--corners", nargs="+", required=True, help="timed together in each mode's session")
-    parser.add_argument("--class-corner", required=True, help="the corner whose paths class every chain in the summary")
-    parser.add_argument("--margin", type=float, required=True, help="hold margin of the repair, ps")
-    parser.add_argument("--partition", required=True, help="the partitions' master")
-    parser.add_argument("--bus-root", required=True, help="the pin that the bus clock tree hangs from")
-    parser.add_argument("--hold-names", default=r"^hold[0-9]+$", help="instance names that hold repair gives")
-    parser.add_argument("--stage-netlists", nargs="*", default=[], help="STAGE=NETLIST, earliest first")
-    parser.add_argument("--out", required=True)
-    parser.add_argument("--jobs", type=int, default=4)
-    parser.add_argument("--threads", type=int, default=4, help="threads in all, shared by the sessions")
-    parser.add_argument("--timeout", type=int, default=3600)
-    args = parser.parse_args()
+RECEIVE_ROWS = [("data at the port", "port"), ("capture clock", "clock"), ("data with hold cells", "data"),
+                ("data without hold cells", "data_without"), ("hold time of the check", "hold_time"),
+                ("required", "required"), ("slack with hold cells", "slack"),
+                ("slack without hold cells", "slack_without"), ("hold cells on the path", "hold_cells")]
 
+
+def write_receive(handle, scene):
+    """Arrivals at the receive pins, as the worst hold path of each gives them."""
+    points = scene.receive
+    groups = {}
+    for point in points:
+        group = re.sub(r"\d+", "N", re.sub(r"\$\w+", "", point["end"]))
+        groups[group] = groups.get(group, 0) + 1
+    captures = ", ".join(f"{count} {group}" for group, count in sorted(groups.items()))
+    handle.write(f"{scene.tag}: receive hold checks at {len(points)} pins ({captures}), "
+                 f"capture clock at {len({point['capture'] for point in points})} clock pins, ps\n")
+    handle.write(f"{'':<26}{'min':>9}{'median':>9}{'max':>9}\n")
+    for label, key in RECEIVE_ROWS:
+        values = [point[key] for point in points]
+        handle.write(f"  {label:<24}{min(values):9.1f}{median(values):9.1f}{max(values):9.1f}\n")
+
+
+def write_summary(out, args, sessions):
+    """The hold cells that the total adds up, written only once every session has passed."""
+    counts = {session.cells for session in sessions}
+    instances = {len(session.partitions) for session in sessions}
+    if len(counts) != 1 or len(instances) != 1:
+        sys.exit(f"hold_classes: the sessions disagree: hold cells {sorted(counts)}, partitions {sorted(instances)}")
+    summary = {"generator": "scripts/hold_classes.py", "level": args.level, "design": os.environ["DESIGN"],
+               "database": str(pathlib.Path(args.odb).resolve()), "hold_cells": counts.pop(),
+               "chains": len(sessions[0].chains), "partition": args.partition, "partition_instances": instances.pop()}
+    (out / "hold_cells.json").write_text(json.dumps(summary, indent=2) + "\n")
+
+
+def read_count(path, level, faults):
+    """One level's hold cells as its classes run recorded them, or None with the reason in faults."""
+    path = pathlib.Path(path)
+    if not path.is_file():
+        faults.append(f"the {level} result {path} does not exist")
+        return None
+    try:
+        summary = json.loads(path.read_text())
+        count = summary["hold_cells"]
+        database = pathlib.Path(summary["database"])
+        if summary["level"] != level:
+            faults.append(f"{path} holds the {summary['level']} level, not the {level}")
+            return None
+        if isinstance(count, bool) or not isinstance(count, int) or count < 0:
+            raise ValueError(f"hold_cells is {count!r}")
+        if level == "top" and (not summary["partition"] or not isinstance(summary["partition_instances"], int)
+                               or summary["partition_instances"] < 1):
+            raise ValueError("no partition instances recorded")
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        faults.append(f"cannot read the {level} result {path}: {error}")
+        return None
+
+    # a count older than its database is stale
+    if not database.is_file():
+        faults.append(f"the {level} database {database} that {path} counted does not exist")
+        return None
+    if database.stat().st_mtime > path.stat().st_mtime:
+        faults.append(f"the {level} database {database} is newer than its count {path}")
+        return None
+    return summary
+
+
+def total(args):
+    out = pathlib.Path(args.out)
+    out.unlink(missing_ok=True)
+    faults = []
+    top = read_count(args.top, "top", faults)
+    partition = read_count(args.partition, "partition", faults)
+    if top and partition and partition["design"] != top["partition"]:
+        faults.append(f"the partition result counts {partition['design']}, but the top's partitions are "
+                      f"{top['partition']}")
+    if faults:
+        for fault in faults:
+            print(f"FAIL hold total: {fault}")
+        sys.exit(1)
+
+    instances = top["partition_instances"]
+    count = top["hold_cells"] + instances * partition["hold_cells"]
+    lines = ["generated by scripts/hold_classes.py total",
+             f"{'level':<11}{'design':<11}{'hold cells':>11}{'instances':>11}{'counted':>9}  database"]
+    for name, summary, number in (("top", top, 1), ("partition", partition, instances)):
+        lines.append(f"{name:<11}{summary['design']:<11}{summary['hold_cells']:>11}{number:>11}"
+                     f"{number * summary['hold_cells']:>9}  {summary['database']}")
+    lines.append(f"{'total':<11}{'':<11}{'':>11}{'':>11}{count:>9}")
+    if count > args.max_total:
+        lines.append(f"FAIL hold total: {count} hold cells, {count - args.max_total} above the bound of "
+                     f"{args.max_total}")
+    else:
+        lines.append(f"hold total: {count} hold cells, {args.max_total - count} within the bound of {args.max_total}")
+    out.parent.mkdir(parents=True, exist_ok=True)
+    out.write_text("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    if count > args.max_total:
+        sys.exit(1)
+
+
+def classes(args):
     # inputs first, so that a missing file fails before any session starts
     missing = [name for name in ("FLOW_DIR", "DESIGN", "MACRO_LEFS", "MACRO_LIBS", "PNR_DONT_USE", "DELAY_CELLS")
                if name not in os.environ]
     if missing:
-        sys.exit(f"hold_classes: the layout settings {' '.join(missing)} are not set; run it through make hold-classes")
+        sys.exit(f"hold_classes: the layout settings {' '.join(missing)} are not set; "
+                 f"run it through make hold-classes or lane-hold-classes")
     faults = [f"{kind} {path} does not exist" for kind, paths in required_inputs(args).items()
               for path in paths if not pathlib.Path(path).is_file()]
-    if not os.environ["DELAY_CELLS"].split():
-        faults.append("no delay cells are named for the top")
+    if args.level == "top":
+        if not os.environ["DELAY_CELLS"].split():
+            faults.append("no delay cells are named for the top")
+        if not args.partition or not args.bus_root:
+            faults.append("the top needs --partition and --bus-root")
     if args.class_corner not in args.corners:
         faults.append(f"the class corner {args.class_corner} is not among the corners timed")
+    if args.receive_ports and not set(args.receive_modes) & set(args.modes):
+        faults.append(f"no receive mode ({' '.join(args.receive_modes)}) is among the modes timed")
     if faults:
         for fault in faults:
             print(f"FAIL hold classes: {fault}")
         sys.exit(1)
 
     out = pathlib.Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+    (out / "hold_cells.json").unlink(missing_ok=True)
     jobs = max(1, min(args.jobs, len(args.modes), args.threads))
     args.threads = max(1, args.threads // jobs)
     sessions = [Session(mode, args.corners, out / mode) for mode in args.modes]
@@ -772,14 +956,15 @@ def main():
                     stage = first_stage.get(cell, "later")
                     chain.stages[stage] = chain.stages.get(stage, 0) + 1
 
+    level_classes = CLASSES[args.level]
     corners = [args.class_corner] + [corner for corner in args.corners if corner != args.class_corner]
     table_rows = []
     with open(out / "hold_classes.txt", "w") as table, open(out / "samples.txt", "w") as samples:
         for session in sessions:
             for corner in corners:
                 scene = session.scenes[corner]
-                classify_scene(scene, args.bus_root)
-                rows = summary_rows(session, scene, args.margin, stages)
+                classify_scene(scene, args.level, args.bus_root)
+                rows = summary_rows(session, scene, level_classes, args.margin, stages)
                 table_rows.extend(rows)
                 write_table(table, f"{scene.tag}: {session.cells} hold cells in {len(session.chains)} chains, "
                             f"hold slack in ps with the cells and with the hold cells of each chain's path bypassed",
@@ -788,9 +973,11 @@ def main():
                 table.write(f"scan-only: {sum(chain.cells for chain in scan_only)} cells in {len(scan_only)} chains "
                             f"end on a scan input fed from another clock tree\n")
                 write_units(table, session, scene, args.margin)
+                if scene.receive:
+                    write_receive(table, scene)
                 table.write("\n")
-                write_samples(samples, session, scene)
-        rows = all_scene_rows(sessions, args.class_corner, args.margin, stages)
+                write_samples(samples, session, scene, level_classes)
+        rows = all_scene_rows(sessions, args.class_corner, level_classes, args.margin, stages)
         table_rows.extend(rows)
         first = sessions[0].scenes[args.class_corner].tag
         write_table(table, f"every mode and corner: class as in {first}, least slack over all with the path's hold "
@@ -819,9 +1006,57 @@ def main():
                                                                    "without_chain", "without_all", "start", "end",
                                                                    "start_clock", "end_clock", "start_tree",
                                                                    "end_tree")])
+    with open(out / "receive.csv", "w", newline="") as handle:
+        keys = ["end", "start", "capture"] + [key for _, key in RECEIVE_ROWS]
+        writer = csv.writer(handle)
+        writer.writerow(["mode", "corner"] + keys)
+        for session in sessions:
+            for scene in (session.scenes[corner] for corner in corners):
+                for point in scene.receive:
+                    writer.writerow([scene.mode, scene.corner] +
+                                    [f"{point[key]:.2f}" if isinstance(point[key], float) else point[key]
+                                     for key in keys])
+    write_summary(out, args, sessions)
 
     print((out / "hold_classes.txt").read_text(), end="")
-    print(f"hold_classes: {len(sessions)} sessions, tables in {out}")
+    print(f"hold_classes: {len(sessions)} sessions, {sessions[0].cells} hold cells, tables in {out}")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    commands = parser.add_subparsers(dest="command", required=True)
+
+    level = commands.add_parser("classes", help="hold cells of one routed level by class of path")
+    level.add_argument("--level", choices=sorted(CLASSES), required=True)
+    level.add_argument("--layout", required=True, help="the layout tool's command")
+    level.add_argument("--odb", required=True, help="the routed level's database")
+    level.add_argument("--spef", required=True, help="the routed level's extracted parasitics")
+    level.add_argument("--sdc-pattern", required=True, help="MODE stands for the mode")
+    level.add_argument("--modes", nargs="+", required=True)
+    level.add_argument("--corners", nargs="+", required=True, help="timed together in each mode's session")
+    level.add_argument("--class-corner", required=True, help="the corner whose paths class every chain in the summary")
+    level.add_argument("--margin", type=float, required=True, help="hold margin of the repair, ps")
+    level.add_argument("--partition", help="the partitions' master, at the top")
+    level.add_argument("--bus-root", help="the pin that the bus clock tree hangs from, at the top")
+    level.add_argument("--receive-ports", nargs="*", default=[], help="port patterns of the receive PHY's data")
+    level.add_argument("--receive-modes", nargs="*", default=[], help="modes whose receive arrivals are reported")
+    level.add_argument("--hold-names", default=r"^hold[0-9]+$", help="instance names that hold repair gives")
+    level.add_argument("--stage-netlists", nargs="*", default=[], help="STAGE=NETLIST, earliest first")
+    level.add_argument("--out", required=True)
+    level.add_argument("--jobs", type=int, default=4)
+    level.add_argument("--threads", type=int, default=4, help="threads in all, shared by the sessions")
+    level.add_argument("--timeout", type=int, default=3600)
+    level.set_defaults(run=classes)
+
+    hierarchy = commands.add_parser("total", help="hold cells of the top and every partition instance")
+    hierarchy.add_argument("--top", required=True, help="hold_cells.json of the top's classes run")
+    hierarchy.add_argument("--partition", required=True, help="hold_cells.json of the partition's classes run")
+    hierarchy.add_argument("--max-total", type=int, required=True)
+    hierarchy.add_argument("--out", required=True)
+    hierarchy.set_defaults(run=total)
+
+    args = parser.parse_args()
+    args.run(args)
 
 
 if __name__ == "__main__":
