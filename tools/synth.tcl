@@ -36,6 +36,12 @@ if {[llength $kit_cells] > 0} {
 }
 puts "kept kit cells: [llength $kit_cells]"
 
+# registers that hold their value get a clock gate in place of their enable multiplexer
+if {$::env(CLOCK_GATE_UNITS) ne ""} {
+  set_clock_gating -cells $::env(CLOCK_GATE_CELL) -min_bits $::env(CLOCK_GATE_MIN_BITS) \
+    -max_bits $::env(CLOCK_GATE_MAX_BITS) {*}$::env(CLOCK_GATE_UNITS)
+}
+
 synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
 
 report_results > $out/results.rpt
