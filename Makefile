@@ -17,6 +17,11 @@ SRAM_LEF := $(PLATFORM)/lef/$(SRAM).lef
 # the kit's SRAM view has no layout
 GDS_ALLOW_EMPTY := fakeregfile_.*
 
+# a block's units that hold words for many cycles get one clock gate for each enable, for 8 to 72 bits
+CLOCK_GATE_CELL := ICGx1_ASAP7_75t_R
+CLOCK_GATE_MIN_BITS := 8
+CLOCK_GATE_MAX_BITS := 72
+
 # never used: the platform's small cells and flops without a scan twin
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ*
 SYNTH_DONT_USE := $(DONT_USE) SDF* DHL* DLL*
@@ -43,6 +48,8 @@ CORNERS := SS
 # behind the tree every mode is timed at the slow and fast corners
 LATE_CORNERS := SS FF
 CTS_SETUP_MARGIN := 20
+# tree buffers below the root; BUFx12 leaves drew twice the power of BUFx6f ones for the same loads
+CLOCK_BUFFERS := BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx4_ASAP7_75t_R
 HOLD_MARGIN := 6
 ROUTE_SLACK_FLOOR := 50
 ROUTED_ECO := flow/routed_eco.tcl
@@ -66,13 +73,14 @@ $(1)_SYNTH_ENV := DESIGN=$(1) SYNTH_DIR=$$($(1)_DIR)/synth SYNTH_THREADS=$(SYNTH
   SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LIBS="$$(call corner_libs,SS)" \
   SYNTH_MACRO_LIBS="$$($(1)_MACRO_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
   SYNTH_BLACKBOXES="$$($(1)_BLACKBOXES)" RTL_FILES="$$($(1)_RTL)" SYNTH_SDC=$$($(1)_SDC) \
-  SYNTH_SDC_DIRS="$(SYNTH_SDC_DIRS)"
+  SYNTH_SDC_DIRS="$(SYNTH_SDC_DIRS)" CLOCK_GATE_CELL=$(CLOCK_GATE_CELL) CLOCK_GATE_MIN_BITS=$(CLOCK_GATE_MIN_BITS) \
+  CLOCK_GATE_MAX_BITS=$(CLOCK_GATE_MAX_BITS) CLOCK_GATE_UNITS="$$($(1)_CLOCK_GATE_UNITS)"
 
 $(1)_PNR_ENV := DESIGN=$(1) FLOW_DIR=flow RESULT_DIR=$$($(1)_DIR) PNR_THREADS=$(PNR_THREADS) \
   PNR_HOOK_DIR=$(PNR_HOOK_DIR) CORNERS="$(CORNERS)" MACRO_LEFS="$$($(1)_MACRO_LEFS)" \
   MACRO_LIBS="$$(or $$($(1)_PNR_MACRO_LIBS),$$($(1)_MACRO_LIBS))" TYPICAL_ONLY_MACROS="$$($(1)_TYPICAL_ONLY_MACROS)" \
   PNR_DONT_USE="$(PNR_DONT_USE)" NETLIST=$$($(1)_DIR)/synth/netlist.v SDC=$$($(1)_SDC) \
-  CORE_MARGIN=$$(call setting,$(1),CORE_MARGIN) PIN_LAYER_H=$(PIN_LAYER_H) PIN_LAYER_V=$(PIN_LAYER_V) \
+  CORE_MARGIN=$$(call setting,$(1),CORE_MARGIN) PIN_LAYER_H=$(PIN_LAYER_H) PIN_LAYER_V=$(PIN_LAYER_V) PIN_FRAME=$$($(1)_PIN_FRAME) \
   SCAN_ENABLE=scan_en SCAN_EXCLUDED_CLOCKS="$$($(1)_SCAN_EXCLUDED_CLOCKS)" \
   SCAN_CHAINS=$$($(1)_SCAN_CHAINS) SCAN_FIRST=$$(call setting,$(1),SCAN_FIRST) SCAN_IN=$$($(1)_SCAN_IN) SCAN_OUT=$$($(1)_SCAN_OUT) \
   SCAN_END_TREE=$$($(1)_SCAN_END_TREE) \
@@ -83,6 +91,7 @@ $(1)_PNR_ENV := DESIGN=$(1) FLOW_DIR=flow RESULT_DIR=$$($(1)_DIR) PNR_THREADS=$(
 $(1)_LATE_ENV := CORNERS="$(LATE_CORNERS)" MODES="$(MODES)" SDC_PATTERN=$$(call sdc,$(1),MODE) \
   CTS_SETUP_MARGIN=$$(call setting,$(1),CTS_SETUP_MARGIN) HOLD_MARGIN=$$(call setting,$(1),HOLD_MARGIN) \
   ROUTE_SLACK_FLOOR=$$(call setting,$(1),ROUTE_SLACK_FLOOR) CLOCK_ROOTS="$$($(1)_CLOCK_ROOTS)" \
+  CLOCK_BUFFERS="$$(call setting,$(1),CLOCK_BUFFERS)" \
   ROUTED_ECO=$$(call setting,$(1),ROUTED_ECO)
 
 # synthesis
@@ -106,6 +115,7 @@ $$($(1)_DIR)/core.tcl: $$($(1)_DIR)/synth/netlist.v $$($(1)_CORE_INPUTS)
 $$($(1)_DIR)/floorplan.stamp: FORCE $$($(1)_DIR)/synth/netlist.v $$($(1)_DIR)/core.tcl $$($(1)_MACRO_LEFS)
 	@$$(STAMP) $$@ $$($(1)_DIR)/synth/netlist.v $$($(1)_DIR)/core.tcl $$(call sdc_files,$(1)) \
 	  $(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl $$(filter-out flow/$(1)/cts.tcl flow/$(1)/eco.tcl,$$(wildcard flow/$(1)/*.tcl)) $(PNR_TOOL_FILES) \
+	  $$($(1)_PIN_FRAME) \
 	  $$($(1)_MACRO_LEFS) --set '$$($(1)_PNR_ENV)' --set '$(PNR_VERSION)'
 
 $$($(1)_DIR)/1_floorplan.odb: $$($(1)_DIR)/floorplan.stamp
@@ -225,8 +235,8 @@ include flow/amur_rtm/block.mk
 
 $(foreach block,$(BLOCKS),$(eval $(call block_rules,$(block))))
 
-# the top as released: release 1.0's routed top with the functional ECO of release 1.1, and its RTL
-TOP_OUT_DIR := $(amur_rtm_DIR)/eco
+# the top as released, and its RTL
+TOP_OUT_DIR := $(amur_rtm_DIR)
 TOP_DESIGN_JSON := design.json
 TOP_RTL := $(call design_files,$(TOP_DESIGN_JSON))
 REPORT_STAGES := 2_place 3_cts 4_route final
@@ -254,7 +264,7 @@ endef
 $(foreach block,$(BLOCKS),$(eval $(call alias_rules,$(block),$($(block)_ALIAS))))
 
 .PHONY: all check
-all: lane-final lane-abstract top-final top-eco
+all: lane-final lane-abstract top-final
 check: lane-check top-check
 include ci.mk
 include sims.mk
@@ -262,5 +272,4 @@ include analysis.mk
 include signoff.mk
 include handoff.mk
 include checks.mk
-include eco.mk
 include power.mk

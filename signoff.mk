@@ -18,7 +18,7 @@ signoff:
 	  echo "$$passed passed, $$failed failed"; \
 	  test $$failed -eq 0
 
-layout: lane-final lane-abstract top-final top-eco eco-edits-check eco-equiv release-sources-check
+layout: lane-final lane-abstract top-final
 
 # the partition first: the top's levels check reads its report
 signoff-lane:

@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/scan.tcl
+source $::env(FLOW_DIR)/pins.tcl
 
 read_stage $result_dir/2_place.odb
 read_constraints $::env(SDC)
@@ -56,10 +57,28 @@ proc rejoin_switch_flops {switch detached} {
     attach_clock_pin $iterm [[$block findITerm $switch.u_gate_$side/CLK] getNet]
   }
 
-  # a source clock whose few sinks hang on its port still gets a buffer, so every clock has a tree
   foreach side {a b} {
     set gate [$block findInst $switch.u_gate_$side]
     set net [[$gate findITerm CLK] getNet]
+
+    # The builder puts a root buffer between the source port and the switch's gate. The gate goes back on
+    # the port's own net, which takes the buffer's delay off every register behind the switch; the buffer
+    # is left to the switch's own flops.
+    set driver [driver_of $net]
+    if {$driver != "" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      set source [[[$driver getInst] findITerm A] getNet]
+      if {[llength [$source getBTerms]] > 0 && [llength [$source getITerms]] == 1} {
+        $gate setDoNotTouch 0
+        [$gate findITerm CLK] disconnect
+        [$gate findITerm CLK] connect $source
+        $gate setDoNotTouch 1
+        [$driver getInst] swapMaster [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+        puts "cts: [$gate getName] on the source net [$source getName]"
+        continue
+      }
+    }
+
+    # a source clock whose few sinks hang on its port still gets a buffer, so every clock has a tree
     if {[llength [$net getBTerms]] > 0} {
       $gate setDoNotTouch 0
       insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_R \
@@ -70,13 +89,18 @@ proc rejoin_switch_flops {switch detached} {
 }
 
 # the level's tree and where its detached pins go
-set clock_buffers {BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+set clock_buffers $::env(CLOCK_BUFFERS)
 source $block_dir/cts.tcl
 report_cts -out_file $report_dir/cts.rpt
 
 # port budgets follow the tree, so every mode's constraints are read again against it
 set ::clock_tree_built 1
 read_modes $::env(SDC_PATTERN) $::env(MODES)
+estimate_parasitics -placement
+
+# shift links follow the tree's arrivals
+scan_reorder_by_arrival $::env(SCAN_CHAINS) $::env(SCAN_FIRST) $::env(SCAN_IN) $::env(SCAN_OUT) \
+  $report_dir/scan_reorder.rpt
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min

@@ -41,10 +41,14 @@ proc keep_in_box {name pattern box} {
 source $block_dir/floorplan.tcl
 source $block_dir/clock.tcl
 
-# pins by interface
+# pins by interface, or where a released layout has them
 source $::env(FLOW_DIR)/pins.tcl
-source $block_dir/pins.tcl
-place_pins -hor_layers $::env(PIN_LAYER_H) -ver_layers $::env(PIN_LAYER_V) -min_distance 2 -min_distance_in_tracks
+if {$::env(PIN_FRAME) ne ""} {
+  pins_from_frame $::env(PIN_FRAME)
+} else {
+  source $block_dir/pins.tcl
+  place_pins -hor_layers $::env(PIN_LAYER_H) -ver_layers $::env(PIN_LAYER_V) -min_distance 2 -min_distance_in_tracks
+}
 
 # taps and endcaps
 tapcell -distance 25 \

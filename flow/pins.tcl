@@ -27,3 +27,36 @@ proc pins_on_edge {edge from to patterns} {
   set_io_pin_constraint -group -order -pin_names $names
   return [llength $names]
 }
+
+# every signal pin where a released layout has it, from that layout's frame
+proc pins_from_frame {file} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set text [read [open $file]]
+  if {![regexp {\nPINS \d+ ;\n(.*?)\nEND PINS} $text -> section]} {
+    error "pins: no PINS section in $file"
+  }
+  set placed 0
+  foreach entry [lrange [regexp -all -inline {\n\s*- [^\n]*(?:\n\s*\+[^\n]*)*} "\n$section"] 0 end] {
+    if {[regexp {SPECIAL} $entry]} {
+      continue
+    }
+    if {![regexp {^\s*- (\S+) } [string trimleft $entry \n] -> name] ||
+        ![regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $entry -> layer x1 y1 x2 y2] ||
+        ![regexp {\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N\M} $entry -> x y]} {
+      error "pins: can't read the pin in $file: [string trim $entry]"
+    }
+    set name [string map {\\ ""} $name]
+    place_pin -pin_name $name -layer $layer -placed_status \
+      -location [list [expr {($x + ($x1 + $x2) / 2.0) / $dbu}] [expr {($y + ($y1 + $y2) / 2.0) / $dbu}]] \
+      -pin_size [list [expr {($x2 - $x1) / double($dbu)}] [expr {($y2 - $y1) / double($dbu)}]]
+    incr placed
+  }
+  set ports [llength [lmap bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set bterm
+  }]]
+  if {$placed != $ports} {
+    error "pins: $file places $placed pins, the design has $ports"
+  }
+  puts "pins: $placed pins placed as in $file"
+}

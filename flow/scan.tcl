@@ -79,12 +79,32 @@ proc scan_swap_flops {enable_port excluded_clocks report} {
     [$flop findITerm SE] connect $enable_net
     incr swapped
   }
+  # synthesis ties the test enable of the clock gates that it infers low, so shift would stop behind them
+  set opened 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^ICG} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set test_enable [$inst findITerm SE]
+    set driver [driver_of [$test_enable getNet]]
+    if {$driver == "" || ![regexp {^TIELO} [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    if {[lsearch -exact $excluded_clocks [clock_root [[$inst findITerm CLK] getNet]]] >= 0} {
+      continue
+    }
+    $test_enable disconnect
+    $test_enable connect $enable_net
+    incr opened
+  }
+
   set untouched [lmap inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[regexp {^(DFF|ASYNC)} $master]} { format "%s %s" [$inst getName] $master } else { continue }
   }]
   set out [open $report w]
   puts $out "swapped $swapped"
+  puts $out "clock gates opened by the scan enable $opened"
   puts $out "left on raw source clocks [llength $excluded]"
   foreach line $excluded {
     puts $out "  $line"
@@ -94,7 +114,7 @@ proc scan_swap_flops {enable_port excluded_clocks report} {
     puts $out "  $line"
   }
   close $out
-  puts "scan: swapped $swapped flops, [llength $excluded] left on raw source clocks, [llength $untouched] plain"
+  puts "scan: swapped $swapped flops, [llength $excluded] left on raw source clocks, [llength $untouched] plain, $opened clock gates opened by the scan enable"
 }
 
 proc instance_center {inst} {
@@ -254,6 +274,251 @@ proc scan_stitch {chains first_port in_pattern out_pattern band end_tree report}
   close $out
   global_connect
   puts "scan: $total flops in $chains chains, $lockups lockup latches"
+}
+
+# A scan flop's QN feeds the next one's SI with no logic between, so shift hold fails wherever the next
+# flop's clock comes later. After the tree each chain is reordered between its lockups: the flops of one
+# clock leaf stay together in their stitched order, and the leaves follow each other from the latest to
+# the earliest arrival.
+# links from one clock leaf to another whose clock comes later
+proc later_links {entries} {
+  set count 0
+  set previous ""
+  foreach entry $entries {
+    if {$previous != "" && [lindex $entry 0] != [lindex $previous 0] && [lindex $entry 3] > [lindex $previous 3]} {
+      incr count
+    }
+    set previous $entry
+  }
+  return $count
+}
+
+proc scan_reorder_by_arrival {chains first_port in_pattern out_pattern report} {
+  set block [ord::get_db_block]
+  set arrivals {}
+  foreach pin [all_registers -clock_pins] {
+    dict set arrivals [string map {\\ ""} [get_full_name $pin]] [get_property $pin arrival_max_rise]
+  }
+
+  # each scan input's source, back through the buffers and inverter pairs that repair put on the way
+  set source_of {}
+  set through_cells {}
+  set scan_inputs {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set name [$inst getName]
+    if {[regexp {^SDFH} $master]} {
+      set pin SI
+    } elseif {[regexp {^DLL} $master] && [string match "scan_lockup_*" $name]} {
+      set pin D
+    } elseif {[string match "scan_out_buffer_*" $name]} {
+      set pin A
+    } else {
+      continue
+    }
+    lappend scan_inputs [list $inst $pin [[$inst findITerm $pin] getNet]]
+  }
+  # repair may have taken out a chain's output buffer, which leaves the port on the last flop's net
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] == "OUTPUT" && [string match "${out_pattern}\\\[*" [$bterm getName]]} {
+      set net [$bterm getNet]
+      set driver [driver_of $net]
+      if {$driver == "" || ![string match "scan_out_buffer_*" [[$driver getInst] getName]]} {
+        lappend scan_inputs [list $bterm PORT $net]
+      }
+    }
+  }
+  foreach item $scan_inputs {
+    lassign $item inst pin net
+    set name [$inst getName]
+    set inversions 0
+    while {1} {
+      set ports [lmap bterm [$net getBTerms] { if {[$bterm getIoType] == "INPUT"} { set bterm } else { continue } }]
+      if {[llength $ports] > 0} {
+        set source [[lindex $ports 0] getName]
+        break
+      }
+      set driver [driver_of $net]
+      if {$driver == ""} {
+        error "scan: the scan input of $name has no driver"
+      }
+      set driver_inst [$driver getInst]
+      set driver_master [[$driver_inst getMaster] getName]
+      if {[regexp {^(BUF|HB)} $driver_master] && ![string match "scan_out_buffer_*" [$driver_inst getName]]} {
+        set net [[$driver_inst findITerm A] getNet]
+        lappend through_cells $driver_inst
+      } elseif {[regexp {^INV} $driver_master]} {
+        set net [[$driver_inst findITerm A] getNet]
+        lappend through_cells $driver_inst
+        incr inversions
+      } else {
+        set source [$driver_inst getName]
+        break
+      }
+    }
+    if {$inversions % 2} {
+      error "scan: the scan input of $name is inverted on its way from $source"
+    }
+    dict set source_of $source [list $inst [lindex $item 2] $pin]
+  }
+
+  set out [open $report w]
+  set moved 0
+  set late_before 0
+  set late_after 0
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set port [expr {$first_port + $chain}]
+    set scan_in [lindex [port_names [list "${in_pattern}\[$port\]"]] 0]
+
+    # the chain as stitched: segments of scan flops between lockup latches, each with the net at its first input
+    set segments {}
+    set entries {}
+    set inputs {}
+    set tail_loads {}
+    set source $scan_in
+    while {[dict exists $source_of $source]} {
+      lassign [dict get $source_of $source] next input_net pin
+      dict unset source_of $source
+      if {[llength $entries] == 0 && [llength $inputs] == [llength $segments]} {
+        lappend inputs $input_net
+      }
+      if {$pin == "PORT"} {
+        set tail_loads [list $next]
+        break
+      }
+      set name [$next getName]
+      set master [[$next getMaster] getName]
+      if {[string match "scan_out_buffer_*" $name]} {
+        set tail_loads [list [$next findITerm A]]
+        break
+      } elseif {[regexp {^DLL} $master]} {
+        lappend segments [list $entries $next]
+        set entries {}
+      } else {
+        set arrival [dict get $arrivals [string map {\\ ""} "$name/CLK"]]
+        lappend entries [list [[[$next findITerm CLK] getNet] getName] [llength $entries] $next $arrival]
+      }
+      set source $name
+    }
+    lappend segments [list $entries ""]
+    if {[llength $tail_loads] == 0} {
+      error "scan: chain $chain reaches no scan output buffer"
+    }
+
+    # each segment in bands, latest first; the chain input of a segment is the previous segment's latch
+    set order {}
+    foreach item $segments {
+      lassign $item entries latch
+      set leaf_sums {}
+      set leaf_counts {}
+      foreach entry $entries {
+        set leaf [lindex $entry 0]
+        dict incr leaf_counts $leaf
+        if {![dict exists $leaf_sums $leaf]} {
+          dict set leaf_sums $leaf 0.0
+        }
+        dict set leaf_sums $leaf [expr {[dict get $leaf_sums $leaf] + [lindex $entry 3]}]
+      }
+      # lsort is stable, so each leaf keeps its stitched order
+      set keyed [lmap entry $entries {
+        set leaf [lindex $entry 0]
+        list [expr {-[dict get $leaf_sums $leaf] / [dict get $leaf_counts $leaf]}] {*}$entry
+      }]
+      set sorted [lmap entry [lsort -real -index 0 $keyed] { lrange $entry 1 end }]
+      incr late_before [later_links $entries]
+      incr late_after [later_links $sorted]
+      foreach before $entries after $sorted {
+        if {[lindex $before 2] != [lindex $after 2]} {
+          incr moved
+        }
+      }
+      lappend order $sorted $latch
+    }
+
+    # a chain never ends on a synchronizer's first stage
+    set last_index [expr {[llength $order] - 2}]
+    set last_segment [lindex $order $last_index]
+    set last [expr {[llength $last_segment] - 1}]
+    while {$last > 0 && [string match "*.stage1*" [[lindex $last_segment $last 2] getName]]} {
+      set last_segment [lreplace $last_segment $last-1 $last [lindex $last_segment $last] [lindex $last_segment $last-1]]
+      incr last -1
+    }
+    lset order $last_index $last_segment
+
+    # reconnect: each SI to the QN before it, each latch D to its segment's last QN
+    foreach {sorted latch} $order input_net $inputs {
+      set previous_net $input_net
+      foreach entry $sorted {
+        set inst [lindex $entry 2]
+        set si [$inst findITerm SI]
+        $si disconnect
+        $si connect $previous_net
+        set previous_net [output_net $inst QN]
+      }
+      if {$latch != ""} {
+        set d [$latch findITerm D]
+        $d disconnect
+        $d connect $previous_net
+        # the lockup stays on its launching flop's leaf
+        set clock [$latch findITerm CLK]
+        $clock disconnect
+        $clock connect [[[lindex $sorted end 2] findITerm CLK] getNet]
+      }
+    }
+    set tail [lindex $tail_loads 0]
+    if {[string match "*dbBTerm*" $tail]} {
+      # a fresh output buffer for a chain whose buffer repair took out
+      set last [lindex $order end-1 end 2]
+      set port_net [odb::dbNet_create $block "[string map {[ _ ] _} [$tail getName]]_scan"]
+      $tail disconnect
+      $tail connect $port_net
+      set buffer [odb::dbInst_create $block [scan_master BUFx2_ASAP7_75t_R] "scan_out_buffer_$chain"]
+      [$buffer findITerm A] connect $previous_net
+      [$buffer findITerm Y] connect $port_net
+      lassign [$last getLocation] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+    } else {
+      $tail disconnect
+      $tail connect $previous_net
+    }
+
+    # outputs that only the old order used
+    foreach {sorted latch} $order {
+      foreach entry $sorted {
+        set net [[[lindex $entry 2] findITerm QN] getNet]
+        if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+          [[lindex $entry 2] findITerm QN] disconnect
+          odb::dbNet_destroy $net
+        }
+      }
+    }
+    puts $out "chain $chain segments [expr {[llength $order] / 2}] last [[lindex $order $last_index end 2] getName]"
+  }
+  # buffers and inverters that drove only links of the old order
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    set kept {}
+    foreach cell [lsort -unique $through_cells] {
+      set net [[$cell findITerm Y] getNet]
+      if {$net != "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $net
+        incr removed
+        set found 1
+      } else {
+        lappend kept $cell
+      }
+    }
+    set through_cells $kept
+  }
+  puts $out "buffers removed $removed"
+  puts $out "flops moved $moved"
+  puts $out "links to a later clock leaf before $late_before after $late_after"
+  close $out
+  puts "scan: reordered by clock leaf, $moved flops moved, links to a later leaf $late_before before and $late_after after"
 }
 
 proc write_scan_order {file} {

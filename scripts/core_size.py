@@ -48,6 +48,8 @@ def main():
     parser.add_argument("--macros", type=int, default=0)
     parser.add_argument("--macro-halo", type=float, default=0.0)
     parser.add_argument("--exclude", action="append", default=[], help="cells not counted as logic")
+    parser.add_argument("--outline", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"),
+                        help="a released core, um, kept whatever the synthesized area")
     args = parser.parse_args()
 
     area, flops = cell_area(args.cells, set(args.exclude))
@@ -69,6 +71,11 @@ def main():
         if args.macro_lef:
             strip = max(strip, math.ceil((macro_height + 2 * args.macro_halo) / ROW_PITCH + 1) * ROW_PITCH)
         height = args.band + partition_height + args.gap + strip
+        if args.outline:
+            if abs(args.outline[0] - width) > 1e-6:
+                sys.exit(f"core_size: the outline's width {args.outline[0]:.3f} is not the partitions' row, {width:.3f}")
+            height = args.outline[1]
+            strip = height - args.band - partition_height - args.gap
         out.write(f"set partition_width {partition_width:.3f}\n")
         out.write(f"set partition_height {partition_height:.3f}\n")
         out.write(f"set partition_channel {args.channel:.3f}\n")
@@ -78,6 +85,8 @@ def main():
     else:
         width = math.ceil(math.sqrt(logic_area / args.aspect) / SITE_PITCH) * SITE_PITCH
         height = round(logic_area / width / ROW_PITCH) * ROW_PITCH
+        if args.outline:
+            width, height = args.outline
         strip = height
     out.write(f"set core_width {width:.3f}\n")
     out.write(f"set core_height {height:.3f}\n")

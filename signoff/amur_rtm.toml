@@ -6,21 +6,18 @@ related_clocks = [["clk_core_a", "clk_core_b"]]
 
 [vars]
 flow_dir = "build/flow/amur_rtm"
-# release 1.0's synthesized netlist with the ECO's patch; -D reference=synth/netlist.v names the 1.1 rtl resynthesized
-reference = "patched/netlist.v"
 lane_views = "build/flow/rtm_lane/abstract"
 lane_gds = "build/flow/rtm_lane/final.gds"
 
-# release 1.1 is release 1.0's routed top with the dropped-flit counter added by a functional ECO
 [files]
-synth = "$flow_dir/eco/$reference"
-def = "$flow_dir/eco/final.def"
-gds = "$flow_dir/eco/final.gds"
+synth = "$flow_dir/synth/netlist.v"
+def = "$flow_dir/final.def"
+gds = "$flow_dir/final.gds"
 
-# every cell of release 1.0 stays where it was placed, and the die, core and pins with it
+# the die, core and pins of release 1.1, which the chip's floorplan holds
 [frozen]
-start = "$flow_dir/final.def"
-keep = ["pins", "pin_order", "outline", "placement"]
+start = "releases/1.1/amur_rtm.frame.def"
+keep = ["pins", "pin_order", "outline"]
 
 # modes on one layout, each from its own constraint file
 [[mode]]
@@ -164,6 +161,16 @@ reason = "the register block answers every transfer at once with OKAY, so hready
 what = "unread_input"
 names = ["haddr[0]", "haddr[1]", "htrans[0]", "hwdata[6]", "hwdata[7]", "hwdata[8]", "hwdata[9]", "hwdata[10]", "hwdata[11]", "hwdata[12]", "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
 reason = "registers are whole words (haddr[1:0] unused), NONSEQ and SEQ transfers are treated alike (htrans[0] unused), and no register field lies above bit 5"
+
+# release 1.2: the top's own cells at least 10% below release 1.1's power, and its cell area no larger
+[[goal]]
+figure = "own_power_mw"
+value = "power_mw - macro_power_mw"
+max = 19.8
+
+[[goal]]
+figure = "cell_area_um2"
+max = 5841.8
 
 # faults of the reset synchronizer and the crossing FIFO, each caught by the assertion runs
 [[fault]]

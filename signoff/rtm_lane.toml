@@ -9,6 +9,11 @@ synth = "$flow_dir/synth/netlist.v"
 def = "$flow_dir/final.def"
 gds = "$flow_dir/final.gds"
 
+# the die, core and pins of release 1.1, which every partition instance at the top holds
+[frozen]
+start = "releases/1.1/rtm_lane.frame.def"
+keep = ["pins", "pin_order", "outline"]
+
 # modes on one layout, each from its own constraint file
 [[mode]]
 name = "func64"
@@ -113,3 +118,12 @@ reason = "scan flops are swapped in after the floorplan and chains stitched afte
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "DLLx1 lockup latches on the launching tree, added by the flow's scan stitching at each change of clock tree in a chain"
+
+# release 1.2: power and cell area at least 10% and 0% below release 1.1's, on the same workload
+[[goal]]
+figure = "power_mw"
+max = 6.51
+
+[[goal]]
+figure = "cell_area_um2"
+max = 2328.8

@@ -1,7 +1,6 @@
 BLOCKS += amur_rtm
 amur_rtm_ALIAS := top
-# release 1.0, the start of the functional ECO
-amur_rtm_DESIGN_JSON := releases/1.0/design.json
+amur_rtm_DESIGN_JSON := design.json
 
 # the partition stands in as its placed abstract, the SRAMs as the kit's macro
 LANE_ABSTRACT := $(BUILD)/rtm_lane/abstract
@@ -25,7 +24,11 @@ amur_rtm_CORE_INPUTS := scripts/core_size.py $(LANE_ABSTRACT)/rtm_lane.lef
 amur_rtm_CORE_COMMAND = $(PYTHON) scripts/core_size.py $(amur_rtm_DIR)/synth/cells.rpt $@ \
   --utilization $(amur_rtm_UTILIZATION) --partition-lef $(LANE_ABSTRACT)/rtm_lane.lef --partitions 8 \
   --channel $(amur_rtm_CHANNEL) --gap $(amur_rtm_GAP) --band $(amur_rtm_BAND) --macro-lef $(SRAM_LEF) --macros 8 --macro-halo 2 \
-  --exclude rtm_lane --exclude $(SRAM)
+  --exclude rtm_lane --exclude $(SRAM) --outline $(amur_rtm_OUTLINE)
+
+# the core and pins as released in 1.0 and 1.1, whatever the synthesized area, so that the chip floorplan still fits
+amur_rtm_OUTLINE := 389.664 129.600
+amur_rtm_PIN_FRAME := releases/1.1/amur_rtm.frame.def
 
 # the core switch's own flops sit on the raw core sources and stay out of the chains
 amur_rtm_SCAN_CHAINS := 8
@@ -47,6 +50,9 @@ amur_rtm_DELAY_CELLS := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75
 # the top routes to M7, over the partitions
 amur_rtm_TOP_ROUTING_LAYER := M7
 
+# the elastic FIFO's queue and the counters' snapshot load once a flit or more rarely
+amur_rtm_CLOCK_GATE_UNITS := u_fifo u_counters
+
 # the core clock switch and the bus clock bypass as the rtl placed them
 amur_rtm_HELD_CELLS := u_core_clock.u_switch.u_gate_? u_core_clock.u_switch.u_merge \
   u_core_clock.u_switch.u_bypass.u_* u_core_clock.u_bus_bypass.u_*
@@ -58,9 +64,6 @@ $(LANE_ABSTRACT)/rtm_lane.SS.lib $(LANE_ABSTRACT)/rtm_lane.TT.lib $(LANE_ABSTRAC
 
 # insertion delay counts from the core switch's output and from the bus clock's scan bypass
 amur_rtm_CLOCK_ROOTS := u_core_clock.u_switch.u_bypass.u_mux/Y u_core_clock.u_bus_bypass.u_mux/Y
-
-# the picture shows the top as released, after the ECO
-amur_rtm_PICTURE_DIR := $(BUILD)/amur_rtm/eco
 
 # the die is three times as wide as tall
 amur_rtm_PICTURE_WIDTH := 800

@@ -9,7 +9,12 @@ rtm_lane_GROWTH := 1.04
 rtm_lane_ASPECT := 2.0
 rtm_lane_CORE_INPUTS := scripts/core_size.py
 rtm_lane_CORE_COMMAND = $(PYTHON) scripts/core_size.py $(rtm_lane_DIR)/synth/cells.rpt $@ \
-  --utilization $(rtm_lane_UTILIZATION) --growth $(rtm_lane_GROWTH) --aspect $(rtm_lane_ASPECT)
+  --utilization $(rtm_lane_UTILIZATION) --growth $(rtm_lane_GROWTH) --aspect $(rtm_lane_ASPECT) \
+  --outline $(rtm_lane_OUTLINE)
+
+# the core and pins as released in 1.0 and 1.1, whatever the synthesized area, so that every partition instance still fits the top
+rtm_lane_OUTLINE := 42.768 84.240
+rtm_lane_PIN_FRAME := releases/1.1/rtm_lane.frame.def
 
 # the lane switch's own flops sit on the raw receive clocks and stay out of the chains
 rtm_lane_SCAN_CHAINS := 4
@@ -19,6 +24,12 @@ rtm_lane_SCAN_EXCLUDED_CLOCKS := rx_clk_pam4 rx_clk_nrz
 
 # the scan ports are timed against the core clock, so every chain opens and closes on its tree
 rtm_lane_SCAN_END_TREE := clk_core
+
+# the crossing FIFO's entries load once in eight cycles at most
+rtm_lane_CLOCK_GATE_UNITS := u_crossing
+
+# hold repair may use the kit's delay cells, which take one cell where buffers take two
+rtm_lane_DELAY_CELLS := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # the partition routes to M6, under the top's M7
 rtm_lane_TOP_ROUTING_LAYER := M6
