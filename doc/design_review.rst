@@ -8,12 +8,16 @@ top, its constraints and the sign-off limits at closure added S1 to S3. For
 release 1.1, the surviving mutants of release 1.0 added M1 to M3, and the plan
 of the dropped-flit counter's ECO (function, ECO netlist, placement, scan and
 clock hook-up) was reviewed before any layout work by a reviewer who had only
-the specification and that plan, which added E1 to E14. Each row gives the
+the specification and that plan, which added E1 to E14. For release 1.2, the
+plan of the power and area recovery (``doc/power_recovery.rst``) went the same
+way to a reviewer who had only the specification and that plan, which added
+W1 to W14. Each row gives the
 failing case, its severity, the fix or the reason for none, and the bench run
 (``+test=NAME`` of the top's bench), model test, check or flow run that covers
 it. Rows R1 to S3 name runs of the closing ``make signoff`` of release 1.0 at
 commit 5b86659 (``runs/hold_closure.rst``); rows M1 to E14 name those of
-release 1.1 (``runs/eco_release_1_1.rst``).
+release 1.1 (``runs/eco_release_1_1.rst``); rows W1 to W14 name those of
+release 1.2 (``runs/power_release_1_2.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -401,3 +405,116 @@ release 1.1 (``runs/eco_release_1_1.rst``).
      - One ``make signoff`` with ``--record`` runs every one of these, and
        ``make handoff`` renews the views.
      - ``runs/eco_release_1_1.rst``
+   * - W1
+     - serious
+     - Reordering a chain by clock leaf makes the flop ahead of each lockup
+       latch the earliest of its segment, while the latch stays on its old
+       launching flop's leaf. If that leaf's clock rises later than the new
+       flop's clock-to-output, the latch passes the new bit and a bit is lost
+       at every latch on every shift.
+     - The reorder moves each lockup latch to the clock net of its segment's
+       new last flop, so it opens on the launching flop's clock again.
+     - Sign-off's hold in ``shift`` at FF at both levels; the routed
+       netlists' scan flush (``make sims``)
+   * - W2
+     - serious
+     - Gated branches in the balanced lane tree either delay every lane
+       register, the receive capture registers too, by more than the 17 ps
+       that P2 takes off, or arrive late and break the 80 ps lane skew budget.
+     - Gating in the partition is limited to the crossing FIFO's 8 entries
+       (10 gates). The receive capture registers' arrival is measured before
+       and after.
+     - ``make hold-classes`` and ``make lane-hold-classes`` (receive
+       arrivals at FF and SS); ``make lane-clock-insertion``
+   * - W3
+     - serious
+     - By the plan's own figures the top's own cells end near 21 mW, above
+       the goal of 19.8 mW, and downsizing the setup and slew buffers on the
+       long wires would cost setup at SS or slew.
+     - The goal is judged on the routed top after each attempt; a miss after
+       three attempts stays open with its best figure. Downsizing is not
+       allowed to take setup below the flow's margin.
+     - Sign-off's ``goals`` at the top; ``make power-split``
+   * - W4
+     - serious
+     - Gating the classifier, descrambler and transmit side saves nothing,
+       since they load on nearly every word, and the crossing FIFO can save
+       0.46 mW at most, so the partition's 0.6 mW is not supported.
+     - Gating is limited to the crossing FIFO. The partition's other savings
+       come from the clock tree, the hold cells and the enable multiplexers
+       removed, measured by the power split.
+     - ``make power-split``; sign-off's ``goals`` in the partition
+   * - W5
+     - moderate
+     - "Every enable of eight bits or more" also gates the slices, the
+       deskew control, the bus registers and the framer, and could take the
+       enable multiplexer off the receive capture registers.
+     - Synthesis gates only the named units (``u_crossing``; ``u_fifo`` and
+       ``u_counters``), and reports the gates and bits it made.
+     - The synthesis summary; receive arrivals in ``make lane-hold-classes``
+   * - W6
+     - moderate
+     - Gating takes the enable multiplexer off the paths into the gated
+       entries, so hold repair may add a cell on every entry bit.
+     - Measured by class of path at both levels; the crossing entries need
+       none in the partition.
+     - ``make lane-hold-classes``, ``make hold-classes``, ``make hold-total``
+   * - W7
+     - moderate
+     - P2 takes 30 ps of capture clock off the receive inputs at SS, which is
+       30 ps less setup, and delay cells slow more at SS than the buffers
+       that they replace, on the core inputs too.
+     - Setup at SS is part of sign-off in every mode.
+     - Sign-off's ``slack`` at both levels
+   * - W8
+     - moderate
+     - P2 is an edit after the tree. A later repair could buffer the raw net
+       again, or the top could be built against the partition's old views.
+     - The top always reads the views written from the partition's routed
+       layout of the same build. The arrival at the switch output is
+       measured at both rates.
+     - ``make lane-clock-insertion``; the clock-switch simulation in
+       ``make sims``
+   * - W9
+     - moderate
+     - An inferred gate whose test enable stays tied low stops shift behind
+       it whenever its functional enable is low.
+     - The floorplan's scan step ties every inferred gate's test enable to
+       ``scan_en`` and reports how many it opened.
+     - The scan swap report; the routed netlists' scan flush (``make sims``)
+   * - W10
+     - moderate
+     - Inferred gates can leave registers unmatched or unproved in the
+       equivalence checks.
+     - Sign-off's ``equiv`` and ``rtl`` prove gates as enables, with
+       ``scan_en`` held at 0; both report every point that is not proved.
+     - Sign-off's ``equiv`` and ``rtl`` at both levels
+   * - W11
+     - moderate
+     - The reorder moves the chain ends: the first flop after a scan input
+       is the latest leaf, and a synchronizer's first stage could end a
+       chain.
+     - The reorder keeps the rule that no chain ends on a synchronizer's
+       first stage. Scan port timing is in the views of every mode.
+     - Sign-off's ``crossings``, ``slack`` in ``shift``
+   * - W12
+     - moderate
+     - Ordering leaves by arrival ignores distance, so chains may cross the
+       die many times and need slew buffers.
+     - Chains keep their stitched parts of the die, and only leaves within a
+       part are reordered.
+     - Sign-off's ``electrical`` and ``routing``; wire length in the run
+       record
+   * - W13
+     - moderate
+     - Building the top in one pass drops the ECO, and with it whatever the
+       ECO added.
+     - The ECO added only the dropped-flit counter, which is in the 1.1 RTL
+       that the top is now synthesized from.
+     - Sign-off's ``rtl`` against the 1.1 RTL, and the top's bench
+   * - W14
+     - minor
+     - The plan said the cores keep 1.0's size but the pins of 1.1.
+     - The ECO of 1.1 kept 1.0's outline and pins. Both levels now take their
+       pins and outline from a frame of 1.1's routed layouts.
+     - Sign-off's ``frozen`` at both levels

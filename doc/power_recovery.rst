@@ -1,0 +1,212 @@
+Power and area recovery
+=======================
+
+Release 1.2 takes back power, area and hold cells that the closure of
+releases 1.0 and 1.1 spent, without changing the function, the pins or any
+target. Both levels are implemented again from the 1.1 RTL, which is left
+unchanged. Every measure below is a change of synthesis settings or of the
+layout flow.
+
+Where the power goes
+--------------------
+
+The split of release 1.1's sign-off power (``runs/power_release_1_1.rst``,
+made by ``make power-split``) is the starting point. Power is sign-off's, at
+TT on the ``rx64`` workload for the partition and ``workload64`` for the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Partition (mW)
+     - Partition cells
+     - Top's own cells (mW)
+     - Top cells
+   * - clock-tree buffers and inverters
+     - 1.229
+     - 268
+     - 3.396
+     - 246
+   * - clock gates and switches
+     - 0.059
+     - 34
+     - 0.006
+     - 5
+   * - registers
+     - 3.669
+     - 3,893
+     - 8.791
+     - 6,074
+   * - hold cells
+     - 0.074
+     - 340
+     - 0.512
+     - 2,471
+   * - other logic
+     - 2.204
+     - 7,937
+     - 9.334
+     - 31,540
+   * - total
+     - 7.235
+     - 12,472
+     - 22.038
+     - 40,336
+
+Registers draw half of the partition's power and two fifths of the top's.
+Most of that is the clock pin's own power, paid on every cycle whether the
+register loads or not. The partition's crossing FIFO entries load once in
+eight cycles at most, the top's FIFO queue and counter snapshot more rarely,
+and each still takes every clock edge behind an enable multiplexer.
+
+Hold cells cost little power but count heavily: 5,191 over both levels, of
+which 2,589 sit on the 520 receive pins (1,565 at the top and 128 in each
+partition), and 141 in each partition on scan links.
+
+Receive hold
+^^^^^^^^^^^^
+
+The PHY may change receive data at its own clock edge. At FF, that clock
+reaches the capture registers 148 ps after the partition's clock pin: 17 ps
+in a root buffer that the tree builder puts on the raw source clock, 40 ps in
+the lane clock switch and 90 ps in the lane tree. Hold at the receive pins
+is therefore padded at both levels, to about 130 ps per pin.
+
+Scan hold
+^^^^^^^^^
+
+Each scan link joins one flop's QN to the next flop's SI with no logic
+between. The chains are stitched by location at placement, before the clock
+tree, so a link often joins two different clock leaves. On a link where the
+receiving flop is clocked later, OCV on the unshared part of the tree leaves
+too little of the clock-to-output delay for hold in shift.
+
+Measures
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 20 18 28
+
+   * - Id
+     - Measure
+     - Acts on
+     - Expected saving
+     - Targets at risk
+   * - P1
+     - Synthesis turns the enables of the units that hold words for many
+       cycles into integrated clock gates (ICGx1), one gate for each enable
+       shared by 8 to 72 bits, in place of the enable multiplexers. The units
+       are the partition's crossing FIFO (``u_crossing``, 8 entries of 71
+       bits, each loaded once in eight cycles at most) and the top's elastic
+       FIFO and counters (``u_fifo``, ``u_counters``). Units that load on
+       nearly every cycle (aligner, classifier, descrambler, transmit side,
+       slices) keep their multiplexers, since a gate there costs more than it
+       saves. The floorplan's scan step ties each inferred gate's test enable
+       to ``scan_en``.
+     - Registers of ``u_crossing`` (568 bits, 10 gates), ``u_fifo`` and
+       ``u_counters`` (1,417 bits, 53 gates)
+     - Partition registers 0.4 mW, top registers 0.6 mW; synthesized
+       area 5% in the partition
+     - Skew and insertion of the lane tree, which now has gated branches;
+       hold into the gated entries, whose multiplexer delay is gone; setup of
+       enables at the gates; shift through the gates; equivalence of gates
+       and enables
+   * - P2
+     - The lane clock switch's gates go back onto the raw source nets after
+       the tree is built. The root buffer on each source clock is left to the
+       switch's own flops and sized down to BUFx4.
+     - Clock arrival at every lane register, receive hold cells at the top
+     - 17 ps of insertion at FF (30 ps at SS), about half a hold cell per
+       receive pin
+     - The switch's enable timing (its flops are clocked 17 ps after the
+       gate), the clock-switch simulation, lane insertion and skew
+   * - P3
+     - The partition's hold repair may use the kit's delay cells, as the
+       top's does.
+     - Receive and core-input hold cells in the partition
+     - One delay cell per receive pin in place of two buffers: 63 cells
+       per partition
+     - Slew of the delay cells' outputs, hold at FF under OCV
+   * - P4
+     - After the clock tree, each scan chain is reordered between its lockup
+       latches: the flops of one clock leaf stay together in their stitched
+       order, and the leaves follow each other from the latest arrival to the
+       earliest. Each lockup latch moves to the clock net of its segment's new
+       last flop, so it still opens on the launching flop's clock. Chain
+       membership, lengths, lockups, inversion and scan ports do not change,
+       and no chain ends on a synchronizer's first stage.
+     - Scan hold cells at both levels
+     - 130 cells per partition, some of the top's 70
+     - Shift of every chain (flush simulation), hold at the lockups and the
+       scan ports in shift at FF, chain wire length and routing
+   * - P5
+     - Both cores keep the size of releases 1.0 and 1.1 (the ECO of 1.1 kept
+       1.0's outline) whatever the synthesized area, since P1 shrinks it and
+       the core is otherwise sized from it. Sign-off's frozen check compares
+       the die, core and pins with a frame of 1.1's routed layouts.
+     - Outline and pins
+     - None; it keeps the pins and outline of 1.1
+     - Utilization falls, which no target bounds
+   * - P6
+     - The top is built from the 1.1 RTL in one pass, without the ECO of
+       release 1.1.
+     - The top's layout as a whole
+     - None by itself; it lets P1 to P4 act on the top
+     - Everything that 1.1 signed off at the top: it is all checked again
+
+Other candidates were judged and left out:
+
+- A short branch of the lane tree for the receive capture registers. A
+  branch early enough to remove the padding (about 60 ps at FF) breaks the
+  lane skew budget of 80 ps at SS, and moves hold onto the aligner's
+  register-to-register stages behind the capture registers, which have about
+  30 ps of logic between them.
+- An input stage on the falling edge or a latch. The testbench drives receive
+  data on the falling edge of the PHY clock, so either one changes what the
+  RTL captures in simulation.
+- Skew targets set from the budgets. The trees are built balanced
+  (``-max_skew 0``); a looser tree saves few buffers here and adds hold
+  cells on every register-to-register path.
+- SRAM enables only on an access. The SRAM view's power does not depend on
+  its enables, and SRAM power is outside the top's own cells.
+- Gating the slices' beat registers. They load on every cycle of a flit,
+  and workload64 keeps flits moving on nearly every cycle.
+
+Expected result
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Goal of 1.2
+     - Expected
+   * - partition ``power_mw``
+     - 7.235
+     - 6.51 or less
+     - 6.4
+   * - top's own cells, ``power_mw - macro_power_mw``
+     - 22.04
+     - 19.8 or less
+     - 20.5 to 21
+   * - partition ``cell_area_um2``
+     - 2,328.8
+     - 2,328.8 or less
+     - 2,200
+   * - top ``cell_area_um2``
+     - 5,841.8
+     - 5,841.8 or less
+     - 5,750
+   * - hold cells over both levels
+     - 5,191
+     - 4,150 or less
+     - 3,300
+
+The top's own power is the goal at risk. Its largest items after the
+registers are 5,807 setup buffers and 2,256 slew buffers on the long wires
+between the partitions, the slices and the SRAMs (4.6 mW), and the clock tree
+(3.4 mW). If P1 to P4 leave it short, power recovery by downsizing on paths
+with slack after the tree is the next measure, at the cost of setup slack at
+SS.
