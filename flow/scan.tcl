@@ -311,21 +311,16 @@ proc scan_reorder_by_arrival {chains first_port in_pattern out_pattern report} {
       set pin SI
     } elseif {[regexp {^DLL} $master] && [string match "scan_lockup_*" $name]} {
       set pin D
-    } elseif {[string match "scan_out_buffer_*" $name]} {
-      set pin A
     } else {
       continue
     }
     lappend scan_inputs [list $inst $pin [[$inst findITerm $pin] getNet]]
   }
-  # repair may have taken out a chain's output buffer, which leaves the port on the last flop's net
+  # Repair may have taken a chain's output buffer out, or made it drive logic too, so each chain ends at
+  # its port and gets an output buffer of its own after the reorder.
   foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] == "OUTPUT" && [string match "${out_pattern}\\\[*" [$bterm getName]]} {
-      set net [$bterm getNet]
-      set driver [driver_of $net]
-      if {$driver == "" || ![string match "scan_out_buffer_*" [[$driver getInst] getName]]} {
-        lappend scan_inputs [list $bterm PORT $net]
-      }
+      lappend scan_inputs [list $bterm PORT [$bterm getNet]]
     }
   }
   foreach item $scan_inputs {
@@ -344,7 +339,7 @@ proc scan_reorder_by_arrival {chains first_port in_pattern out_pattern report} {
       }
       set driver_inst [$driver getInst]
       set driver_master [[$driver_inst getMaster] getName]
-      if {[regexp {^(BUF|HB)} $driver_master] && ![string match "scan_out_buffer_*" [$driver_inst getName]]} {
+      if {[regexp {^(BUF|HB)} $driver_master]} {
         set net [[$driver_inst findITerm A] getNet]
         lappend through_cells $driver_inst
       } elseif {[regexp {^INV} $driver_master]} {
@@ -388,10 +383,7 @@ proc scan_reorder_by_arrival {chains first_port in_pattern out_pattern report} {
       }
       set name [$next getName]
       set master [[$next getMaster] getName]
-      if {[string match "scan_out_buffer_*" $name]} {
-        set tail_loads [list [$next findITerm A]]
-        break
-      } elseif {[regexp {^DLL} $master]} {
+      if {[regexp {^DLL} $master]} {
         lappend segments [list $entries $next]
         set entries {}
       } else {
@@ -465,23 +457,18 @@ proc scan_reorder_by_arrival {chains first_port in_pattern out_pattern report} {
         $clock connect [[[lindex $sorted end 2] findITerm CLK] getNet]
       }
     }
-    set tail [lindex $tail_loads 0]
-    if {[string match "*dbBTerm*" $tail]} {
-      # a fresh output buffer for a chain whose buffer repair took out
-      set last [lindex $order end-1 end 2]
-      set port_net [odb::dbNet_create $block "[string map {[ _ ] _} [$tail getName]]_scan"]
-      $tail disconnect
-      $tail connect $port_net
-      set buffer [odb::dbInst_create $block [scan_master BUFx2_ASAP7_75t_R] "scan_out_buffer_$chain"]
-      [$buffer findITerm A] connect $previous_net
-      [$buffer findITerm Y] connect $port_net
-      lassign [$last getLocation] x y
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-    } else {
-      $tail disconnect
-      $tail connect $previous_net
-    }
+    # the port leaves its old net, which may carry logic, for a fresh buffer from the new last flop
+    set port [lindex $tail_loads 0]
+    set last [lindex $order end-1 end 2]
+    set port_net [odb::dbNet_create $block "[string map {[ _ ] _} [$port getName]]_reordered"]
+    $port disconnect
+    $port connect $port_net
+    set buffer [odb::dbInst_create $block [scan_master BUFx2_ASAP7_75t_R] "scan_out_reordered_$chain"]
+    [$buffer findITerm A] connect $previous_net
+    [$buffer findITerm Y] connect $port_net
+    lassign [$last getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
 
     # outputs that only the old order used
     foreach {sorted latch} $order {
