@@ -435,3 +435,91 @@ one power run per level, and the partition's figures inside the top assume
 its own workload. The split of the layout flow's cells from synthesis's by
 their names (``_N_`` and names with ``$`` for synthesis) was read off this
 run's netlists only.
+
+Hold cells by class
+-------------------
+
+``make hold-classes`` and ``make lane-hold-classes`` classify each level's
+hold cells by the path that they pad, on the same routed layouts, and ``make
+hold-total`` adds the top's cells to eight times the partition's. Release 1.1
+has 5,191 hold cells over both levels, 1,041 above the bound of 4,150 that
+release 1.2 sets, so ``make hold-total`` fails on it as it should.
+
+.. list-table:: Hold cells at FF in ``func64``
+   :header-rows: 1
+
+   * - Level
+     - Class
+     - Cells
+     - Slack without them, worst (ps)
+   * - partition
+     - receive (``rx_data`` to ``u_aligner.word``)
+     - 128
+     - -13.8
+   * - partition
+     - core inputs (``txc_data`` to ``u_tx.word`` and others)
+     - 71
+     - -14.0
+   * - partition
+     - scan (``QN`` to ``SI``, 139 of them in the deskew buffer)
+     - 141
+     - -24.2
+   * - top
+     - receive (``rxN_data``, ``rxN_valid`` to the partitions)
+     - 1,565
+     - -88.9
+   * - top
+     - slices to SRAMs and other
+     - 715
+     - -40.8
+   * - top
+     - bus
+     - 119
+     - 0.6
+   * - top
+     - scan
+     - 70
+     - -30.7
+   * - top
+     - untimed
+     - 2
+     - 
+   * - both
+     - total, the top plus eight partitions
+     - 5,191
+     -
+
+The receive pins are padded at both levels: the partition's own constraints
+launch the PHY's data at the mean internal clock arrival, and the top's at
+the bare port clock. At FF the receive clock reaches the capture registers
+148 ps after the partition's pin (median), so the partition's view asks
+about 86 ps of hold at each receive pin of the top.
+
+Power at 32 GT/s
+----------------
+
+Sign-off measures power in one mode on one workload. A second configuration
+for each level (``signoff/LEVEL.func32.toml``) includes the level's own and
+sets only the power mode to ``func32`` and the workload to the bench's
+``workload32`` at the top and ``rx32`` in the partition, so the same layout
+gives its 32 GT/s power with ``--only placement,power``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ``power_mw``
+     - ``macro_power_mw``
+     - Own cells (mW)
+   * - partition, ``rx32``
+     - 3.5053
+     - 0
+     - 3.5053
+   * - top, ``workload32``
+     - 35.8346
+     - 24.1946
+     - 11.6400
+
+The top's run found no 32 GT/s run of the partition, so its
+``macro_power_mw`` holds the SRAMs alone; the top's own cells do not depend on
+it.
