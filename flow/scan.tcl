@@ -427,15 +427,17 @@ proc scan_reorder_by_arrival {chains first_port in_pattern out_pattern report} {
       lappend order $sorted $latch
     }
 
-    # a chain never ends on a synchronizer's first stage
-    set last_index [expr {[llength $order] - 2}]
-    set last_segment [lindex $order $last_index]
-    set last [expr {[llength $last_segment] - 1}]
-    while {$last > 0 && [string match "*.stage1*" [[lindex $last_segment $last 2] getName]]} {
-      set last_segment [lreplace $last_segment $last-1 $last [lindex $last_segment $last] [lindex $last_segment $last-1]]
-      incr last -1
+    # no segment ends on a synchronizer's first stage, since a lockup latch or a port would load it
+    for {set index 0} {$index < [llength $order]} {incr index 2} {
+      set segment [lindex $order $index]
+      set last [expr {[llength $segment] - 1}]
+      while {$last > 0 && [string match "*.stage1*" [[lindex $segment $last 2] getName]]} {
+        set segment [lreplace $segment $last-1 $last [lindex $segment $last] [lindex $segment $last-1]]
+        incr last -1
+      }
+      lset order $index $segment
     }
-    lset order $last_index $last_segment
+    set last_index [expr {[llength $order] - 2}]
 
     # reconnect: each SI to the QN before it, each latch D to its segment's last QN
     foreach {sorted latch} $order input_net $inputs {
