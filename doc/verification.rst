@@ -424,3 +424,35 @@ Netlist simulations
 ``make sims`` runs the scan shift through every chain, the four-state reset
 simulation and the clock-switch simulation on a level's netlists. Their
 results on the routed netlists are in the run records.
+
+Since release 1.2 the scan chains are reordered after the clock tree, so the
+scan shift through every chain of the routed netlists is the check that the
+reorder kept each chain whole (its length and its inversion as stitched).
+Equivalence with the synthesized netlist (sign-off's ``equiv``) and the
+gate simulation of every bench run on the routed netlist (``gatesim``) are the
+checks that it left the function alone: a trial of the top whose reorder had
+moved the input of a chain's output buffer, which repair had made drive logic
+too, failed both on ``u_slice2.write_delay[33]``, and the flow was fixed.
+
+Analysis checks
+---------------
+
+The analysis scripts judge figures that sign-off does not measure. Each is
+seen to fail on a bad input by its own self-test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Passes when
+     - Self-test
+   * - ``make hold-total``
+     - the top's hold cells plus eight times the partition's, counted by
+       ``scripts/hold_classes.py`` on the routed layouts, are at most 4,150
+     - ``make hold-total-selftest`` (a missing, truncated, wrong-level or
+       stale result and a count one above the bound), also in CI
+   * - ``make power-split``
+     - sign-off's per-instance power of each level is read in full and its
+       totals by class give sign-off's ``power_mw``, ``macro_power_mw`` and
+       ``cell_area_um2``
+     - ``make power-split-selftest`` (eleven damaged copies of a report)
