@@ -453,10 +453,14 @@ proc scan_reorder_by_arrival {chains first_port in_pattern out_pattern report} {
         set d [$latch findITerm D]
         $d disconnect
         $d connect $previous_net
-        # the lockup stays on its launching flop's leaf
+        # the lockup follows its launching flop, onto that flop's leaf and beside it
+        set launch [lindex $sorted end 2]
         set clock [$latch findITerm CLK]
         $clock disconnect
-        $clock connect [[[lindex $sorted end 2] findITerm CLK] getNet]
+        $clock connect [[$launch findITerm CLK] getNet]
+        lassign [$launch getLocation] x y
+        $latch setLocation $x $y
+        $latch setPlacementStatus PLACED
       }
     }
     # the port leaves its old net, which may carry logic, for a fresh buffer from the new last flop
