@@ -169,7 +169,10 @@ proc top_mean_reference {clock} {
     if {![string match u_lane*/* [get_full_name $pin]]} {
       set early [get_property $pin arrival_min_rise]
       set late [get_property $pin arrival_max_rise]
-      if {$early ne "" && $late ne ""} {
+      # OpenSTA passes no edge through a clock gate whose test enable is held at 1, as in shift, so the
+      # registers behind one have no finite arrival here and are left out
+      if {$early ne "" && $late ne "" && [string is double -strict $early] && [string is double -strict $late]
+          && abs($early) < 1e20 && abs($late) < 1e20} {
         lappend arrivals [list [expr {($early + $late) / 2}] $pin]
       }
     }
