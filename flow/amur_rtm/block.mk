@@ -50,8 +50,8 @@ amur_rtm_DELAY_CELLS := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75
 # the top routes to M7, over the partitions
 amur_rtm_TOP_ROUTING_LAYER := M7
 
-# the elastic FIFO's queue and the counters' snapshot load once a flit or more rarely
-amur_rtm_CLOCK_GATE_UNITS := u_fifo u_counters
+# the elastic FIFO's queue, the counters, the bus registers and the decoders load once a flit or more rarely
+amur_rtm_CLOCK_GATE_UNITS := u_fifo u_counters u_regs u_decode u_deskew u_crc u_syndrome u_framer
 
 # the core clock switch and the bus clock bypass as the rtl placed them
 amur_rtm_HELD_CELLS := u_core_clock.u_switch.u_gate_? u_core_clock.u_switch.u_merge \
