@@ -449,8 +449,11 @@ release 1.2 (``runs/power_release_1_2.rst``).
      - "Every enable of eight bits or more" also gates the slices, the
        deskew control, the bus registers and the framer, and could take the
        enable multiplexer off the receive capture registers.
-     - Synthesis gates only the named units (``u_crossing``; ``u_fifo`` and
-       ``u_counters``), and reports the gates and bits it made.
+     - Synthesis gates only the named units (``u_crossing`` in the
+       partition; ``u_fifo``, ``u_counters``, ``u_regs``, ``u_decode``,
+       ``u_deskew``, ``u_crc``, ``u_syndrome`` and ``u_framer`` at the top,
+       none of which holds the receive capture registers), and reports the
+       gates and bits it made.
      - The synthesis summary; receive arrivals in ``make lane-hold-classes``
    * - W6
      - moderate

@@ -99,13 +99,17 @@ Measures
        shared by 8 to 72 bits, in place of the enable multiplexers. The units
        are the partition's crossing FIFO (``u_crossing``, 8 entries of 71
        bits, each loaded once in eight cycles at most) and the top's elastic
-       FIFO and counters (``u_fifo``, ``u_counters``). Units that load on
+       FIFO and counters (``u_fifo``, ``u_counters``). After the first release
+       run missed the top's goal, the top's bus registers, decoders, deskew
+       control, CRC, syndrome and framer units were added (``u_regs``,
+       ``u_decode``, ``u_deskew``, ``u_crc``, ``u_syndrome``, ``u_framer``),
+       which brought three gates more. Units that load on
        nearly every cycle (aligner, classifier, descrambler, transmit side,
        slices) keep their multiplexers, since a gate there costs more than it
        saves. The floorplan's scan step ties each inferred gate's test enable
        to ``scan_en``.
-     - Registers of ``u_crossing`` (568 bits, 10 gates), ``u_fifo`` and
-       ``u_counters`` (1,417 bits, 53 gates)
+     - Registers of ``u_crossing`` (568 bits, 10 gates) and of the top's
+       units (1,553 bits, 56 gates)
      - Partition registers 0.4 mW, top registers 0.6 mW; synthesized
        area 5% in the partition
      - Skew and insertion of the lane tree, which now has gated branches;
@@ -155,6 +159,17 @@ Measures
      - None by itself; it lets P1 to P4 act on the top
      - Everything that 1.1 signed off at the top: it is all checked again
 
+   * - P7
+     - The clock trees are built with ``BUFx12`` at the root only and
+       ``BUFx4`` to ``BUFx8`` below. This measure came after the review: on
+       the partition with its final pins, the ``BUFx12`` leaves drew twice
+       the power of ``BUFx6f`` leaves for the same loads, and the partition
+       missed its goal by 0.08 mW with them.
+     - Clock-tree buffers at both levels
+     - 0.1 mW in the partition
+     - Clock slew, insertion and skew; hold on every register-to-register
+       path
+
 Other candidates were judged and left out:
 
 - A short branch of the lane tree for the receive capture registers. A
@@ -168,6 +183,11 @@ Other candidates were judged and left out:
 - Skew targets set from the budgets. The trees are built balanced
   (``-max_skew 0``); a looser tree saves few buffers here and adds hold
   cells on every register-to-register path.
+- Power recovery by downsizing on paths with slack after the tree (the
+  router's own recovery of power). In a trial of the partition it resized
+  417 cells and took setup from +110 to +65 ps at the tree, but the
+  partition's power stayed within 0.01 mW of the same layout without it, so
+  it was dropped.
 - SRAM enables only on an access. The SRAM view's power does not depend on
   its enables, and SRAM power is outside the top's own cells.
 - Gating the slices' beat registers. They load on every cycle of a flit,
