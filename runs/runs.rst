@@ -175,3 +175,25 @@ router's and the sign-off deck's markers that stock blocks do not have.
      - 53 before its rip-up, then 3 edges over the adjusted capacity with free tracks
      - 0
      - 5,842 own cells, die 52,762 um2
+   * - :doc:`power_release_1_2`
+     - ``rtm_lane``
+     - routed, sign-off (release 1.2)
+     - +114.0
+     - 0
+     - +145.3
+     - 0
+     - +6.3 (FF)
+     - 0
+     - 0
+     - 2,223 (62.3% with taps), die 3,882 um2
+   * - :doc:`power_release_1_2`
+     - ``amur_rtm``
+     - routed, sign-off (release 1.2)
+     - +57.8
+     - 0
+     - +202.2
+     - 0
+     - +4.5 (FF)
+     - 0
+     - 0
+     - 5,539 own cells, die 52,762 um2

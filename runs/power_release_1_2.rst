@@ -1,0 +1,784 @@
+Release 1.2: power and area recovery
+====================================
+
+Release 1.2 is release 1.1's RTL implemented again at both levels, with the
+measures of ``doc/power_recovery.rst``: clock gates in the units that hold
+words for many cycles (P1), the lane switch's gates on the raw PHY clocks
+(P2), delay cells in the partition's hold repair (P3), scan chains reordered
+by clock leaf after the tree (P4), the cores and pins of release 1.1 (P5), the
+top built in one pass without the ECO (P6), and clock trees without ``BUFx12``
+below the root (P7). The RTL, the testbench, the constraints and the limits
+are those of release 1.1. The testbench is the locked copy of release 1.1's
+(``signoff lock`` passes).
+
+The release run is one ``make signoff`` from a clean clone and an empty build
+folder at commit ``168f444``, with ``--record``. It took 66 minutes on 15
+cores. Release 1.1's figures are from its closing run at ``54527e3``
+(``runs/eco_release_1_1.rst``), and its power split and hold classes from
+``runs/power_release_1_1.rst``.
+
+.. figure:: ../doc/amur_rtm.png
+   :width: 600
+
+   Release 1.2's routed top, drawn by ``make top-final`` in the release run.
+
+.. figure:: ../doc/amur_rtm.release_1_1.png
+   :width: 600
+
+   Release 1.1's routed top, after its ECO, for comparison.
+
+.. figure:: ../doc/rtm_lane.png
+   :width: 200
+
+   Release 1.2's routed partition; ``doc/rtm_lane.release_1_1.png`` shows
+   release 1.1's.
+
+Goals
+-----
+
+Each goal is against release 1.1's figure on the same workload (``rx64`` in
+the partition, ``workload64`` at the top). The power and area goals are
+``[[goal]]`` rows of the sign-off configurations, and sign-off's ``goals``
+check passed at both levels. Hold cells are no sign-off figure, so ``make
+hold-total`` in the analysis step judges that goal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Goal
+     - Release 1.1
+     - Bound
+     - Release 1.2
+   * - partition ``power_mw``
+     - 7.235
+     - 6.51
+     - 6.473 (-10.5%)
+   * - top's own cells, ``power_mw - macro_power_mw``
+     - 22.04
+     - 19.8
+     - 19.36 (-12.2%)
+   * - partition ``cell_area_um2``
+     - 2,328.8
+     - 2,328.8
+     - 2,222.5 (-4.6%)
+   * - top ``cell_area_um2``
+     - 5,841.8
+     - 5,841.8
+     - 5,539.0 (-5.2%)
+   * - hold cells, the top's and eight partitions'
+     - 5,191
+     - 4,150
+     - 3,472 (2,456 + 8 x 127, -33%)
+
+The whole top, partitions and SRAMs included, draws 115.40 mW against
+124.14 mW.
+
+Sign-off
+--------
+
+``make signoff`` took 66 minutes. Both levels pass sign-off, and the
+netlist simulations and the latency probe pass, but two of the project's own
+analysis checks fail, both from the top's core clock tree (see Clock trees)::
+
+    layout passed
+    signoff-lane passed
+    signoff-top passed
+    signoff-sims passed
+    signoff-analysis failed
+    4 passed, 1 failed
+
+    FAIL flat timing func64_SS
+           hold slack -2.0 ps, below 0.0
+    FAIL clock insertion func64_SS
+           core: skew 115.3 ps, more than 100
+    analysis: 2 steps failed
+
+The same two fail in ``func32`` at SS, and flat timing in ``shift`` at SS. The
+hold total passes (``hold total: 3472 hold cells, 678 within the bound of
+4150``), and so do the power split, the floorplan and sign-off figures and the
+hold classes.
+
+::
+
+    SIGNOFF PASS rtm_lane: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS amur_rtm: 31 passed; not applicable: antenna, rebuilt, record
+
+``signoff run --release`` on the same layouts, each in a folder of its own,
+passed at both levels (``SIGNOFF PASS rtm_lane: 29 passed``, ``SIGNOFF PASS amur_rtm: 32 passed``), and
+``signoff lock`` passes. Sign-off's ``frozen`` check passes at both levels
+against the frame of release 1.1's routed layouts (``releases/1.1``): the
+die, the core, every pin and the pin order are unchanged. ``equiv`` compares
+each routed netlist with the resynthesized 1.1 RTL and proves it. ``rtl``
+leaves 458 of the top's 21,090 compare points (``u_crc.state`` and others) on
+20,000 random cycles, as release 1.1 left 460.
+
+.. list-table:: Partition: power, cell area and cells by class, release 1.1 and 1.2
+   :header-rows: 1
+
+   * - Class
+     - cells 1.1
+     - cells 1.2
+     - area 1.1 (um2)
+     - area 1.2 (um2)
+     - mW 1.1
+     - mW 1.2
+   * - clock-tree buffers and inverters
+     - 268
+     - 394
+     - 51.0
+     - 59.3
+     - 1.229
+     - 0.977
+   * - clock gates and switches
+     - 34
+     - 44
+     - 21.8
+     - 27.9
+     - 0.059
+     - 0.107
+   * - registers
+     - 3,893
+     - 3,893
+     - 1,419.6
+     - 1,418.0
+     - 3.669
+     - 3.231
+   * - hold cells
+     - 340
+     - 127
+     - 26.9
+     - 10.3
+     - 0.074
+     - 0.022
+   * - other logic
+     - 7,937
+     - 6,614
+     - 809.6
+     - 706.9
+     - 2.203
+     - 2.136
+   * - macros
+     - 0
+     - 0
+     - 0.0
+     - 0.0
+     - 0.000
+     - 0.000
+   * - standard cells
+     - 12,472
+     - 11,072
+     - 2,328.8
+     - 2,222.5
+     - 7.235
+     - 6.473
+
+.. list-table:: Top, its own cells and the macros: power, cell area and cells by class, release 1.1 and 1.2
+   :header-rows: 1
+
+   * - Class
+     - cells 1.1
+     - cells 1.2
+     - area 1.1 (um2)
+     - area 1.2 (um2)
+     - mW 1.1
+     - mW 1.2
+   * - clock-tree buffers and inverters
+     - 246
+     - 477
+     - 52.0
+     - 75.1
+     - 3.396
+     - 2.986
+   * - clock gates and switches
+     - 5
+     - 61
+     - 0.9
+     - 26.7
+     - 0.006
+     - 0.092
+   * - registers
+     - 6,074
+     - 6,074
+     - 2,230.5
+     - 2,221.6
+     - 8.791
+     - 7.274
+   * - hold cells
+     - 2,471
+     - 2,456
+     - 222.9
+     - 214.0
+     - 0.512
+     - 0.460
+   * - other logic
+     - 31,540
+     - 28,393
+     - 3,335.5
+     - 3,001.7
+     - 9.334
+     - 8.544
+   * - macros
+     - 16
+     - 16
+     - 32,926.9
+     - 32,926.9
+     - 102.104
+     - 96.046
+   * - standard cells
+     - 40,336
+     - 37,461
+     - 5,841.8
+     - 5,539.0
+     - 22.038
+     - 19.356
+
+Registers lost 0.44 mW in the partition and 1.52 mW at the top, nearly all
+in the gated units: the crossing FIFO went from 0.853 to 0.417 mW, the
+elastic FIFO from 1.520 to 0.280 mW and the counters from 0.760 to 0.430 mW.
+The ten gates in the partition and 56 at the top draw 0.10 mW together. The
+clock trees lost 0.25 and 0.41 mW, from the smaller buffers below the root
+and the gated branches, although they hold more buffers (394 and 477 against
+268 and 246). Hold cells lost 0.05 mW in the partition. The top's other logic
+lost 0.77 mW, most of it repair buffers. ``(layout)`` holds the cells that
+the layout flow inserted: the clock trees, hold cells, repair and port
+buffers, tie cells and the scan output buffers.
+
+.. list-table:: Partition units (mW)
+   :header-rows: 1
+
+   * - Unit
+     - 1.1
+     - 1.2
+   * - ``(unnamed logic)``
+     - 1.738
+     - 1.764
+   * - ``(layout)``
+     - 1.773
+     - 1.383
+   * - ``u_aligner``
+     - 1.086
+     - 1.076
+   * - ``u_crossing``
+     - 0.853
+     - 0.417
+   * - ``u_classifier``
+     - 0.334
+     - 0.332
+   * - ``u_tx``
+     - 0.311
+     - 0.307
+   * - ``u_deskew``
+     - 0.231
+     - 0.233
+   * - ``u_descrambler``
+     - 0.130
+     - 0.130
+
+.. list-table:: Top units, own cells (mW)
+   :header-rows: 1
+
+   * - Unit
+     - 1.1
+     - 1.2
+   * - ``(layout)``
+     - 8.969
+     - 7.908
+   * - ``(unnamed logic)``
+     - 4.282
+     - 4.099
+   * - ``u_slice0``
+     - 0.710
+     - 0.729
+   * - ``u_fifo``
+     - 1.520
+     - 0.280
+   * - ``u_counters``
+     - 0.760
+     - 0.430
+   * - ``u_decode``
+     - 0.181
+     - 0.188
+   * - ``u_regs``
+     - 0.176
+     - 0.175
+   * - ``u_deskew``
+     - 0.130
+     - 0.100
+   * - ``u_crc``
+     - 0.128
+     - 0.107
+   * - ``u_syndrome``
+     - 0.097
+     - 0.075
+
+The units hold their registers and the cells that the RTL places by hand;
+synthesis names the combinational logic without its module, so it stands in
+``(unnamed logic)``. The slices, which load on every cycle of a flit, are as
+in release 1.1 (``u_slice0`` stands for all eight).
+
+Hold cells
+----------
+
+.. list-table:: Hold cells at FF in ``func64``, by class
+   :header-rows: 1
+
+   * - Level
+     - Class
+     - 1.1
+     - 1.2
+   * - partition
+     - receive
+     - 128
+     - 64
+   * - partition
+     - core inputs
+     - 71
+     - 56
+   * - partition
+     - scan
+     - 141
+     - 7
+   * - partition
+     - total
+     - 340
+     - 127
+   * - top
+     - receive
+     - 1,565
+     - 1,147
+   * - top
+     - partition to slice
+     - 0
+     - 393
+   * - top
+     - bus
+     - 119
+     - 137
+   * - top
+     - scan
+     - 70
+     - 15
+   * - top
+     - other (slices to SRAMs and others)
+     - 715
+     - 755
+   * - top
+     - untimed
+     - 2
+     - 9
+   * - top
+     - total
+     - 2,471
+     - 2,456
+   * - both
+     - top plus eight partitions
+     - 5,191
+     - 3,472
+
+The scan reorder took the partition's scan class from 141 cells to 7, and
+the top's from 70 to 15. Delay cells in the partition give each receive pin
+one cell where it had two buffers. At the top, 393 cells now pad
+partition-to-slice paths, which release 1.1 had none on; hold repair on the
+global routes added 362 of them, and 268 are surplus by 6 ps or more after
+extraction (``make hold-classes``). The top's core tree, built without ``BUFx12``
+below its root, runs through six levels of ``BUFx6f`` and ``BUFx8`` to the
+slices but only two to the partitions' clock pins, so the partitions'
+registers launch well before the slices capture (see Clock trees).
+
+Receive pins
+~~~~~~~~~~~~
+
+.. list-table:: Receive capture at FF in ``func64``, median over the pins (ps)
+   :header-rows: 1
+
+   * - Figure
+     - 1.1
+     - 1.2
+   * - partition: clock at the capture registers (``u_aligner.word``)
+     - 147.9
+     - 130.1
+   * - partition: data at their D pins, with the hold cells
+     - 181.1
+     - 184.5
+   * - partition: data without the hold cells
+     - 152.7
+     - 143.0
+   * - partition: hold slack without the hold cells
+     - -11.5
+     - -1.2
+   * - top: hold that the partition's view asks at each receive pin
+     - 85.7
+     - 57.4
+   * - top: data at the partition pins, with the hold cells
+     - 116.2
+     - 87.2
+   * - top: hold slack without the hold cells
+     - -85.4
+     - -59.0
+   * - hold cells on a receive path, median (partition, top)
+     - 2, 3
+     - 1, 2
+
+Each hold cell left on a receive pin is needed, by the slack that its path
+has without the pin's hold cells, listed pin by pin in ``receive.csv`` of
+``make hold-classes`` and ``make lane-hold-classes``:
+
+* At the top, all 1,147 cells stand on the 520 pins whose hold misses by 42.8
+  to 65.0 ps at FF without them. The PHY's data may change at its clock's
+  edge at the port, and the capture registers see that clock through the
+  switch and the lane tree, about 130 ps later.
+* In the partition, 64 cells stand on 64 of the 65 pins. Without them, hold
+  misses by up to 4.3 ps, or meets it by less than the 6 ps that the flow keeps
+  in hand, on the partition's own constraints, which count the PHY's data
+  from the mean clock arrival at its registers. ``word_valid`` needs none.
+
+Timing
+------
+
+.. list-table:: Worst slack by sign-off, every mode at SS and FF (ps)
+   :header-rows: 1
+
+   * - Mode, check, corner
+     - partition 1.1
+     - partition 1.2
+     - top 1.1
+     - top 1.2
+   * - func64 setup SS
+     - +127.3
+     - +114.0
+     - +16.2
+     - +57.8
+   * - func64 setup FF
+     - +240.1
+     - +236.0
+     - +298.8
+     - +312.3
+   * - func64 hold SS
+     - +29.5
+     - +21.1
+     - +17.3
+     - +6.3
+   * - func64 hold FF
+     - +5.2
+     - +6.3
+     - +3.6
+     - +4.5
+   * - func32 setup SS
+     - +128.8
+     - +145.3
+     - +196.4
+     - +202.2
+   * - func32 setup FF
+     - +308.9
+     - +318.2
+     - +309.3
+     - +312.3
+   * - func32 hold SS
+     - +29.5
+     - +21.1
+     - +17.3
+     - +6.3
+   * - func32 hold FF
+     - +5.2
+     - +6.3
+     - +3.6
+     - +4.5
+   * - shift setup SS
+     - +141.8
+     - +147.3
+     - +647.1
+     - +660.3
+   * - shift setup FF
+     - +322.1
+     - +318.2
+     - +578.5
+     - +583.2
+   * - shift hold SS
+     - +29.5
+     - +27.7
+     - +17.3
+     - +6.3
+   * - shift hold FF
+     - +5.2
+     - +6.3
+     - +3.6
+     - +4.5
+
+Setup at SS improved at the top (+57.8 against +16.2 ps in ``func64``), since
+the top is no longer release 1.0's layout with the ECO's paths added. Hold at
+FF holds its margin at both levels.
+
+Clock trees
+-----------
+
+The partition's trees meet their targets: the lane tree's insertion is
+168.5 ps at SS (limit 350 ps) with 22.3 ps of skew (limit 80 ps). The top's
+core tree does not. Its insertion is 453.6 ps at SS (limit 600 ps), but its
+skew over all partitions is 115.3 ps at SS, against 100 ps, and 55.6 ps at
+FF. The earliest sinks are partition registers (``u_lane4/u_deskew``, 454.6
+ps) and the latest the SRAMs' write clocks (``u_ram0.u_macro/wclk``, 569.9
+ps). Without ``BUFx12`` below the root (P7), the top's tree runs six levels
+deep to its own registers and SRAMs, and the builder balanced it against the
+partitions' views less well than release 1.1's tree, which had 46.5 ps of
+skew. The same skew makes flat timing miss hold by 2.0 ps at SS in every
+mode, from ``u_lane1/u_deskew.rxc_data[8]`` into ``u_slice1.in_data[8]``:
+the launch sees 418.8 ps of clock and the capture 546.2 ps. Each level's own
+sign-off passes, since each times its side of the boundary against the
+other's views. Both are misses of the project's own checks in this run
+(``make clock-insertion``, ``make flat-timing``), and ``signoff-analysis``
+failed for them. P7 is kept in the partition and is to be taken back at the
+top.
+
+.. list-table:: Insertion / skew from the switch outputs, by ``make clock-insertion`` and ``make lane-clock-insertion`` (ps)
+   :header-rows: 1
+
+   * - Tree, mode, corner
+     - 1.1
+     - 1.2
+   * - partition core_share func64 SS
+     - 221.1 / 11.5
+     - 230.0 / 18.8
+   * - partition lane func64 SS
+     - 153.4 / 4.3
+     - 168.5 / 22.3
+   * - top core func64 SS
+     - 402.6 / 46.5
+     - 453.6 / 115.3
+   * - top lane0 func64 SS
+     - 153.4 / 4.3
+     - 168.5 / 22.3
+   * - partition core_share func64 FF
+     - 115.1 / 8.5
+     - 119.4 / 16.2
+   * - partition lane func64 FF
+     - 82.0 / 5.7
+     - 89.0 / 16.6
+   * - top core func64 FF
+     - 220.8 / 36.2
+     - 225.2 / 55.6
+   * - top lane0 func64 FF
+     - 82.0 / 5.7
+     - 89.0 / 16.6
+   * - partition core_share func32 SS
+     - 221.1 / 11.5
+     - 230.0 / 18.8
+   * - partition lane func32 SS
+     - 153.4 / 4.3
+     - 168.5 / 22.3
+   * - top core func32 SS
+     - 402.6 / 46.5
+     - 453.6 / 115.3
+   * - top lane0 func32 SS
+     - 153.4 / 4.3
+     - 168.5 / 22.3
+   * - partition core_share func32 FF
+     - 115.1 / 8.5
+     - 119.4 / 16.2
+   * - partition lane func32 FF
+     - 82.0 / 5.7
+     - 89.0 / 16.6
+   * - top core func32 FF
+     - 220.8 / 36.2
+     - 225.2 / 55.6
+   * - top lane0 func32 FF
+     - 82.0 / 5.7
+     - 89.0 / 16.6
+
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - partition 1.1
+     - partition 1.2
+     - top 1.1
+     - top 1.2
+   * - ``power_mw``
+     - 7.235
+     - 6.473
+     - 124.142
+     - 115.403
+   * - ``macro_power_mw`` (partitions at their own run's power, SRAMs)
+     - 0
+     - 0
+     - 102.104
+     - 96.046
+   * - clock, sequential, combinational power (mW)
+     - 1.288, 3.669, 2.278
+     - 1.083, 3.231, 2.158
+     - 3.401, 8.791, 9.846
+     - 3.078, 7.274, 9.004
+   * - ``cell_area_um2``
+     - 2,328.8
+     - 2,222.5
+     - 5,841.8
+     - 5,539.0
+   * - placed cells
+     - 12,472
+     - 11,072
+     - 40,336
+     - 37,461
+   * - utilization (sign-off, with taps)
+     - 65.3%
+     - 62.3%
+     - 76.9%
+     - 76.3%
+   * - static IR drop
+     - 0.294%
+     - 0.198%
+     - 0.678%
+     - 0.671%
+   * - signal wire length (um)
+     - 93,034
+     - 106,492
+     - 386,050
+     - 361,714
+
+The partition's wires are 14% longer: the scan chains, reordered by clock
+leaf, cross their parts of the die more often than the stitched snake. Its
+routing passes sign-off with no violation.
+
+Power at 32 GT/s
+----------------
+
+Measured with ``signoff/LEVEL.func32.toml`` on the release run's layouts
+(``--only placement,power``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and workload
+     - 1.1 (mW)
+     - 1.2 (mW)
+   * - partition, ``rx32``
+     - 3.505
+     - 3.120
+   * - top's own cells, ``workload32``
+     - 11.640
+     - 10.219
+
+The top's 32 GT/s run counts each partition at its own run's 64 GT/s power
+in ``macro_power_mw``, and release 1.1's found no partition run, so only the
+own cells compare.
+
+Netlist simulations and latency
+-------------------------------
+
+All 40 scan chains shift in the routed netlists, with the lengths and
+inversions that the stitching reported (968 or 969 flops in the partition,
+755 to 757 at the top). The four-state reset simulation finds no unknown
+control output at either level. The clock switches give 500 ps pulses at
+unit delays (489 ps at SS and 496 ps at FF, none shortened by a switch). The
+latency probe reads 6 core cycles in every case at both rates, and the
+bench 4.000 cycles per flit.
+
+Trials
+------
+
+Each measure was judged on a routed trial of its level with sign-off's
+placement, power, slack and goal checks (``--only``), and on the hold classes,
+before the release run. Layout takes a few minutes for each level, so the
+trials were routed rather than stopped at the tree. The trial folders are not
+kept; their figures are in the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 54
+
+   * - Trial
+     - Settings
+     - Result
+   * - t1
+     - clock gates on every enable of 8 bits or more but the aligner's;
+       partition delay cells; switch gates on the raw PHY clocks; chains
+       reordered in bands of clock arrival
+     - scan hold cells rose from 141 to 230, since the bands broke up the
+       chains' shared clock leaves; reordered by leaf instead, the partition
+       held 151 hold cells. 171 clock gates drew 0.45 mW and saved little
+       outside the crossing FIFO. The core had shrunk with the synthesized
+       area.
+   * - t2, t3
+     - gates only in ``u_crossing`` (partition) and ``u_fifo``, ``u_counters``
+       (top); the core held at 1.1's size
+     - partition 6.467 mW, 145 hold cells; top's own cells 19.71 mW, 2,545
+       hold cells. Sign-off's frozen check failed: 196 partition pins had
+       moved, since the pin placer follows the netlist.
+   * - t4a
+     - pins from the frame of 1.1
+     - frozen check passes; partition 6.593 mW, missing its goal of 6.51 mW.
+       This was the first of the three attempts at the partition's goal.
+   * - t4b
+     - tree buffers without ``BUFx12`` below the root
+     - partition 6.475 mW (clock power 1.197 down to 1.090 mW), 128 hold
+       cells, setup +113.7 ps, hold +6.5 ps: goal met at the second attempt
+   * - t5
+     - as t4a, with the router's power recovery after the tree
+     - 6.598 mW, no gain over t4a; dropped
+   * - t6
+     - the top on t4b's partition, tree buffers without ``BUFx12``
+     - the routed top failed equivalence and every gate-simulation run on
+       ``u_slice2.write_delay[33]``: repair had made chain 4's output buffer
+       drive logic as well, and the reorder moved its input. Fixed: each chain
+       now gets an output buffer of its own.
+   * - t7
+     - with that fix
+     - partition 6.479 mW; top's own cells 19.56 mW, 5,576 um2, setup
+       +72.5 ps; hold cells 3,562 over both levels. Crossings failed: a chain
+       segment ended on ``u_link_sync.stage1``, whose QN then fed a lockup
+       latch. Fixed: no segment ends on a synchronizer's first stage.
+   * - t8
+     - with that fix
+     - partition unchanged, byte for byte; top's own cells 19.58 mW, 5,606
+       um2, setup +44.4 ps, hold +4.2 ps, crossings pass
+   * - release run 1
+     - the settings of t8
+     - the partition passed; the top failed ``clocks``: 25 register pins saw
+       up to 221 ps of clock slew, on a bus-clock leaf that the reorder had
+       stretched 200 um to the place of a lockup latch that it moved onto the
+       leaf. Fixed: the latch moves beside its new launching flop. Flat
+       timing also failed in ``shift`` with a domain error, since OpenSTA
+       gives registers behind a gate whose test enable is held at 1 no
+       arrival. Fixed in the analysis.
+   * - release run 2
+     - with both fixes
+     - both levels passed every sign-off check but the top's power goal,
+       19.98 mW against 19.8; its analysis step was stopped unfinished.
+       The top changed with the partition's new views, and its repair
+       buffers rose by 0.4 mW. This was the first miss of the top's goal.
+   * - t10
+     - clock gates also in the top's bus registers, decoders, deskew
+       control, CRC, syndrome and framer units
+     - top's own cells 19.36 mW, setup +57.8 ps, equivalence passes; kept
+   * - release run 3
+     - commit ``168f444``
+     - the figures of this record
+
+The partition's power goal took three attempts: met with pins that had
+moved (t3), missed with the final pins (t4a) and met with smaller tree
+buffers (t4b). The top's goal was met in every trial, missed once in release
+run 2 and met in release run 3 after one more measure. Layout takes a few
+minutes a level, and the power split reads sign-off's routed reports, so
+every measure was judged on a routed trial rather than at placement or on
+the global routes.
+
+What was not checked, or only in part
+-------------------------------------
+
+* Power is sign-off's, from a zero-delay run of each workload: glitches are
+  not counted, and the SRAMs' power is their typical-only view's. The
+  partition's goal is met by 0.04 mW and the top's by 0.44 mW, and release
+  runs of the same settings differed by 0.4 mW at the top, so a later change
+  anywhere in either level can take either goal back over its bound.
+* Flat timing in ``shift`` leaves out the registers behind the inferred
+  clock gates at the top: OpenSTA passes no edge through a gate whose test
+  enable is held at 1. Sign-off times them at each level.
+* 268 partition-to-slice hold cells and 134 bus hold cells of the top are
+  surplus by 6 ps or more after extraction. No step removes surplus hold
+  cells.
+* The receive pins are still padded at both levels, 1,147 cells at the top
+  and 64 in each partition, since the capture clock arrives about 130 ps
+  after the PHY's clock at FF.
+* 458 of the top's RTL compare points rest on random cycles, as in 1.1.
