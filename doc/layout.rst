@@ -20,7 +20,11 @@ Lane partition
 Core
 ~~~~
 
-The core is sized for the specification's utilization of 62% of the placed
+Since release 1.2 the core keeps the size of releases 1.0 and 1.1
+(``rtm_lane_OUTLINE``), whatever the synthesized area, and every pin stands
+where release 1.1 has it (``releases/1.1/rtm_lane.frame.def``, cut from 1.1's
+routed DEF by ``scripts/release_frame.py``). The size was first derived as
+follows. The core is sized for the specification's utilization of 62% of the placed
 cells. The placed cell area is taken as the synthesized area, plus the scan
 swap (0.0729 um2 for each flop that becomes ``SDFHx1``), plus 4% for taps,
 the chains' port buffers and repair, which the first placement added. The core
@@ -50,7 +54,9 @@ margin of 1.08 um lies between the core and the die on each side.
 Pins
 ~~~~
 
-Pins are placed by interface, as fractions of the die's width. The receive
+Pins were placed by interface, as fractions of the die's width, up to release
+1.1; since release 1.2 the floorplan places each pin as the frame of 1.1 has
+it. The receive
 path takes the west two thirds of the partition and the transmit path the
 east third.
 
@@ -114,8 +120,15 @@ same buffers. The switch's own flops and the bypass input that carries
 put back afterwards: each flop on the net of its side's clock gate, which keeps
 the switch's enables in step with their gates, and the bypass on the port. A
 receive clock left with only those sinks on its port gets one ``BUFx4``. The
-trees use ``BUFx12`` at the root and ``BUFx4`` to ``BUFx12`` below, with clock
-wires estimated on M5, and are built on the slow corner's delays.
+builder also puts a root buffer between each receive clock port and its side
+of the switch. The switch's gate is moved back onto the port's net, which
+takes about 17 ps at FF (30 ps at SS) off every lane register, and the buffer,
+sized down to ``BUFx4``, keeps only the switch's own flops. The trees use
+``BUFx12`` at the root and ``BUFx4`` to ``BUFx8`` below, since ``BUFx12``
+leaves drew twice the power of ``BUFx6f`` leaves for the same loads, with
+clock wires estimated on M5, and are built on the slow corner's delays. The
+crossing FIFO's eight entries each sit behind a clock gate that synthesis
+infers from the write enable, and the tree is balanced through them.
 
 .. list-table::
    :header-rows: 1
@@ -154,8 +167,8 @@ Top
 .. figure:: amur_rtm.png
    :width: 600
 
-   The routed top of release 1.1, after the ECO, drawn by ``make top-eco``
-   (``scripts/layout_picture.py``) in the run of ``runs/eco_release_1_1.rst``.
+   The routed top of release 1.2, drawn by ``make top-final``
+   (``scripts/layout_picture.py``) in the run of ``runs/power_release_1_2.rst``.
 
 Partitions and channels
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -331,7 +344,19 @@ second half, because the scan ports are timed against the core clock. A
 and a chain never ends on a synchronizer's first stage. The last QN reaches
 ``scan_out`` through a ``BUFx2``. Every ``SDFHx1`` inverts, so a chain with an
 odd number of flops delivers its data inverted; ``scan_chains.rpt`` gives the
-parity and ``scan_order.tsv`` the order.
+parity and ``scan_order.tsv`` the stitched order.
+
+Clock gates that synthesis infers come with their test enable tied low; the
+floorplan's scan step ties each one to ``scan_en``, so that shift passes every
+gate. After the clock tree, each chain is reordered between its lockup
+latches: the flops of one clock leaf stay together in their stitched order,
+and the leaves follow each other from the latest clock arrival to the
+earliest, so that a QN to SI link rarely meets a later clock. Each lockup
+latch moves to the clock net of its segment's new last flop. Chain
+membership, lengths, parity and ports stay as stitched, and the chain's output
+buffer is put back where repair took it out. ``scan_reorder.rpt`` gives the
+links to a later leaf before and after. In the partition this took the scan
+hold cells from 141 to 9.
 
 .. list-table::
    :header-rows: 1
@@ -349,28 +374,13 @@ parity and ``scan_order.tsv`` the order.
      - ``scan_in[39:32]``, ``scan_out[39:32]``
      - 742 to 744
 
-Release 1.1 ECO
-~~~~~~~~~~~~~~~
+Releases
+~~~~~~~~
 
-Release 1.1 adds ``CNT_FLITS_DROPPED`` to the routed top of release 1.0
-without a new implementation. The top's own stages still build release 1.0,
-from ``releases/1.0`` and the unchanged RTL, and the ECO stage
-(``flow/amur_rtm/eco.tcl``) changes that routed and filled database. The new
-logic is a module of its own (``flow/amur_rtm/eco/dropped_counter.sv``),
-synthesized alone, and ``scripts/eco_edits.py`` turns it into an edit list
-whose ports land on anchor pins of release 1.0 (``anchors.txt``) and whose
-registers carry the names that synthesis of the 1.1 RTL gives them
-(``registers.txt``).
-
-The stage locks every cell of release 1.0 while it legalizes the new ones, so
-none moves. A new register takes the clock leaf and scan enable of a nearby
-register of its tree, at most four on a leaf, and enters the scan chain right
-ahead of it, so a lockup latch still stands at each change of tree. The
-constraints are read after the edit, so that their patterns name the new
-registers. Hold is padded on the first new pin of a short path, and no end of
-release 1.0 gets a delay cell. Nets whose pins changed are routed again, and
-the fill cells clear of the new cells are put back under their own names. The
-figures are in ``runs/eco_release_1_1.rst``.
+Release 1.1 added ``CNT_FLITS_DROPPED`` to the routed top of release 1.0 by a
+functional ECO (``runs/eco_release_1_1.rst``). Release 1.2 builds both levels
+from the 1.1 RTL in one pass, with no ECO stage; its top keeps 1.1's outline
+and pins (``amur_rtm_OUTLINE``, ``releases/1.1/amur_rtm.frame.def``).
 
 Flow
 ----
@@ -399,12 +409,5 @@ programs behind each step are listed in ``tools/README.rst``.
      - ``final.odb``, ``final.def``, ``final.v``, ``final.spef``, ``final.gds`` and the picture in ``doc/``
    * - ``lane-abstract``
      - the routed partition's LEF and its Liberty view at SS, TT and FF, one corner a session, from the views constraints
-   * - ``top-eco``
-     - ``eco/final.odb``, ``.def``, ``.v``, ``.spef``, ``.gds``: release 1.0's routed top with the ECO of release 1.1,
-       its timing by mode, the traced chain report and the synthesis-level ECO netlist ``eco/patched/netlist.v``
-   * - ``eco-edits``, ``eco-edits-check``
-     - the ECO's edit list written, or compared with the committed one
-   * - ``eco-equiv``
-     - the ECO's netlist against the resynthesized 1.1 RTL
    * - ``lane-check``, ``top-check``
      - fails on a constraint that matches nothing, an open endpoint, an illegal cell or a cut supply

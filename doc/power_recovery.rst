@@ -230,3 +230,13 @@ between the partitions, the slices and the SRAMs (4.6 mW), and the clock tree
 (3.4 mW). If P1 to P4 leave it short, power recovery by downsizing on paths
 with slack after the tree is the next measure, at the cost of setup slack at
 SS.
+
+Result
+------
+
+Release 1.2's run (``runs/power_release_1_2.rst``, 168f444) met every goal:
+the partition draws 6.473 mW, the top's own cells 19.36 mW, the cell areas
+are 2,222.5 and 5,539.0 um2, and both levels hold 3,472 hold cells. P7 cost
+the top's core tree its skew target (115.3 ps at SS against 100 ps) and the
+flat hold check 2.0 ps at SS, which the run record gives in full; it is to be
+taken back at the top, where it saved little power.

@@ -1,8 +1,10 @@
 Releases
 ========
 
-Amur-RTM has two releases. Release 1.1 is release 1.0's layout with one
+Amur-RTM has three releases. Release 1.1 is release 1.0's layout with one
 register added by a functional ECO, and the partition is the same in both.
+Release 1.2 implements release 1.1's RTL again at both levels for less power,
+area and hold cells, with the same pins and outlines.
 
 .. list-table::
    :header-rows: 1
@@ -19,6 +21,10 @@ register added by a functional ECO, and the partition is the same in both.
      - ``54527e3``
      - one ``make signoff`` from a clean clone at that commit
      - ``runs/eco_release_1_1.rst``
+   * - 1.2
+     - ``168f444``
+     - one ``make signoff`` from a clean clone at that commit
+     - ``runs/power_release_1_2.rst``
 
 A release is named by its commit, since a tag does not travel with a copy of
 the repository.
@@ -33,6 +39,7 @@ names, in a clone with an empty ``build/`` (a fresh folder or a link to one):
 
    git checkout 5b86659      # release 1.0
    git checkout 54527e3      # release 1.1
+   git checkout 168f444      # release 1.2
    make signoff              # both levels to GDS, sign-off of each, netlist simulations, latency probe, analysis
    make handoff              # views for chip integration, read back, in build/handoff
    make ci                   # the test command
@@ -40,7 +47,88 @@ names, in a clone with an empty ``build/`` (a fresh folder or a link to one):
 At release 1.1, ``make signoff`` builds release 1.0's layout first, from the
 unchanged sources and the copies of release 1.0's changed files in
 ``releases/1.0``, and then applies the ECO to its routed top. It takes about
-95 minutes on 15 cores.
+95 minutes on 15 cores. At release 1.2 it builds both levels from the RTL in
+one pass, in about 66 minutes; the ECO's sources and ``releases/1.0`` are
+gone from that commit, and ``releases/1.1`` holds the frame of release 1.1's
+layouts that release 1.2 keeps.
+
+Release 1.2
+-----------
+
+Release 1.2 changes no RTL, testbench, constraint or limit. The testbench is
+locked at release 1.1's. Both levels are implemented again from the 1.1 RTL
+with the measures of ``doc/power_recovery.rst``, and the top no longer has an
+ECO stage.
+
+What changed
+~~~~~~~~~~~~
+
+* Synthesis: clock gates for the enables of the units that hold words for
+  many cycles, the crossing FIFO in the partition and the elastic FIFO,
+  counters, bus registers and decoders at the top.
+* Layout: the lane switch's gates on the raw PHY clocks; delay cells in the
+  partition's hold repair; scan chains reordered by clock leaf after the
+  tree; clock trees without ``BUFx12`` below the root; the cores and every pin
+  of release 1.1, from ``releases/1.1``.
+* Checks: the power split by unit and class (``make power-split``), the hold
+  classes of both levels and their total (``make hold-total``), power at
+  32 GT/s (``signoff/LEVEL.func32.toml``), and goals for power and area in
+  the sign-off configurations.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - partition power (``rx64``)
+     - 7.235 mW
+     - 6.473 mW
+   * - top's own cells (``workload64``)
+     - 22.04 mW
+     - 19.36 mW
+   * - the whole top with partitions and SRAMs
+     - 124.14 mW
+     - 115.40 mW
+   * - cell area, partition and top
+     - 2,328.8 and 5,841.8 um2
+     - 2,222.5 and 5,539.0 um2
+   * - hold cells, the top's and eight partitions'
+     - 5,191
+     - 3,472
+   * - ``func64`` setup at SS, top and partition
+     - +16.2 and +127.3 ps
+     - +57.8 and +114.0 ps
+   * - hold at FF, top and partition
+     - +3.6 and +5.2 ps
+     - +4.5 and +6.3 ps
+   * - core clock insertion and skew at SS
+     - 402.6 and 46.5 ps
+     - 453.6 and 115.3 ps (skew over its 100 ps target)
+   * - lane clock insertion and skew at SS
+     - 153.4 and 4.3 ps
+     - 168.5 and 22.3 ps
+   * - static IR drop, partition and top
+     - 0.294% and 0.678%
+     - 0.198% and 0.671%
+
+``runs/power_release_1_2.rst`` gives the run, the split by unit and class,
+the hold classes and the trials.
+
+Status
+~~~~~~
+
+Both levels end SIGNOFF PASS in all three modes with ``--record``, with
+the frozen check against release 1.1's frame, and meet every goal of the
+release. ``signoff run --release`` passes at both levels.
+The netlist simulations and the latency probe pass. Two of the project's
+analysis checks fail: the core clock's skew over all partitions is 115.3 ps
+at SS against 100 ps, and flat timing misses hold by 2.0 ps at SS on a
+partition-to-slice path. Both come from the top's tree, built without
+``BUFx12`` below its root, and are open.
 
 Release 1.1
 -----------
