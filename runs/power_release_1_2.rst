@@ -105,7 +105,9 @@ hold classes.
 
 ``signoff run --release`` on the same layouts, each in a folder of its own,
 passed at both levels (``SIGNOFF PASS rtm_lane: 29 passed``, ``SIGNOFF PASS amur_rtm: 32 passed``), and
-``signoff lock`` passes. Sign-off's ``frozen`` check passes at both levels
+``signoff lock`` passes. ``make handoff`` in the release run's clone renewed
+the views of both levels and read them back (``check_views: 0 failed, 65
+passed``). Sign-off's ``frozen`` check passes at both levels
 against the frame of release 1.1's routed layouts (``releases/1.1``): the
 die, the core, every pin and the pin order are unchanged. ``equiv`` compares
 each routed netlist with the resynthesized 1.1 RTL and proves it. ``rtl``
