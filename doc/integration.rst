@@ -9,79 +9,112 @@ south edges, and the supplies come in on M7 straps over the whole block. Timing
 is checked at SS, TT and FF with 5% OCV, the targets standing at SS (0.63 V,
 100 C), and power is taken at TT.
 
-Release 1.1 is the routed top of release 1.0 with one register added by a
-functional ECO, the dropped-flit counter. The outline, the pins and their
-order, the supply grid and the place of each cell of release 1.0 are
-unchanged, and so is the partition, whose views are the same to the byte as
-those of release 1.0. The constraints are those of release 1.0.
+Release 1.2 implements the RTL of release 1.1 again at both levels, for less
+power, cell area and hold padding. The RTL, the constraints, the limits and
+the testbench are those of release 1.1, and both levels were laid out anew.
 
-The closing run is one ``make signoff`` from a clean clone at commit 54527e3
-(``runs/eco_release_1_1.rst``). Both levels pass the sign-off command in all
-three modes, and flat timing, clock insertion, floorplan figures, hold
-classes, the netlist simulations of the scan chains, the reset and the clock
-switches, and the latency probe pass. Every figure below is from this run, read from the ECO's
-layout (``eco/final.def``), sign-off reports, simulation logs or analysis,
-unless its source names an older run, such as release 1.0's closing run
-(5b86659, ``runs/hold_closure.rst``).
+The closing run is one ``make signoff`` from a clean clone at commit 168f444
+(``runs/power_release_1_2.rst``). Both levels pass the sign-off command in all
+three modes (SIGNOFF PASS), and ``signoff run --release`` on the same layouts
+passes at both levels. The netlist simulations of the scan chains, the reset
+and the clock switches, the latency probe, the floorplan figures, the hold
+classes, the hold total and the power split pass. Two of the project's own
+analysis checks fail, both from the top's core clock tree. These are the core
+clock's skew over all partitions and flat hold timing at SS (Clocks, Port
+timing). Every figure below is from this run,
+read from the layouts (``build/flow/rtm_lane/final.def``,
+``build/flow/amur_rtm/final.def``), sign-off reports, simulation logs or
+analysis, unless its source names an older run.
 
 .. image:: amur_rtm.png
    :width: 600
 
-Release 1.1
+Release 1.2
 -----------
 
-The new register is ``CNT_FLITS_DROPPED`` at byte address 0x040, read-only,
-which counts the flits that the elastic FIFO drops whole. Such a flit is
-counted in ``CNT_FLITS`` as well. Its behaviour at resets, clears and
-snapshots is given in :doc:`interface` (Registers, Counters).
+The function, the registers and the behaviour at the ports are those of
+release 1.1, ``CNT_FLITS_DROPPED`` at byte address 0x040 included
+(:doc:`interface`, Registers). Since the RTL is unchanged, ``ID`` reads as in
+release 1.1, so software cannot tell the two releases apart by it.
 
-The ECO placed the counter's logic into release 1.0's routed and filled top.
-Release 1.0's cells keep their places and sizes. The nets whose pins changed
-were routed again, together with some of their neighbours where the new wires
-met congestion. The new registers join 30 existing leaves of the core and bus
-clock trees and enter scan chains 32 to 39, which therefore grow (Scan,
-below).
+The top is a new implementation. Release 1.1's top was the routed top of
+release 1.0 with the dropped-flit counter added by an ECO, and release 1.2 has
+no ECO stage. The layout of both levels changed as follows:
+
+- Synthesis turns the load enables of the units that hold words for many
+  cycles into clock gates, 10 in the partition's crossing FIFO
+  (``u_crossing``) and 56 at the top in ``u_fifo``, ``u_counters``,
+  ``u_regs``, ``u_decode``, ``u_deskew``, ``u_crc``, ``u_syndrome`` and
+  ``u_framer``. The test enable of each gate is tied to ``scan_en``.
+- In each partition the lane clock switch's gates are moved onto the raw PHY
+  clock nets after the clock tree is built.
+- The partition's hold repair uses the kit's delay cells.
+- After the clock tree, each scan chain is reordered by clock leaf between
+  its lockup latches, and each lockup latch moves with its launching flop.
+  Chain membership, lengths, inversion and scan ports stay as stitched.
+- The clock trees use ``BUFx12`` at the root only and ``BUFx4`` to ``BUFx8``
+  below.
+- Both outlines and every pin are those of release 1.1. Sign-off's frozen
+  check holds the die, the core, the pins and their order to a frame of
+  release 1.1's routed layouts.
+
+Every view of both levels must be taken again from release 1.2, since both
+were implemented again. For the chip the changes are these:
 
 .. list-table::
    :header-rows: 1
+   :widths: 40 60
 
-   * - ECO figure
-     - Value
-   * - cells added
-     - 503, of which 101 registers and 2 delay cells for hold
-   * - cells of release 1.0 removed, resized or moved
-     - 0
-   * - fill cells taken out under the new cells
-     - 2,547 of 214,493, with 242 new fill cells in the gaps left
-   * - nets routed again
-     - 1,164
-   * - placed cells
-     - 40,336 (39,833 in release 1.0)
-   * - core utilization, with the SRAMs, partitions and taps
-     - 76.92% (76.78% in release 1.0)
+   * - Item
+     - Release 1.2, against release 1.1
+   * - outline of ``amur_rtm``, and its signal and supply pins
+     - unchanged, every pin in the same position, layer and size
+   * - LEF of ``rtm_lane``
+     - the same to the byte
+   * - GDS, netlists, Liberty and SPEF of ``rtm_lane``, every view of
+       ``amur_rtm``
+     - new, from the new layouts
+   * - scan chains 0 to 31, through the partitions
+     - 967 to 969 flops, lengths and inversion as in release 1.1
+   * - scan chains 32 to 39, through the top
+     - 755 to 757 flops (744 to 770), and other chains invert (Scan)
+   * - core clock at the top's registers, the reference of the transmit
+       budget
+     - 488.6 ps at SS and 238.3 ps at FF after ``clk_core_a`` (468.8 ps and
+       245.6 ps)
+   * - clock at the receive capture registers, after the receive clock's
+       port
+     - 260.5 to 263.7 ps at SS and 128.3 to 133.1 ps at FF (281.9 to
+       285.2 ps and 145.1 to 149.6 ps)
+   * - block power, ``workload64`` at TT, estimate
+     - 115.4 mW (124.1 mW)
+   * - static IR drop of both levels together, worst rail
+     - 0.87% (0.97%)
+   * - hold cells, the top's and eight partitions'
+     - 3,472 (5,191)
+   * - placed cells at the top, core utilization
+     - 37,461 and 76.32% (40,336 and 76.92%)
 
-The counts of added, removed, resized and moved cells and of rerouted nets are
-sign-off's own comparison with release 1.0's layout. The fill cells are from
-the ECO's log, and the release 1.0 figures from its layout timed by the same
-sign-off version (``runs/eco_release_1_1.rst``).
+Figures in parentheses are release 1.1's, from its closing run at commit
+54527e3 (``runs/eco_release_1_1.rst``), and its hold cells from
+``runs/power_release_1_1.rst``. The LEF of ``rtm_lane`` was compared with the
+abstract of that run, and the top's pins with its final DEF.
 
-Sign-off proves the routed top equal to release 1.0's synthesized netlist
-with the ECO's patch applied, and equivalence checking proves the ECO's
-netlist equal to a synthesis of the release 1.1 RTL, both with ``scan_en``
-held at 0. The new register's read path now sets the worst setup slack of the
-AHB-Lite inputs (Port timing, below).
-
-The top's hand-off views of release 1.0 do not hold the counter, so every view
-of ``amur_rtm`` must be taken again from release 1.1. The views of
-``rtm_lane`` are unchanged.
+Two targets are missed in release 1.2 as run. The core clock's skew over all
+partitions is 115.3 ps at SS against the specification's 100 ps, and flat
+timing of both levels together misses hold by 2.0 ps at SS on paths from the
+partitions into the slices. Both come from the top's clock tree built without
+``BUFx12`` below its root (Clocks, Port timing). Each level's own sign-off
+passes, since it sees the other level only through its views. Both are open
+items of release 1.2.
 
 Outline
 -------
 
 The block is placed in its own orientation (``N``), with the south edge
 toward the PHYs. All coordinates are in um from the block's lower left
-corner. Release 1.1 keeps these figures, so their source is release 1.0's
-run.
+corner. Release 1.2 keeps these figures of releases 1.0 and 1.1, and sign-off's
+frozen check compares the die and the core with release 1.1's layouts.
 
 .. list-table::
    :header-rows: 1
@@ -92,25 +125,25 @@ run.
      - Source
    * - die
      - 393.984 x 133.920 (52,762.3 um2), 2.94 times as wide as tall
-     - ``runs/hold_closure.rst`` (5b86659)
+     - ``runs/power_release_1_2.rst`` (168f444)
    * - core
      - 389.664 x 129.600, 2.16 um in from every edge of the die
-     - ``runs/hold_closure.rst`` (5b86659)
+     - ``runs/power_release_1_2.rst`` (168f444)
    * - partitions
      - 44.928 x 86.400 each, lower edge at y = 6.480, partition K at
        x = 2.160 + 49.248 K
-     - ``runs/hold_closure.rst`` (5b86659)
+     - ``runs/power_release_1_2.rst`` (168f444)
    * - channels between partitions
      - 4.32
-     - ``runs/hold_closure.rst`` (5b86659)
+     - ``runs/power_release_1_2.rst`` (168f444)
    * - band of rows under the partitions, holding the PHY port buffers
      - 4.32
-     - ``runs/hold_closure.rst`` (5b86659)
+     - ``runs/power_release_1_2.rst`` (168f444)
    * - SRAMs (``u_ram0`` to ``u_ram7``)
      - 8.36 x 28.00 each at y = 97.200. SRAMs 0 to 3 at x = 4.320 + 41.040 K,
        mirrored (``FN``). SRAMs 4 to 7 at x = 258.184 + 41.040 (K - 4),
        ``N``. Pins on M4 face the centre.
-     - ``runs/hold_closure.rst`` (5b86659)
+     - ``runs/power_release_1_2.rst`` (168f444)
    * - centre column, above partitions 3 and 4
      - 61.3 wide, with the register block and the core clock switch at the
        north edge
@@ -121,14 +154,16 @@ Pins
 
 All 1,238 signal pins are on M5, 0.024 um wide, at a pitch of 0.096 um. Each
 bus runs in index order from west to east. The PHY pins of lane K stand on
-the south edge straight below the partition pins that they feed, so they
-move only with the partitions. The north pins are placed by the layout
-within stretches of the die's width (AHB-Lite inputs 0.30 to 0.47, core
+the south edge straight below the partition pins that they feed. Release 1.2
+places every pin where release 1.1 has it, from a frame of release 1.1's
+routed layout (``releases/1.1/amur_rtm.frame.def``), so a rebuild at this
+commit does not move them. Up to release 1.1 the layout placed the north
+pins within stretches of the die's width (AHB-Lite inputs 0.30 to 0.47, core
 clocks and reset 0.47 to 0.53, AHB-Lite outputs 0.53 to 0.62, test 0.62 to
-0.72, set in ``flow/amur_rtm/pins.tcl``), and can move within them when the
-layout is rebuilt. The positions below are pin centres in the layout of
-5b86659, which release 1.1 keeps. Every pin lies inside the outline. A south
-pin is 0.096 um long and runs from the die's edge (y = 0) to y = 0.096, and a
+0.72, set in ``flow/amur_rtm/pins.tcl``), which a layout without the frame
+still uses. The positions below are pin centres in the layout of 168f444,
+equal to those of release 1.1. Every pin lies inside the outline. A south pin
+is 0.096 um long and runs from the die's edge (y = 0) to y = 0.096, and a
 north pin is 0.084 um long and runs from y = 133.836 to the edge. The final
 DEF and the abstract written from the same database give these shapes, and
 the abstract's obstructions start at y = 0.
@@ -261,28 +296,28 @@ the block, so the chip can route over it on those two layers alone.
      - 0
    * - M2
      - signals, rails
-     - 55,150
+     - 52,350
    * - M3
      - signals
-     - 76,844
+     - 72,522
    * - M4
      - signals, clocks, SRAM pins
-     - 98,026
+     - 89,566
    * - M5
      - signals, clocks, every block and partition signal pin, straps
-     - 49,356
+     - 42,994
    * - M6
      - signals, clocks, straps, partition supply pins
-     - 84,707
+     - 84,085
    * - M7
      - top's signals and clocks, supply straps and pins
-     - 21,968
+     - 20,197
    * - M8, M9
      - none
      - 0
 
 Wire lengths are from the top's sign-off report in
-``runs/eco_release_1_1.rst`` (54527e3).
+``runs/power_release_1_2.rst`` (168f444).
 
 Keep-outs
 ---------
@@ -346,7 +381,7 @@ clock switch and, in each partition, the receive clock through the lane
 switch. A switch hands over from one source to the other, so both sources of
 every switch must run while the rate changes. Each switch completes within
 16 ns (8 cycles of the slower clock), and the slowest took 11.9 ns in the
-netlist simulation in ``runs/eco_release_1_1.rst`` (54527e3). The transmit
+netlist simulation in ``runs/power_release_1_2.rst`` (168f444). The transmit
 PHY takes its word clock from the same PLL outputs, and no clock is forwarded.
 In ``shift`` every functional clock must be held low, and ``scan_clk``
 reaches every register through the switches' test bypass.
@@ -355,14 +390,16 @@ The gate that drives each switched tree (``u_bypass.u_mux`` in the core
 switch and in every lane switch) is placed as ``AO22x2`` instead of the RTL's
 ``AO22x1``, at both levels (:doc:`layout`). The hand-off netlists therefore
 carry nine ``AO22x2`` gates where a netlist synthesized from the RTL has
-``AO22x1``. The bus clock's scan bypass keeps the RTL's gate.
+``AO22x1``. The bus clock's scan bypass keeps the RTL's gate. The netlists
+also carry the clock gates that synthesis infers (Release 1.2), which have no
+instance of their own in the RTL.
 
 Setup uncertainty is 3% of each period and hold uncertainty 10 ps. Cells
 and wires are derated by 5% early and late.
 
 Core clock insertion, over the top's registers, the SRAMs and every
 partition's registers (``func64``, flat clock insertion in
-``runs/eco_release_1_1.rst``, 54527e3):
+``runs/power_release_1_2.rst``, 168f444):
 
 .. list-table::
    :header-rows: 1
@@ -371,30 +408,43 @@ partition's registers (``func64``, flat clock insertion in
      - SS (ps)
      - FF (ps)
    * - ``clk_core_a`` port to the switch output
-     - 127.2
-     - 65.1
-   * - switch output to the earliest sink (a register of partition 5)
-     - 356.2
-     - 184.6
-   * - switch output to the latest sink (an SRAM clock pin at SS, a
-       register of partition 0 at FF)
-     - 402.6
-     - 220.8
+     - 116.3
+     - 56.3
+   * - switch output to the earliest sink (a register of partition 4)
+     - 338.3
+     - 169.7
+   * - switch output to the latest sink (the write clock of ``u_ram0``)
+     - 453.6
+     - 225.2
    * - skew over the hierarchy
-     - 46.5
-     - 36.2
+     - 115.3
+     - 55.6
    * - ``clk_core_a`` port to the mean arrival at the top's registers, the
        reference of the port budgets
-     - 468.8 (``func32``: 467.3)
-     - 245.6 (``func32``: 244.7)
+     - 488.6 (``func32``: 486.4)
+     - 238.3 (``func32``: 236.9)
 
-Each lane clock runs 132.1 to 132.6 ps (67.4 to 67.6 ps at FF) from its port
-to the lane switch output, and 149.1 to 153.4 ps (76.3 to 82.0 ps) further to
-the receive registers, with 4.3 ps of skew (5.7 ps at FF). Both rates share
-every buffer below the switches, so both give the same figures there. These
-are from the same flat clock insertion. The limits are 600 ps and 100 ps on
-the core clock and 350 ps and 80 ps on each lane clock, counted from the
-switches.
+Each lane clock runs 111.2 to 111.7 ps (54.7 to 54.8 ps at FF) from its port
+to the lane switch output, and 146.3 to 168.5 ps (72.4 to 89.0 ps) further to
+the registers of the lane tree, with 22.3 ps of skew (16.6 ps at FF). Since
+the switch's gates sit on the raw PHY clock nets, the first part is about
+21 ps shorter at SS than in release 1.1. Both rates share every buffer below
+the switches, so both give the same figures there. These are from the same
+flat clock insertion. The limits are 600 ps and 100 ps on the core clock and
+350 ps and 80 ps on each lane clock, counted from the switches.
+
+In release 1.2 the core clock misses its skew limit, with 115.3 ps at SS
+against 100 ps and an insertion of 453.6 ps (release 1.1: 46.5 ps and
+402.6 ps). The top's tree was built without ``BUFx12`` below its root. It
+runs through six levels of buffers from the switch to the slices but through
+two to the partitions' clock pins, so the partitions' registers take the
+clock well before the slices, and the SRAMs' write clocks take it last.
+``make clock-insertion`` fails
+on this skew in ``func64`` and ``func32``, while the lane trees and the
+partition's own share of the core tree (230.0 ps and 18.8 ps at SS, from
+``make lane-clock-insertion``) meet their limits. The same skew causes the
+flat hold miss below (Port timing). This is an open item of release 1.2 as
+run.
 
 Port timing
 -----------
@@ -403,7 +453,7 @@ Every budget below is the share of the period that lies outside the block.
 It counts from the mean clock arrival at the top's own registers, or from
 the clock at the port where the clock reaches no register of the top.
 Minimum delays are 0 everywhere. Slack was read from the top's sign-off
-timing in ``runs/eco_release_1_1.rst`` (54527e3), at 64 GT/s with the setup
+timing in ``runs/power_release_1_2.rst`` (168f444), at 64 GT/s with the setup
 slack at 32 GT/s beside it.
 
 .. list-table::
@@ -419,55 +469,68 @@ slack at 32 GT/s beside it.
    * - ``rxK_valid``, ``rxK_data``
      - 40% input
      - the receive clock at the port
-     - +162.9
-     - +730.7
-     - +37.9
-     - +6.8
+     - +235.2
+     - +802.9
+     - +36.2
+     - +8.2
    * - ``txK_valid``, ``txK_data``
      - 45% output
      - the core clock at the top's registers
-     - +163.2
-     - +683.2
-     - +157.7
-     - +68.8
+     - +160.0
+     - +680.0
+     - +116.9
+     - +56.2
    * - AHB-Lite inputs and ``hresetn``
      - 55% input
      - ``hclk`` at the bus registers
-     - +231.3
-     - +231.3
-     - +35.0
-     - +13.8
+     - +459.4
+     - +459.4
+     - +23.5
+     - +8.4
    * - AHB-Lite outputs
      - 55% output
      - ``hclk`` at the bus registers
-     - +489.9
-     - +489.9
-     - +324.0
-     - +154.0
+     - +446.6
+     - +446.6
+     - +350.6
+     - +166.7
 
-The worst AHB-Lite input path runs from ``haddr[4]`` through the read
-multiplexer of the new register to ``u_regs.hrdata[28]``. Release 1.0 kept
-+547.1 ps of setup on these inputs.
+The worst AHB-Lite input path runs from ``haddr[9]`` to
+``u_regs.hrdata[26]``. Release 1.1 kept +231.3 ps on these inputs, on the
+read path of the register that its ECO added.
 
 Sign-off times the top with the partitions as timing views. Flat timing of
-both levels together gives +16.2 ps of setup (the syndrome loop, at SS) and
-+3.6 ps of hold (at FF) at worst in ``func64`` and ``func32``, the same paths
-and figures as the top's sign-off. In ``shift`` every hold path holds, with
-+17.3 ps at SS and +3.6 ps at FF at worst (``runs/eco_release_1_1.rst``,
-54527e3). The synchronizers between the bus and core trees take no hold
-check in ``shift`` (:doc:`constraints`, Exceptions).
+both levels together gives +57.8 ps of setup at SS (the counter incrementer,
+from ``u_counters.counts[3][0]`` to ``u_counters.counts[3][31]``) and +4.5 ps
+of hold at FF at worst in ``func64``, the same paths and figures as the top's
+sign-off. Setup keeps +202.2 ps in ``func32`` and +544.6 ps in ``shift`` at
+SS, and hold at FF keeps +4.5 ps in every mode.
+
+Flat hold at SS fails in ``func64``, ``func32`` and ``shift``. The worst path
+runs from ``u_lane1/u_deskew.rxc_data[8]`` to ``u_slice1.in_data[8]`` with
+-2.0 ps, and the total negative slack is -13.0 ps. Every failing path
+listed runs from a partition's deskew output registers into its slice. The
+launching register's clock arrives 418.8 ps after the edge at ``clk_core_a``
+and the capturing register's 546.2 ps, from the skew of the core tree
+(Clocks). The top's sign-off, which sees the partition only through its
+timing view, gives +6.3 ps on the same path. ``make flat-timing`` fails on
+it, and it is an open item of release 1.2 as run, with the same cause as the
+skew. The
+synchronizers between the bus and core trees take no hold check in
+``shift`` (:doc:`constraints`, Exceptions).
 
 Transmit
 ~~~~~~~~
 
 The transmit budget counts from the mean arrival of the core clock at the
-top's registers, 468.8 ps after the edge at ``clk_core_a`` at SS and
-245.6 ps at FF. The transmit PHY must capture on a clock from the same PLL
-output that arrives with that delay and tracks it across corners. The worst
-transmit path at 64 GT/s (``u_lane3/tx_data[30]`` to ``tx3_data[30]``) keeps
-+163.2 ps of setup at SS, so a PHY clock that arrives earlier than the
-reference loses that margin first, and one that arrives later eats into the
-hold margin of +68.8 ps at FF.
+top's registers, 488.6 ps after the edge at ``clk_core_a`` at SS and
+238.3 ps at FF (release 1.1: 468.8 ps and 245.6 ps). The transmit PHY must
+capture on a clock from the same PLL output that arrives with that delay and
+tracks it across corners, so a PHY clock matched to release 1.1 must be
+matched again. The worst transmit path at 64 GT/s (``u_lane0/tx_data[6]`` to
+``tx0_data[6]``) keeps +160.0 ps of setup at SS, so a PHY clock that arrives
+earlier than the reference loses that margin first, and one that arrives
+later eats into the hold margin of +56.2 ps at FF.
 
 Receive
 ~~~~~~~
@@ -477,12 +540,13 @@ its port to the partition pin 6.5 um above, with no buffer, so the receive
 budget counts from the PHY's clock at the port. Data may change no earlier
 than the clock edge there and must settle within 40% of the period after it
 (400 ps at 64 GT/s, 800 ps at 32 GT/s). Inside, each partition clocks its
-receive registers about 285 ps after the pin (281.2 to 286.0 ps at SS), so
-its timing views ask 146 to 160 ps of hold at SS and 82 to 89 ps at FF on
-the receive pins. The top meets this with delay cells on every receive net
-(:doc:`constraints`, ``runs/hold_closure.rst``). The chip must therefore
-deliver each lane's data and clocks to the ports together, with no data edge
-ahead of the clock edge by more than the 6.8 ps of hold left at FF.
+capture registers about 262 ps after the port (260.5 to 263.7 ps at SS), so
+its timing views ask 76 to 120 ps of hold at SS and 41 to 63 ps at FF on the
+receive pins (``make hold-classes``). The top meets this with delay cells on
+every receive net, 1,147 in all and two on most pins (:doc:`constraints`).
+The chip must therefore deliver each lane's data and clocks to the ports
+together, with no data edge ahead of the clock edge by more than the 8.2 ps
+of hold left at FF.
 
 Lane-to-lane skew at the receive ports may reach 14 words (14 ns at 64 GT/s,
 28 ns at 32 GT/s) at the deskew depth of 30, and the link partner's clock may
@@ -586,10 +650,10 @@ Scan
 
 The block has 40 chains on ``scan_in[39:0]`` and ``scan_out[39:0]``. Chains
 4K to 4K+3 run through partition K and chains 32 to 39 through the top.
-Every chain opens and closes on the core clock's tree and has two ``DLLx1``
-lockup latches, which add no shift cycle. ``SDFHx1`` stores its scan input
-inverted, so a chain with an odd number of flops delivers its data
-inverted.
+Every chain opens and closes on the core clock's tree and has two lockup
+latches (``DLLx1`` to ``DLLx3`` in the routed netlists), which add no shift
+cycle. Every scan flop (``SDFHx1`` to ``SDFHx4``) stores its scan input
+inverted, so a chain with an odd number of flops delivers its data inverted.
 
 .. list-table::
    :header-rows: 1
@@ -609,31 +673,33 @@ inverted.
    * - 4K + 3
      - 969
      - yes
-   * - 32, 33
-     - 765, 759
+   * - 32
+     - 755
      - yes
-   * - 34, 35
-     - 746, 744
+   * - 33
+     - 756
      - no
-   * - 36
-     - 747
+   * - 34, 35, 36
+     - 755, 757, 755
      - yes
-   * - 37, 38
-     - 750, 770
+   * - 37
+     - 756
      - no
-   * - 39
-     - 765
+   * - 38, 39
+     - 755, 757
      - yes
 
-The lengths come from the scan reports of the layout in
-``runs/eco_release_1_1.rst`` (54527e3,
+The lengths come from the scan reports of the layouts in
+``runs/power_release_1_2.rst`` (168f444,
 ``build/flow/rtm_lane/reports/scan_chains.rpt`` and
-``build/flow/amur_rtm/eco/reports/scan_chains.rpt``), and all 40 chains
-shifted in the netlist simulation of that run. The ECO's 101 registers made
-the top's chains longer than release 1.0's (742 to 744 flops), and changed
-which of them invert.
-``runs/scan_simulation.rst`` gives 967, 969, 967, 969 for the partition from
-an earlier placed netlist. A load takes 969 shift cycles, 9.69 us at
+``build/flow/amur_rtm/reports/scan_chains.rpt``), and all 40 chains shifted
+with these lengths and inversions in the netlist simulation of that run. The
+partition's chains have the lengths and inversions of release 1.1. The top's
+chains were stitched anew and differ from release 1.1's (744 to 770 flops) in
+length and in which of them invert, so patterns written for release 1.1 do
+not fit. Since the chains are reordered by clock leaf after the clock tree,
+the order of the flops along a chain is that of the routed netlist, not the
+stitched order of the scan report. A load takes 969 shift cycles, 9.69 us at
 100 MHz. The chains hold 37,030 flops. The clock switches' own flops and the
 reset synchronizers stay out of them, 12 flops in each partition and 12 at
 the top.
@@ -647,14 +713,14 @@ the top.
      - Static, high for any scan operation. Every clock switch and the
        ``hclk`` bypass then pass the scan clock.
    * - ``scan_en``
-     - High to shift. It drives ``SE`` of every scan flop and every clock
-       gate.
+     - High to shift. It drives ``SE`` of every scan flop and the test
+       enable of every clock gate.
    * - ``scan_clk``
      - 100 MHz, the only clock in shift.
    * - ``scan_in``, ``scan_out``
      - 40% of the scan clock's period outside, each way. Hold slack in
-       shift is +32.2 ps at SS and +9.0 ps at FF on the inputs, and
-       +138.4 ps and +59.9 ps on the outputs. Setup slack exceeds 5 ns.
+       shift is +35.6 ps at SS and +11.4 ps at FF on the inputs, and
+       +159.7 ps and +78.0 ps on the outputs. Setup slack exceeds 5 ns.
 
 Two timing exceptions inside the block concern scan alone
 (:doc:`constraints`, Exceptions). In ``func64`` and ``func32`` the scan
@@ -685,7 +751,7 @@ both rates: minimum fill, a flit behind a received SKP set, a flit behind a
 set that the FIFO added, a partner 3,000 ppm fast and 3,000 ppm slow, a rate
 switch, and the first flits after a retrain (:doc:`verification`, Latency at
 minimum fill). Its ``minfill`` runs also print the bench's port-to-port
-times at each rate.
+times at each rate. The RTL is that of release 1.1, and so are these figures.
 
 .. list-table::
    :header-rows: 1
@@ -697,25 +763,25 @@ times at each rate.
    * - port to port at minimum fill
      - 28.52 to 33.85 ns over 300 flits
      - 56.62 to 67.27 ns over 300 flits
-     - ``make latency-sim`` in ``runs/eco_release_1_1.rst`` (54527e3)
+     - ``make latency-sim`` in ``runs/power_release_1_2.rst`` (168f444)
    * - ``port_to_port_min_fill_latency_cycles``, in core cycles of the rate
      - 19
      - 19
-     - sign-off and ``make latency-sim`` in ``runs/eco_release_1_1.rst``
-       (54527e3)
+     - sign-off and ``make latency-sim`` in ``runs/power_release_1_2.rst``
+       (168f444)
    * - the top's own span in every hard case, in core cycles (limit 8)
      - 6
      - 6
-     - ``make latency-sim`` in ``runs/eco_release_1_1.rst`` (54527e3)
+     - ``make latency-sim`` in ``runs/power_release_1_2.rst`` (168f444)
 
 Power and IR drop
 -----------------
 
 Power was measured at TT on the bench's ``workload64`` run (``func64``,
-2,846.6 ns, 353.4 nJ). The top's sign-off counts every partition at the
-7.235 mW of the partition's own sign-off run (``rx64``), so the partitions
-stand in the total as 8 x 7.235 mW. The report's total is the block's, and
-its macro figure of 102.1 mW holds the eight partitions as well as the SRAMs.
+2,846.6 ns, 328.5 nJ). The top's sign-off counts every partition at the
+6.473 mW of the partition's own sign-off run (``rx64``), so the partitions
+stand in the total as 8 x 6.473 mW. The report's total is the block's, and
+its macro figure of 96.0 mW holds the eight partitions as well as the SRAMs.
 ``scripts/signoff_figures.py`` prints both as the report gives them and adds
 nothing. The split below subtracts the partitions from the macro figure, and
 the SRAMs' share matches the sum of their own instances. The SRAM has a
@@ -730,20 +796,30 @@ of the view's figure.
      - Workload (mW)
      - At 2 mW per SRAM (mW)
    * - top's own cells
-     - 22.0
-     - 22.0
+     - 19.4
+     - 19.4
    * - eight SRAMs
-     - 44.2 (5.52 to 5.55 each), estimate
+     - 44.3 (5.52 to 5.56 each), estimate
      - 16.0
    * - eight partitions
-     - 57.9
-     - 57.9
+     - 51.8
+     - 51.8
    * - block
-     - 124.1, estimate
-     - 95.9, estimate
+     - 115.4, estimate
+     - 87.1, estimate
 
-All figures are from the sign-off reports in ``runs/eco_release_1_1.rst``
-(54527e3). The ECO changed none of them at the precision shown.
+All figures are from the sign-off reports in ``runs/power_release_1_2.rst``
+(168f444). Release 1.1 drew 124.1 mW in all, 22.0 mW in the top's own cells
+and 7.235 mW in each partition.
+
+At 32 GT/s, sign-off's power check alone was run on the same layouts
+(``signoff/rtm_lane.func32.toml``, ``signoff/amur_rtm.func32.toml``), in
+``func32`` on the bench's ``rx32`` and ``workload32`` runs. The
+partition draws 3.120 mW and the top's own cells 10.2 mW. The SRAMs' own
+instances sum to 24.2 mW (3.02 to 3.04 each), an estimate. The top's report
+gives 86.2 mW, since it counts each partition at the 6.473 mW of its
+64 GT/s run. With the partitions at their 32 GT/s figure the block draws
+59.4 mW, an estimate.
 
 Static IR drop is shared out between the levels, since their drops add.
 
@@ -756,24 +832,24 @@ Static IR drop is shared out between the levels, since their drops add.
      - ``VSS``
    * - partition
      - 1.0%
-     - 0.29% (2.06 mV)
-     - 0.26% (1.80 mV)
+     - 0.20% (1.39 mV)
+     - 0.18% (1.27 mV)
    * - top
      - 2.0%
      - 0.67% (4.70 mV)
-     - 0.68% (4.75 mV)
+     - 0.63% (4.44 mV)
    * - both
      - 3.0%
-     - 0.97%
-     - 0.94%
+     - 0.87%
+     - 0.82%
 
-The drops are from the sign-off reports in ``runs/eco_release_1_1.rst``
-(54527e3), and equal release 1.0's at the precision shown. The top's worst
-``VDD`` node is at ``u_ram4``. Both levels were measured at the SRAM view's
-power, not at 2 mW per SRAM, and are estimates. In a static analysis the drop
-at every node grows with each current drawn, so the drop at 2 mW per SRAM
-lies below them, but it was not run. The chip grid's own drop up to the M7
-pins is not included.
+The drops are from the sign-off reports in ``runs/power_release_1_2.rst``
+(168f444). Release 1.1 had 0.97% and 0.94% over both levels. The top's worst
+``VDD`` node is at ``u_ram4`` and its worst ``VSS`` node at ``u_ram3``. The
+top was measured at the SRAM view's power, not at 2 mW per SRAM, and its
+drop is an estimate. In a static analysis the drop at every node grows with
+each current drawn, so the drop at 2 mW per SRAM lies below it, but it was
+not run. The chip grid's own drop up to the M7 pins is not included.
 
 Hand-off views
 --------------
@@ -784,9 +860,12 @@ databases into ``build/handoff/amur_rtm/`` and ``build/handoff/rtm_lane/``.
 ``build/handoff/manifest.txt``, which holds the commit, the read-back's
 verdict with each failure, the conditions of each corner and a SHA-256 of
 every file. The manifest is written when the read-back fails too, so a copy
-of the views always carries its verdict. The top's views of release 1.1 are
-those written from the ECO's routed database (``build/flow/amur_rtm/eco``),
-with a manifest that names commit 54527e3.
+of the views always carries its verdict. The views of release 1.2 are those
+written from the routed databases of the closing run
+(``build/flow/rtm_lane`` and ``build/flow/amur_rtm``), with a manifest that
+names commit 168f444 and a read-back that passed all 65 checks. The manifest
+also notes three files changed in the working tree, which are the two layout
+pictures and the run table that ``make signoff`` rewrites.
 
 .. list-table::
    :header-rows: 1
@@ -881,10 +960,10 @@ Not checked
      - The probe runs on the RTL only. The routed netlists rest on their
        equivalence with it, which at the top is not a full proof (below).
    * - equivalence of the top with its RTL
-     - 460 of 21,090 compare points (parts of the CRC state among them)
+     - 458 of 21,090 compare points (parts of the CRC state among them)
        rest on 64 random runs of 20,000 cycles, not on proof. Scan is held
-       off and ``scan_out`` is not compared (``runs/eco_release_1_1.rst``,
-       54527e3).
+       off and ``scan_out`` is not compared (``runs/power_release_1_2.rst``,
+       168f444).
    * - mutants
      - The top's benches catch 28 of 30 mutants (18 of 20 in control
        logic), and four survivors cannot be seen at the ports
@@ -910,16 +989,22 @@ Not checked
        pins only and took the SRAMs as their LEF pins.
    * - DRC
      - The deck ran on 112 of the top's 560 windows and 36 of the
-       partition's 45. At the top 77,319 markers lie in 14 rules that stock
-       blocks break too, and in the partition 20,565 lie in 10 such rules.
+       partition's 45. At the top 78,483 markers lie in 14 rules that stock
+       blocks break too, and in the partition 23,516 lie in 10 such rules.
        They were not judged.
    * - antennas
      - The kit has no antenna rules.
    * - IR drop at 2 mW per SRAM
      - Not run. The measured drop at the view's power bounds it.
-   * - power at 32 GT/s
-     - Not measured. Glitch power is left out, since the activity comes from
-       a run without cell delays.
+   * - power and IR drop at 32 GT/s
+     - Power was measured on its own, IR drop not at all. Glitch power is
+       left out at both rates, since the activity comes from runs without
+       cell delays.
+   * - flat timing in ``shift``
+     - The registers behind the top's inferred clock gates get no clock
+       arrival from the timer in ``shift``, where ``scan_en`` holds the
+       gates' test enables at 1, so flat timing leaves them out there.
+       Sign-off times them at each level.
    * - scan capture
      - Not simulated, and no mode times it (``shift`` holds ``scan_en``
        high). No test patterns or fault coverage exist. With the scan clock
@@ -942,9 +1027,10 @@ Not checked
        closing run's build folder after the sign-off, and the manifest of
        each build of the views gives its own read-back verdict.
    * - hold padding
-     - The top holds 2,471 hold cells, two of them the ECO's delay cells,
-       and each partition 340. Of the top's, 1,565 (about three on every
-       receive pin) meet the partitions' hold on the receive pins, and 37
-       could still go in every mode and corner (``make hold-classes`` in
-       ``runs/eco_release_1_1.rst``, 54527e3, and for the partition
-       ``runs/hold_closure.rst``, 5b86659).
+     - The top holds 2,456 hold cells and each partition 127. Of the top's,
+       1,147 (about two on every receive pin) meet the partitions' hold on
+       the receive pins, and 393 pad paths from the partitions into the
+       slices. 328 of the top's and 5 of each partition's could still go in
+       every mode and corner (``make hold-classes`` and
+       ``make lane-hold-classes`` in ``runs/power_release_1_2.rst``,
+       168f444).
