@@ -3,3 +3,5 @@ set ::clock_tree_options {-max_skew 0}
 
 # hold repair pads only the ends under the margin; by default it also pads ends that meet it narrowly
 set ::hold_repair_options {-hold_missed_only}
+
+source $::env(PNR_HOOK_DIR)/power.tcl

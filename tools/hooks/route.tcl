@@ -7,3 +7,5 @@ proc repair_on_extracted_wires {setup_margin hold_margin} {
     -extract_args [list -ext_model_file $::platform/rcx_patterns.rules] \
     -route_args [list -output_drc $::report_dir/4_route.drc.rpt]
 }
+
+source $::env(PNR_HOOK_DIR)/power.tcl

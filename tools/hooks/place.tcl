@@ -1,0 +1,1 @@
+source $::env(PNR_HOOK_DIR)/power.tcl
