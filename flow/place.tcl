@@ -107,6 +107,30 @@ repair_design
 foreach {port value} $held_values {
   set_case_analysis $value $port
 }
+
+# Later repairs see no slew on these nets while the modes hold them, and shrank their repeaters as cells with
+# slack to spare, so the repeaters stay as sized here.
+set nets [lmap port [get_ports -quiet $::env(REPAIR_HELD_PORTS)] { [$block findBTerm [get_name $port]] getNet }]
+set held_repeaters 0
+while {[llength $nets] > 0} {
+  set nets [lassign $nets net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      incr held_repeaters
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend nets [$output getNet]
+      }
+    }
+  }
+}
+puts "place: $held_repeaters repeaters on held test controls kept as sized"
 detailed_placement
 optimize_mirroring
 
