@@ -51,6 +51,10 @@ CTS_SETUP_MARGIN := 20
 # tree buffers below the root; BUFx12 leaves drew twice the power of BUFx6f ones for the same loads
 CLOCK_BUFFERS := BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx4_ASAP7_75t_R
 HOLD_MARGIN := 6
+# placement and setup repair keep slack beyond their margin (0), or give it for area and power (1)
+SLACK_FOR_POWER := 0
+# repairs buffer nets into and over hardened blocks against crosstalk (1), or only for their limits (0)
+NOISE_CURES := 1
 ROUTE_SLACK_FLOOR := 50
 ROUTED_ECO := flow/routed_eco.tcl
 
@@ -87,7 +91,8 @@ $(1)_PNR_ENV := DESIGN=$(1) FLOW_DIR=flow RESULT_DIR=$$($(1)_DIR) PNR_THREADS=$(
   SCAN_BAND=$(SCAN_BAND) PLACE_DENSITY=$$(call setting,$(1),PLACE_DENSITY) \
   SETUP_MARGIN=$$(call setting,$(1),SETUP_MARGIN) TOP_ROUTING_LAYER=$$($(1)_TOP_ROUTING_LAYER) \
   HELD_CELLS="$$($(1)_HELD_CELLS)" HELD_RESIZE="$$($(1)_HELD_RESIZE)" REPAIR_HELD_PORTS="$$($(1)_REPAIR_HELD_PORTS)" \
-  DELAY_CELLS="$$($(1)_DELAY_CELLS)"
+  DELAY_CELLS="$$($(1)_DELAY_CELLS)" SLACK_FOR_POWER=$$(call setting,$(1),SLACK_FOR_POWER) \
+  NOISE_CURES=$$(call setting,$(1),NOISE_CURES)
 $(1)_LATE_ENV := CORNERS="$(LATE_CORNERS)" MODES="$(MODES)" SDC_PATTERN=$$(call sdc,$(1),MODE) \
   CTS_SETUP_MARGIN=$$(call setting,$(1),CTS_SETUP_MARGIN) HOLD_MARGIN=$$(call setting,$(1),HOLD_MARGIN) \
   ROUTE_SLACK_FLOOR=$$(call setting,$(1),ROUTE_SLACK_FLOOR) CLOCK_ROOTS="$$($(1)_CLOCK_ROOTS)" \

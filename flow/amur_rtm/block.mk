@@ -71,5 +71,14 @@ amur_rtm_PICTURE_WIDTH := 800
 # repair keeps 50 ps in hand at placement for the clock tree's skew to come
 amur_rtm_SETUP_MARGIN := 50
 
+# Slack beyond the margins goes to area and power, and the nets into and over the partitions are buffered for
+# their limits only, not against crosstalk. In the partition the first drew more power.
+amur_rtm_SLACK_FOR_POWER := 1
+amur_rtm_NOISE_CURES := 0
+
+# Without BUFx12 below the root, the tree to the slices ran six levels against two to the partitions' clock
+# pins, and the core clock's skew over all partitions broke its budget.
+amur_rtm_CLOCK_BUFFERS := BUFx12_ASAP7_75t_R $(CLOCK_BUFFERS)
+
 # clock ports, for the equivalence check
 amur_rtm_CLOCKS := clk_core_a clk_core_b hclk scan_clk $(foreach lane,0 1 2 3 4 5 6 7,rx$(lane)_clk_pam4 rx$(lane)_clk_nrz)
