@@ -11,12 +11,14 @@ clock hook-up) was reviewed before any layout work by a reviewer who had only
 the specification and that plan, which added E1 to E14. For release 1.2, the
 plan of the power and area recovery (``doc/power_recovery.rst``) went the same
 way to a reviewer who had only the specification and that plan, which added
-W1 to W14. Each row gives the
+W1 to W14. Three measures added to that plan after release run 3 (P7 revised,
+P8 and P9) went to another reviewer in the same way, after their trial
+layouts and before release run 4, which added W15 to W25. Each row gives the
 failing case, its severity, the fix or the reason for none, and the bench run
 (``+test=NAME`` of the top's bench), model test, check or flow run that covers
 it. Rows R1 to S3 name runs of the closing ``make signoff`` of release 1.0 at
 commit 5b86659 (``runs/hold_closure.rst``); rows M1 to E14 name those of
-release 1.1 (``runs/eco_release_1_1.rst``); rows W1 to W14 name those of
+release 1.1 (``runs/eco_release_1_1.rst``); rows W1 to W25 name those of
 release 1.2 (``runs/power_release_1_2.rst``).
 
 .. list-table::
@@ -521,3 +523,95 @@ release 1.2 (``runs/power_release_1_2.rst``).
      - The ECO of 1.1 kept 1.0's outline and pins. Both levels now take their
        pins and outline from a frame of 1.1's routed layouts.
      - Sign-off's ``frozen`` at both levels
+   * - W15
+     - serious
+     - Without the router's crosstalk buffers (P9), coupling on the long
+       nets into and over the partitions is not analysed anywhere. Receive
+       bits that switch together on the PHY edge speed each other up, which
+       can take hold at FF below its margin at the receive pins, and an
+       opposing neighbour can slow the slice-to-port paths beyond the setup
+       slack that P8 leaves.
+     - None in the layout: sign-off times with coupling capacitance and no
+       noise analysis, at both levels and in every release. The integration
+       notes list the nets that P9 leaves without such buffers and state
+       that the delivered timing holds no crosstalk analysis.
+     - Not covered by a check; ``doc/integration.rst`` (Not checked)
+   * - W16
+     - serious
+     - Low-activity control nets that run far (resets, ``scan_en``, the
+       clock-switch selects, configuration) can glitch from coupling once
+       P8 shrinks their drivers and P9 leaves their runs long. No timing
+       check sees a glitch.
+     - The repeaters on ``scan_en`` and ``test_mode`` are held as the
+       placement's repair sized them, since a trial showed that later
+       repairs shrank them (6 pins over the slew limit at SS). No noise
+       analysis is made of these nets, the resets, the selects or the
+       configuration.
+     - Sign-off's ``electrical``; the rest is listed in
+       ``doc/integration.rst`` (Not checked)
+   * - W17
+     - serious
+     - The plan gives no figure that the top's tree with ``BUFx12`` meets
+       the core clock's 100 ps skew and 600 ps insertion, at SS and FF.
+     - The trials were measured: core skew 93.3 ps at SS (t11), 65.2 ps
+       (t12a), 76.7 ps at SS and 57.2 ps at FF (t13a), all within the
+       budget, with flat timing passing in all six sessions.
+     - ``make clock-insertion`` and ``make flat-timing`` in the release
+       run's analysis
+   * - W18
+     - moderate
+     - P8 leaves less setup room for hold repair on the paths between the
+       top and the partitions and on the receive pins.
+     - Hold is repaired in every mode and corner after the tree and on the
+       extracted wires, and counted by class.
+     - Sign-off's ``slack`` at FF; ``make hold-classes``, ``make
+       hold-total`` and ``make flat-timing``
+   * - W19
+     - moderate
+     - P8's 20 ps margin behind the tree is small next to the change from
+       estimated to extracted wires, which P9's longer runs make larger.
+     - The routed repair works on extracted wires in every mode and corner;
+       the combination is judged by a whole sign-off.
+     - The release run's ``make signoff``
+   * - W20
+     - moderate
+     - The plan's power figures come from different bases, and P9 is not
+       needed for the goal if P8 alone meets it.
+     - The trials table gives t11, t12a and t13a in one chain, each a
+       change of one setting from the last. P8 alone left 0.38 mW of margin,
+       less than the 0.4 mW seen between runs of equal settings, so P9 is
+       kept for margin.
+     - ``runs/power_release_1_2.rst`` (Trials)
+   * - W21
+     - moderate
+     - Each saving comes from one layout, so small ones may be noise.
+     - P9's saving (about 1 mW) is over twice the spread seen between runs;
+       P8's 0.4 mW is within it. No trial was repeated with another seed.
+     - Listed in ``runs/power_release_1_2.rst``
+   * - W22
+     - moderate
+     - P9 could reach clock nets into the partitions and add skew.
+     - Repairs leave clock nets to the tree builder, whose rules stay; the
+       clock reports and the flat insertion and skew figures cover them.
+     - Sign-off's ``clocks``; ``make clock-insertion``
+   * - W23
+     - moderate
+     - Slower edges at the partitions' pins would move the partitions'
+       first stages off their signed-off delays.
+     - Sign-off times the top through the partitions' views, which take the
+       real input slew, and checks every pin's slew limit.
+     - Sign-off's ``slack`` and ``electrical`` at the top
+   * - W24
+     - moderate
+     - A chip team must know which nets carry no crosstalk buffers and that
+       no crosstalk analysis was made, including the coupling between the
+       top's wires over a partition and the partition's own.
+     - The integration notes say so.
+     - ``doc/integration.rst``
+   * - W25
+     - minor
+     - The plan's Result and Expected sections were out of date, and the
+       dropped downsizing candidate resembles P8.
+     - Result is written from release run 4. The downsizing that was
+       dropped acted after the tree alone; P8 acts from placement on.
+     - ``doc/power_recovery.rst``

@@ -169,6 +169,40 @@ Measures
      - 0.1 mW in the partition
      - Clock slew, insertion and skew; hold on every register-to-register
        path
+   * - P7, revised
+     - The partition keeps P7. The top's tree takes ``BUFx12`` below the root
+       again (``amur_rtm_CLOCK_BUFFERS``). Without them, release run 3 built
+       six levels of buffers to the slices against two to the partitions'
+       clock pins, and the core clock's skew over all partitions reached
+       115.3 ps at SS against 100 ps, with flat hold missed by 2.0 ps at SS.
+     - The top's core tree
+     - None: it costs about 0.3 mW of clock power at the top (trial t11)
+     - The top's own power goal: with it alone the top drew 19.815 mW
+       (t11), just over the goal
+   * - P8
+     - At the top, timed placement and setup repair give the slack beyond
+       their margins (50 ps at placement, 20 ps behind the tree) for area and
+       power, in place of keeping it (``amur_rtm_SLACK_FOR_POWER``).
+     - Setup buffers and cell sizes of the top's other logic
+     - 0.4 mW at the top (trial t12a against t11)
+     - Setup at SS in every mode. The repeaters on ``scan_en`` and
+       ``test_mode``, whose slew no repair sees while the modes hold them,
+       were shrunk by later repairs (6 pins over the slew limit at SS in
+       t13a), so they are held as the placement's repair sized them. In the
+       partition the same setting drew more power (trial t12c), so the
+       partition keeps its slack.
+   * - P9
+     - At the top, repairs buffer the nets into and over the partitions only
+       for their slew, load and fanout limits, and no longer against
+       crosstalk from their neighbours (``amur_rtm_NOISE_CURES``). The router
+       added about 3,000 such buffers on the extracted wires of release
+       run 3; sign-off sets no limit that asks for them.
+     - The slew buffers on the wires between the partitions, the slices and
+       the SRAMs
+     - 1.0 mW at the top (trial t13a against t12a)
+     - Slew and load limits at the partitions' pins, setup at SS on the
+       ports of the partitions; crosstalk on those wires, which sign-off does
+       not analyse
 
 Other candidates were judged and left out:
 
@@ -188,6 +222,13 @@ Other candidates were judged and left out:
   417 cells and took setup from +110 to +65 ps at the tree, but the
   partition's power stayed within 0.01 mW of the same layout without it, so
   it was dropped.
+- Placement and repairs that price the power of random inputs, on top of
+  P8 (trial t12b). The top's own cells drew 19.61 mW against 19.42 mW with
+  P8 alone. Random inputs are not the workload, and pricing them did not
+  lower the workload's power. Dropped.
+- P8 in the partition (trial t12c): its power rose from 6.473 to 6.527 mW
+  and its setup slack fell from +114 to +72 ps, so the partition keeps its
+  slack.
 - SRAM enables only on an access. The SRAM view's power does not depend on
   its enables, and SRAM power is outside the top's own cells.
 - Gating the slices' beat registers. They load on every cycle of a flit,
