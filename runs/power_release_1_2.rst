@@ -756,6 +756,41 @@ kept; their figures are in the table.
      - top's own cells 19.36 mW, setup +57.8 ps, equivalence passes; kept
    * - release run 3
      - commit ``168f444``
+     - both levels signed off and every goal met, but the top's core clock
+       skew was 115.3 ps at SS (limit 100 ps) and flat timing missed hold by
+       2.0 ps at SS; see P7 revised in ``doc/power_recovery.rst``
+   * - t11
+     - the top's tree with ``BUFx12`` below the root again, the partition
+       unchanged
+     - core skew 93.3 ps at SS, flat timing passed in all six sessions
+       (hold +16.3 ps at SS, +5.2 ps at FF), setup +82.1 ps, but the top's
+       own cells drew 19.815 mW, 0.015 mW over the goal. This was the
+       second miss of the top's goal.
+   * - t12a
+     - t11 with P8 at the top
+     - 19.418 mW, 5,509.8 um2, setup +92.4 ps, hold +5.2 ps; core skew
+       65.2 ps at SS, flat timing passed in all six sessions
+   * - t12b
+     - t12a with placement and repairs pricing the power of random inputs
+     - 19.609 mW; dropped
+   * - t12c
+     - t12a with P8 in the partition too
+     - partition 6.527 mW against 6.473, setup +72.1 ps against +114.0;
+       dropped in the partition
+   * - t13a
+     - t12a with P9 at the top
+     - 18.384 mW, 5,092.2 um2, setup +68.7 ps, hold +3.2 ps, core skew
+       76.7 ps at SS and 57.2 ps at FF, flat timing passed in all six
+       sessions, ``clocks`` passed; but ``electrical`` failed on 6 pins of
+       the ``scan_en`` tree at SS (0.380 ns against 0.32 ns), whose
+       inverters later repairs had shrunk
+   * - t13c
+     - t13a with the repeaters of ``scan_en`` and ``test_mode`` held as the
+       placement's repair sized them
+     - 18.294 mW, 5,109.8 um2, setup +44.7 ps, hold +4.5 ps,
+       ``electrical`` passed
+   * - release run 4
+     - commit ``ed501ea``
      - the figures of this record
 
 The partition's power goal took three attempts: met with pins that had
