@@ -533,8 +533,10 @@ release 1.2 (``runs/power_release_1_2.rst``).
        slack that P8 leaves.
      - None in the layout: sign-off times with coupling capacitance and no
        noise analysis, at both levels and in every release. The integration
-       notes list the nets that P9 leaves without such buffers and state
-       that the delivered timing holds no crosstalk analysis.
+       notes say which nets P9 leaves without such buffers (the 2,336 that
+       end on a partition pin, and the runs between the partitions, slices
+       and SRAMs) and that the delivered timing holds no crosstalk
+       analysis.
      - Not covered by a check; ``doc/integration.rst`` (Not checked)
    * - W16
      - serious
@@ -556,8 +558,9 @@ release 1.2 (``runs/power_release_1_2.rst``).
      - The trials were measured: core skew 93.3 ps at SS (t11), 65.2 ps
        (t12a), 76.7 ps at SS and 57.2 ps at FF (t13a), all within the
        budget, with flat timing passing in all six sessions.
-     - ``make clock-insertion`` and ``make flat-timing`` in the release
-       run's analysis
+     - ``make clock-insertion`` and ``make flat-timing`` in release run
+       4's analysis: 85.9 ps at SS and 49.3 ps at FF, insertion 457.0 ps at
+       SS, flat timing passed in all six sessions
    * - W18
      - moderate
      - P8 leaves less setup room for hold repair on the paths between the

@@ -13,15 +13,14 @@ Release 1.2 implements the RTL of release 1.1 again at both levels, for less
 power, cell area and hold padding. The RTL, the constraints, the limits and
 the testbench are those of release 1.1, and both levels were laid out anew.
 
-The closing run is one ``make signoff`` from a clean clone at commit 168f444
-(``runs/power_release_1_2.rst``). Both levels pass the sign-off command in all
-three modes (SIGNOFF PASS), and ``signoff run --release`` on the same layouts
-passes at both levels. The netlist simulations of the scan chains, the reset
-and the clock switches, the latency probe, the floorplan figures, the hold
-classes, the hold total and the power split pass. Two of the project's own
-analysis checks fail, both from the top's core clock tree. These are the core
-clock's skew over all partitions and flat hold timing at SS (Clocks, Port
-timing). Every figure below is from this run,
+The closing run is one ``make signoff`` from a clean clone at commit ed501ea
+(``runs/power_release_1_2.rst``, release run 4). Both levels pass the
+sign-off command in all three modes (SIGNOFF PASS), and ``signoff run
+--release`` on the same layouts passes at both levels. The netlist
+simulations of the scan chains, the reset and the clock switches, the
+latency probe, flat timing across the hierarchy, the clock insertion and
+skew of every tree, the floorplan figures, the hold classes, the hold total
+and the power split pass. Every figure below is from this run,
 read from the layouts (``build/flow/rtm_lane/final.def``,
 ``build/flow/amur_rtm/final.def``), sign-off reports, simulation logs or
 analysis, unless its source names an older run.
@@ -52,8 +51,11 @@ no ECO stage. The layout of both levels changed as follows:
 - After the clock tree, each scan chain is reordered by clock leaf between
   its lockup latches, and each lockup latch moves with its launching flop.
   Chain membership, lengths, inversion and scan ports stay as stitched.
-- The clock trees use ``BUFx12`` at the root only and ``BUFx4`` to ``BUFx8``
-  below.
+- The partition's clock trees use ``BUFx12`` at the root only and ``BUFx4``
+  to ``BUFx8`` below; the top's core tree uses ``BUFx12`` below its root too.
+- At the top, timed placement and setup repair give the slack beyond their
+  margins to area and power, and repairs add no buffers against crosstalk
+  on the nets into and over the partitions (Not checked, crosstalk).
 - Both outlines and every pin are those of release 1.1. Sign-off's frozen
   check holds the die, the core, the pins and their order to a frame of
   release 1.1's routed layouts.
@@ -80,33 +82,30 @@ were implemented again. For the chip the changes are these:
      - 755 to 757 flops (744 to 770), and other chains invert (Scan)
    * - core clock at the top's registers, the reference of the transmit
        budget
-     - 488.6 ps at SS and 238.3 ps at FF after ``clk_core_a`` (468.8 ps and
+     - 488.2 ps at SS and 253.9 ps at FF after ``clk_core_a`` (468.8 ps and
        245.6 ps)
    * - clock at the receive capture registers, after the receive clock's
        port
      - 260.5 to 263.7 ps at SS and 128.3 to 133.1 ps at FF (281.9 to
        285.2 ps and 145.1 to 149.6 ps)
    * - block power, ``workload64`` at TT, estimate
-     - 115.4 mW (124.1 mW)
+     - 114.5 mW (124.1 mW)
    * - static IR drop of both levels together, worst rail
      - 0.87% (0.97%)
    * - hold cells, the top's and eight partitions'
-     - 3,472 (5,191)
+     - 3,833 (5,191)
    * - placed cells at the top, core utilization
-     - 37,461 and 76.32% (40,336 and 76.92%)
+     - 32,841 and 75.47% (40,336 and 76.92%)
 
 Figures in parentheses are release 1.1's, from its closing run at commit
 54527e3 (``runs/eco_release_1_1.rst``), and its hold cells from
 ``runs/power_release_1_1.rst``. The LEF of ``rtm_lane`` was compared with the
 abstract of that run, and the top's pins with its final DEF.
 
-Two targets are missed in release 1.2 as run. The core clock's skew over all
-partitions is 115.3 ps at SS against the specification's 100 ps, and flat
-timing of both levels together misses hold by 2.0 ps at SS on paths from the
-partitions into the slices. Both come from the top's clock tree built without
-``BUFx12`` below its root (Clocks, Port timing). Each level's own sign-off
-passes, since it sees the other level only through its views. Both are open
-items of release 1.2.
+Release run 3 (commit 168f444), whose top tree had no ``BUFx12`` below its
+root, missed the core clock's skew (115.3 ps at SS) and flat hold (by 2.0 ps
+at SS). Release 1.2 as delivered, from release run 4, meets both (Clocks,
+Port timing).
 
 Outline
 -------
@@ -125,25 +124,25 @@ frozen check compares the die and the core with release 1.1's layouts.
      - Source
    * - die
      - 393.984 x 133.920 (52,762.3 um2), 2.94 times as wide as tall
-     - ``runs/power_release_1_2.rst`` (168f444)
+     - ``runs/power_release_1_2.rst`` (ed501ea)
    * - core
      - 389.664 x 129.600, 2.16 um in from every edge of the die
-     - ``runs/power_release_1_2.rst`` (168f444)
+     - ``runs/power_release_1_2.rst`` (ed501ea)
    * - partitions
      - 44.928 x 86.400 each, lower edge at y = 6.480, partition K at
        x = 2.160 + 49.248 K
-     - ``runs/power_release_1_2.rst`` (168f444)
+     - ``runs/power_release_1_2.rst`` (ed501ea)
    * - channels between partitions
      - 4.32
-     - ``runs/power_release_1_2.rst`` (168f444)
+     - ``runs/power_release_1_2.rst`` (ed501ea)
    * - band of rows under the partitions, holding the PHY port buffers
      - 4.32
-     - ``runs/power_release_1_2.rst`` (168f444)
+     - ``runs/power_release_1_2.rst`` (ed501ea)
    * - SRAMs (``u_ram0`` to ``u_ram7``)
      - 8.36 x 28.00 each at y = 97.200. SRAMs 0 to 3 at x = 4.320 + 41.040 K,
        mirrored (``FN``). SRAMs 4 to 7 at x = 258.184 + 41.040 (K - 4),
        ``N``. Pins on M4 face the centre.
-     - ``runs/power_release_1_2.rst`` (168f444)
+     - ``runs/power_release_1_2.rst`` (ed501ea)
    * - centre column, above partitions 3 and 4
      - 61.3 wide, with the register block and the core clock switch at the
        north edge
@@ -161,7 +160,7 @@ commit does not move them. Up to release 1.1 the layout placed the north
 pins within stretches of the die's width (AHB-Lite inputs 0.30 to 0.47, core
 clocks and reset 0.47 to 0.53, AHB-Lite outputs 0.53 to 0.62, test 0.62 to
 0.72, set in ``flow/amur_rtm/pins.tcl``), which a layout without the frame
-still uses. The positions below are pin centres in the layout of 168f444,
+still uses. The positions below are pin centres in the layout of ed501ea,
 equal to those of release 1.1. Every pin lies inside the outline. A south pin
 is 0.096 um long and runs from the die's edge (y = 0) to y = 0.096, and a
 north pin is 0.084 um long and runs from y = 133.836 to the edge. The final
@@ -296,28 +295,28 @@ the block, so the chip can route over it on those two layers alone.
      - 0
    * - M2
      - signals, rails
-     - 52,350
+     - 49,251
    * - M3
      - signals
-     - 72,522
+     - 76,931
    * - M4
      - signals, clocks, SRAM pins
-     - 89,566
+     - 98,831
    * - M5
      - signals, clocks, every block and partition signal pin, straps
-     - 42,994
+     - 46,535
    * - M6
      - signals, clocks, straps, partition supply pins
-     - 84,085
+     - 74,573
    * - M7
      - top's signals and clocks, supply straps and pins
-     - 20,197
+     - 11,160
    * - M8, M9
      - none
      - 0
 
 Wire lengths are from the top's sign-off report in
-``runs/power_release_1_2.rst`` (168f444).
+``runs/power_release_1_2.rst`` (ed501ea).
 
 Keep-outs
 ---------
@@ -381,7 +380,7 @@ clock switch and, in each partition, the receive clock through the lane
 switch. A switch hands over from one source to the other, so both sources of
 every switch must run while the rate changes. Each switch completes within
 16 ns (8 cycles of the slower clock), and the slowest took 11.9 ns in the
-netlist simulation in ``runs/power_release_1_2.rst`` (168f444). The transmit
+netlist simulation in ``runs/power_release_1_2.rst`` (ed501ea). The transmit
 PHY takes its word clock from the same PLL outputs, and no clock is forwarded.
 In ``shift`` every functional clock must be held low, and ``scan_clk``
 reaches every register through the switches' test bypass.
@@ -399,7 +398,7 @@ and wires are derated by 5% early and late.
 
 Core clock insertion, over the top's registers, the SRAMs and every
 partition's registers (``func64``, flat clock insertion in
-``runs/power_release_1_2.rst``, 168f444):
+``runs/power_release_1_2.rst``, ed501ea):
 
 .. list-table::
    :header-rows: 1
@@ -408,21 +407,21 @@ partition's registers (``func64``, flat clock insertion in
      - SS (ps)
      - FF (ps)
    * - ``clk_core_a`` port to the switch output
-     - 116.3
-     - 56.3
-   * - switch output to the earliest sink (a register of partition 4)
-     - 338.3
-     - 169.7
+     - 104.9
+     - 52.1
+   * - switch output to the earliest sink (a register of partition 5)
+     - 371.1
+     - 190.9
    * - switch output to the latest sink (the write clock of ``u_ram0``)
-     - 453.6
-     - 225.2
+     - 457.0
+     - 240.2
    * - skew over the hierarchy
-     - 115.3
-     - 55.6
+     - 85.9
+     - 49.3
    * - ``clk_core_a`` port to the mean arrival at the top's registers, the
        reference of the port budgets
-     - 488.6 (``func32``: 486.4)
-     - 238.3 (``func32``: 236.9)
+     - 488.2 (``func32``: 485.9)
+     - 253.9 (``func32``: 252.3)
 
 Each lane clock runs 111.2 to 111.7 ps (54.7 to 54.8 ps at FF) from its port
 to the lane switch output, and 146.3 to 168.5 ps (72.4 to 89.0 ps) further to
@@ -433,18 +432,13 @@ the switches, so both give the same figures there. These are from the same
 flat clock insertion. The limits are 600 ps and 100 ps on the core clock and
 350 ps and 80 ps on each lane clock, counted from the switches.
 
-In release 1.2 the core clock misses its skew limit, with 115.3 ps at SS
-against 100 ps and an insertion of 453.6 ps (release 1.1: 46.5 ps and
-402.6 ps). The top's tree was built without ``BUFx12`` below its root. It
-runs through six levels of buffers from the switch to the slices but through
-two to the partitions' clock pins, so the partitions' registers take the
-clock well before the slices, and the SRAMs' write clocks take it last.
-``make clock-insertion`` fails
-on this skew in ``func64`` and ``func32``, while the lane trees and the
-partition's own share of the core tree (230.0 ps and 18.8 ps at SS, from
-``make lane-clock-insertion``) meet their limits. The same skew causes the
-flat hold miss below (Port timing). This is an open item of release 1.2 as
-run.
+The core clock meets its limits, with 85.9 ps of skew at SS against 100 ps
+and an insertion of 457.0 ps (release 1.1: 46.5 ps and 402.6 ps). The
+partitions' registers take the clock first and the SRAMs' write clocks last.
+The top's tree has ``BUFx12`` below its root; release run 3, without them,
+ran six levels deep to the slices and reached 115.3 ps. The partition's own
+share of the core tree measures 230.0 ps and 18.8 ps at SS (``make
+lane-clock-insertion``).
 
 Port timing
 -----------
@@ -453,7 +447,7 @@ Every budget below is the share of the period that lies outside the block.
 It counts from the mean clock arrival at the top's own registers, or from
 the clock at the port where the clock reaches no register of the top.
 Minimum delays are 0 everywhere. Slack was read from the top's sign-off
-timing in ``runs/power_release_1_2.rst`` (168f444), at 64 GT/s with the setup
+timing in ``runs/power_release_1_2.rst`` (ed501ea), at 64 GT/s with the setup
 slack at 32 GT/s beside it.
 
 .. list-table::
@@ -471,51 +465,42 @@ slack at 32 GT/s beside it.
      - the receive clock at the port
      - +235.2
      - +802.9
-     - +36.2
-     - +8.2
+     - +35.4
+     - +8.0
    * - ``txK_valid``, ``txK_data``
      - 45% output
      - the core clock at the top's registers
-     - +160.0
-     - +680.0
-     - +116.9
-     - +56.2
+     - +212.2
+     - +730.1
+     - +135.8
+     - +55.5
    * - AHB-Lite inputs and ``hresetn``
      - 55% input
      - ``hclk`` at the bus registers
-     - +459.4
-     - +459.4
-     - +23.5
-     - +8.4
+     - +392.3
+     - +392.3
+     - +28.4
+     - +7.3
    * - AHB-Lite outputs
      - 55% output
      - ``hclk`` at the bus registers
-     - +446.6
-     - +446.6
-     - +350.6
-     - +166.7
+     - +465.8
+     - +465.8
+     - +407.6
+     - +182.7
 
-The worst AHB-Lite input path runs from ``haddr[9]`` to
-``u_regs.hrdata[26]``. Release 1.1 kept +231.3 ps on these inputs, on the
+The worst AHB-Lite input path runs from ``haddr[2]`` to
+``u_regs.hrdata[21]``. Release 1.1 kept +231.3 ps on these inputs, on the
 read path of the register that its ECO added.
 
 Sign-off times the top with the partitions as timing views. Flat timing of
-both levels together gives +57.8 ps of setup at SS (the counter incrementer,
-from ``u_counters.counts[3][0]`` to ``u_counters.counts[3][31]``) and +4.5 ps
-of hold at FF at worst in ``func64``, the same paths and figures as the top's
-sign-off. Setup keeps +202.2 ps in ``func32`` and +544.6 ps in ``shift`` at
-SS, and hold at FF keeps +4.5 ps in every mode.
-
-Flat hold at SS fails in ``func64``, ``func32`` and ``shift``. The worst path
-runs from ``u_lane1/u_deskew.rxc_data[8]`` to ``u_slice1.in_data[8]`` with
--2.0 ps, and the total negative slack is -13.0 ps. Every failing path
-listed runs from a partition's deskew output registers into its slice. The
-launching register's clock arrives 418.8 ps after the edge at ``clk_core_a``
-and the capturing register's 546.2 ps, from the skew of the core tree
-(Clocks). The top's sign-off, which sees the partition only through its
-timing view, gives +6.3 ps on the same path. ``make flat-timing`` fails on
-it, and it is an open item of release 1.2 as run, with the same cause as the
-skew. The
+both levels together gives +44.7 ps of setup at SS at worst in ``func64``
+and ``func32`` (the bus's counter clear, from ``u_regs.snap_clear`` to
+``u_counters.counts[8][0]``, bounded by a 1.0 ns ``set_max_delay``), the
+same path and figure as the top's sign-off, and +500.4 ps in ``shift``.
+Flat hold keeps +12.8 ps at SS and +2.4 ps at FF in every mode; the top's
+sign-off, which sees the partitions only through their views, gives +20.1 ps
+and +4.5 ps. ``make flat-timing`` passes in all six sessions. The
 synchronizers between the bus and core trees take no hold check in
 ``shift`` (:doc:`constraints`, Exceptions).
 
@@ -523,14 +508,14 @@ Transmit
 ~~~~~~~~
 
 The transmit budget counts from the mean arrival of the core clock at the
-top's registers, 488.6 ps after the edge at ``clk_core_a`` at SS and
-238.3 ps at FF (release 1.1: 468.8 ps and 245.6 ps). The transmit PHY must
+top's registers, 488.2 ps after the edge at ``clk_core_a`` at SS and
+253.9 ps at FF (release 1.1: 468.8 ps and 245.6 ps). The transmit PHY must
 capture on a clock from the same PLL output that arrives with that delay and
 tracks it across corners, so a PHY clock matched to release 1.1 must be
-matched again. The worst transmit path at 64 GT/s (``u_lane0/tx_data[6]`` to
-``tx0_data[6]``) keeps +160.0 ps of setup at SS, so a PHY clock that arrives
+matched again. The worst transmit path at 64 GT/s (``u_lane1/tx_data[6]`` to
+``tx1_data[6]``) keeps +212.2 ps of setup at SS, so a PHY clock that arrives
 earlier than the reference loses that margin first, and one that arrives
-later eats into the hold margin of +56.2 ps at FF.
+later eats into the hold margin of +55.5 ps at FF.
 
 Receive
 ~~~~~~~
@@ -543,9 +528,9 @@ than the clock edge there and must settle within 40% of the period after it
 capture registers about 262 ps after the port (260.5 to 263.7 ps at SS), so
 its timing views ask 76 to 120 ps of hold at SS and 41 to 63 ps at FF on the
 receive pins (``make hold-classes``). The top meets this with delay cells on
-every receive net, 1,147 in all and two on most pins (:doc:`constraints`).
+every receive net, 1,097 in all and two on most pins (:doc:`constraints`).
 The chip must therefore deliver each lane's data and clocks to the ports
-together, with no data edge ahead of the clock edge by more than the 8.2 ps
+together, with no data edge ahead of the clock edge by more than the 8.0 ps
 of hold left at FF.
 
 Lane-to-lane skew at the receive ports may reach 14 words (14 ns at 64 GT/s,
@@ -690,7 +675,7 @@ inverted, so a chain with an odd number of flops delivers its data inverted.
      - yes
 
 The lengths come from the scan reports of the layouts in
-``runs/power_release_1_2.rst`` (168f444,
+``runs/power_release_1_2.rst`` (ed501ea,
 ``build/flow/rtm_lane/reports/scan_chains.rpt`` and
 ``build/flow/amur_rtm/reports/scan_chains.rpt``), and all 40 chains shifted
 with these lengths and inversions in the netlist simulation of that run. The
@@ -763,25 +748,25 @@ times at each rate. The RTL is that of release 1.1, and so are these figures.
    * - port to port at minimum fill
      - 28.52 to 33.85 ns over 300 flits
      - 56.62 to 67.27 ns over 300 flits
-     - ``make latency-sim`` in ``runs/power_release_1_2.rst`` (168f444)
+     - ``make latency-sim`` in ``runs/power_release_1_2.rst`` (ed501ea)
    * - ``port_to_port_min_fill_latency_cycles``, in core cycles of the rate
      - 19
      - 19
      - sign-off and ``make latency-sim`` in ``runs/power_release_1_2.rst``
-       (168f444)
+       (ed501ea)
    * - the top's own span in every hard case, in core cycles (limit 8)
      - 6
      - 6
-     - ``make latency-sim`` in ``runs/power_release_1_2.rst`` (168f444)
+     - ``make latency-sim`` in ``runs/power_release_1_2.rst`` (ed501ea)
 
 Power and IR drop
 -----------------
 
 Power was measured at TT on the bench's ``workload64`` run (``func64``,
-2,846.6 ns, 328.5 nJ). The top's sign-off counts every partition at the
+2,846.6 ns, 325.8 nJ). The top's sign-off counts every partition at the
 6.473 mW of the partition's own sign-off run (``rx64``), so the partitions
 stand in the total as 8 x 6.473 mW. The report's total is the block's, and
-its macro figure of 96.0 mW holds the eight partitions as well as the SRAMs.
+its macro figure of 96.2 mW holds the eight partitions as well as the SRAMs.
 ``scripts/signoff_figures.py`` prints both as the report gives them and adds
 nothing. The split below subtracts the partitions from the macro figure, and
 the SRAMs' share matches the sum of their own instances. The SRAM has a
@@ -796,30 +781,30 @@ of the view's figure.
      - Workload (mW)
      - At 2 mW per SRAM (mW)
    * - top's own cells
-     - 19.4
-     - 19.4
+     - 18.3
+     - 18.3
    * - eight SRAMs
-     - 44.3 (5.52 to 5.56 each), estimate
+     - 44.4 (5.52 to 5.68 each), estimate
      - 16.0
    * - eight partitions
      - 51.8
      - 51.8
    * - block
-     - 115.4, estimate
-     - 87.1, estimate
+     - 114.5, estimate
+     - 86.1, estimate
 
 All figures are from the sign-off reports in ``runs/power_release_1_2.rst``
-(168f444). Release 1.1 drew 124.1 mW in all, 22.0 mW in the top's own cells
+(ed501ea). Release 1.1 drew 124.1 mW in all, 22.0 mW in the top's own cells
 and 7.235 mW in each partition.
 
 At 32 GT/s, sign-off's power check alone was run on the same layouts
 (``signoff/rtm_lane.func32.toml``, ``signoff/amur_rtm.func32.toml``), in
 ``func32`` on the bench's ``rx32`` and ``workload32`` runs. The
-partition draws 3.120 mW and the top's own cells 10.2 mW. The SRAMs' own
-instances sum to 24.2 mW (3.02 to 3.04 each), an estimate. The top's report
-gives 86.2 mW, since it counts each partition at the 6.473 mW of its
+partition draws 3.120 mW and the top's own cells 9.7 mW. The SRAMs' own
+instances sum to 24.3 mW (3.02 to 3.10 each), an estimate. The top's report
+gives 85.7 mW, since it counts each partition at the 6.473 mW of its
 64 GT/s run. With the partitions at their 32 GT/s figure the block draws
-59.4 mW, an estimate.
+58.9 mW, an estimate.
 
 Static IR drop is shared out between the levels, since their drops add.
 
@@ -837,15 +822,15 @@ Static IR drop is shared out between the levels, since their drops add.
    * - top
      - 2.0%
      - 0.67% (4.70 mV)
-     - 0.63% (4.44 mV)
+     - 0.66% (4.59 mV)
    * - both
      - 3.0%
      - 0.87%
-     - 0.82%
+     - 0.84%
 
 The drops are from the sign-off reports in ``runs/power_release_1_2.rst``
-(168f444). Release 1.1 had 0.97% and 0.94% over both levels. The top's worst
-``VDD`` node is at ``u_ram4`` and its worst ``VSS`` node at ``u_ram3``. The
+(ed501ea). Release 1.1 had 0.97% and 0.94% over both levels. The top's worst
+``VDD`` node is at ``u_ram4`` and its worst ``VSS`` node beside ``u_ram7``. The
 top was measured at the SRAM view's power, not at 2 mW per SRAM, and its
 drop is an estimate. In a static analysis the drop at every node grows with
 each current drawn, so the drop at 2 mW per SRAM lies below it, but it was
@@ -863,9 +848,9 @@ every file. The manifest is written when the read-back fails too, so a copy
 of the views always carries its verdict. The views of release 1.2 are those
 written from the routed databases of the closing run
 (``build/flow/rtm_lane`` and ``build/flow/amur_rtm``), with a manifest that
-names commit 168f444 and a read-back that passed all 65 checks. The manifest
-also notes three files changed in the working tree, which are the two layout
-pictures and the run table that ``make signoff`` rewrites.
+names commit ed501ea and a read-back that passed all 65 checks. The manifest
+also notes two files changed in the working tree, which are the top's layout
+picture and the run table that ``make signoff`` rewrites.
 
 .. list-table::
    :header-rows: 1
@@ -960,10 +945,10 @@ Not checked
      - The probe runs on the RTL only. The routed netlists rest on their
        equivalence with it, which at the top is not a full proof (below).
    * - equivalence of the top with its RTL
-     - 458 of 21,090 compare points (parts of the CRC state among them)
+     - 465 of 21,090 compare points (parts of the CRC state among them)
        rest on 64 random runs of 20,000 cycles, not on proof. Scan is held
        off and ``scan_out`` is not compared (``runs/power_release_1_2.rst``,
-       168f444).
+       ed501ea).
    * - mutants
      - The top's benches catch 28 of 30 mutants (18 of 20 in control
        logic), and four survivors cannot be seen at the ports
@@ -989,7 +974,7 @@ Not checked
        pins only and took the SRAMs as their LEF pins.
    * - DRC
      - The deck ran on 112 of the top's 560 windows and 36 of the
-       partition's 45. At the top 78,483 markers lie in 14 rules that stock
+       partition's 45. At the top 70,488 markers lie in 14 rules that stock
        blocks break too, and in the partition 23,516 lie in 10 such rules.
        They were not judged.
    * - antennas
@@ -1027,10 +1012,23 @@ Not checked
        closing run's build folder after the sign-off, and the manifest of
        each build of the views gives its own read-back verdict.
    * - hold padding
-     - The top holds 2,456 hold cells and each partition 127. Of the top's,
-       1,147 (about two on every receive pin) meet the partitions' hold on
-       the receive pins, and 393 pad paths from the partitions into the
-       slices. 328 of the top's and 5 of each partition's could still go in
+     - The top holds 2,817 hold cells and each partition 127. Of the top's,
+       1,097 (about two on every receive pin) meet the partitions' hold on
+       the receive pins, and 435 pad paths from the partitions into the
+       slices. 223 of the top's and 5 of each partition's could still go in
        every mode and corner (``make hold-classes`` and
        ``make lane-hold-classes`` in ``runs/power_release_1_2.rst``,
-       168f444).
+       ed501ea).
+   * - crosstalk
+     - Not analysed, and sign-off sets no noise limit. The top's repairs
+       add no buffers against crosstalk on the nets into and over the
+       partitions: 2,336 of the top's nets end on a partition pin. In this
+       layout no signal wire of the top runs over a partition (read from
+       its DEF); the supply straps do. Sign-off's timing takes the
+       extracted coupling capacitance as load, with no change of delay from
+       a switching neighbour. Receive bits that switch together on the
+       PHY's edge, the long runs between the partitions, the slices and the
+       SRAMs, and the low-activity control nets (resets, ``scan_en``,
+       ``test_mode``, the clock-switch selects, configuration) are unchecked
+       for delay change and glitches, and so is the coupling between a
+       chip's wires over the block and the block's own.

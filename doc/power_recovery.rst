@@ -275,9 +275,18 @@ SS.
 Result
 ------
 
-Release 1.2's run (``runs/power_release_1_2.rst``, 168f444) met every goal:
-the partition draws 6.473 mW, the top's own cells 19.36 mW, the cell areas
-are 2,222.5 and 5,539.0 um2, and both levels hold 3,472 hold cells. P7 cost
-the top's core tree its skew target (115.3 ps at SS against 100 ps) and the
-flat hold check 2.0 ps at SS, which the run record gives in full; it is to be
-taken back at the top, where it saved little power.
+Release run 3 (commit ``168f444``) met every goal: the partition drew
+6.473 mW, the top's own cells 19.36 mW, the cell areas were 2,222.5 and
+5,539.0 um2, and both levels held 3,472 hold cells. P7 cost the top's core
+tree its skew target (115.3 ps at SS against 100 ps) and the flat hold check
+2.0 ps at SS. P7 was then revised, and P8 and P9 added at the top.
+
+Release 1.2's run, release run 4 (``runs/power_release_1_2.rst``, commit
+``ed501ea``), meets every goal and every target: the partition draws
+6.473 mW (same layout as release run 3), the top's own cells 18.29 mW, the
+cell areas are 2,222.5 and 5,109.8 um2, and both levels hold 3,833 hold cells
+(2,817 at the top). The core clock's skew over all partitions is 85.9 ps at
+SS, and flat timing passes in all six sessions (hold +12.8 ps at SS, +2.4 ps
+at FF). P8 and P9 saved about 1.5 mW at the top against t11, more than the
+expected 1.4 mW, and cost setup slack at SS (+44.7 ps against +82.1 ps in
+t11) and 361 more hold cells at the top than release run 3.

@@ -22,7 +22,7 @@ area and hold cells, with the same pins and outlines.
      - one ``make signoff`` from a clean clone at that commit
      - ``runs/eco_release_1_1.rst``
    * - 1.2
-     - ``168f444``
+     - ``ed501ea``
      - one ``make signoff`` from a clean clone at that commit
      - ``runs/power_release_1_2.rst``
 
@@ -39,7 +39,7 @@ names, in a clone with an empty ``build/`` (a fresh folder or a link to one):
 
    git checkout 5b86659      # release 1.0
    git checkout 54527e3      # release 1.1
-   git checkout 168f444      # release 1.2
+   git checkout ed501ea      # release 1.2
    make signoff              # both levels to GDS, sign-off of each, netlist simulations, latency probe, analysis
    make handoff              # views for chip integration, read back, in build/handoff
    make ci                   # the test command
@@ -48,7 +48,7 @@ At release 1.1, ``make signoff`` builds release 1.0's layout first, from the
 unchanged sources and the copies of release 1.0's changed files in
 ``releases/1.0``, and then applies the ECO to its routed top. It takes about
 95 minutes on 15 cores. At release 1.2 it builds both levels from the RTL in
-one pass, in about 66 minutes; the ECO's sources and ``releases/1.0`` are
+one pass, in about 84 minutes; the ECO's sources and ``releases/1.0`` are
 gone from that commit, and ``releases/1.1`` holds the frame of release 1.1's
 layouts that release 1.2 keeps.
 
@@ -68,8 +68,13 @@ What changed
   counters, bus registers and decoders at the top.
 * Layout: the lane switch's gates on the raw PHY clocks; delay cells in the
   partition's hold repair; scan chains reordered by clock leaf after the
-  tree; clock trees without ``BUFx12`` below the root; the cores and every pin
+  tree; the partition's clock trees without ``BUFx12`` below the root (the
+  top keeps them there, for its core clock's skew); the cores and every pin
   of release 1.1, from ``releases/1.1``.
+* Layout of the top only: timed placement and setup repair give the slack
+  beyond their margins to area and power; repairs add no crosstalk buffers
+  on the nets into and over the partitions; the repeaters of ``scan_en`` and
+  ``test_mode`` stay as the placement's repair sized them.
 * Checks: the power split by unit and class (``make power-split``), the hold
   classes of both levels and their total (``make hold-total``), power at
   32 GT/s (``signoff/LEVEL.func32.toml``), and goals for power and area in
@@ -89,25 +94,25 @@ Figures
      - 6.473 mW
    * - top's own cells (``workload64``)
      - 22.04 mW
-     - 19.36 mW
+     - 18.29 mW
    * - the whole top with partitions and SRAMs
      - 124.14 mW
-     - 115.40 mW
+     - 114.47 mW
    * - cell area, partition and top
      - 2,328.8 and 5,841.8 um2
-     - 2,222.5 and 5,539.0 um2
+     - 2,222.5 and 5,109.8 um2
    * - hold cells, the top's and eight partitions'
      - 5,191
-     - 3,472
+     - 3,833
    * - ``func64`` setup at SS, top and partition
      - +16.2 and +127.3 ps
-     - +57.8 and +114.0 ps
+     - +44.7 and +114.0 ps
    * - hold at FF, top and partition
      - +3.6 and +5.2 ps
      - +4.5 and +6.3 ps
    * - core clock insertion and skew at SS
      - 402.6 and 46.5 ps
-     - 453.6 and 115.3 ps (skew over its 100 ps target)
+     - 457.0 and 85.9 ps
    * - lane clock insertion and skew at SS
      - 153.4 and 4.3 ps
      - 168.5 and 22.3 ps
@@ -123,12 +128,20 @@ Status
 
 Both levels end SIGNOFF PASS in all three modes with ``--record``, with
 the frozen check against release 1.1's frame, and meet every goal of the
-release. ``signoff run --release`` passes at both levels.
-The netlist simulations and the latency probe pass. Two of the project's
-analysis checks fail: the core clock's skew over all partitions is 115.3 ps
-at SS against 100 ps, and flat timing misses hold by 2.0 ps at SS on a
-partition-to-slice path. Both come from the top's tree, built without
-``BUFx12`` below its root, and are open.
+release. ``signoff run --release`` passes at both levels. The netlist
+simulations, the latency probe and every analysis check pass, flat timing
+across the hierarchy and the clock insertion and skew of every tree
+included.
+
+Open, and listed in the README: the partition's power goal is met by
+0.04 mW; crosstalk is not analysed, and the top's nets into and over the
+partitions carry no crosstalk buffers; 223 of the top's hold cells are
+surplus after extraction; 465 of the top's RTL compare points rest on random
+cycles.
+
+Release run 3, at commit ``168f444``, met every goal but missed the core
+clock's skew target (115.3 ps at SS) and flat hold (by 2.0 ps at SS), from a
+top tree without ``BUFx12`` below its root; it is not a release.
 
 Release 1.1
 -----------

@@ -6,14 +6,16 @@ measures of ``doc/power_recovery.rst``: clock gates in the units that hold
 words for many cycles (P1), the lane switch's gates on the raw PHY clocks
 (P2), delay cells in the partition's hold repair (P3), scan chains reordered
 by clock leaf after the tree (P4), the cores and pins of release 1.1 (P5), the
-top built in one pass without the ECO (P6), and clock trees without ``BUFx12``
-below the root (P7). The RTL, the testbench, the constraints and the limits
+top built in one pass without the ECO (P6), clock trees without ``BUFx12``
+below the root in the partition (P7, revised), the top's slack beyond the
+repair margins given to area and power (P8), and no crosstalk buffers on the
+top's nets into and over the partitions (P9). The RTL, the testbench, the constraints and the limits
 are those of release 1.1. The testbench is the locked copy of release 1.1's
 (``signoff lock`` passes).
 
 The release run is one ``make signoff`` from a clean clone and an empty build
-folder at commit ``168f444``, with ``--record``. It took 66 minutes on 15
-cores. Release 1.1's figures are from its closing run at ``54527e3``
+folder at commit ``ed501ea``, with ``--record`` (release run 4). It took 84
+minutes on 15 cores; the top's ``rtl`` check alone took 26 minutes. Release 1.1's figures are from its closing run at ``54527e3``
 (``runs/eco_release_1_1.rst``), and its power split and hold classes from
 ``runs/power_release_1_1.rst``.
 
@@ -56,7 +58,7 @@ hold-total`` in the analysis step judges that goal.
    * - top's own cells, ``power_mw - macro_power_mw``
      - 22.04
      - 19.8
-     - 19.36 (-12.2%)
+     - 18.29 (-17.0%)
    * - partition ``cell_area_um2``
      - 2,328.8
      - 2,328.8
@@ -64,39 +66,36 @@ hold-total`` in the analysis step judges that goal.
    * - top ``cell_area_um2``
      - 5,841.8
      - 5,841.8
-     - 5,539.0 (-5.2%)
+     - 5,109.8 (-12.5%)
    * - hold cells, the top's and eight partitions'
      - 5,191
      - 4,150
-     - 3,472 (2,456 + 8 x 127, -33%)
+     - 3,833 (2,817 + 8 x 127, -26%)
 
-The whole top, partitions and SRAMs included, draws 115.40 mW against
-124.14 mW.
+The whole top, partitions and SRAMs included, draws 114.47 mW against
+124.14 mW. The partition is the same layout as in release run 3 (commit
+``168f444``): its routed DEF is byte-identical, so its figures here are that
+run's, measured again.
 
 Sign-off
 --------
 
-``make signoff`` took 66 minutes. Both levels pass sign-off, and the
-netlist simulations and the latency probe pass, but two of the project's own
-analysis checks fail, both from the top's core clock tree (see Clock trees)::
+``make signoff`` took 84 minutes. Both levels pass sign-off, and the
+netlist simulations, the latency probe and every analysis check pass::
 
     layout passed
     signoff-lane passed
     signoff-top passed
     signoff-sims passed
-    signoff-analysis failed
-    4 passed, 1 failed
+    signoff-analysis passed
+    5 passed, 0 failed
 
-    FAIL flat timing func64_SS
-           hold slack -2.0 ps, below 0.0
-    FAIL clock insertion func64_SS
-           core: skew 115.3 ps, more than 100
-    analysis: 2 steps failed
-
-The same two fail in ``func32`` at SS, and flat timing in ``shift`` at SS. The
-hold total passes (``hold total: 3472 hold cells, 678 within the bound of
-4150``), and so do the power split, the floorplan and sign-off figures and the
-hold classes.
+    PASS flat timing func64_SS
+    PASS clock insertion func64_SS
+    flat_timing: all 6 sessions passed
+    hold total: 3833 hold cells, 317 within the bound of 4150
+    power-split: 0 of 2 levels failed
+    analysis: 0 steps failed
 
 ::
 
@@ -111,8 +110,8 @@ passed``). Sign-off's ``frozen`` check passes at both levels
 against the frame of release 1.1's routed layouts (``releases/1.1``): the
 die, the core, every pin and the pin order are unchanged. ``equiv`` compares
 each routed netlist with the resynthesized 1.1 RTL and proves it. ``rtl``
-leaves 458 of the top's 21,090 compare points (``u_crc.state`` and others) on
-20,000 random cycles, as release 1.1 left 460.
+leaves 465 of the top's 21,090 compare points (``u_crc.state`` and others) on
+20,000 random cycles, where release 1.1 left 460 and release run 3 left 458.
 
 .. list-table:: Partition: power, cell area and cells by class, release 1.1 and 1.2
    :header-rows: 1
@@ -186,64 +185,68 @@ leaves 458 of the top's 21,090 compare points (``u_crc.state`` and others) on
      - mW 1.2
    * - clock-tree buffers and inverters
      - 246
-     - 477
+     - 391
      - 52.0
-     - 75.1
+     - 68.4
      - 3.396
-     - 2.986
+     - 3.007
    * - clock gates and switches
      - 5
      - 61
      - 0.9
-     - 26.7
+     - 26.5
      - 0.006
-     - 0.092
+     - 0.084
    * - registers
      - 6,074
      - 6,074
      - 2,230.5
-     - 2,221.6
+     - 2,220.7
      - 8.791
-     - 7.274
+     - 7.791
    * - hold cells
      - 2,471
-     - 2,456
+     - 2,817
      - 222.9
-     - 214.0
+     - 222.2
      - 0.512
-     - 0.460
+     - 0.634
    * - other logic
      - 31,540
-     - 28,393
+     - 23,498
      - 3,335.5
-     - 3,001.7
+     - 2,571.9
      - 9.334
-     - 8.544
+     - 6.778
    * - macros
      - 16
      - 16
      - 32,926.9
      - 32,926.9
      - 102.104
-     - 96.046
+     - 96.178
    * - standard cells
      - 40,336
-     - 37,461
+     - 32,841
      - 5,841.8
-     - 5,539.0
+     - 5,109.8
      - 22.038
-     - 19.356
+     - 18.294
 
-Registers lost 0.44 mW in the partition and 1.52 mW at the top, nearly all
+Registers lost 0.44 mW in the partition and 1.00 mW at the top, nearly all
 in the gated units: the crossing FIFO went from 0.853 to 0.417 mW, the
-elastic FIFO from 1.520 to 0.280 mW and the counters from 0.760 to 0.430 mW.
-The ten gates in the partition and 56 at the top draw 0.10 mW together. The
-clock trees lost 0.25 and 0.41 mW, from the smaller buffers below the root
-and the gated branches, although they hold more buffers (394 and 477 against
-268 and 246). Hold cells lost 0.05 mW in the partition. The top's other logic
-lost 0.77 mW, most of it repair buffers. ``(layout)`` holds the cells that
-the layout flow inserted: the clock trees, hold cells, repair and port
-buffers, tie cells and the scan output buffers.
+elastic FIFO from 1.520 to 0.284 mW and the counters from 0.760 to 0.429 mW.
+The ten gates in the partition and 56 at the top draw 0.11 mW together. The
+clock trees lost 0.25 mW in the partition, from its smaller buffers below the
+root and the gated branches, although it holds more of them (394 against
+268), and 0.39 mW at the top, which has ``BUFx12`` below its root again (P7,
+revised) but gated branches and 391 buffers against 246. The top's other
+logic lost 2.56 mW: its slack beyond the repair margins went to area and power
+(P8), and its wires into and over the partitions carry no crosstalk buffers
+(P9). The top's hold cells rose from 2,471 to 2,817 and draw 0.12 mW more
+(see Hold cells). ``(layout)`` holds the cells that the layout flow inserted:
+the clock trees, hold cells, repair and port buffers, tie cells and the scan
+output buffers.
 
 .. list-table:: Partition units (mW)
    :header-rows: 1
@@ -284,22 +287,22 @@ buffers, tie cells and the scan output buffers.
      - 1.2
    * - ``(layout)``
      - 8.969
-     - 7.908
+     - 5.838
    * - ``(unnamed logic)``
      - 4.282
-     - 4.099
+     - 4.595
    * - ``u_slice0``
      - 0.710
-     - 0.729
+     - 0.772
    * - ``u_fifo``
      - 1.520
-     - 0.280
+     - 0.284
    * - ``u_counters``
      - 0.760
-     - 0.430
+     - 0.429
    * - ``u_decode``
      - 0.181
-     - 0.188
+     - 0.205
    * - ``u_regs``
      - 0.176
      - 0.175
@@ -308,10 +311,10 @@ buffers, tie cells and the scan output buffers.
      - 0.100
    * - ``u_crc``
      - 0.128
-     - 0.107
+     - 0.123
    * - ``u_syndrome``
      - 0.097
-     - 0.075
+     - 0.091
 
 The units hold their registers and the cells that the RTL places by hand;
 synthesis names the combinational logic without its module, so it stands in
@@ -347,45 +350,52 @@ Hold cells
    * - top
      - receive
      - 1,565
-     - 1,147
+     - 1,097
    * - top
      - partition to slice
      - 0
-     - 393
+     - 435
    * - top
      - bus
      - 119
-     - 137
+     - 160
    * - top
      - scan
      - 70
-     - 15
+     - 20
    * - top
      - other (slices to SRAMs and others)
      - 715
-     - 755
+     - 1,098
    * - top
      - untimed
      - 2
-     - 9
+     - 7
    * - top
      - total
      - 2,471
-     - 2,456
+     - 2,817
    * - both
      - top plus eight partitions
      - 5,191
-     - 3,472
+     - 3,833
 
 The scan reorder took the partition's scan class from 141 cells to 7, and
-the top's from 70 to 15. Delay cells in the partition give each receive pin
-one cell where it had two buffers. At the top, 393 cells now pad
+the top's from 70 to 20. Delay cells in the partition give each receive pin
+one cell where it had two buffers. At the top, 435 cells now pad
 partition-to-slice paths, which release 1.1 had none on; hold repair on the
-global routes added 362 of them, and 268 are surplus by 6 ps or more after
-extraction (``make hold-classes``). The top's core tree, built without ``BUFx12``
-below its root, runs through six levels of ``BUFx6f`` and ``BUFx8`` to the
-slices but only two to the partitions' clock pins, so the partitions'
-registers launch well before the slices capture (see Clock trees).
+global routes added 295 of them. The partitions' registers are the core
+tree's earliest sinks (371.1 ps at SS) and the SRAMs' write clocks its latest
+(457.0 ps), so data from the partitions and from the slices into the SRAMs
+needs padding (883 cells on the slices' paths into the SRAMs). Of the top's
+2,817 cells, 431 are surplus by 6 ps or more at FF in ``func64`` after
+extraction, among them 156 on the counters' own paths and 153 on the bus read
+data, but most of those serve ``shift``, where the scan clock reaches the bus
+registers and the core registers through different trees. Over every mode
+and corner 223 are surplus, 75 of them on partition-to-slice paths (``make
+hold-classes``). No step removes surplus hold cells. The hold total
+of both levels, 3,833, is 317 cells within its bound; release run 3 had 3,472,
+with 361 fewer cells at the top.
 
 Receive pins
 ~~~~~~~~~~~~
@@ -413,7 +423,7 @@ Receive pins
      - 57.4
    * - top: data at the partition pins, with the hold cells
      - 116.2
-     - 87.2
+     - 86.8
    * - top: hold slack without the hold cells
      - -85.4
      - -59.0
@@ -425,8 +435,8 @@ Each hold cell left on a receive pin is needed, by the slack that its path
 has without the pin's hold cells, listed pin by pin in ``receive.csv`` of
 ``make hold-classes`` and ``make lane-hold-classes``:
 
-* At the top, all 1,147 cells stand on the 520 pins whose hold misses by 42.8
-  to 65.0 ps at FF without them. The PHY's data may change at its clock's
+* At the top, all 1,097 cells stand on the 520 pins whose hold misses by 42.8
+  to 65.2 ps at FF without them. The PHY's data may change at its clock's
   edge at the port, and the capture registers see that clock through the
   switch and the lane tree, about 130 ps later.
 * In the partition, 64 cells stand on 64 of the 65 pins. Without them, hold
@@ -449,17 +459,17 @@ Timing
      - +127.3
      - +114.0
      - +16.2
-     - +57.8
+     - +44.7
    * - func64 setup FF
      - +240.1
      - +236.0
      - +298.8
-     - +312.3
+     - +284.4
    * - func64 hold SS
      - +29.5
      - +21.1
      - +17.3
-     - +6.3
+     - +20.1
    * - func64 hold FF
      - +5.2
      - +6.3
@@ -469,17 +479,17 @@ Timing
      - +128.8
      - +145.3
      - +196.4
-     - +202.2
+     - +44.7
    * - func32 setup FF
      - +308.9
      - +318.2
      - +309.3
-     - +312.3
+     - +284.4
    * - func32 hold SS
      - +29.5
      - +21.1
      - +17.3
-     - +6.3
+     - +20.1
    * - func32 hold FF
      - +5.2
      - +6.3
@@ -489,47 +499,52 @@ Timing
      - +141.8
      - +147.3
      - +647.1
-     - +660.3
+     - +660.0
    * - shift setup FF
      - +322.1
      - +318.2
      - +578.5
-     - +583.2
+     - +583.1
    * - shift hold SS
      - +29.5
      - +27.7
      - +17.3
-     - +6.3
+     - +20.1
    * - shift hold FF
      - +5.2
      - +6.3
      - +3.6
      - +4.5
 
-Setup at SS improved at the top (+57.8 against +16.2 ps in ``func64``), since
+Setup at SS improved at the top (+44.7 against +16.2 ps in ``func64``), since
 the top is no longer release 1.0's layout with the ECO's paths added. Hold at
-FF holds its margin at both levels.
+FF holds its margin at both levels. The top's worst setup path, in ``func64``
+and ``func32`` alike, is the bus's counter clear into the counters
+(``u_regs.snap_clear`` on ``hclk`` to ``u_counters.counts[8][0]`` on the core
+clock), bounded by a 1.0 ns ``set_max_delay`` with no hold check. It passes
+through nine hold cells (0.58 ns of its 0.94 ns arrival) that the same path
+needs in ``shift``: there the scan clock reaches ``u_regs`` through the bus
+bypass and the counters through the core tree, and the path takes a hold
+check, which it misses by 51.4 ps at FF without the cells
+(``chains.csv`` of ``make hold-classes``). Flat timing of
+both levels together passes in all six sessions: setup +44.7 ps and hold
++12.8 ps at SS, hold +2.4 ps at FF in ``func64``.
 
 Clock trees
 -----------
 
 The partition's trees meet their targets: the lane tree's insertion is
 168.5 ps at SS (limit 350 ps) with 22.3 ps of skew (limit 80 ps). The top's
-core tree does not. Its insertion is 453.6 ps at SS (limit 600 ps), but its
-skew over all partitions is 115.3 ps at SS, against 100 ps, and 55.6 ps at
-FF. The earliest sinks are partition registers (``u_lane4/u_deskew``, 454.6
-ps) and the latest the SRAMs' write clocks (``u_ram0.u_macro/wclk``, 569.9
-ps). Without ``BUFx12`` below the root (P7), the top's tree runs six levels
-deep to its own registers and SRAMs, and the builder balanced it against the
-partitions' views less well than release 1.1's tree, which had 46.5 ps of
-skew. The same skew makes flat timing miss hold by 2.0 ps at SS in every
-mode, from ``u_lane1/u_deskew.rxc_data[8]`` into ``u_slice1.in_data[8]``:
-the launch sees 418.8 ps of clock and the capture 546.2 ps. Each level's own
-sign-off passes, since each times its side of the boundary against the
-other's views. Both are misses of the project's own checks in this run
-(``make clock-insertion``, ``make flat-timing``), and ``signoff-analysis``
-failed for them. P7 is kept in the partition and is to be taken back at the
-top.
+core tree, with ``BUFx12`` below its root again (P7, revised), meets its
+targets too: its insertion is 457.0 ps at SS (limit 600 ps) and its skew over
+all partitions 85.9 ps at SS (limit 100 ps) and 49.3 ps at FF. The earliest
+sinks are partition registers (``u_lane5/u_deskew``, 371.1 ps at SS) and the
+latest the SRAMs' write clocks (``u_ram0.u_macro/wclk``, 457.0 ps). Release
+run 3, whose top tree had no ``BUFx12`` below the root, ran six levels deep
+to the top's own registers and SRAMs and reached 115.3 ps of skew, and flat
+timing missed hold by 2.0 ps at SS. Release 1.1's tree had 46.5 ps of skew:
+the 1.2 tree spends 39 ps more of the 100 ps budget, and the partitions'
+early clock is what the partition-to-slice hold cells pay for.
 
 .. list-table:: Insertion / skew from the switch outputs, by ``make clock-insertion`` and ``make lane-clock-insertion`` (ps)
    :header-rows: 1
@@ -545,7 +560,7 @@ top.
      - 168.5 / 22.3
    * - top core func64 SS
      - 402.6 / 46.5
-     - 453.6 / 115.3
+     - 457.0 / 85.9
    * - top lane0 func64 SS
      - 153.4 / 4.3
      - 168.5 / 22.3
@@ -557,7 +572,7 @@ top.
      - 89.0 / 16.6
    * - top core func64 FF
      - 220.8 / 36.2
-     - 225.2 / 55.6
+     - 240.2 / 49.3
    * - top lane0 func64 FF
      - 82.0 / 5.7
      - 89.0 / 16.6
@@ -569,7 +584,7 @@ top.
      - 168.5 / 22.3
    * - top core func32 SS
      - 402.6 / 46.5
-     - 453.6 / 115.3
+     - 457.0 / 85.9
    * - top lane0 func32 SS
      - 153.4 / 4.3
      - 168.5 / 22.3
@@ -581,7 +596,7 @@ top.
      - 89.0 / 16.6
    * - top core func32 FF
      - 220.8 / 36.2
-     - 225.2 / 55.6
+     - 240.2 / 49.3
    * - top lane0 func32 FF
      - 82.0 / 5.7
      - 89.0 / 16.6
@@ -602,32 +617,32 @@ Figures
      - 7.235
      - 6.473
      - 124.142
-     - 115.403
+     - 114.472
    * - ``macro_power_mw`` (partitions at their own run's power, SRAMs)
      - 0
      - 0
      - 102.104
-     - 96.046
+     - 96.178
    * - clock, sequential, combinational power (mW)
      - 1.288, 3.669, 2.278
      - 1.083, 3.231, 2.158
      - 3.401, 8.791, 9.846
-     - 3.078, 7.274, 9.004
+     - 3.090, 7.791, 7.413
    * - ``cell_area_um2``
      - 2,328.8
      - 2,222.5
      - 5,841.8
-     - 5,539.0
+     - 5,109.8
    * - placed cells
      - 12,472
      - 11,072
      - 40,336
-     - 37,461
+     - 32,841
    * - utilization (sign-off, with taps)
      - 65.3%
      - 62.3%
      - 76.9%
-     - 76.3%
+     - 75.5%
    * - static IR drop
      - 0.294%
      - 0.198%
@@ -637,7 +652,7 @@ Figures
      - 93,034
      - 106,492
      - 386,050
-     - 361,714
+     - 357,282
 
 The partition's wires are 14% longer: the scan chains, reordered by clock
 leaf, cross their parts of the die more often than the stitched snake. Its
@@ -660,7 +675,7 @@ Measured with ``signoff/LEVEL.func32.toml`` on the release run's layouts
      - 3.120
    * - top's own cells, ``workload32``
      - 11.640
-     - 10.219
+     - 9.671
 
 The top's 32 GT/s run counts each partition at its own run's 64 GT/s power
 in ``macro_power_mw``, and release 1.1's found no partition run, so only the
@@ -795,27 +810,36 @@ kept; their figures are in the table.
 
 The partition's power goal took three attempts: met with pins that had
 moved (t3), missed with the final pins (t4a) and met with smaller tree
-buffers (t4b). The top's goal was met in every trial, missed once in release
-run 2 and met in release run 3 after one more measure. Layout takes a few
-minutes a level, and the power split reads sign-off's routed reports, so
-every measure was judged on a routed trial rather than at placement or on
-the global routes.
+buffers (t4b). The top's goal was met in the trials before release run 2,
+missed in release run 2, met in release run 3 after one more measure (t10),
+and missed again in t11, when the top's tree took ``BUFx12`` back for its
+skew; P8 and P9 then met it with 1.5 mW in hand. Layout takes a few minutes a
+level, and the power split reads sign-off's routed reports, so every measure
+was judged on a routed trial rather than at placement or on the global
+routes.
 
 What was not checked, or only in part
 -------------------------------------
 
 * Power is sign-off's, from a zero-delay run of each workload: glitches are
   not counted, and the SRAMs' power is their typical-only view's. The
-  partition's goal is met by 0.04 mW and the top's by 0.44 mW, and release
-  runs of the same settings differed by 0.4 mW at the top, so a later change
-  anywhere in either level can take either goal back over its bound.
+  partition's goal is met by 0.04 mW and the top's by 1.51 mW; release runs
+  of the same settings differed by 0.4 mW at the top, so a later change in
+  the partition can take its goal back over its bound.
+* Crosstalk is not analysed. P9 leaves the top's wires into and over the
+  partitions without the router's crosstalk buffers, and sign-off sets no
+  noise limit; 2,336 top nets end on a partition pin. A chip team that signs
+  off crosstalk should analyse these nets.
 * Flat timing in ``shift`` leaves out the registers behind the inferred
   clock gates at the top: OpenSTA passes no edge through a gate whose test
   enable is held at 1. Sign-off times them at each level.
-* 268 partition-to-slice hold cells and 134 bus hold cells of the top are
-  surplus by 6 ps or more after extraction. No step removes surplus hold
-  cells.
-* The receive pins are still padded at both levels, 1,147 cells at the top
+* 223 of the top's hold cells are surplus by 6 ps or more in every mode and
+  corner after extraction, 75 of them on partition-to-slice paths. No step
+  removes surplus hold cells.
+* The receive pins are still padded at both levels, 1,097 cells at the top
   and 64 in each partition, since the capture clock arrives about 130 ps
   after the PHY's clock at FF.
-* 458 of the top's RTL compare points rest on random cycles, as in 1.1.
+* 465 of the top's RTL compare points rest on random cycles (460 in 1.1).
+* Each measure's saving was judged on one layout; no trial was repeated with
+  another seed, and P8's 0.4 mW lies within the spread seen between runs of
+  equal settings.

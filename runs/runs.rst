@@ -177,7 +177,7 @@ router's and the sign-off deck's markers that stock blocks do not have.
      - 5,842 own cells, die 52,762 um2
    * - :doc:`power_release_1_2`
      - ``rtm_lane``
-     - routed, sign-off (release 1.2)
+     - routed, sign-off (release 1.2, release runs 3 and 4)
      - +114.0
      - 0
      - +145.3
@@ -188,12 +188,12 @@ router's and the sign-off deck's markers that stock blocks do not have.
      - 2,223 (62.3% with taps), die 3,882 um2
    * - :doc:`power_release_1_2`
      - ``amur_rtm``
-     - routed, sign-off (release 1.2)
-     - +57.8
+     - routed, sign-off (release 1.2, release run 4)
+     - +44.7
      - 0
-     - +202.2
+     - +44.7
      - 0
      - +4.5 (FF)
+     - 3 gcell edges over their free tracks after hold repair, routed without violations
      - 0
-     - 0
-     - 5,539 own cells, die 52,762 um2
+     - 5,110 own cells, die 52,762 um2

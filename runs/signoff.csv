@@ -1,20 +1,20 @@
 name,figure,value
 amur_rtm,bench_cycles_per_flit,4
 amur_rtm,bench_port_to_port_min_fill_latency_cycles,19
-amur_rtm,cell_area_um2,5539.04
+amur_rtm,cell_area_um2,5109.78
 amur_rtm,core_area_um2,50500.5
 amur_rtm,die_area_um2,52762.3
 amur_rtm,excepted_endpoints,2724
 amur_rtm,exceptions,32
-amur_rtm,hold_slack_ns,0.004514
+amur_rtm,hold_slack_ns,0.004464
 amur_rtm,max_delays_ns,1.5
-amur_rtm,own_power_mw,19.3564
+amur_rtm,own_power_mw,18.2941
 amur_rtm,period_ns,1
-amur_rtm,power_mw,115.403
-amur_rtm,setup_slack_ns,0.05782
+amur_rtm,power_mw,114.472
+amur_rtm,setup_slack_ns,0.0447
 amur_rtm,synth_cells,25454
 amur_rtm,timed_endpoints,43533
-amur_rtm,wire_length_um,361714
+amur_rtm,wire_length_um,357282
 rtm_lane,cell_area_um2,2222.49
 rtm_lane,core_area_um2,3602.78
 rtm_lane,die_area_um2,3881.78
