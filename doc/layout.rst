@@ -274,6 +274,14 @@ The builder meets each partition pin earlier than the top's
 registers by the latency that the partition's view gives. Each receive clock
 runs from its port straight to the partition pin above it and gets no tree.
 
+The top's tree may use ``BUFx12`` below its root as well as at it
+(``amur_rtm_CLOCK_BUFFERS`` in ``flow/amur_rtm/block.mk``), where the
+partition's may not. Built with ``BUFx4`` to ``BUFx8`` below the root, the
+top's tree ran six levels deep to the slices and two to the partitions' clock
+pins, and the core clock's skew over the hierarchy reached 115.3 ps at the
+slow corner against 100 ps. With ``BUFx12`` it is 85.9 ps (49.3 ps at the
+fast corner) in release 1.2's run (``runs/power_release_1_2.rst``).
+
 .. list-table::
    :header-rows: 1
 
@@ -297,7 +305,9 @@ The figures are those of flat clock insertion on the layout of the run record
 Routing
 ~~~~~~~
 
-The top routes on M2 to M7 and crosses the partitions on M7 only. Every
+The top routes on M2 to M7 and may cross the partitions on M7 only; in
+release 1.2's layout no signal wire of the top runs over a partition, read
+from its DEF. Every
 gap in the rows is filled, and the GDS holds the eight partitions as
 instances of the partition's routed GDS.
 
@@ -325,6 +335,20 @@ Repair leaves nets alone that the mode holds constant, and ``test_mode`` and
 ``scan_en`` are held in every mode. Sign-off still limits their slew, and
 ``test_mode`` runs the die's width to all eight partitions, so the placement
 repair lifts their case analysis while it buffers and puts it back after.
+The repeaters that it puts on these two nets are then kept as sized: later
+repairs see no slew on held nets, and in a trial they shrank the
+``scan_en`` inverters until six pins missed the slew limit at the slow
+corner.
+
+At the top, timed placement and setup repair give the slack beyond their
+margins (50 ps at placement, 20 ps behind the tree) to area and power
+(``amur_rtm_SLACK_FOR_POWER``), and the repairs buffer nets for their slew,
+load and fanout limits but not against crosstalk
+(``amur_rtm_NOISE_CURES``), which no limit asks for; on the extracted wires
+the layout program had added about 3,000 such buffers on the nets into and
+over the partitions. The partition keeps both defaults, since giving its
+slack to power raised its power in a trial. ``doc/power_recovery.rst`` (P8,
+P9) gives the reasons and the risks.
 
 Scan
 ----
