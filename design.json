@@ -26,6 +26,7 @@
     "rtl/rtm_os_classifier.sv",
     "rtl/rtm_regs.sv",
     "rtl/rtm_reset_sync.sv",
+    "rtl/rtm_revision.sv",
     "rtl/rtm_scrambler.sv",
     "rtl/rtm_sync.sv",
     "rtl/rtm_syndrome.sv",
@@ -191,6 +192,7 @@
     "top": "amur_rtm_tb",
     "files": [
       "tb/cells/asap7_cells.sv",
+      "tests/cells/asap7_tie_cells.sv",
       "tb/models/fakeregfile_64x64.sv",
       "tb/rtm_tb_pkg.sv",
       "tb/amur_rtm_tb.sv"

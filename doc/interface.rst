@@ -285,7 +285,7 @@ and ignore writes. ``hrdata`` is zero outside read data phases.
      - ``ID``
      - RO
      - 0x52544D01
-     - identification
+     - [31:8] design code ``0x52544D``; [7:0] metal revision
    * - 0x004
      - ``CTRL``
      - RW
@@ -356,6 +356,15 @@ and ignore writes. ``hrdata`` is zero outside read data phases.
 
 Unused bits of every register read as zero. ``STATUS[8:0]`` is sampled through
 two-flop synchronizers on ``hclk`` and lags the lanes by up to three cycles.
+
+``ID[7:0]`` is the metal revision. It reads 0x01 on the base layers' first
+set of masks, which releases 1.0 to 1.3 share. Each bit comes from a pair of
+tie cells placed side by side, so a revision that changes metal and vias only
+sets the byte to the next value: 0x02 for the first metal revision, 0x03 for
+the second, and so on. A new set of base layers also takes the next value,
+through the RTL, so every set of masks reads its own byte. The byte is a
+constant of the layout, so no reset or scan shift changes it
+(``doc/spare_cells.rst``).
 
 Read and write timing
 ~~~~~~~~~~~~~~~~~~~~~

@@ -25,7 +25,8 @@ module rtm_regs (
   input  logic [287:0] snap_data
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h52544D01;
+  // the low byte is the metal revision
+  localparam logic [23:0] ID_BASE = 24'h52544D;
 
   // word addresses
   localparam logic [9:0] ADDR_ID          = 10'h000;
@@ -229,6 +230,13 @@ module rtm_regs (
     end
   end
 
+  // metal revision
+  logic [7:0] revision;
+
+  rtm_revision u_revision (
+    .revision (revision)
+  );
+
   // read data
   // reads are decoded from next-state values, so a write in the preceding data phase is seen
   logic [31:0] read_value;
@@ -241,7 +249,7 @@ module rtm_regs (
   always_comb begin
     read_value = '0;
     case (read_addr)
-      ADDR_ID:          read_value = ID_VALUE;
+      ADDR_ID:          read_value = {ID_BASE, revision};
       ADDR_CTRL:        read_value = {29'd0, correct_enable_next, rate_next, link_enable_next};
       ADDR_FIFO_TARGET: read_value = {26'd0, fifo_target_next};
       ADDR_STATUS:      read_value = {21'd0, rate_select_next, read_pending, aligned_synced, locked_synced};
