@@ -13,13 +13,19 @@ plan of the power and area recovery (``doc/power_recovery.rst``) went the same
 way to a reviewer who had only the specification and that plan, which added
 W1 to W14. Three measures added to that plan after release run 3 (P7 revised,
 P8 and P9) went to another reviewer in the same way, after their trial
-layouts and before release run 4, which added W15 to W25. Each row gives the
+layouts and before release run 4, which added W15 to W25. For release 1.3,
+the plan of the spare cells, the metal revision and the metal-only ECO
+(``doc/spare_cells.rst``) went to a reviewer who had only the specification
+and that plan, before any layout of the release was judged, which added V1 to
+V27. Each row gives the
 failing case, its severity, the fix or the reason for none, and the bench run
 (``+test=NAME`` of the top's bench), model test, check or flow run that covers
 it. Rows R1 to S3 name runs of the closing ``make signoff`` of release 1.0 at
 commit 5b86659 (``runs/hold_closure.rst``); rows M1 to E14 name those of
 release 1.1 (``runs/eco_release_1_1.rst``); rows W1 to W25 name those of
-release 1.2 (``runs/power_release_1_2.rst``).
+release 1.2 (``runs/power_release_1_2.rst``); rows V1 to V27 name those of
+release 1.3 (``runs/release_1_3.rst``) and its rehearsal of a metal-only ECO
+(``runs/metal_eco_rehearsal.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -618,3 +624,193 @@ release 1.2 (``runs/power_release_1_2.rst``).
      - Result is written from release run 4. The downsizing that was
        dropped acted after the tree alone; P8 acts from placement on.
      - ``doc/power_recovery.rst``
+   * - V1
+     - serious
+     - With the crosstalk repair back on the top's nets into and over the
+       partitions, the top's own cells lose the 0.38 mW that held the power
+       goal without it.
+     - The repair returns, as no extraction here prices those nets' coupling.
+       The top's power is closed again from the release layout
+       (runs/release_1_3.rst, Top).
+     - sign-off ``goals`` of the top
+   * - V2
+     - serious
+     - A metal ECO is started from a rebuilt database. If the rebuild differs
+       from the layout taped out, the frozen check passes against the wrong
+       base layers.
+     - The release record gives the SHA-256 of both levels' routed DEF and
+       GDS, and ``eco/release_1_3.sha256`` holds them. The ECO targets check
+       the start against it and stop on a mismatch. The release run and the
+       last trial at the same commit are compared.
+     - ``make eco-top``, ``make eco-lane``
+   * - V3
+     - moderate
+     - Spares that repair or legalization may move after they are placed
+       drift from their groups.
+     - The groups are placed on legal sites and fixed (FIRM) before the timed
+       placement; no later step moves a fixed cell. The revision pairs are
+       fixed the same way.
+     - ``make spare-check``
+   * - V4
+     - moderate
+     - A spare flop joined to the nearest clock leaf can land on another
+       clock domain, or behind an unrelated clock gate.
+     - The procedure names the leaf of the fix's own clock and gate. The
+       fix's full sign-off runs ``crossings`` and ``clocks``, which flag a
+       new crossing.
+     - ``doc/spare_cells.rst``, Metal-only ECO
+   * - V5
+     - moderate
+     - No spare group holds a flop with an asynchronous reset, as the reset
+       synchronizers use.
+     - None. The design's registers reset synchronously; only the two-flop
+       reset synchronizers use ``DFFASRHQNx1``, and a change there is not a
+       likely metal fix. Listed.
+     - ``doc/spare_cells.rst``, Spare group
+   * - V6
+     - moderate
+     - A spare flop put into use is not scanned, although its scan pins are
+       on ties and metal could stitch it in.
+     - The procedure stitches a used spare flop into the chain that passes on
+       the same clock leaf, and the fix's record gives the chain's new length
+       and polarity.
+     - ``doc/spare_cells.rst``, Metal-only ECO
+   * - V7
+     - moderate
+     - If the spares exist before the chains are stitched, the stitcher takes
+       the spare flops into the chains.
+     - Chains are stitched after the first placement and the spares inserted
+       after that; the scan scripts skip every ``spare_*`` flop. The
+       specification's DFT section lists the spare flops as outside the
+       chains.
+     - scan shift simulation, 40 chains
+   * - V8
+     - moderate
+     - Both tie cells of a group are low, so a fix that needs a 1 spends an
+       inverter.
+     - Each group has a ``TIELOx1`` (``tie_low``) and a ``TIEHIx1``
+       (``tie_high``).
+     - ``make spare-check``
+   * - V9
+     - moderate
+     - One flop a group is thin for a register fix with an enable and a
+       reset.
+     - A second flop in every group. Four inverters were not added, to keep
+       the groups small.
+     - ``doc/spare_cells.rst``
+   * - V10
+     - moderate
+     - A fix in the partition's metal alone leaves ``ID`` unchanged.
+     - Any metal revision, at either level, advances ``ID[7:0]``.
+     - ``doc/interface.rst``, Registers
+   * - V11
+     - moderate
+     - Flipping a revision bit needs V1 and M2, whatever layers the fix
+       itself uses.
+     - None; the masks are stated: every metal revision changes at least V1
+       and M2 at the top.
+     - ``doc/spare_cells.rst``, Revision field
+   * - V12
+     - minor
+     - A tie-fanout repair could move the revision bits onto new tie cells.
+     - No stage of the flow splits tie nets, the 16 cells are held from
+       placement on, and the check reads which cell of each pair drives each
+       bit.
+     - ``make spare-check``
+   * - V13
+     - moderate
+     - A reroute of whole nets may move neighbouring wires on many layers,
+       and no bound is set on the layers a fix changes.
+     - None in the frozen check. The ECO stage reports the nets rerouted, and
+       the rehearsal's record gives them.
+     - ``runs/metal_eco_rehearsal.rst``
+   * - V14
+     - minor
+     - A change of a cell's master (a Vt swap) is not named as refused.
+     - The frozen check's ``base_layers`` fails on any master change, and the
+       stage compares every instance's master before and after.
+     - ``make eco-top``
+   * - V15
+     - moderate
+     - A partition fix leaves the top unchecked against the changed
+       partition.
+     - A partition fix is followed by a top run on the changed partition's
+       views and GDS, with flat timing.
+     - ``doc/spare_cells.rst``, Metal-only ECO
+   * - V16
+     - moderate
+     - A change list can leave an input without a driver.
+     - The stage refuses a list that leaves a pin of a touched net undriven,
+       and a real fix runs ``structure``.
+     - ``make eco-lane``
+   * - V17
+     - moderate
+     - The rehearsal changes no function with a flop and joins no clock leaf.
+     - None in this release; the rehearsal is the one the release asks for.
+       Listed as a weakness of the rehearsal.
+     - ``runs/metal_eco_rehearsal.rst``
+   * - V18
+     - minor
+     - The spare check fails on every layout after a real fix, since used
+       spares leave their ties.
+     - The check judges the release layouts. The change lists in ``eco/`` are
+       the ledger of spares used by each revision.
+     - ``make spare-check``
+   * - V19
+     - moderate
+     - The distance measure is undefined, and cells added after the spares,
+       or in the channels, may lie far from any group.
+     - Straight-line distance from a cell's centre to its nearest group's
+       centroid, over every cell but fill and taps, measured on the routed
+       DEF. The channels between partitions carry no cells.
+     - ``make spare-check``
+   * - V20
+     - minor
+     - The plan's utilization after spares was overstated.
+     - Taken from the release layout.
+     - ``runs/release_1_3.rst``
+   * - V21
+     - moderate
+     - Hold cells removed on per-level timing may leave flat hold short at
+       partition pins, in shift, or with no margin for a later fix.
+     - Removal keeps the 6 ps margin in every mode and corner on extracted
+       wires, and flat timing must pass in all six sessions with the gated
+       registers of ``shift``.
+     - ``make analysis``
+   * - V22
+     - moderate
+     - The gated registers' timing in ``shift`` is fixed only in flat timing.
+     - Sign-off times them at each level. Flat timing counts them and fails
+       if one stays untimed.
+     - ``make flat-timing``
+   * - V23
+     - minor
+     - Making an RTL change for a fix departs from the frozen RTL.
+     - A fix's RTL is a copy in the build folder with its change; the
+       rehearsal synthesizes such a copy with ``REVISION`` at ``8'h02``.
+     - ``make eco-synth-rev02``
+   * - V24
+     - minor
+     - Whether fill is kept or cleared for new wires is unclear.
+     - The flow places filler cells only and no metal fill; the fillers stay.
+     - ``doc/spare_cells.rst``
+   * - V25
+     - minor
+     - The plan blamed the spares' leakage for the risk to the partition's
+       power.
+     - The risk is the spares' effect on placement and the clock tree; the
+       plan says so.
+     - ``doc/spare_cells.rst``
+   * - V26
+     - minor
+     - The plan cited other documents by file name.
+     - Cited by title and section.
+     - ``doc/spare_cells.rst``
+   * - V27
+     - minor
+     - A chip team needs to know what a metal fix cannot do and what follows
+       it.
+     - The integration notes give: a partition fix lands in all eight lanes,
+       wide datapath changes need base layers, the strongest spare is x2, and
+       views and test patterns are made again after a fix.
+     - ``doc/integration.rst``

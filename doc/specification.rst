@@ -527,7 +527,9 @@ Full scan replaces every flop with ``SDFHx1``, except the clock switches'
 enable and synchronizer flops and the reset synchronizers, whose
 asynchronous reset no scan flop has. These stay out of the chains: 10 switch
 flops and 2 reset-synchronizer flops in each partition, and the core
-switch's and the core reset synchronizer's flops at the top. Each partition
+switch's and the core reset synchronizer's flops at the top. The spare flops
+of both levels (two in each spare group) stay out of the chains too, with
+their clock, data and scan pins on tie cells (``doc/spare_cells.rst``). Each partition
 has ``LANE_SCAN_CHAINS`` (4) chains of 967 to 969 flops, and the top has
 ``TOP_SCAN_CHAINS`` (8) of its own of 742 to 744 flops, on the last eight
 ``scan_in`` and ``scan_out`` bits. Every chain opens and closes on the core
