@@ -51,11 +51,12 @@ signoff-figures:
 # every step runs, and any failure fails the whole
 analysis:
 	@failed=0; for step in flat-timing clock-insertion lane-clock-insertion floorplan-figures signoff-figures hold-classes \
-	  lane-hold-classes hold-total power-split; do \
+	  lane-hold-classes hold-total power-split spare-check; do \
 	  $(MAKE) --no-print-directory $$step || failed=$$((failed + 1)); \
 	done; echo "analysis: $$failed steps failed"; test $$failed -eq 0
 
-# each script must fail on a tighter target or a missing input
+# each script must fail on a tighter target or a missing input, and flat timing also on a top whose inferred clock
+# gates have their test enable tied high, through which the timer passes no rising edge
 ANALYSIS_SELFTEST := $(ANALYSIS_DIR)/selftest
 TIGHT_TARGETS := tests/cases/analysis/tight_targets.toml
 
@@ -75,7 +76,12 @@ analysis-selftest:
 	@! $(MAKE) --no-print-directory hold-classes HOLD_CLASSES_SPEF=$(ANALYSIS_SELFTEST)/missing.spef \
 	  HOLD_CLASSES_DIR=$(ANALYSIS_SELFTEST)/hold_classes > $(ANALYSIS_SELFTEST)/hold_missing_spef.log 2>&1
 	@grep -m1 "missing.spef does not exist" $(ANALYSIS_SELFTEST)/hold_missing_spef.log
-	@echo "5 passed, 0 failed"
+	@sed -E '/^ *ICGx[^ ]+ +\\clockgate/,/;/ s/\.SE\([^)]*\)/.SE(1'\''b1)/' $(FLAT_TOP_NETLIST) \
+	  > $(ANALYSIS_SELFTEST)/held_gates.v
+	@! $(MAKE) --no-print-directory flat-timing FLAT_TOP_NETLIST=$(ANALYSIS_SELFTEST)/held_gates.v MODES=shift \
+	  LATE_CORNERS=SS ANALYSIS_DIR=$(ANALYSIS_SELFTEST) > $(ANALYSIS_SELFTEST)/flat_held_gates.log 2>&1
+	@grep "registers behind clock gates in the top lack" $(ANALYSIS_SELFTEST)/flat_held_gates.log
+	@echo "6 passed, 0 failed"
 
 # hold cells of the routed top by class of path, with their slack and the slack left without them
 HOLD_CLASSES_DIR := $(ANALYSIS_DIR)/hold_classes
@@ -116,7 +122,7 @@ lane-hold-classes:
 	  --out $(HOLD_CLASSES_LANE_DIR) --jobs $(ANALYSIS_JOBS) --threads $(PNR_THREADS) --timeout $(ANALYSIS_TIMEOUT)
 
 # hold cells over the hierarchy from the two runs above: the top's own and each partition instance's
-HOLD_TOTAL_MAX := 4150
+HOLD_TOTAL_MAX := 3833
 HOLD_TOTAL_TOP := $(HOLD_CLASSES_DIR)/hold_cells.json
 HOLD_TOTAL_LANE := $(HOLD_CLASSES_LANE_DIR)/hold_cells.json
 HOLD_TOTAL_OUT := $(ANALYSIS_DIR)/hold_total.txt

@@ -157,6 +157,64 @@ proc set_disable_timing {args} {
   uplevel 1 [linsert $args 0 flat_set_disable_timing]
 }
 
+# the loads that pins reach through buffers and inverters, and the first other cell on the way, if any
+proc buffer_tree {pins} {
+  set loads [get_fanout -from $pins -flat -trace_arcs all -endpoints_only]
+  set ends [dict create]
+  foreach pin $loads {
+    dict set ends $pin 1
+  }
+  set names [lmap pin $pins { get_full_name $pin }]
+  foreach pin [get_fanout -from $pins -flat -trace_arcs all] {
+    if {[dict exists $ends $pin] || [get_property $pin is_port] || [get_full_name $pin] in $names} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    set master [get_lib_cells -of_objects $cell]
+    if {![get_property $master is_buffer] && ![get_property $master is_inverter]} {
+      return [list $loads [get_full_name $cell]]
+    }
+  }
+  return [list $loads {}]
+}
+
+# The kit's clock gates carry their only rising arc without a condition, and OpenSTA drops such an arc once another
+# arc's condition holds, as it does with the enable or test enable at 1. The registers behind a gate would then go
+# untimed in shift, where scan_en is 1. A value that reaches clock gates through buffers and inverters is therefore
+# put on each of its other loads instead, as the value that the load had, and the gates' enable pins stay free.
+rename set_case_analysis flat_set_case_analysis
+proc set_case_analysis {args} {
+  uplevel 1 [linsert $args 0 flat_set_case_analysis]
+  set held [dict create]
+  foreach pin [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] -filter "direction == input"] {
+    if {![get_property $pin is_clock] && [sta::pin_sim_logic_value $pin] eq "1"} {
+      dict set held $pin 1
+    }
+  }
+  if {[dict size $held] == 0} {
+    return
+  }
+
+  set objects [lindex $args end]
+  lassign [buffer_tree $objects] loads other
+  set freed 0
+  set values [dict create]
+  foreach pin $loads {
+    if {[dict exists $held $pin]} {
+      incr freed
+    } else {
+      dict lappend values [sta::pin_sim_logic_value $pin] $pin
+    }
+  }
+  if {$freed == 0 || $other ne ""} {
+    return
+  }
+  unset_case_analysis $objects
+  dict for {value pins} $values {
+    flat_set_case_analysis $value $pins
+  }
+}
+
 # The top's port budgets were signed off with the partitions as views, so they count from the mean arrival at
 # the top's own registers, and from the port where a clock reaches none. Flat, the sign-off procedure would
 # count the partitions' registers too, so once the constraints have sourced it, it gives way to one that
@@ -169,8 +227,8 @@ proc top_mean_reference {clock} {
     if {![string match u_lane*/* [get_full_name $pin]]} {
       set early [get_property $pin arrival_min_rise]
       set late [get_property $pin arrival_max_rise]
-      # OpenSTA passes no edge through a clock gate whose test enable is held at 1, as in shift, so the
-      # registers behind one have no finite arrival here and are left out
+      # a register behind a clock gate that a constant still holds has no finite arrival and is left out, and the
+      # count of gated registers then fails the session
       if {$early ne "" && $late ne "" && [string is double -strict $early] && [string is double -strict $late]
           && abs($early) < 1e20 && abs($late) < 1e20} {
         lappend arrivals [list [expr {($early + $late) / 2}] $pin]

@@ -314,9 +314,11 @@ def check_scan(report, design, chains, max_flops, results):
         if FIRST_STAGE.search(last):
             faults.append(f"chain {chain} ends on the synchronizer's first stage {last}")
     stitched = sum(int(flops) for _, flops, _, _ in found)
-    scan_flops = sum(1 for component in design["components"].values() if component["master"].startswith("SDFH"))
+    # spare flops stay out of the chains, with their scan pins on tie cells
+    scan_flops = sum(1 for name, component in design["components"].items()
+                     if component["master"].startswith("SDFH") and not name.startswith("spare_"))
     if stitched != scan_flops:
-        faults.append(f"{stitched} flops in the chains, {scan_flops} scan flops in the layout")
+        faults.append(f"{stitched} flops in the chains, {scan_flops} scan flops in the layout outside the spares")
     longest = max((int(flops) for _, flops, _, _ in found), default=0)
     results.report("scan chains", faults, f"{len(found)} chains, {stitched} flops, longest {longest} (at most {max_flops})")
 

@@ -3,6 +3,7 @@
 
 import argparse
 import pathlib
+import re
 import sys
 import tomllib
 
@@ -46,6 +47,25 @@ def main():
             text = check.read_text().splitlines()
             session.faults.append(f"constraints leave endpoints open or registers unclocked, {check}: " + text[0])
             session.faults.extend("  " + line for line in text[1:6])
+
+        # endpoints with a check
+        endpoints = session.lines("endpoints")
+        if endpoints and check.is_file():
+            unconstrained = re.search(r"There are (\d+) unconstrained endpoints", check.read_text())
+            timed = int(endpoints[0][0]) - (int(unconstrained.group(1)) if unconstrained else 0)
+            print(f"FIGURE flat_timed_endpoints_{session.tag} {timed}")
+
+        # registers behind clock gates, each with a setup and a hold check, in every mode
+        gated = {fields[0]: (int(fields[1]), int(fields[2])) for fields in session.lines("gated")}
+        if sum(registers for registers, _ in gated.values()) == 0:
+            session.faults.append("no register behind a clock gate found")
+        for level, (registers, timed) in gated.items():
+            print(f"FIGURE flat_gated_registers_{level}_{session.tag} {registers}")
+            print(f"FIGURE flat_gated_timed_{level}_{session.tag} {timed}")
+            if timed < registers:
+                first = [fields[1] for fields in session.lines("untimed") if fields[0] == level]
+                session.faults.append(f"{registers - timed} of {registers} registers behind clock gates in the {level} "
+                                      f"lack a setup or a hold check, first {' '.join(first)}")
 
         # slack
         for kind in ("wns", "tns"):
