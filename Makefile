@@ -25,7 +25,8 @@ CLOCK_GATE_MAX_BITS := 72
 # never used: the platform's small cells and flops without a scan twin
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ*
 SYNTH_DONT_USE := $(DONT_USE) SDF* DHL* DLL*
-PNR_DONT_USE := $(DONT_USE) DHL*
+# repair once strung a CKINVDCx20 pair on a data net; clock inverters serve only trees
+PNR_DONT_USE := $(DONT_USE) DHL* CKINVDC*
 
 # each level's sources, in order, from its design description
 design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
@@ -51,12 +52,26 @@ CTS_SETUP_MARGIN := 20
 # tree buffers below the root; BUFx12 leaves drew twice the power of BUFx6f ones for the same loads
 CLOCK_BUFFERS := BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx4_ASAP7_75t_R
 HOLD_MARGIN := 6
+# registers under one leaf buffer of a tree, where a level sets it; the tree builder's own choice otherwise
+CLOCK_CLUSTER_SIZE :=
+# routing takes out the hold cells whose paths keep the margin and this guard for the new wires without them
+HOLD_RECOVERY := 1
+HOLD_RECOVERY_GUARD := 2
 # placement and setup repair keep slack beyond their margin (0), or give it for area and power (1)
 SLACK_FOR_POWER := 0
 # repairs buffer nets into and over hardened blocks against crosstalk (1), or only for their limits (0)
 NOISE_CURES := 1
 ROUTE_SLACK_FLOOR := 50
 ROUTED_ECO := flow/routed_eco.tcl
+
+# spare groups: two scan flops as the design's, two inverters, a buffer, the common gates and the AO22 that
+# serves as the kit's multiplexer, every input on the group's low or high tie cell
+SPARE_CELLS := flop_0:SDFHx1_ASAP7_75t_R flop_1:SDFHx1_ASAP7_75t_R inv_0:INVx2_ASAP7_75t_R inv_1:INVx2_ASAP7_75t_R \
+  buf:BUFx2_ASAP7_75t_R nand:NAND2x1_ASAP7_75t_R nor:NOR2x1_ASAP7_75t_R aoi:AOI21x1_ASAP7_75t_R \
+  oai:OAI21x1_ASAP7_75t_R mux:AO22x1_ASAP7_75t_R xor:XOR2x1_ASAP7_75t_R xnor:XNOR2x1_ASAP7_75t_R
+SPARE_TIES := tie_low:TIELOx1_ASAP7_75t_R:low tie_high:TIEHIx1_ASAP7_75t_R:high
+REVISION_PREFIX :=
+SPARE_BY_ROWS := 0
 
 # constraints by level and mode
 sdc = constraints/$(1).$(2).sdc
@@ -92,12 +107,17 @@ $(1)_PNR_ENV := DESIGN=$(1) FLOW_DIR=flow RESULT_DIR=$$($(1)_DIR) PNR_THREADS=$(
   SETUP_MARGIN=$$(call setting,$(1),SETUP_MARGIN) TOP_ROUTING_LAYER=$$($(1)_TOP_ROUTING_LAYER) \
   HELD_CELLS="$$($(1)_HELD_CELLS)" HELD_RESIZE="$$($(1)_HELD_RESIZE)" REPAIR_HELD_PORTS="$$($(1)_REPAIR_HELD_PORTS)" \
   DELAY_CELLS="$$($(1)_DELAY_CELLS)" SLACK_FOR_POWER=$$(call setting,$(1),SLACK_FOR_POWER) \
-  NOISE_CURES=$$(call setting,$(1),NOISE_CURES)
+  NOISE_CURES=$$(call setting,$(1),NOISE_CURES) SPARE_CELLS="$(SPARE_CELLS)" SPARE_TIES="$(SPARE_TIES)" \
+  SPARE_PITCH="$$($(1)_SPARE_PITCH)" SPARE_UNITS="$$($(1)_SPARE_UNITS)" SPARE_RADIUS=$$($(1)_SPARE_RADIUS) \
+  SPARE_BY_ROWS=$$(call setting,$(1),SPARE_BY_ROWS) \
+  REVISION_PREFIX=$$(call setting,$(1),REVISION_PREFIX)
 $(1)_LATE_ENV := CORNERS="$(LATE_CORNERS)" MODES="$(MODES)" SDC_PATTERN=$$(call sdc,$(1),MODE) \
   CTS_SETUP_MARGIN=$$(call setting,$(1),CTS_SETUP_MARGIN) HOLD_MARGIN=$$(call setting,$(1),HOLD_MARGIN) \
   ROUTE_SLACK_FLOOR=$$(call setting,$(1),ROUTE_SLACK_FLOOR) CLOCK_ROOTS="$$($(1)_CLOCK_ROOTS)" \
-  CLOCK_BUFFERS="$$(call setting,$(1),CLOCK_BUFFERS)" \
+  CLOCK_BUFFERS="$$(call setting,$(1),CLOCK_BUFFERS)" CLOCK_CLUSTER_SIZE=$$(call setting,$(1),CLOCK_CLUSTER_SIZE) \
   ROUTED_ECO=$$(call setting,$(1),ROUTED_ECO)
+$(1)_ROUTE_ENV := HOLD_RECOVERY=$$(call setting,$(1),HOLD_RECOVERY) \
+  HOLD_RECOVERY_GUARD=$$(call setting,$(1),HOLD_RECOVERY_GUARD)
 
 # synthesis
 $$($(1)_DIR)/synth.stamp: FORCE $$($(1)_MACRO_LIBS)
@@ -130,7 +150,7 @@ $$($(1)_DIR)/1_floorplan.odb: $$($(1)_DIR)/floorplan.stamp
 
 # placement, scan stitching and setup repair
 $$($(1)_DIR)/place.stamp: FORCE $$($(1)_DIR)/1_floorplan.odb
-	@$$(STAMP) $$@ $$($(1)_DIR)/1_floorplan.odb $$(call sdc_files,$(1)) $(FLOW_COMMON) flow/place.tcl \
+	@$$(STAMP) $$@ $$($(1)_DIR)/1_floorplan.odb $$(call sdc_files,$(1)) $(FLOW_COMMON) flow/place.tcl flow/spares.tcl \
 	  $(PNR_TOOL_FILES) --set '$$($(1)_PNR_ENV)' --set '$(PNR_VERSION)'
 
 $$($(1)_DIR)/2_place.odb: $$($(1)_DIR)/place.stamp
@@ -149,11 +169,12 @@ $$($(1)_DIR)/3_cts.odb: $$($(1)_DIR)/cts.stamp
 # global route, judged before the detailed route
 $$($(1)_DIR)/route.stamp: FORCE $$($(1)_DIR)/3_cts.odb $$($(1)_LATE_INPUTS)
 	@$$(STAMP) $$@ $$($(1)_DIR)/3_cts.odb $$($(1)_LATE_INPUTS) $$(call sdc_files,$(1)) flow/setup.tcl flow/route.tcl \
-	  $$(call setting,$(1),ROUTED_ECO) $(PNR_TOOL_FILES) --set '$$($(1)_PNR_ENV) $$($(1)_LATE_ENV)' --set '$(PNR_VERSION)'
+	  flow/hold_recovery.tcl $$(call setting,$(1),ROUTED_ECO) $(PNR_TOOL_FILES) \
+	  --set '$$($(1)_PNR_ENV) $$($(1)_LATE_ENV) $$($(1)_ROUTE_ENV)' --set '$(PNR_VERSION)'
 
 $$($(1)_DIR)/4_route.odb: $$($(1)_DIR)/route.stamp
 	@echo "routing: $(1)"
-	@$$($(1)_PNR_ENV) $$($(1)_LATE_ENV) $$(call run_layout,flow/route.tcl,$$($(1)_DIR)/logs/4_route.log)
+	@$$($(1)_PNR_ENV) $$($(1)_LATE_ENV) $$($(1)_ROUTE_ENV) $$(call run_layout,flow/route.tcl,$$($(1)_DIR)/logs/4_route.log)
 
 # fill and the final database, DEF, netlist and parasitics
 $$($(1)_DIR)/final.stamp: FORCE $$($(1)_DIR)/4_route.odb $$($(1)_LATE_INPUTS)
@@ -278,3 +299,4 @@ include signoff.mk
 include handoff.mk
 include checks.mk
 include power.mk
+include spares.mk

@@ -9,6 +9,9 @@ set_routing_layers -signal M2-$::env(TOP_ROUTING_LAYER) -clock M4-$::env(TOP_ROU
 # options of the tree builder that the hook may add
 set ::clock_tree_options {}
 run_hook cts
+if {$::env(CLOCK_CLUSTER_SIZE) ne ""} {
+  lappend ::clock_tree_options -sink_clustering_size $::env(CLOCK_CLUSTER_SIZE)
+}
 
 # clock wires are estimated on M5, where the trunks run
 set_wire_rc -clock -layer M5

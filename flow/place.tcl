@@ -62,8 +62,19 @@ if {[llength $port_buffers] > 0} {
 }
 puts "place: [llength $port_buffers] input ports buffered"
 
+# Spare groups stand where the first placement put the logic, fixed before the timed placement, which then
+# places the logic round them rather than being pushed aside by them afterwards.
+source $::env(FLOW_DIR)/spares.tcl
+insert_spares $::env(SPARE_CELLS) $::env(SPARE_TIES) {*}$::env(SPARE_PITCH) $::env(SPARE_UNITS) $::env(SPARE_RADIUS) \
+  $::env(SPARE_BY_ROWS) $report_dir/spares.rpt
+
 # placement with the chains, driven by timing
 global_placement -timing_driven -skip_initial_place -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+
+# each revision bit's two tie cells side by side where its loads pulled the one in use
+if {$::env(REVISION_PREFIX) ne ""} {
+  place_revision_pairs $::env(REVISION_PREFIX)
+}
 
 # A buffer at each port that meets only a hardened block's pins, at the port itself: the legalization below
 # puts it in the rows nearest the port, which at the top is the band under the partitions. Held like the

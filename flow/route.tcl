@@ -31,6 +31,9 @@ if {$setup_slack < -$::env(ROUTE_SLACK_FLOOR)} {
 }
 
 detailed_route -output_drc $report_dir/4_route.drc.rpt -verbose 1
+if {$::env(HOLD_RECOVERY)} {
+  source $::env(FLOW_DIR)/hold_recovery.tcl
+}
 source $::env(ROUTED_ECO)
 check_placement -verbose
 

@@ -307,7 +307,9 @@ proc scan_reorder_by_arrival {chains first_port in_pattern out_pattern report} {
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     set name [$inst getName]
-    if {[regexp {^SDFH} $master]} {
+    if {[string match "spare_*" $name]} {
+      continue
+    } elseif {[regexp {^SDFH} $master]} {
       set pin SI
     } elseif {[regexp {^DLL} $master] && [string match "scan_lockup_*" $name]} {
       set pin D
@@ -342,7 +344,7 @@ proc scan_reorder_by_arrival {chains first_port in_pattern out_pattern report} {
       if {[regexp {^(BUF|HB)} $driver_master]} {
         set net [[$driver_inst findITerm A] getNet]
         lappend through_cells $driver_inst
-      } elseif {[regexp {^INV} $driver_master]} {
+      } elseif {[regexp {^(INV|CKINV)} $driver_master]} {
         set net [[$driver_inst findITerm A] getNet]
         lappend through_cells $driver_inst
         incr inversions
@@ -519,7 +521,7 @@ proc write_scan_order {file} {
   set out [open $file w]
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[regexp {^(SDFH|DLL)} $master]} {
+    if {[regexp {^(SDFH|DLL)} $master] && ![string match "spare_*" [$inst getName]]} {
       set si [$inst findITerm [expr {[regexp {^DLL} $master] ? "D" : "SI"}]]
       set net [$si getNet]
       puts $out "[$inst getName]\t$master\t[expr {$net == "NULL" ? "-" : [$net getName]}]"

@@ -119,7 +119,8 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "DLLx1 lockup latches on the launching tree, added by the flow's scan stitching at each change of clock tree in a chain"
 
-# release 1.2: power and cell area at least 10% and 0% below release 1.1's, on the same workload
+# releases 1.2 and 1.3: power and cell area at least 10% and 0% below release 1.1's, on the same workload, spares
+# included
 [[goal]]
 figure = "power_mw"
 max = 6.51

@@ -71,10 +71,9 @@ amur_rtm_PICTURE_WIDTH := 800
 # repair keeps 50 ps in hand at placement for the clock tree's skew to come
 amur_rtm_SETUP_MARGIN := 50
 
-# Slack beyond the margins goes to area and power, and the nets into and over the partitions are buffered for
-# their limits only, not against crosstalk. In the partition the first drew more power.
+# Slack beyond the margins goes to area and power; in the partition that drew more power. Nets into and over
+# the partitions keep the repair's crosstalk buffers, since no extraction here prices their coupling.
 amur_rtm_SLACK_FOR_POWER := 1
-amur_rtm_NOISE_CURES := 0
 
 # Without BUFx12 below the root, the tree to the slices ran six levels against two to the partitions' clock
 # pins, and the core clock's skew over all partitions broke its budget.
@@ -82,3 +81,16 @@ amur_rtm_CLOCK_BUFFERS := BUFx12_ASAP7_75t_R $(CLOCK_BUFFERS)
 
 # clock ports, for the equivalence check
 amur_rtm_CLOCKS := clk_core_a clk_core_b hclk scan_clk $(foreach lane,0 1 2 3 4 5 6 7,rx$(lane)_clk_pam4 rx$(lane)_clk_nrz)
+
+# Spare groups every 35 um in two rows along the strip and one in the band under the partitions, one more at
+# the framer, the counters, the bus registers and the CRC, and every cell within 15 um of a group at the first
+# placement. With 18 um, repeaters placed later at the strip's corners ended 28 um from a group.
+amur_rtm_SPARE_PITCH := 34.56 21.6
+amur_rtm_SPARE_UNITS := u_framer u_counters u_regs u_crc
+amur_rtm_SPARE_RADIUS := 15
+# The band's rows and the strip's corners fill with port buffers, hold cells and repeaters only after the timed
+# placement, so grid points on free rows keep their place and the signal ports count as cells.
+amur_rtm_SPARE_BY_ROWS := 1
+
+# ID[7:0] comes from a pair of tie cells for each bit
+amur_rtm_REVISION_PREFIX := u_regs.u_revision

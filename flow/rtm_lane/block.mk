@@ -50,3 +50,13 @@ rtm_lane_SETUP_MARGIN := 50
 
 # clock ports, for the equivalence check
 rtm_lane_CLOCKS := clk_core rx_clk_pam4 rx_clk_nrz
+
+# spare groups on a 3 x 5 grid, one more at the aligner and the ordered-set logic, and every cell within 11 um
+# of a group at the first placement, which leaves 4 um of the 15 um bound for later moves
+rtm_lane_SPARE_PITCH := 14.256 16.848
+rtm_lane_SPARE_UNITS := u_aligner u_classifier
+rtm_lane_SPARE_RADIUS := 11
+
+# The spare groups spread the registers, and the tree builder's own clusters then took 335 leaf buffers where
+# release 1.2 had 310. Clusters of up to 24 registers took the tree back to 368 buffers and 0.11 mW less.
+rtm_lane_CLOCK_CLUSTER_SIZE := 24
