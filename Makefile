@@ -300,3 +300,4 @@ include handoff.mk
 include checks.mk
 include power.mk
 include spares.mk
+include eco.mk
