@@ -9,6 +9,8 @@ import tomllib
 
 import sta_sessions
 
+SPARE_CLOCK_PIN = re.compile(r"(?:\S+/)?spare_\d+_flop_\d+/CLK")
+
 
 def main():
     parser = argparse.ArgumentParser()
@@ -41,12 +43,18 @@ def main():
         if not partitions or int(partitions[0][0]) == 0:
             session.faults.append("no partition instance in the top's netlist")
 
-        # open endpoints and unclocked registers
+        # Open endpoints and unclocked registers, but the spare flops, whose clock pins are on tie cells until a
+        # metal fix joins them to a clock. Any other line of the report fails the session.
         check = session.out_dir / "check.rpt"
         if session.mode in args.check_modes and check.is_file() and check.stat().st_size > 0:
             text = check.read_text().splitlines()
-            session.faults.append(f"constraints leave endpoints open or registers unclocked, {check}: " + text[0])
-            session.faults.extend("  " + line for line in text[1:6])
+            spares = [line for line in text[1:] if SPARE_CLOCK_PIN.fullmatch(line.strip())]
+            unclocked = re.fullmatch(r"Warning: There are (\d+) unclocked register/latch pins\.", text[0])
+            if unclocked and int(unclocked.group(1)) == len(spares) == len(text) - 1:
+                print(f"FIGURE flat_spare_clock_pins_{session.tag} {len(spares)}")
+            else:
+                session.faults.append(f"constraints leave endpoints open or registers unclocked, {check}: " + text[0])
+                session.faults.extend("  " + line for line in text[1:6])
 
         # endpoints with a check
         endpoints = session.lines("endpoints")

@@ -24,6 +24,7 @@ SHORT = {CLOCK_TREE: "tree", CLOCK_GATES: "gates", REGISTERS: "registers", HOLD:
 PHYSICAL = "fillers, taps and decaps"
 
 REGISTER = re.compile(r"^(DFF|SDF|DHL|DLL)")
+SPARE = re.compile(r"^spare_\d+_")
 CLOCK_GATE = re.compile(r"^ICG")
 BUFFER = re.compile(r"^(BUF|INV|CKINV|HB)")
 DELAY = re.compile(r"^HB\d+xp\d+_")
@@ -348,9 +349,11 @@ def clock_network(netlist, masters, clock_ports, switch):
                     seen.add(netlist.net(driven))
                     queue.append(netlist.net(driven))
 
-    # a register off the trace means a clock port or a clock source of the design is missing
+    # A register off the trace means a clock port or a clock source of the design is missing. Spare flops hold
+    # their clock on a tie cell until a metal fix joins them to a clock.
     reached = set(reached_pins)
-    unclocked = sorted(f"{name}/{pin}" for name, (cell, pins) in netlist.instances.items() if REGISTER.match(cell)
+    unclocked = sorted(f"{name}/{pin}" for name, (cell, pins) in netlist.instances.items()
+                       if REGISTER.match(cell) and not SPARE.match(name.split("/")[-1])
                        for pin, (_, use) in masters[cell].pins.items() if use == "CLOCK" and (name, pin) not in reached)
     if unclocked:
         raise Failure(f"{len(unclocked)} register clock pins lie off the clock network traced from "
