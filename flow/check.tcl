@@ -16,6 +16,16 @@ foreach net {VDD VSS} {
   check_power_grid -net $net
 }
 
-if {[file size $report] > 0} {
+# Spare flops keep their clock pins on tie cells until a metal fix joins them to a clock, so a report that holds
+# only those pins passes.
+set handle [open $report]
+set lines [split [string trim [read $handle]] \n]
+close $handle
+set spare_pins [lsearch -all -inline -regexp [lrange $lines 1 end] {^\s*(\S+/)?spare_\d+_flop_\d+/CLK$}]
+set only_spares [expr {[regexp {^Warning: There are (\d+) unclocked register/latch pins\.$} [lindex $lines 0] -> count]
+  && $count == [llength $spare_pins] && $count == [llength $lines] - 1}]
+if {[llength $lines] > 0 && !$only_spares} {
   error "check: constraints leave endpoints open, see $report"
 }
+puts "check: [llength $spare_pins] spare flop clock pins on tie cells"
+

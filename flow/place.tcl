@@ -67,6 +67,7 @@ puts "place: [llength $port_buffers] input ports buffered"
 source $::env(FLOW_DIR)/spares.tcl
 insert_spares $::env(SPARE_CELLS) $::env(SPARE_TIES) {*}$::env(SPARE_PITCH) $::env(SPARE_UNITS) $::env(SPARE_RADIUS) \
   $::env(SPARE_BY_ROWS) $report_dir/spares.rpt
+global_connect
 
 # placement with the chains, driven by timing
 global_placement -timing_driven -skip_initial_place -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
