@@ -264,8 +264,11 @@ if {[info exists ::env(ECO_MOVE)] && $::env(ECO_MOVE) ne ""} {
   set inst [$block findInst $moved_cell]
   lassign [$inst getLocation] x y
   set guard [$inst isDoNotTouch]
+  set status [$inst getPlacementStatus]
   $inst setDoNotTouch 0
+  $inst setPlacementStatus PLACED
   $inst setLocation [expr {$x + $step}] $y
+  $inst setPlacementStatus $status
   $inst setDoNotTouch $guard
   foreach term [$inst getITerms] {
     if {[$term getNet] ne "NULL" && [$term getSigType] ni {POWER GROUND}} {
