@@ -126,7 +126,10 @@ takes about 17 ps at FF (30 ps at SS) off every lane register, and the buffer,
 sized down to ``BUFx4``, keeps only the switch's own flops. The trees use
 ``BUFx12`` at the root and ``BUFx4`` to ``BUFx8`` below, since ``BUFx12``
 leaves drew twice the power of ``BUFx6f`` leaves for the same loads, with
-clock wires estimated on M5, and are built on the slow corner's delays. The
+clock wires estimated on M5, and are built on the slow corner's delays. Each
+leaf buffer drives up to 24 registers (``CLOCK_CLUSTER_SIZE``): with the
+spare groups among the registers, the builder's own clusters took 335 leaf
+buffers against 310 without them, and 0.11 mW more. The
 crossing FIFO's eight entries each sit behind a clock gate that synthesis
 infers from the write enable, and the tree is balanced through them.
 
@@ -404,7 +407,26 @@ Releases
 Release 1.1 added ``CNT_FLITS_DROPPED`` to the routed top of release 1.0 by a
 functional ECO (``runs/eco_release_1_1.rst``). Release 1.2 builds both levels
 from the 1.1 RTL in one pass, with no ECO stage; its top keeps 1.1's outline
-and pins (``amur_rtm_OUTLINE``, ``releases/1.1/amur_rtm.frame.def``).
+and pins (``amur_rtm_OUTLINE``, ``releases/1.1/amur_rtm.frame.def``). Release
+1.3 keeps them too and adds the spare groups, the revision's tie pairs, the
+removal of surplus hold cells after the detailed route and the top's
+crosstalk buffers (``doc/spare_cells.rst``).
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels place groups of 14 spare cells after the first placement, on
+legal sites and fixed, before the timed placement places the logic round
+them (``flow/spares.tcl``). The partition has a grid of 14.256 by 16.848 um,
+one more group at the aligner and one at the ordered-set classifier, and
+more wherever a cell lies over 11 um from a group. The top has a grid of
+34.56 by 21.6 um, one more group at each of the framer, the counters, the
+bus registers and the CRC, and more wherever a cell lies over 15 um from a
+group. The top's band under the partitions and the strip's corners fill with
+port buffers, hold cells and repeaters only later, so at the top a grid
+point on a free row keeps its place and the signal ports count as cells. The
+revision's two tie cells of each bit are fixed side by side where the timed
+placement put the one in use.
 
 Flow
 ----

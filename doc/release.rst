@@ -1,10 +1,12 @@
 Releases
 ========
 
-Amur-RTM has three releases. Release 1.1 is release 1.0's layout with one
+Amur-RTM has four releases. Release 1.1 is release 1.0's layout with one
 register added by a functional ECO, and the partition is the same in both.
 Release 1.2 implements release 1.1's RTL again at both levels for less power,
-area and hold cells, with the same pins and outlines.
+area and hold cells, with the same pins and outlines. Release 1.3 adds spare
+cells at both levels and a metal-programmable revision in ``ID[7:0]``, so
+that a fix after tape-out can change metal and vias only.
 
 .. list-table::
    :header-rows: 1
@@ -25,6 +27,10 @@ area and hold cells, with the same pins and outlines.
      - ``ed501ea``
      - one ``make signoff`` from a clean clone at that commit
      - ``runs/power_release_1_2.rst``
+   * - 1.3
+     - ``521367f``
+     - one ``make signoff`` from a clean clone at that commit
+     - ``runs/release_1_3.rst``, ``runs/metal_eco_rehearsal.rst``
 
 A release is named by its commit, since a tag does not travel with a copy of
 the repository.
@@ -40,6 +46,7 @@ names, in a clone with an empty ``build/`` (a fresh folder or a link to one):
    git checkout 5b86659      # release 1.0
    git checkout 54527e3      # release 1.1
    git checkout ed501ea      # release 1.2
+   git checkout 521367f      # release 1.3
    make signoff              # both levels to GDS, sign-off of each, netlist simulations, latency probe, analysis
    make handoff              # views for chip integration, read back, in build/handoff
    make ci                   # the test command
@@ -50,7 +57,107 @@ unchanged sources and the copies of release 1.0's changed files in
 95 minutes on 15 cores. At release 1.2 it builds both levels from the RTL in
 one pass, in about 84 minutes; the ECO's sources and ``releases/1.0`` are
 gone from that commit, and ``releases/1.1`` holds the frame of release 1.1's
-layouts that release 1.2 keeps.
+layouts that release 1.2 keeps. Release 1.3 builds the same way, in about
+95 minutes. Its routed DEF and GDS at both levels must match the hashes
+in ``eco/release_1_3.sha256`` before a metal-only ECO starts from them.
+
+Release 1.3
+-----------
+
+Release 1.3 changes the RTL in one place: ``ID[7:0]`` comes from
+``rtm_revision``, a pair of tie cells for each bit, and still reads 0x01. The
+testbench, the constraints and the limits are release 1.2's, and the testbench
+is the locked copy.
+
+What changed
+~~~~~~~~~~~~
+
+* RTL: the metal revision behind ``rtm_revision``
+  (``doc/spare_cells.rst``, Revision field).
+* Layout of both levels: groups of 14 spare cells, fixed on legal sites after
+  the first placement, 19 in the partition and 71 at the top; the revision's
+  tie pairs side by side; the removal of hold cells that keep the margin
+  without them, after the detailed route; clock clusters of up to 24
+  registers under a leaf buffer.
+* Layout of the top: the router's crosstalk buffers are back on the nets
+  into and over the partitions.
+* Checks: the spare check of both routed layouts (``make spare-check``), the
+  hold total bound at 3,833, flat timing of the registers behind clock gates
+  in ``shift``, and the metal-only ECO stage with its rehearsal
+  (``make eco-rehearsal``).
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+   * - partition power (``rx64``)
+     - 6.473 mW
+     - 6.486 mW
+   * - top's own cells (``workload64``)
+     - 18.29 mW
+     - 19.78 mW
+   * - the whole top with partitions and SRAMs
+     - 114.47 mW
+     - 115.95 mW
+   * - cell area, partition and top
+     - 2,222.5 and 5,109.8 um2
+     - 2,259.5 and 5,720.4 um2
+   * - spare groups and their share of cell area, partition and top
+     - none
+     - 19 and 71, 1.59% and 2.35%
+   * - farthest cell from a spare group, partition and top
+     - none
+     - 10.8 and 20.8 um
+   * - hold cells, the top's and eight partitions'
+     - 3,833
+     - 3,543 (1,927 + 8 x 202)
+   * - ``func64`` setup at SS, top and partition
+     - +44.7 and +114.0 ps
+     - +38.2 and +89.1 ps
+   * - hold at FF, top and partition
+     - +4.5 and +6.3 ps
+     - +4.8 and +6.6 ps
+   * - core clock insertion and skew at SS
+     - 457.0 and 85.9 ps
+     - 444.1 and 84.3 ps
+   * - lane clock insertion and skew at SS
+     - 168.5 and 22.3 ps
+     - 171.9 and 16.5 ps
+   * - static IR drop, partition and top
+     - 0.198% and 0.671%
+     - 0.191% and 0.672%
+
+``runs/release_1_3.rst`` gives the run, the split by unit and class, the
+hold classes and the trials, and ``runs/metal_eco_rehearsal.rst`` the
+rehearsal of a metal-only ECO on the released layouts.
+
+Status
+~~~~~~
+
+Both levels end SIGNOFF PASS in all three modes with ``--record``, with the
+frozen check against release 1.1's frame, and meet every goal of the
+release: the power and area goals in sign-off, and the spare share, the
+distance to the spares, the ties and the hold total in ``make spare-check``.
+``signoff run --release`` passes at both levels. The netlist simulations,
+the latency probe and every analysis check pass, flat timing with the gated
+registers of ``shift`` included. The metal-only ECO rehearsal passes on the
+released layouts.
+
+Open, and listed in the README: the power goals are met by about 0.02 mW at
+each level, less than the run-to-run spread of the top's power seen in the
+trials; crosstalk is repaired but not analysed; 465 of the top's RTL compare
+points rest on random cycles; the rehearsal did not time the changed layouts.
+
+The release is the run at commit ``521367f``. The commit after it,
+``a326093``, connects the spares' supply pins at placement and lets the
+constraint check pass over the spare flops' clock pins, which the test
+command needs; its routed DEF and GDS at both levels are byte-identical to
+the release's.
 
 Release 1.2
 -----------

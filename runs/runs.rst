@@ -197,3 +197,36 @@ router's and the sign-off deck's markers that stock blocks do not have.
      - 3 gcell edges over their free tracks after hold repair, routed without violations
      - 0
      - 5,110 own cells, die 52,762 um2
+   * - :doc:`release_1_3`
+     - ``rtm_lane``
+     - routed, sign-off (release 1.3)
+     - +89.1
+     - 0
+     - +129.9
+     - 0
+     - +6.6 (FF)
+     - 0
+     - 0
+     - 2,259 (63.3% with taps and spares), die 3,882 um2
+   * - :doc:`release_1_3`
+     - ``amur_rtm``
+     - routed, sign-off (release 1.3)
+     - +38.2
+     - 0
+     - +181.5
+     - 0
+     - +4.8 (FF)
+     - 2 gcell edges over their capacity after the global route's repair, routed without violations
+     - 0
+     - 5,720 own cells, die 52,762 um2
+   * - :doc:`metal_eco_rehearsal`
+     - both
+     - metal-only ECO on the release 1.3 layouts (not released)
+     - not timed
+     - not timed
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0
+     - no cell added, removed, moved or resized
