@@ -9,110 +9,111 @@ south edges, and the supplies come in on M7 straps over the whole block. Timing
 is checked at SS, TT and FF with 5% OCV, the targets standing at SS (0.63 V,
 100 C), and power is taken at TT.
 
-Release 1.2 implements the RTL of release 1.1 again at both levels, for less
-power, cell area and hold padding. The RTL, the constraints, the limits and
-the testbench are those of release 1.1, and both levels were laid out anew.
+Release 1.3 is the release that goes to tape-out. It keeps the function, the
+outline and every pin of release 1.2, and prepares both levels for a fix that
+changes metal and vias only: spare cells at both levels, a metal-programmable
+revision in ``ID[7:0]``, and a scripted stage that maps a netlist change onto
+the spares (*Spare cells and metal revisions*). Both levels were laid out
+anew.
 
-The closing run is one ``make signoff`` from a clean clone at commit ed501ea
-(``runs/power_release_1_2.rst``, release run 4). Both levels pass the
-sign-off command in all three modes (SIGNOFF PASS), and ``signoff run
---release`` on the same layouts passes at both levels. The netlist
-simulations of the scan chains, the reset and the clock switches, the
-latency probe, flat timing across the hierarchy, the clock insertion and
-skew of every tree, the floorplan figures, the hold classes, the hold total
-and the power split pass. Every figure below is from this run,
-read from the layouts (``build/flow/rtm_lane/final.def``,
-``build/flow/amur_rtm/final.def``), sign-off reports, simulation logs or
-analysis, unless its source names an older run.
+The closing run is one ``make signoff`` from a clean clone and an empty build
+folder at commit 521367f (``runs/release_1_3.rst``). Both levels pass the
+sign-off command in all three modes (SIGNOFF PASS). The netlist simulations of
+the scan chains, the reset and the clock switches, the latency probe, flat
+timing across the hierarchy, the clock insertion and skew of every tree, the
+floorplan figures, the hold classes, the hold total, the power split and the
+spare check pass. ``signoff run --release`` on the same layouts passes at
+both levels, and ``signoff lock`` passes. Every figure below is from this run, read from the layouts
+(``build/flow/rtm_lane/final.def``, ``build/flow/amur_rtm/final.def``),
+sign-off reports, simulation logs or analysis, unless its source names an
+older run.
 
 .. image:: amur_rtm.png
    :width: 600
 
-Release 1.2
+Release 1.3
 -----------
 
 The function, the registers and the behaviour at the ports are those of
-release 1.1, ``CNT_FLITS_DROPPED`` at byte address 0x040 included
-(:doc:`interface`, Registers). Since the RTL is unchanged, ``ID`` reads as in
-release 1.1, so software cannot tell the two releases apart by it.
+release 1.2. ``ID`` still reads 0x52544D01, but its low byte now comes from
+tie cells that a metal revision can rewire (Revision field). The layout of
+both levels changed as follows:
 
-The top is a new implementation. Release 1.1's top was the routed top of
-release 1.0 with the dropped-flit counter added by an ECO, and release 1.2 has
-no ECO stage. The layout of both levels changed as follows:
+- Both levels carry groups of spare cells, fixed on legal sites before the
+  timed placement, with every input on a tie cell of its group (Spare cells).
+- Each bit of ``ID[7:0]`` is taken from one of a ``TIEHIx1`` and a
+  ``TIELOx1`` placed side by side (Revision field).
+- The top's repairs buffer its nets into and over the partitions against
+  crosstalk again, as in release 1.1 (Crosstalk).
+- After the detailed route, hold cells whose paths keep their margin without
+  them in every mode and corner are removed, and the routed repair puts back
+  what the new wires need.
+- The clock trees of both levels gather at most 24 registers under a leaf
+  buffer.
+- Both outlines and every pin are those of releases 1.1 and 1.2. Sign-off's
+  frozen check holds the die, the core, the pins and their order to a frame
+  of release 1.1's routed layouts.
 
-- Synthesis turns the load enables of the units that hold words for many
-  cycles into clock gates, 10 in the partition's crossing FIFO
-  (``u_crossing``) and 56 at the top in ``u_fifo``, ``u_counters``,
-  ``u_regs``, ``u_decode``, ``u_deskew``, ``u_crc``, ``u_syndrome`` and
-  ``u_framer``. The test enable of each gate is tied to ``scan_en``.
-- In each partition the lane clock switch's gates are moved onto the raw PHY
-  clock nets after the clock tree is built.
-- The partition's hold repair uses the kit's delay cells.
-- After the clock tree, each scan chain is reordered by clock leaf between
-  its lockup latches, and each lockup latch moves with its launching flop.
-  Chain membership, lengths, inversion and scan ports stay as stitched.
-- The partition's clock trees use ``BUFx12`` at the root only and ``BUFx4``
-  to ``BUFx8`` below; the top's core tree uses ``BUFx12`` below its root too.
-- At the top, timed placement and setup repair give the slack beyond their
-  margins to area and power, and repairs add no buffers against crosstalk
-  on the nets into and over the partitions (Not checked, crosstalk).
-- Both outlines and every pin are those of release 1.1. Sign-off's frozen
-  check holds the die, the core, the pins and their order to a frame of
-  release 1.1's routed layouts.
-
-Every view of both levels must be taken again from release 1.2, since both
-were implemented again. For the chip the changes are these:
+Every view of both levels must be taken again from release 1.3. For the chip
+the changes are these:
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
    * - Item
-     - Release 1.2, against release 1.1
+     - Release 1.3, against release 1.2
    * - outline of ``amur_rtm``, and its signal and supply pins
      - unchanged, every pin in the same position, layer and size
    * - LEF of ``rtm_lane``
      - the same to the byte
-   * - GDS, netlists, Liberty and SPEF of ``rtm_lane``, every view of
+   * - GDS, netlists, Liberty and SPEF of both levels, every view of
        ``amur_rtm``
      - new, from the new layouts
-   * - scan chains 0 to 31, through the partitions
-     - 967 to 969 flops, lengths and inversion as in release 1.1
-   * - scan chains 32 to 39, through the top
-     - 755 to 757 flops (744 to 770), and other chains invert (Scan)
+   * - ``ID``
+     - 0x52544D01 as before, with ``ID[7:0]`` now changed by any metal
+       revision
+   * - scan chains
+     - unchanged in length and inversion. The spare flops are outside them.
+   * - spare cells
+     - 19 groups in each partition and 71 at the top, 14 cells each
+       (none)
    * - core clock at the top's registers, the reference of the transmit
        budget
-     - 488.2 ps at SS and 253.9 ps at FF after ``clk_core_a`` (468.8 ps and
-       245.6 ps)
+     - 473.2 ps at SS and 249.6 ps at FF after ``clk_core_a``
+       (488.2 ps and 253.9 ps)
    * - clock at the receive capture registers, after the receive clock's
        port
-     - 260.5 to 263.7 ps at SS and 128.3 to 133.1 ps at FF (281.9 to
-       285.2 ps and 145.1 to 149.6 ps)
+     - 260.5 to 263.8 ps at SS and 132.3 to 134.3 ps at FF
+       (260.5 to 263.7 ps and 128.3 to 133.1 ps)
    * - block power, ``workload64`` at TT, estimate
-     - 114.5 mW (124.1 mW)
+     - 115.9 mW (114.5 mW)
    * - static IR drop of both levels together, worst rail
-     - 0.87% (0.97%)
+     - 0.86% (0.87%)
    * - hold cells, the top's and eight partitions'
-     - 3,833 (5,191)
+     - 3,543 (3,833)
    * - placed cells at the top, core utilization
-     - 32,841 and 75.47% (40,336 and 76.92%)
+     - 38,439 and 76.68% (32,841 and 75.47%)
 
-Figures in parentheses are release 1.1's, from its closing run at commit
-54527e3 (``runs/eco_release_1_1.rst``), and its hold cells from
-``runs/power_release_1_1.rst``. The LEF of ``rtm_lane`` was compared with the
-abstract of that run, and the top's pins with its final DEF.
+Figures in parentheses are release 1.2's, from its closing run at commit
+ed501ea (``runs/power_release_1_2.rst``). The LEF of ``rtm_lane`` was
+compared with the abstract of that run, and the top's pins with its final
+DEF.
 
-Release run 3 (commit 168f444), whose top tree had no ``BUFx12`` below its
-root, missed the core clock's skew (115.3 ps at SS) and flat hold (by 2.0 ps
-at SS). Release 1.2 as delivered, from release run 4, meets both (Clocks,
-Port timing).
+Release 1.2 implemented the RTL of release 1.1 again at both levels for less
+power, cell area and hold padding: clock gates in the units that hold words
+for many cycles, the lane switch's gates on the raw PHY clocks, delay cells
+in the partition's hold repair, scan chains reordered by clock leaf, and no
+crosstalk buffers at the top. Release 1.1 added ``CNT_FLITS_DROPPED`` by an
+ECO on release 1.0's top. ``ID`` reads 0x52544D01 in releases 1.0 to 1.3, so
+software cannot tell them apart by it.
 
 Outline
 -------
 
 The block is placed in its own orientation (``N``), with the south edge
 toward the PHYs. All coordinates are in um from the block's lower left
-corner. Release 1.2 keeps these figures of releases 1.0 and 1.1, and sign-off's
+corner. Release 1.3 keeps these figures of releases 1.0 to 1.2, and sign-off's
 frozen check compares the die and the core with release 1.1's layouts.
 
 .. list-table::
@@ -124,48 +125,48 @@ frozen check compares the die and the core with release 1.1's layouts.
      - Source
    * - die
      - 393.984 x 133.920 (52,762.3 um2), 2.94 times as wide as tall
-     - ``runs/power_release_1_2.rst`` (ed501ea)
+     - ``runs/release_1_3.rst`` (521367f)
    * - core
      - 389.664 x 129.600, 2.16 um in from every edge of the die
-     - ``runs/power_release_1_2.rst`` (ed501ea)
+     - ``runs/release_1_3.rst`` (521367f)
    * - partitions
      - 44.928 x 86.400 each, lower edge at y = 6.480, partition K at
        x = 2.160 + 49.248 K
-     - ``runs/power_release_1_2.rst`` (ed501ea)
+     - ``runs/release_1_3.rst`` (521367f)
    * - channels between partitions
      - 4.32
-     - ``runs/power_release_1_2.rst`` (ed501ea)
+     - ``runs/release_1_3.rst`` (521367f)
    * - band of rows under the partitions, holding the PHY port buffers
      - 4.32
-     - ``runs/power_release_1_2.rst`` (ed501ea)
+     - ``runs/release_1_3.rst`` (521367f)
    * - SRAMs (``u_ram0`` to ``u_ram7``)
      - 8.36 x 28.00 each at y = 97.200. SRAMs 0 to 3 at x = 4.320 + 41.040 K,
        mirrored (``FN``). SRAMs 4 to 7 at x = 258.184 + 41.040 (K - 4),
        ``N``. Pins on M4 face the centre.
-     - ``runs/power_release_1_2.rst`` (ed501ea)
+     - ``runs/release_1_3.rst`` (521367f)
    * - centre column, above partitions 3 and 4
      - 61.3 wide, with the register block and the core clock switch at the
        north edge
-     - :doc:`layout`
+     - *Amur-RTM layout*
 
 Pins
 ----
 
 All 1,238 signal pins are on M5, 0.024 um wide, at a pitch of 0.096 um. Each
 bus runs in index order from west to east. The PHY pins of lane K stand on
-the south edge straight below the partition pins that they feed. Release 1.2
+the south edge straight below the partition pins that they feed. Release 1.3
 places every pin where release 1.1 has it, from a frame of release 1.1's
 routed layout (``releases/1.1/amur_rtm.frame.def``), so a rebuild at this
 commit does not move them. Up to release 1.1 the layout placed the north
 pins within stretches of the die's width (AHB-Lite inputs 0.30 to 0.47, core
 clocks and reset 0.47 to 0.53, AHB-Lite outputs 0.53 to 0.62, test 0.62 to
 0.72, set in ``flow/amur_rtm/pins.tcl``), which a layout without the frame
-still uses. The positions below are pin centres in the layout of ed501ea,
-equal to those of release 1.1. Every pin lies inside the outline. A south pin
-is 0.096 um long and runs from the die's edge (y = 0) to y = 0.096, and a
-north pin is 0.084 um long and runs from y = 133.836 to the edge. The final
-DEF and the abstract written from the same database give these shapes, and
-the abstract's obstructions start at y = 0.
+still uses. The positions below are pin centres in the layout of 521367f,
+equal to those of releases 1.1 and 1.2. Every pin lies inside the outline. A
+south pin is 0.096 um long and runs from the die's edge (y = 0) to y = 0.096,
+and a north pin is 0.084 um long and runs from y = 133.836 to the edge. The
+final DEF and the abstract written from the same database give these shapes,
+and the abstract's obstructions start at y = 0.
 
 South edge, one group per lane:
 
@@ -242,9 +243,9 @@ a heavier load at the chip needs the port budgets checked again.
 Supply grid
 -----------
 
-The supply pins are the M7 straps, which run upright over the whole core.
-The chip's grid must land on them from M8. Static IR drop was measured with
-ideal supplies on these pins (49 shapes of ``VDD``, 48 of ``VSS``).
+The supply pins are the M7 straps, which run upright over the whole core. The
+chip's grid must land on them from M8. Static IR drop was measured with ideal
+supplies on these pins (49 shapes of ``VDD``, 48 of ``VSS``).
 
 .. list-table::
    :header-rows: 1
@@ -295,28 +296,30 @@ the block, so the chip can route over it on those two layers alone.
      - 0
    * - M2
      - signals, rails
-     - 49,251
+     - 56,309
    * - M3
      - signals
-     - 76,931
+     - 76,516
    * - M4
      - signals, clocks, SRAM pins
-     - 98,831
+     - 96,474
    * - M5
      - signals, clocks, every block and partition signal pin, straps
-     - 46,535
+     - 48,548
    * - M6
      - signals, clocks, straps, partition supply pins
-     - 74,573
+     - 86,753
    * - M7
      - top's signals and clocks, supply straps and pins
-     - 11,160
+     - 25,354
    * - M8, M9
      - none
      - 0
 
-Wire lengths are from the top's sign-off report in
-``runs/power_release_1_2.rst`` (ed501ea).
+Wire lengths are from the top's sign-off report in ``runs/release_1_3.rst``
+(521367f). No signal wire of the top runs over a partition (read from its
+DEF), although its nets into the partitions now carry crosstalk buffers
+(Crosstalk).
 
 Keep-outs
 ---------
@@ -375,30 +378,30 @@ Clocks
      - north
 
 Paths between sources A and B are timed as synchronous paths, so both must
-come from the one PLL. ``CTRL.rate`` selects the source through the core
-clock switch and, in each partition, the receive clock through the lane
-switch. A switch hands over from one source to the other, so both sources of
-every switch must run while the rate changes. Each switch completes within
-16 ns (8 cycles of the slower clock), and the slowest took 11.9 ns in the
-netlist simulation in ``runs/power_release_1_2.rst`` (ed501ea). The transmit
-PHY takes its word clock from the same PLL outputs, and no clock is forwarded.
-In ``shift`` every functional clock must be held low, and ``scan_clk``
-reaches every register through the switches' test bypass.
+come from the one PLL. ``CTRL.rate`` selects the source through the core clock
+switch and, in each partition, the receive clock through the lane switch. A
+switch hands over from one source to the other, so both sources of every
+switch must run while the rate changes. Each switch completes within 16 ns (8
+cycles of the slower clock), and the slowest took 11.9 ns in the netlist
+simulation in ``runs/release_1_3.rst`` (521367f). The transmit PHY takes its
+word clock from the same PLL outputs, and no clock is forwarded. In ``shift``
+every functional clock must be held low, and ``scan_clk`` reaches every
+register through the switches' test bypass.
 
 The gate that drives each switched tree (``u_bypass.u_mux`` in the core
 switch and in every lane switch) is placed as ``AO22x2`` instead of the RTL's
-``AO22x1``, at both levels (:doc:`layout`). The hand-off netlists therefore
+``AO22x1``, at both levels (*Amur-RTM layout*). The hand-off netlists therefore
 carry nine ``AO22x2`` gates where a netlist synthesized from the RTL has
 ``AO22x1``. The bus clock's scan bypass keeps the RTL's gate. The netlists
-also carry the clock gates that synthesis infers (Release 1.2), which have no
-instance of their own in the RTL.
+also carry the clock gates that synthesis infers since release 1.2, which have
+no instance of their own in the RTL, and the spare groups (Spare cells).
 
 Setup uncertainty is 3% of each period and hold uncertainty 10 ps. Cells
 and wires are derated by 5% early and late.
 
 Core clock insertion, over the top's registers, the SRAMs and every
 partition's registers (``func64``, flat clock insertion in
-``runs/power_release_1_2.rst``, ed501ea):
+``runs/release_1_3.rst``, 521367f):
 
 .. list-table::
    :header-rows: 1
@@ -407,38 +410,36 @@ partition's registers (``func64``, flat clock insertion in
      - SS (ps)
      - FF (ps)
    * - ``clk_core_a`` port to the switch output
-     - 104.9
-     - 52.1
-   * - switch output to the earliest sink (a register of partition 5)
-     - 371.1
-     - 190.9
-   * - switch output to the latest sink (the write clock of ``u_ram0``)
-     - 457.0
-     - 240.2
+     - 100.8
+     - 50.1
+   * - switch output to the earliest sink (a register of partition 3)
+     - 359.8
+     - 190.4
+   * - switch output to the latest sink (the write clock of ``u_ram2``)
+     - 444.1
+     - 237.5
    * - skew over the hierarchy
-     - 85.9
-     - 49.3
+     - 84.3
+     - 47.1
    * - ``clk_core_a`` port to the mean arrival at the top's registers, the
        reference of the port budgets
-     - 488.2 (``func32``: 485.9)
-     - 253.9 (``func32``: 252.3)
+     - 473.2 (``func32``: 470.7)
+     - 249.6 (``func32``: 248.2)
 
-Each lane clock runs 111.2 to 111.7 ps (54.7 to 54.8 ps at FF) from its port
-to the lane switch output, and 146.3 to 168.5 ps (72.4 to 89.0 ps) further to
-the registers of the lane tree, with 22.3 ps of skew (16.6 ps at FF). Since
-the switch's gates sit on the raw PHY clock nets, the first part is about
-21 ps shorter at SS than in release 1.1. Both rates share every buffer below
-the switches, so both give the same figures there. These are from the same
-flat clock insertion. The limits are 600 ps and 100 ps on the core clock and
-350 ps and 80 ps on each lane clock, counted from the switches.
+Each lane clock runs 102.2 to 102.6 ps (50.9 to 51.1 ps at FF) from its port
+to the lane switch output, and 155.4 to 171.9 ps (80.1 to 93.2 ps) further to
+the registers of the lane tree, with 16.5 ps of skew (13.1 ps at FF). Both
+rates share every buffer below the switches, so both give the same figures
+there. These are from the same flat clock insertion. The limits are 600 ps and
+100 ps on the core clock and 350 ps and 80 ps on each lane clock, counted from
+the switches.
 
-The core clock meets its limits, with 85.9 ps of skew at SS against 100 ps
-and an insertion of 457.0 ps (release 1.1: 46.5 ps and 402.6 ps). The
-partitions' registers take the clock first and the SRAMs' write clocks last.
-The top's tree has ``BUFx12`` below its root; release run 3, without them,
-ran six levels deep to the slices and reached 115.3 ps. The partition's own
-share of the core tree measures 230.0 ps and 18.8 ps at SS (``make
-lane-clock-insertion``).
+The core clock meets its limits, with 84.3 ps of skew at SS against 100 ps and
+an insertion of 444.1 ps (release 1.2: 85.9 ps and 457.0 ps). The partitions'
+registers take the clock first and the SRAMs' write clocks last. The top's
+tree has ``BUFx12`` below its root, and both levels gather at most 24
+registers under a leaf buffer. The partition's own share of the core tree
+measures 228.9 ps and 22.7 ps at SS (``make lane-clock-insertion``).
 
 Port timing
 -----------
@@ -447,7 +448,7 @@ Every budget below is the share of the period that lies outside the block.
 It counts from the mean clock arrival at the top's own registers, or from
 the clock at the port where the clock reaches no register of the top.
 Minimum delays are 0 everywhere. Slack was read from the top's sign-off
-timing in ``runs/power_release_1_2.rst`` (ed501ea), at 64 GT/s with the setup
+timing in ``runs/release_1_3.rst`` (521367f), at 64 GT/s with the setup
 slack at 32 GT/s beside it.
 
 .. list-table::
@@ -463,59 +464,59 @@ slack at 32 GT/s beside it.
    * - ``rxK_valid``, ``rxK_data``
      - 40% input
      - the receive clock at the port
-     - +235.2
-     - +802.9
-     - +35.4
-     - +8.0
+     - +195.5
+     - +763.9
+     - +32.6
+     - +7.2
    * - ``txK_valid``, ``txK_data``
      - 45% output
      - the core clock at the top's registers
-     - +212.2
-     - +730.1
-     - +135.8
-     - +55.5
+     - +176.4
+     - +696.5
+     - +145.5
+     - +62.8
    * - AHB-Lite inputs and ``hresetn``
      - 55% input
      - ``hclk`` at the bus registers
-     - +392.3
-     - +392.3
-     - +28.4
-     - +7.3
+     - +303.3
+     - +303.3
+     - +21.9
+     - +7.8
    * - AHB-Lite outputs
      - 55% output
      - ``hclk`` at the bus registers
-     - +465.8
-     - +465.8
-     - +407.6
-     - +182.7
+     - +585.8
+     - +585.8
+     - +264.9
+     - +120.7
 
-The worst AHB-Lite input path runs from ``haddr[2]`` to
-``u_regs.hrdata[21]``. Release 1.1 kept +231.3 ps on these inputs, on the
-read path of the register that its ECO added.
+The worst AHB-Lite input path runs from ``haddr[7]`` to ``u_regs.hrdata[27]``.
+Release 1.2 kept +392.3 ps of setup on these inputs.
 
-Sign-off times the top with the partitions as timing views. Flat timing of
-both levels together gives +44.7 ps of setup at SS at worst in ``func64``
-and ``func32`` (the bus's counter clear, from ``u_regs.snap_clear`` to
-``u_counters.counts[8][0]``, bounded by a 1.0 ns ``set_max_delay``), the
-same path and figure as the top's sign-off, and +500.4 ps in ``shift``.
-Flat hold keeps +12.8 ps at SS and +2.4 ps at FF in every mode; the top's
-sign-off, which sees the partitions only through their views, gives +20.1 ps
-and +4.5 ps. ``make flat-timing`` passes in all six sessions. The
-synchronizers between the bus and core trees take no hold check in
-``shift`` (:doc:`constraints`, Exceptions).
+Sign-off times the top with the partitions as timing views. Its worst setup
+path at SS runs from ``u_fifo.queue_count[0]/QN`` to
+``u_fifo.fix_byte_held[15]/D``, with +38.2 ps. Flat timing of both levels
+together gives +38.2 ps of setup at SS at worst in ``func64``, +250.2 ps in
+``func32`` and +548.8 ps in ``shift``. Flat hold keeps +16.5 ps at SS and +1.4
+ps at FF at worst over the modes, both on the partitions' paths into the
+slices, where the top's sign-off, which sees the partitions only through their
+views, gives +20.7 ps and +4.8 ps. ``make flat-timing`` passes in all six
+sessions, and in ``shift`` it times the top's 1,555 and the partitions' 21,112
+registers behind clock gates. The synchronizers between the bus and core trees
+take no hold check in ``shift`` (*Amur-RTM constraints*, Exceptions).
 
 Transmit
 ~~~~~~~~
 
 The transmit budget counts from the mean arrival of the core clock at the
-top's registers, 488.2 ps after the edge at ``clk_core_a`` at SS and
-253.9 ps at FF (release 1.1: 468.8 ps and 245.6 ps). The transmit PHY must
-capture on a clock from the same PLL output that arrives with that delay and
-tracks it across corners, so a PHY clock matched to release 1.1 must be
-matched again. The worst transmit path at 64 GT/s (``u_lane1/tx_data[6]`` to
-``tx1_data[6]``) keeps +212.2 ps of setup at SS, so a PHY clock that arrives
-earlier than the reference loses that margin first, and one that arrives
-later eats into the hold margin of +55.5 ps at FF.
+top's registers, 473.2 ps after the edge at ``clk_core_a`` at SS and 249.6 ps
+at FF (release 1.2: 488.2 ps and 253.9 ps). The transmit PHY must capture on a
+clock from the same PLL output that arrives with that delay and tracks it
+across corners, so a PHY clock matched to release 1.2 must be matched again.
+The worst transmit path at 64 GT/s (``u_lane3/tx_data[0]`` to ``tx3_data[0]``)
+keeps +176.4 ps of setup at SS, so a PHY clock that arrives earlier than the
+reference loses that margin first, and one that arrives later eats into the
+hold margin of +62.8 ps at FF.
 
 Receive
 ~~~~~~~
@@ -525,18 +526,18 @@ its port to the partition pin 6.5 um above, with no buffer, so the receive
 budget counts from the PHY's clock at the port. Data may change no earlier
 than the clock edge there and must settle within 40% of the period after it
 (400 ps at 64 GT/s, 800 ps at 32 GT/s). Inside, each partition clocks its
-capture registers about 262 ps after the port (260.5 to 263.7 ps at SS), so
-its timing views ask 76 to 120 ps of hold at SS and 41 to 63 ps at FF on the
+capture registers about 262 ps after the port (260.5 to 263.8 ps at SS), so
+its timing views ask 74 to 100 ps of hold at SS and 45 to 56 ps at FF on the
 receive pins (``make hold-classes``). The top meets this with delay cells on
-every receive net, 1,097 in all and two on most pins (:doc:`constraints`).
+every receive net, 1,041 in all and two on most pins (*Amur-RTM constraints*).
 The chip must therefore deliver each lane's data and clocks to the ports
-together, with no data edge ahead of the clock edge by more than the 8.0 ps
-of hold left at FF.
+together, with no data edge ahead of the clock edge by more than the 7.2 ps of
+hold left at FF.
 
 Lane-to-lane skew at the receive ports may reach 14 words (14 ns at 64 GT/s,
 28 ns at 32 GT/s) at the deskew depth of 30, and the link partner's clock may
 differ from the core source by up to 3,000 ppm either way
-(:doc:`specification`, Deskew threshold and depth, Clock offset).
+(*Amur-RTM specification*, Deskew threshold and depth, Clock offset).
 
 Resets
 ------
@@ -590,14 +591,14 @@ first address phase after ``hresetn`` is released is accepted.
        marker. ``CNT_DESKEW_ERR`` and, at relock, ``CNT_REALIGN`` count one
        each.
 
-The bench's recovery times (:doc:`verification`, run ``resets``) depend on
+The bench's recovery times (*Verification*, run ``resets``) depend on
 its ordered-set spacing, which is far shorter than a link partner's, and
 are not a figure for the chip.
 
 Configuration
 -------------
 
-Registers are listed in :doc:`interface`. After reset ``CTRL`` reads 0x4
+Registers are listed in *Amur-RTM interface*. After reset ``CTRL`` reads 0x4
 (link disabled, 64 GT/s, correction on) and ``FIFO_TARGET`` 8.
 
 1. Release the resets with every clock running, both core sources and both
@@ -675,19 +676,20 @@ inverted, so a chain with an odd number of flops delivers its data inverted.
      - yes
 
 The lengths come from the scan reports of the layouts in
-``runs/power_release_1_2.rst`` (ed501ea,
+``runs/release_1_3.rst`` (521367f,
 ``build/flow/rtm_lane/reports/scan_chains.rpt`` and
 ``build/flow/amur_rtm/reports/scan_chains.rpt``), and all 40 chains shifted
-with these lengths and inversions in the netlist simulation of that run. The
-partition's chains have the lengths and inversions of release 1.1. The top's
-chains were stitched anew and differ from release 1.1's (744 to 770 flops) in
-length and in which of them invert, so patterns written for release 1.1 do
-not fit. Since the chains are reordered by clock leaf after the clock tree,
-the order of the flops along a chain is that of the routed netlist, not the
-stitched order of the scan report. A load takes 969 shift cycles, 9.69 us at
-100 MHz. The chains hold 37,030 flops. The clock switches' own flops and the
-reset synchronizers stay out of them, 12 flops in each partition and 12 at
-the top.
+with these lengths and inversions in the netlist simulation of that run. They
+are the lengths and inversions of release 1.2. The partition's chains are also
+those of release 1.1, and the top's differ from release 1.1's (744 to 770
+flops) in length and in which of them invert, so patterns written for release
+1.1 do not fit. Since the chains are reordered by clock leaf after the clock
+tree, the order of the flops along a chain is that of the routed netlist, not
+the stitched order of the scan report. A load takes 969 shift cycles, 9.69 us
+at 100 MHz. The chains hold 37,030 flops. The clock switches' own flops and
+the reset synchronizers stay out of them, 12 flops in each partition and 12 at
+the top, and so do the spare flops, 38 in each partition and 142 at the top
+(Spare cells).
 
 .. list-table::
    :header-rows: 1
@@ -704,11 +706,11 @@ the top.
      - 100 MHz, the only clock in shift.
    * - ``scan_in``, ``scan_out``
      - 40% of the scan clock's period outside, each way. Hold slack in
-       shift is +35.6 ps at SS and +11.4 ps at FF on the inputs, and
-       +159.7 ps and +78.0 ps on the outputs. Setup slack exceeds 5 ns.
+       shift is +29.4 ps at SS and +11.7 ps at FF on the inputs, and
+       +185.2 ps and +86.5 ps on the outputs. Setup slack exceeds 5 ns.
 
 Two timing exceptions inside the block concern scan alone
-(:doc:`constraints`, Exceptions). In ``func64`` and ``func32`` the scan
+(*Amur-RTM constraints*, Exceptions). In ``func64`` and ``func32`` the scan
 inputs behind the lockup latches (8 in each partition, 16 at the top) take a
 bound of one 1 GHz cycle and no hold check, since ``scan_en`` is held at 0
 there. In ``shift`` the first stages of the synchronizers between the bus tree
@@ -734,9 +736,9 @@ from the slices' input registers to their output registers. The probe beside
 the bench (``make latency-sim``) measures it on the RTL in every hard case at
 both rates: minimum fill, a flit behind a received SKP set, a flit behind a
 set that the FIFO added, a partner 3,000 ppm fast and 3,000 ppm slow, a rate
-switch, and the first flits after a retrain (:doc:`verification`, Latency at
+switch, and the first flits after a retrain (*Verification*, Latency at
 minimum fill). Its ``minfill`` runs also print the bench's port-to-port
-times at each rate. The RTL is that of release 1.1, and so are these figures.
+times at each rate.
 
 .. list-table::
    :header-rows: 1
@@ -748,31 +750,31 @@ times at each rate. The RTL is that of release 1.1, and so are these figures.
    * - port to port at minimum fill
      - 28.52 to 33.85 ns over 300 flits
      - 56.62 to 67.27 ns over 300 flits
-     - ``make latency-sim`` in ``runs/power_release_1_2.rst`` (ed501ea)
+     - ``make latency-sim`` in ``runs/release_1_3.rst`` (521367f)
    * - ``port_to_port_min_fill_latency_cycles``, in core cycles of the rate
      - 19
      - 19
-     - sign-off and ``make latency-sim`` in ``runs/power_release_1_2.rst``
-       (ed501ea)
+     - sign-off and ``make latency-sim`` in ``runs/release_1_3.rst``
+       (521367f)
    * - the top's own span in every hard case, in core cycles (limit 8)
      - 6
      - 6
-     - ``make latency-sim`` in ``runs/power_release_1_2.rst`` (ed501ea)
+     - ``make latency-sim`` in ``runs/release_1_3.rst`` (521367f)
 
 Power and IR drop
 -----------------
 
 Power was measured at TT on the bench's ``workload64`` run (``func64``,
-2,846.6 ns, 325.8 nJ). The top's sign-off counts every partition at the
-6.473 mW of the partition's own sign-off run (``rx64``), so the partitions
-stand in the total as 8 x 6.473 mW. The report's total is the block's, and
-its macro figure of 96.2 mW holds the eight partitions as well as the SRAMs.
+2,846.6 ns, 330.1 nJ). The top's sign-off counts every partition at the 6.486
+mW of the partition's own sign-off run (``rx64``), so the partitions stand in
+the total as 8 x 6.486 mW. The report's total is the block's, and its macro
+figure of 96.2 mW holds the eight partitions as well as the SRAMs.
 ``scripts/signoff_figures.py`` prints both as the report gives them and adds
 nothing. The split below subtracts the partitions from the macro figure, and
 the SRAMs' share matches the sum of their own instances. The SRAM has a
 typical-only view, so every figure that includes it is an estimate. The
-requirements assume 2 mW per SRAM, and the second column puts that in place
-of the view's figure.
+requirements assume 2 mW per SRAM, and the second column puts that in place of
+the view's figure.
 
 .. list-table::
    :header-rows: 1
@@ -781,30 +783,28 @@ of the view's figure.
      - Workload (mW)
      - At 2 mW per SRAM (mW)
    * - top's own cells
-     - 18.3
-     - 18.3
+     - 19.8
+     - 19.8
    * - eight SRAMs
-     - 44.4 (5.52 to 5.68 each), estimate
+     - 44.3 (5.52 to 5.57 each), estimate
      - 16.0
    * - eight partitions
-     - 51.8
-     - 51.8
+     - 51.9
+     - 51.9
    * - block
-     - 114.5, estimate
-     - 86.1, estimate
+     - 115.9, estimate
+     - 87.7, estimate
 
-All figures are from the sign-off reports in ``runs/power_release_1_2.rst``
-(ed501ea). Release 1.1 drew 124.1 mW in all, 22.0 mW in the top's own cells
-and 7.235 mW in each partition.
+All figures are from the sign-off reports in ``runs/release_1_3.rst``
+(521367f). Release 1.2 drew 114.5 mW in all, 18.3 mW in the top's own cells
+and 6.473 mW in each partition. The spares' leakage is a few nanowatts. The
+top's own cells rose mainly with the crosstalk buffers (Crosstalk).
 
-At 32 GT/s, sign-off's power check alone was run on the same layouts
-(``signoff/rtm_lane.func32.toml``, ``signoff/amur_rtm.func32.toml``), in
-``func32`` on the bench's ``rx32`` and ``workload32`` runs. The
-partition draws 3.120 mW and the top's own cells 9.7 mW. The SRAMs' own
-instances sum to 24.3 mW (3.02 to 3.10 each), an estimate. The top's report
-gives 85.7 mW, since it counts each partition at the 6.473 mW of its
-64 GT/s run. With the partitions at their 32 GT/s figure the block draws
-58.9 mW, an estimate.
+Power at 32 GT/s, from sign-off's power check alone
+(``signoff/rtm_lane.func32.toml``, ``signoff/amur_rtm.func32.toml``, in
+``func32`` on the bench's ``rx32`` and ``workload32`` runs), is 3.126 mW for
+the partition and 10.43 mW for the top's own cells (release 1.2: 3.120 and
+9.67 mW), an estimate.
 
 Static IR drop is shared out between the levels, since their drops add.
 
@@ -817,40 +817,194 @@ Static IR drop is shared out between the levels, since their drops add.
      - ``VSS``
    * - partition
      - 1.0%
-     - 0.20% (1.39 mV)
-     - 0.18% (1.27 mV)
+     - 0.19% (1.34 mV)
+     - 0.18% (1.29 mV)
    * - top
      - 2.0%
      - 0.67% (4.70 mV)
      - 0.66% (4.59 mV)
    * - both
      - 3.0%
-     - 0.87%
+     - 0.86%
      - 0.84%
 
-The drops are from the sign-off reports in ``runs/power_release_1_2.rst``
-(ed501ea). Release 1.1 had 0.97% and 0.94% over both levels. The top's worst
-``VDD`` node is at ``u_ram4`` and its worst ``VSS`` node beside ``u_ram7``. The
-top was measured at the SRAM view's power, not at 2 mW per SRAM, and its
-drop is an estimate. In a static analysis the drop at every node grows with
-each current drawn, so the drop at 2 mW per SRAM lies below it, but it was
-not run. The chip grid's own drop up to the M7 pins is not included.
+The drops are from the sign-off reports in ``runs/release_1_3.rst`` (521367f).
+Release 1.2 had 0.87% and 0.84% over both levels. The top's worst ``VDD`` node
+is at ``u_ram4`` and its worst ``VSS`` node beside ``u_ram7``. The top was
+measured at the SRAM view's power, not at 2 mW per SRAM, and its drop is an
+estimate. In a static analysis the drop at every node grows with each current
+drawn, so the drop at 2 mW per SRAM lies below it, but it was not run. The
+chip grid's own drop up to the M7 pins is not included.
+
+Spare cells
+-----------
+
+Both levels carry groups of spare cells for a fix that changes metal and vias
+only. A group holds 14 cells on two neighbouring rows, in the smallest sizes
+that the flow allows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Cell
+     - Use
+   * - ``spare_NN_flop_0``, ``spare_NN_flop_1``
+     - ``SDFHx1_ASAP7_75t_R``
+     - a register; its reset is built from the group's gates, as in the
+       design's own registers
+   * - ``spare_NN_inv_0``, ``spare_NN_inv_1``
+     - ``INVx2_ASAP7_75t_R``
+     - an inversion, or a pair as a buffer or delay
+   * - ``spare_NN_buf``
+     - ``BUFx2_ASAP7_75t_R``
+     - a repeater or a hold delay
+   * - ``spare_NN_nand``, ``spare_NN_nor``
+     - ``NAND2x1_ASAP7_75t_R``, ``NOR2x1_ASAP7_75t_R``
+     - a qualifying term
+   * - ``spare_NN_aoi``, ``spare_NN_oai``
+     - ``AOI21x1_ASAP7_75t_R``, ``OAI21x1_ASAP7_75t_R``
+     - a term added to an existing condition
+   * - ``spare_NN_mux``
+     - ``AO22x1_ASAP7_75t_R``
+     - a multiplexer with one of the inverters on its select, since the kit
+       has no multiplexer cell
+   * - ``spare_NN_xor``, ``spare_NN_xnor``
+     - ``XOR2x1_ASAP7_75t_R``, ``XNOR2x1_ASAP7_75t_R``
+     - a parity, CRC or comparison term
+   * - ``spare_NN_tie_low``, ``spare_NN_tie_high``
+     - ``TIELOx1_ASAP7_75t_R``, ``TIEHIx1_ASAP7_75t_R``
+     - hold the group's 29 inputs on nets ``spare_NN_low`` and
+       ``spare_NN_high``, and give a fix both constants
+
+Every input, the flops' clocks among them, is on one of the group's two tie
+cells and never on a rail, so a metal change frees an input by cutting its
+branch of the tie net. Outputs are left open. The cells and tie nets are held
+from repair and placed as fixed cells, so no later step moves, resizes or
+removes them. The spare flops stay out of the scan chains and, with their
+clocks on a tie, belong to no clock domain.
+
+The groups stand where fixes are likeliest, on a regular grid over the logic
+and at the units named below, and further groups cover every cell that the
+grid leaves beyond the covering radius. Each group's position is listed in
+``build/flow/LEVEL/reports/spares.rpt``. The figures are from ``make
+spare-check`` on the routed layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``rtm_lane``
+     - ``amur_rtm``
+   * - grid
+     - 14.256 x 16.848 um over the partition
+     - 34.56 x 21.6 um, giving a row of groups in the band under the
+       partitions, one along the strip's south edge and two across the strip
+   * - groups at units
+     - ``u_aligner``, ``u_classifier``
+     - ``u_framer``, ``u_counters``, ``u_regs``, ``u_crc``
+   * - groups, all told
+     - 19
+     - 71
+   * - spare cells and their area
+     - 266, 36.0 um2
+     - 994, 134.6 um2
+   * - share of the standard-cell area (at least 1%)
+     - 1.59%
+     - 2.35%
+   * - farthest standard cell from a group's centre (at most 15 and 25 um)
+     - 10.83 um
+     - 20.75 um
+
+The partitions' spares are in every lane, so the block holds 223 groups in
+all. The channels between the partitions carry no cells. A fix can use only
+what stands near the logic it changes, so these limits apply:
+
+* A fix in the partition changes every instance of ``rtm_lane`` and so lands
+  in all eight lanes.
+* The strongest spare drives as an x2 cell. A fix that drives a long net or
+  many loads needs a chain of spares or a base-layer change.
+* A change across a wide datapath, more bits than the nearby groups hold
+  gates for, needs base layers.
+* After a fix, every view of the changed level and of the top must be taken
+  again, and scan patterns must be made again wherever a chain changes.
+
+Revision field
+--------------
+
+``ID`` (byte address 0x000) reads 0x52544D01. Its upper 24 bits are
+constants of the register block, and ``ID[7:0]`` is the metal revision
+(*Amur-RTM interface*, Registers). Each bit ``N`` comes from
+``u_regs.u_revision``, which places a ``TIEHIx1`` (``u_high_N``) and a
+``TIELOx1`` (``u_low_N``) side by side in one row as fixed cells. The bit's
+wire leaves one of them: in release 1.3, bit 0 leaves ``u_high_0`` and bits 1
+to 7 leave ``u_low_1`` to ``u_low_7``. A metal revision moves a bit's wire to
+the other cell's output pin, which changes at least the V1 and M2 masks and
+no base layer. No register, scan path or reset lies between the tie cells
+and the read multiplexer, so neither reset nor scan shift alters the byte.
+
+The first metal revision reads 0x52544D02, and each later one adds one to
+the byte, whichever level it changes. A new set of base layers also takes
+the next value, through the RTL parameter ``REVISION``, so every set of
+masks reads its own byte.
+
+Metal-only fixes
+----------------
+
+A fix after tape-out is made on release 1.3's routed layouts by the procedure
+in *Spare cells and metal revisions* (Metal-only ECO), rehearsed before
+tape-out as recorded in ``runs/metal_eco_rehearsal.rst``:
+
+1. The RTL change is made in a copy and synthesized. That netlist is the
+   reference of sign-off's ``equiv`` check for the fix.
+2. The change is written in ``eco/`` as a list of pins taken off nets, pins
+   put on nets and new nets, on the routed database's names. Spare inputs
+   enter a net by leaving their group's tie net. The list names no new,
+   moved, resized or removed cell.
+3. ``flow/metal_eco.tcl`` checks the start against the SHA-256 of the
+   released layout (``eco/release_1_3.sha256``), applies the list to a copy
+   of the routed database, and stops on any cell added, removed, moved,
+   resized or given another master, or any pin left without a driver. It
+   routes the touched nets again and writes the fix's database, DEF, netlist
+   and parasitics, and the GDS is merged from them (``make eco-top-gds``,
+   ``make eco-lane-gds``).
+4. Sign-off runs on the fix with its own configuration, whose ``[frozen]``
+   section keeps ``base_layers``, ``pins``, ``pin_order`` and ``outline``
+   against release 1.3's routed DEF, and with the same limits as the
+   release.
+5. Every metal revision also moves the wires of ``ID[7:0]`` to the next
+   value. A fix in the partition is followed by a run of the top on the
+   changed partition's views and GDS, with flat timing.
+
+Crosstalk
+---------
+
+Release 1.2 left the router's crosstalk buffers off the top's nets into and
+over the partitions. Release 1.3 puts them back, since no extraction on this
+machine shows that they are not needed: the router's own extraction takes most
+couplings as ground, and none gives a net's coupling capacitance as a share of
+its total against a stated limit. After the detailed route the repair found
+3,529 of the top's nets into or over the partitions to buffer against
+crosstalk and inserted 3,079 buffers. No signal wire of the top runs over a
+partition, so these are the nets that end on a partition pin or cross a
+channel. The buffers are counted in the top's power and area and in its goals.
+Crosstalk itself is not analysed (Not checked).
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both levels from their routed
-databases into ``build/handoff/amur_rtm/`` and ``build/handoff/rtm_lane/``.
+``make handoff`` writes the views of both levels from their routed databases
+into ``build/handoff/amur_rtm/`` and ``build/handoff/rtm_lane/``.
 ``scripts/check_views.py`` then reads every view back and writes
 ``build/handoff/manifest.txt``, which holds the commit, the read-back's
 verdict with each failure, the conditions of each corner and a SHA-256 of
-every file. The manifest is written when the read-back fails too, so a copy
-of the views always carries its verdict. The views of release 1.2 are those
-written from the routed databases of the closing run
-(``build/flow/rtm_lane`` and ``build/flow/amur_rtm``), with a manifest that
-names commit ed501ea and a read-back that passed all 65 checks. The manifest
-also notes two files changed in the working tree, which are the top's layout
-picture and the run table that ``make signoff`` rewrites.
+every file. The manifest is written when the read-back fails too, so a copy of
+the views always carries its verdict. The views of release 1.3 are those
+written from the routed databases of the closing run (``build/flow/rtm_lane``
+and ``build/flow/amur_rtm``), with a manifest that names commit 521367f. The
+manifest gives the read-back's verdict and notes any file changed in the
+working tree. The read-back of release 1.3's views passed ("0 failed, 65
+passed").
 
 .. list-table::
    :header-rows: 1
@@ -947,12 +1101,12 @@ Not checked
    * - equivalence of the top with its RTL
      - 465 of 21,090 compare points (parts of the CRC state among them)
        rest on 64 random runs of 20,000 cycles, not on proof. Scan is held
-       off and ``scan_out`` is not compared (``runs/power_release_1_2.rst``,
-       ed501ea).
+       off and ``scan_out`` is not compared (``runs/release_1_3.rst``,
+       521367f).
    * - mutants
      - The top's benches catch 28 of 30 mutants (18 of 20 in control
-       logic), and four survivors cannot be seen at the ports
-       (:doc:`verification`, Mutants). The partition's catch 30 of 30.
+       logic), and the survivors cannot be seen at the ports
+       (*Verification*, Mutants). The partition's catch 30 of 30.
    * - reference model
      - It leaves out the deskew read hold after SKP_END, the deskew term of
        the SKP regeneration rule and the control loops' register delays.
@@ -964,7 +1118,7 @@ Not checked
      - No traffic at the ports fills the elastic FIFO, so the top's bench
        sees no drop. ``CNT_FLITS_DROPPED`` is checked by the forced drop runs
        (``make drop-sim``) on the RTL only, with nets of the framer and the
-       FIFO control forced (:doc:`verification`).
+       FIFO control forced (*Verification*).
    * - SRAM
      - The view is typical only, derated by 10% at every corner. SRAM path
        timing, power and IR drop are estimates.
@@ -973,23 +1127,23 @@ Not checked
        the cells' pins, extracted no device, traced the partitions to their
        pins only and took the SRAMs as their LEF pins.
    * - DRC
-     - The deck ran on 112 of the top's 560 windows and 36 of the
-       partition's 45. At the top 70,488 markers lie in 14 rules that stock
-       blocks break too, and in the partition 23,516 lie in 10 such rules.
+     - The deck ran on 112 of 560 windows at the top and 36 of 45 in the
+       partition. At the top 82,184 markers lie in 14 rules that stock
+       blocks break too, and in the partition 23,712 lie in 11 such rules.
        They were not judged.
    * - antennas
      - The kit has no antenna rules.
    * - IR drop at 2 mW per SRAM
      - Not run. The measured drop at the view's power bounds it.
    * - power and IR drop at 32 GT/s
-     - Power was measured on its own, IR drop not at all. Glitch power is
-       left out at both rates, since the activity comes from runs without
+     - Power was measured by sign-off's power check alone, IR drop was not.
+       Glitch power is left out, since the activity comes from runs without
        cell delays.
-   * - flat timing in ``shift``
-     - The registers behind the top's inferred clock gates get no clock
-       arrival from the timer in ``shift``, where ``scan_en`` holds the
-       gates' test enables at 1, so flat timing leaves them out there.
-       Sign-off times them at each level.
+   * - the top's power goal
+     - The top's own cells meet their goal of 19.8 mW by 0.018 mW. Trial
+       layouts of equivalent settings drew 19.78 to 20.00 mW from run to
+       run, so a rebuild that is not byte-identical, or any later change of
+       the top, can take the figure over the goal.
    * - scan capture
      - Not simulated, and no mode times it (``shift`` holds ``scan_en``
        high). No test patterns or fault coverage exist. With the scan clock
@@ -1012,23 +1166,34 @@ Not checked
        closing run's build folder after the sign-off, and the manifest of
        each build of the views gives its own read-back verdict.
    * - hold padding
-     - The top holds 2,817 hold cells and each partition 127. Of the top's,
-       1,097 (about two on every receive pin) meet the partitions' hold on
-       the receive pins, and 435 pad paths from the partitions into the
-       slices. 223 of the top's and 5 of each partition's could still go in
-       every mode and corner (``make hold-classes`` and
-       ``make lane-hold-classes`` in ``runs/power_release_1_2.rst``,
-       ed501ea).
+     - The top holds 1,927 hold cells and each partition 202. Of the top's,
+       1,041 meet the partitions' hold on the receive pins, and 111 pad paths
+       from the partitions into the slices. 56 of the top's and 6 of each
+       partition's could still go in every mode and corner (``make
+       hold-classes`` and ``make lane-hold-classes`` in
+       ``runs/release_1_3.rst``, 521367f).
    * - crosstalk
-     - Not analysed, and sign-off sets no noise limit. The top's repairs
-       add no buffers against crosstalk on the nets into and over the
-       partitions: 2,336 of the top's nets end on a partition pin. In this
-       layout no signal wire of the top runs over a partition (read from
-       its DEF); the supply straps do. Sign-off's timing takes the
-       extracted coupling capacitance as load, with no change of delay from
-       a switching neighbour. Receive bits that switch together on the
-       PHY's edge, the long runs between the partitions, the slices and the
-       SRAMs, and the low-activity control nets (resets, ``scan_en``,
-       ``test_mode``, the clock-switch selects, configuration) are unchecked
-       for delay change and glitches, and so is the coupling between a
-       chip's wires over the block and the block's own.
+     - Repaired, not analysed. The router's repair buffers the top's nets
+       into and over the partitions against crosstalk, but no extraction on
+       this machine gives a net's coupling as a share of its total, and
+       sign-off sets no noise limit. Sign-off's timing takes the extracted
+       coupling capacitance as load, with no change of delay from a
+       switching neighbour. Receive bits that switch together on the PHY's
+       edge, the long runs between the partitions, the slices and the SRAMs,
+       the partitions' own nets, and the low-activity control nets (resets,
+       ``scan_en``, ``test_mode``, the clock-switch selects, configuration)
+       are unchecked for delay change and glitches, and so is the coupling
+       between a chip's wires over the block and the block's own.
+   * - flat hold at FF
+     - Passes by 1.4 ps, on the partitions' paths into the slices. Each
+       level's own timing sees the other through views, so any change at
+       either level must be followed by flat timing.
+   * - spare flops
+     - Outside the 40 chains. A spare flop that a fix puts into use is
+       unscanned unless the same fix stitches it into a chain by metal, which
+       no run has tried.
+   * - metal-only fixes
+     - The rehearsal (``runs/metal_eco_rehearsal.rst``) changes no function
+       with a spare flop and joins no clock leaf, and the frozen check sets
+       no bound on the layers that a fix reroutes, since the stage routes
+       each touched net again whole (review rows V13 and V17).

@@ -363,8 +363,8 @@ tie cells placed side by side, so a revision that changes metal and vias only
 sets the byte to the next value: 0x02 for the first metal revision, 0x03 for
 the second, and so on. A new set of base layers also takes the next value,
 through the RTL, so every set of masks reads its own byte. The byte is a
-constant of the layout, so no reset or scan shift changes it
-(``doc/spare_cells.rst``).
+constant of the layout, so no reset or scan shift changes it (Spare cells
+and metal revisions, Revision field).
 
 Read and write timing
 ~~~~~~~~~~~~~~~~~~~~~

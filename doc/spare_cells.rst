@@ -6,9 +6,8 @@ and vias only. Each level carries groups of spare cells spread over its rows,
 ``ID[7:0]`` becomes a revision that a metal change can alter, and a scripted
 stage maps a netlist change onto the spares and routes it without touching a
 cell. The function, the outlines, the pins and the scan chains are those of
-release 1.2. This document is the plan of the release. Its figures are
-estimates from the group's cell sizes and release 1.2's layouts until the
-release run replaces them.
+release 1.2. This document is the plan of the release, with the
+figures of its release run (the release 1.3 run record).
 
 Spare group
 -----------
@@ -98,15 +97,18 @@ Fixes follow the data flow, so the groups stand where the logic stands. The
 flow places them after the timing-driven global placement, by these rules:
 
 * A regular grid over the core: 14.256 um by 16.848 um in the partition (three
-  columns and five rows) and 30.24 um by 19.44 um at the top. A grid point
+  columns and five rows) and 34.56 um by 21.6 um at the top. A grid point
   takes a group at the nearest cell, unless no cell lies within half the
-  grid's diagonal, so the partitions, SRAMs and channels of the top get none
-  and the strip behind the partitions and the band below them get a row each.
+  grid's diagonal, so the partitions, SRAMs and channels of the top get none.
+  At the top, whose band under the partitions and strip corners fill with
+  port buffers, hold cells and repeaters only after the timed placement, a
+  grid point on a free row keeps its place, and the signal ports count as
+  cells.
 * One more group at the centre of each unit where a fix is likeliest: the
   framer, the counters, the bus registers and the CRC at the top, and the
   aligner and the ordered-set classifier in the partition.
 * More groups, farthest cell first, until every cell lies within 11 um of a
-  group in the partition and 18 um at the top. The 4 um and 7 um left to the
+  group in the partition and 15 um at the top. The 4 um and 10 um left to the
   bounds of 15 um and 25 um cover the later placement, the tree's buffers
   and repair.
 
@@ -116,7 +118,7 @@ cells, before the timed placement, which then places the logic round them. A
 cell's distance to the spares is the straight line from its centre to the
 centroid of the nearest group, over every cell but fill and taps, on the
 routed layout. The channels between the top's partitions carry no cells.
-Expected counts and shares, over release 1.2's standard-cell area:
+Counts and shares of release 1.3's routed layouts:
 
 .. list-table::
    :header-rows: 1
@@ -124,21 +126,21 @@ Expected counts and shares, over release 1.2's standard-cell area:
    * - Level
      - Grid
      - Units
-     - Groups (estimate)
+     - Groups in all
      - Spare area
      - Share
    * - ``rtm_lane``
      - 15
      - 2
-     - about 19
-     - about 36 um2
-     - about 1.6%
+     - 19
+     - 36.0 um2
+     - 1.59%
    * - ``amur_rtm``
-     - about 30
+     - 42
      - 4
-     - about 45
-     - about 85 um2
-     - about 1.7%
+     - 71
+     - 134.6 um2
+     - 2.35%
 
 The spares count in each level's cell area and leakage. Their leakage is a
 few nanowatts. What they move is the placement: the registers spread round
