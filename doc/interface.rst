@@ -284,7 +284,7 @@ and ignore writes. ``hrdata`` is zero outside read data phases.
    * - 0x000
      - ``ID``
      - RO
-     - 0x52544D01
+     - 0x52544D02
      - [31:8] design code ``0x52544D``; [7:0] metal revision
    * - 0x004
      - ``CTRL``
@@ -302,12 +302,14 @@ and ignore writes. ``hrdata`` is zero outside read data phases.
      - RO
      - 0
      - [7:0] lane locked; [8] deskew aligned; [9] rate change pending or
-       in progress; [10] rate applied to the clock switches
+       in progress; [10] rate applied to the clock switches; [11]
+       ``align_lost``, deskew alignment lost since last cleared
    * - 0x010
      - ``CNT_CTRL``
      - WO
      - 0
-     - [0] write 1 to clear every counter; reads as zero
+     - [0] write 1 to clear every counter; [1] write 1 to clear
+       ``STATUS[11]``; reads as zero
    * - 0x020
      - ``CNT_FLITS``
      - RO
@@ -358,13 +360,13 @@ Unused bits of every register read as zero. ``STATUS[8:0]`` is sampled through
 two-flop synchronizers on ``hclk`` and lags the lanes by up to three cycles.
 
 ``ID[7:0]`` is the metal revision. It reads 0x01 on the base layers' first
-set of masks, which releases 1.0 to 1.3 share. Each bit comes from a pair of
-tie cells placed side by side, so a revision that changes metal and vias only
-sets the byte to the next value: 0x02 for the first metal revision, 0x03 for
-the second, and so on. A new set of base layers also takes the next value,
-through the RTL, so every set of masks reads its own byte. The byte is a
-constant of the layout, so no reset or scan shift changes it (Spare cells
-and metal revisions, Revision field).
+set of masks, which releases 1.0 to 1.3 share, and 0x02 from release 1.4,
+the first metal revision. Each bit comes from a pair of tie cells placed side
+by side, so a revision that changes metal and vias only sets the byte to the
+next value: 0x03 for the second, and so on. A new set of base layers also
+takes the next value, through the RTL, so every set of masks reads its own
+byte. The byte is a constant of the layout, so no reset or scan shift changes
+it (Spare cells and metal revisions, Revision field).
 
 Read and write timing
 ~~~~~~~~~~~~~~~~~~~~~
@@ -423,6 +425,49 @@ from the applied rate a new change starts in the next cycle, with the link
 enable held low between the two. Writing ``link_enable`` during a change
 only sets the level that is restored at its end.
 
+Alignment lost
+~~~~~~~~~~~~~~
+
+``STATUS[11]`` (``align_lost``) records that deskew alignment was lost, so
+that a loss which recovers between two polls is still seen. It is set by a
+fall of ``STATUS[8]``, that is, by an ``hclk`` cycle in which the
+synchronized alignment is low after a cycle in which it was high. It takes
+no new crossing. The bit is held until software writes 1 to ``CNT_CTRL[1]``
+or ``hresetn`` is asserted. ``CNT_CTRL[0]`` does not clear it, and
+``CNT_CTRL[1]`` clears no counter.
+
+Reads follow the rule of the other registers. A read whose address phase
+falls in the cycle of a fall returns ``STATUS[8]`` low and ``STATUS[11]``
+high together, since the bit is 1 in the read's data phase. A read whose
+address phase falls in the data phase of a write of 1 to ``CNT_CTRL[1]``
+returns the cleared bit, unless a fall occurs in that same cycle. A rise of
+alignment changes nothing, and so does a fall while the bit is already set.
+
+Every cause of a fall sets the bit: a deskew error, a loss of lock in any
+lane, a receive reset of a lane, a core reset, and a rate change, which
+takes the link down. After a rate change or a link enable, software clears
+the bit once ``STATUS[8]`` is high again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - In one ``hclk`` cycle
+     - ``align_lost`` in the next cycle
+   * - a fall of ``STATUS[8]``
+     - 1
+   * - a fall and a clear (``CNT_CTRL[1]`` written with 1)
+     - 1, so that no loss is missed
+   * - a clear, and no fall
+     - 0
+   * - neither
+     - unchanged
+   * - ``hresetn`` low, with or without a fall or a clear
+     - 0
+   * - the first cycle after ``hresetn`` is released
+     - 0 unless software clears or alignment falls; the synchronizer holds
+       ``STATUS[8]`` low for two cycles after release, so a release
+       itself is never a fall
+
 Counters
 ~~~~~~~~
 
@@ -446,7 +491,7 @@ values from one core cycle. A read during a snapshot returns the old or the
 new value of the register that it addresses. Two reads can return values
 from different snapshots, because reading does not freeze the registers.
 
-A write of 1 to ``CNT_CTRL`` is carried by the next snapshot request. The
+A write of 1 to ``CNT_CTRL[0]`` is carried by the next snapshot request. The
 snapshot of that request holds the totals up to the clear, and the counters
 restart from the events of the cycle in which they are captured. An event in
 that cycle counts toward the new period. The sum of the cleared snapshot and
@@ -483,15 +528,22 @@ Resets
        without the intervals above, because the link is taken down anyway.
        The core counters are not cleared. The counter registers read zero
        until the first snapshot, which is loaded no earlier than 33 and no
-       later than 45 cycles after release while the core clock runs. A clear whose request was pending when
+       later than 45 cycles after release while the core clock runs.
+       ``STATUS[11]`` is cleared. A clear whose request was pending when
        ``hresetn`` was asserted may or may not take effect. The first
        address phase after release is accepted.
    * - ``core_rst_n``
-     - Configuration and status are unchanged and the bus stays available.
+     - Configuration is unchanged and the bus stays available. Deskew
+       alignment falls in the core reset, so ``STATUS[11]`` is set if the
+       link was aligned, and it stays set after the core reset ends.
        The counters and their snapshot are zero while the core is in reset,
        and snapshots continue, so the counter registers read zero within
        one snapshot period. Counting restarts when the core reset is
        released.
+   * - ``rxK_rst_n``
+     - Lane K loses lock, so ``STATUS[K]`` reads low until the lane locks
+       again. Alignment of the link falls with it, so ``STATUS[11]`` is set
+       if the link was aligned.
 
 The snapshot handshake cannot stall on a reset of either side. While the core
 is in reset it acknowledges every request at once with zero data. After

@@ -32,6 +32,9 @@ Modules
        finds all 16 slots taken or fewer than two free queue entries
    * - ``counters``
      - the counter registers, their offsets, and the snapshot with its clear
+   * - ``status``
+     - ``STATUS[11]`` (``align_lost``) on the bus clock, cycle by cycle, with
+       its set, clear and reset, and the value that a read returns
    * - ``gen_cases``
      - writes the testbench cases
 
@@ -79,6 +82,12 @@ The elastic FIFO tests drop a flit on a full FIFO and on a full queue, count
 it in both ``CNT_FLITS`` and ``CNT_FLITS_DROPPED``, and show that the cleared
 snapshots and the last count add up to every drop, with clears placed on
 drops. A drop in the capture cycle of a clear counts toward the new period.
+
+The status tests set ``align_lost`` on a fall of alignment and hold it across
+a recovery, set nothing on a rise, clear it by ``CNT_CTRL[1]`` and not by
+``CNT_CTRL[0]``, keep it set when a fall meets a clear, return it with the
+fall in a read of the same cycle, and clear it by ``hresetn``, whose release
+is no fall.
 
 A double error in one codeword cannot always be detected, because the minimum
 distance is 3. It is miscorrected when the ratio of the syndromes points at a

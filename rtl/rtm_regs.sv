@@ -74,10 +74,12 @@ module rtm_regs (
   logic write_ctrl;
   logic write_target;
   logic write_clear;
+  logic write_lost_clear;
 
-  assign write_ctrl   = data_write && (data_addr == ADDR_CTRL);
-  assign write_target = data_write && (data_addr == ADDR_FIFO_TARGET);
-  assign write_clear  = data_write && (data_addr == ADDR_CNT_CTRL) && hwdata[0];
+  assign write_ctrl       = data_write && (data_addr == ADDR_CTRL);
+  assign write_target     = data_write && (data_addr == ADDR_FIFO_TARGET);
+  assign write_clear      = data_write && (data_addr == ADDR_CNT_CTRL) && hwdata[0];
+  assign write_lost_clear = data_write && (data_addr == ADDR_CNT_CTRL) && hwdata[1];
 
   // configuration
   logic       link_enable;
@@ -159,6 +161,26 @@ module rtm_regs (
     .d     ({sts_aligned, sts_locked}),
     .q     ({aligned_synced, locked_synced})
   );
+
+  // loss of alignment, held until software clears it
+  // A fall in the cycle of a clear still sets the bit, so no loss goes unseen.
+  logic aligned_last;
+  logic align_lost;
+  logic align_fall;
+  logic align_lost_next;
+
+  assign align_fall      = aligned_last && !aligned_synced;
+  assign align_lost_next = align_fall || (align_lost && !write_lost_clear);
+
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      aligned_last <= 1'b0;
+      align_lost   <= 1'b0;
+    end else begin
+      aligned_last <= aligned_synced;
+      align_lost   <= align_lost_next;
+    end
+  end
 
   // snapshot handshake
   logic       ack_synced;
@@ -252,7 +274,7 @@ module rtm_regs (
       ADDR_ID:          read_value = {ID_BASE, revision};
       ADDR_CTRL:        read_value = {29'd0, correct_enable_next, rate_next, link_enable_next};
       ADDR_FIFO_TARGET: read_value = {26'd0, fifo_target_next};
-      ADDR_STATUS:      read_value = {21'd0, rate_select_next, read_pending, aligned_synced, locked_synced};
+      ADDR_STATUS:      read_value = {20'd0, align_lost_next, rate_select_next, read_pending, aligned_synced, locked_synced};
       default: begin
         if (read_addr[9:3] == ADDR_CNT_FIRST[9:3]) begin
           read_value = counters_next[read_addr[2:0]];
