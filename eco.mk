@@ -1,5 +1,6 @@
 # metal-only changes on the routed levels, each with its result folder and sign-off run
 ECO_STAGE := flow/metal_eco.tcl
+ECO_FIX_CHANGES := eco/amur_rtm.align_lost.tcl
 ECO_TOP_CHANGES := eco/amur_rtm.revision_02.tcl
 ECO_LANE_CHANGES := eco/rtm_lane.inverter_pair.tcl
 ECO_SIGNOFF_DIR := $(dir $(BUILD))signoff
@@ -21,12 +22,13 @@ ECO_RELEASE_HASHES := eco/release_1_3.sha256
 
 # $(call eco_rules,level,result folder,change list,moved cell)
 define eco_rules
-$(2)/final.odb: $$($(1)_DIR)/final.odb $(3) $(ECO_STAGE) flow/setup.tcl $(PNR_TOOL_FILES) $(ECO_RELEASE_HASHES)
+$(2)/final.odb: $$($(1)_DIR)/final.odb $(3) $(ECO_STAGE) flow/setup.tcl flow/scan.tcl $(PNR_TOOL_FILES) $(ECO_RELEASE_HASHES) \
+  $$(call sdc_files,$(1))
 	@mkdir -p $(2)/logs
 	@cd $$($(1)_DIR) && grep " $(1)/" $(CURDIR)/$(ECO_RELEASE_HASHES) | sed 's| $(1)/| |' | sha256sum --check --strict \
 	  || { echo "metal eco: $(1) is not the released layout"; exit 1; }
 	@echo "metal eco: $(1) $(3) $(4)"
-	@$$($(1)_PNR_ENV) RESULT_DIR=$(2) ECO_START=$$< ECO_CHANGES=$(3) ECO_MOVE='$(4)' \
+	@$$($(1)_PNR_ENV) $$($(1)_LATE_ENV) RESULT_DIR=$(2) ECO_START=$$< ECO_CHANGES=$(3) ECO_MOVE='$(4)' \
 	  $$(call run_layout,$(ECO_STAGE),$(2)/logs/metal_eco.log)
 	@head -10 $(2)/reports/metal_eco.rpt
 
@@ -38,6 +40,17 @@ $(2)/final.gds: $(2)/final.odb scripts/gds_merge.py $$($(1)_GDS)
 	@tail -3 $(2)/logs/gds.log
 endef
 
+$(eval $(call eco_rules,amur_rtm,$(TOP_OUT_DIR),$(ECO_FIX_CHANGES),))
+
+# the fix starts only when both levels are release 1.3's layouts, byte for byte
+RELEASE_1_3_CHECK := $(BUILD)/release_1_3.checked
+$(TOP_OUT_DIR)/final.odb: $(RELEASE_1_3_CHECK)
+$(RELEASE_1_3_CHECK): $(rtm_lane_DIR)/final.def $(rtm_lane_DIR)/final.gds $(amur_rtm_DIR)/final.def $(amur_rtm_DIR)/final.gds \
+  $(ECO_RELEASE_HASHES)
+	@cd $(BUILD) && grep -v "^#" $(CURDIR)/$(ECO_RELEASE_HASHES) | sha256sum --check --strict > $(abspath $@).tmp \
+	  || { cat $(abspath $@).tmp; rm -f $(abspath $@).tmp; echo "metal eco: the layouts are not release 1.3's"; exit 1; }
+	@mv $@.tmp $@
+	@cat $@
 $(eval $(call eco_rules,amur_rtm,$(ECO_TOP_DIR),$(ECO_TOP_CHANGES),))
 $(eval $(call eco_rules,rtm_lane,$(ECO_LANE_DIR),$(ECO_LANE_CHANGES),))
 $(eval $(call eco_rules,amur_rtm,$(ECO_TRIAL_DIR),$(ECO_TOP_CHANGES),$(ECO_MOVE_CELL)))
@@ -58,6 +71,24 @@ $(ECO_TOP_DIR)/synth/netlist.v: $(ECO_TOP_DIR)/rtl.stamp $(call sdc_files,amur_r
 	@$(amur_rtm_SYNTH_ENV) SYNTH_DIR=$(@D) RTL_FILES="$(ECO_TOP_RTL)" \
 	  $(call run_synthesis,$(ECO_TOP_DIR)/logs/synth.log)
 	@grep -E "$(SYNTH_SUMMARY)" $(ECO_TOP_DIR)/logs/synth.log || true
+
+# release 1.4's RTL synthesized whole: the reference of the fix's equivalence check, and the top's early check
+TOP_FIX_SYNTH_ENV := $(subst SYNTH_DIR=$(amur_rtm_DIR)/synth,SYNTH_DIR=$(TOP_OUT_DIR)/synth,$(subst \
+  RTL_FILES="$(amur_rtm_RTL)",RTL_FILES="$(TOP_RTL)",$(amur_rtm_SYNTH_ENV)))
+
+$(TOP_OUT_DIR)/synth.stamp: FORCE $(amur_rtm_MACRO_LIBS)
+	@mkdir -p $(@D)
+	@$(STAMP) $@ $(TOP_DESIGN_JSON) $(TOP_RTL) $(call sdc_files,amur_rtm) $(SYNTH_TOOL_FILES) $(amur_rtm_MACRO_LIBS) \
+	  --set '$(TOP_FIX_SYNTH_ENV)' --set '$(SYNTH_VERSION)'
+
+$(TOP_OUT_DIR)/synth/netlist.v: $(TOP_OUT_DIR)/synth.stamp
+	@mkdir -p $(@D) $(TOP_OUT_DIR)/logs
+	@echo "synthesis: amur_rtm release 1.4"
+	@$(TOP_FIX_SYNTH_ENV) $(call run_synthesis,$(TOP_OUT_DIR)/logs/synth.log)
+	@grep -E "$(SYNTH_SUMMARY)" $(TOP_OUT_DIR)/logs/synth.log || true
+
+.PHONY: top-eco
+top-eco: $(TOP_OUT_DIR)/final.gds $(TOP_OUT_DIR)/synth/netlist.v
 
 # sign-off of each result against the released layout
 eco_signoff = signoff run $(1) --only $(2) --out $(ECO_SIGNOFF_DIR)/$(3) -j $(ECO_SIGNOFF_JOBS) \
@@ -100,3 +131,9 @@ release-hashes:
 	  cd $(BUILD) && sha256sum rtm_lane/final.def rtm_lane/final.gds amur_rtm/final.def amur_rtm/final.gds; } \
 	  > $(ECO_RELEASE_HASHES)
 	@cat $(ECO_RELEASE_HASHES)
+
+# release 1.3's changed RTL files, from which its layout is rebuilt
+RELEASE_1_3 := 521367f
+.PHONY: release-sources-check
+release-sources-check:
+	$(PYTHON) scripts/release_sources.py --commit $(RELEASE_1_3) --out releases/1.3 --check

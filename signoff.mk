@@ -18,7 +18,8 @@ signoff:
 	  echo "$$passed passed, $$failed failed"; \
 	  test $$failed -eq 0
 
-layout: lane-final lane-abstract top-final
+# release 1.3's layouts, then the metal fix of release 1.4 on a copy of the routed top
+layout: lane-final lane-abstract top-final top-eco
 
 # the partition first: the top's levels check reads its report
 signoff-lane:

@@ -3,7 +3,12 @@ source $::env(FLOW_DIR)/setup.tcl
 read_stage $::env(ECO_START)
 source $platform/setRC.tcl
 set block [ord::get_db_block]
-set_routing_layers -signal M2-$::env(TOP_ROUTING_LAYER) -clock M4-$::env(TOP_ROUTING_LAYER)
+# A fix may keep the upper metals off its mask set: its nets are routed up to ECO_TOP_LAYER.
+set eco_top_layer $::env(TOP_ROUTING_LAYER)
+if {[info exists ::env(ECO_TOP_LAYER)] && $::env(ECO_TOP_LAYER) ne ""} {
+  set eco_top_layer $::env(ECO_TOP_LAYER)
+}
+set_routing_layers -signal M2-$eco_top_layer -clock M4-$eco_top_layer
 run_hook metal_eco
 
 # every cell's master and place, and every net's wiring, as released
@@ -349,3 +354,118 @@ write_stage final
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $result_dir/final.spef
+
+# scan chains as wired now, from each scan input port to its output port
+if {[info exists ::env(SCAN_CHAINS)] && $::env(SCAN_CHAINS) ne ""} {
+  source $::env(FLOW_DIR)/scan.tcl
+
+  # the scan pins and output ports that a net reaches, through buffers and inverters, with their inversions
+  proc scan_loads {net inversions} {
+    set found {}
+    foreach port [$net getBTerms] {
+      if {[$port getIoType] eq "OUTPUT" && [string match "$::env(SCAN_OUT)\\\[*" [$port getName]]} {
+        lappend found [list PORT [$port getName] $inversions]
+      }
+    }
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} {
+        continue
+      }
+      set inst [$term getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$term getMTerm] getName]
+      if {[regexp {^SDFH} $master] && $pin eq "SI"} {
+        lappend found [list FLOP $inst $inversions]
+      } elseif {[regexp {^DLL} $master] && $pin eq "D" && [string match "scan_lockup_*" [$inst getName]]} {
+        lappend found [list LOCKUP $inst $inversions]
+      } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend found {*}[scan_loads $output [expr {$inversions + [string match INV* $master]}]]
+        }
+      }
+    }
+    return $found
+  }
+
+  set out [open $report_dir/scan_chains.rpt w]
+  set trees {}
+  set lines {}
+  for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
+    set port [expr {$::env(SCAN_FIRST) + $chain}]
+    set scan_in "$::env(SCAN_IN)\[$port\]"
+    set scan_out "$::env(SCAN_OUT)\[$port\]"
+    set net [[$block findBTerm $scan_in] getNet]
+    set flops 0
+    set lockups 0
+    set inversions 0
+    set first ""
+    set last ""
+    while {1} {
+      set next [scan_loads $net 0]
+      if {[llength $next] != 1} {
+        error "metal eco: chain $chain reaches [llength $next] scan inputs after [expr {$last eq "" ? $scan_in : $last}]"
+      }
+      lassign [lindex $next 0] kind item path_inversions
+      incr inversions $path_inversions
+      if {$kind eq "PORT"} {
+        if {$item ne $scan_out} {
+          error "metal eco: chain $chain ends on $item"
+        }
+        break
+      }
+      set last [$item getName]
+      if {$kind eq "LOCKUP"} {
+        incr lockups
+        set net [[$item findITerm Q] getNet]
+        continue
+      }
+      incr flops
+      incr inversions
+      if {$first eq ""} {
+        set first $last
+      }
+      dict incr trees [clock_root [[$item findITerm CLK] getNet]]
+      set net [[$item findITerm QN] getNet]
+      if {$net eq "NULL"} {
+        error "metal eco: chain $chain stops at $last, whose QN is open"
+      }
+    }
+    lappend lines "chain $chain $scan_in $scan_out flops $flops lockups $lockups inverting [expr {$inversions % 2}]"
+    lappend lines "  first $first" "  last $last"
+  }
+  dict for {root count} $trees {
+    puts $out "tree $root flops $count"
+  }
+  puts $out [join $lines \n]
+  close $out
+}
+
+# setup and hold through every changed net, in each mode at each late corner
+if {[info exists ::env(MODES)] && $::env(MODES) ne ""} {
+  set ::clock_tree_built 1
+  read_modes $::env(SDC_PATTERN) $::env(MODES)
+  read_spef $result_dir/final.spef
+  set timed [lsearch -all -inline -not -regexp $touched_nets {^(u_regs\.u_revision\.|spare_\d+_(low|high)$)}]
+  set out [open $report_dir/metal_eco.timing.rpt w]
+  puts $out "net\tscene\tsetup_ns\thold_ns"
+  foreach mode $::env(MODES) {
+    set_mode $mode
+    foreach corner $corners {
+      set scene ${mode}_$corner
+      foreach name $timed {
+        set net [get_nets -quiet [string map {[ \\[ ] \\]} $name]]
+        if {[llength $net] == 0} {
+          set net [get_nets -quiet $name]
+        }
+        set slacks {}
+        foreach check {max min} {
+          set paths [find_timing_paths -through $net -path_delay $check -scenes $scene -group_path_count 1]
+          lappend slacks [expr {[llength $paths] ? [format %.4f [get_property [lindex $paths 0] slack]] : "none"}]
+        }
+        puts $out "$name\t$scene\t[join $slacks \t]"
+      }
+    }
+  }
+  close $out
+}

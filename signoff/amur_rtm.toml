@@ -6,18 +6,21 @@ related_clocks = [["clk_core_a", "clk_core_b"]]
 
 [vars]
 flow_dir = "build/flow/amur_rtm"
+eco_dir = "build/flow/amur_rtm/eco/align_lost"
 lane_views = "build/flow/rtm_lane/abstract"
 lane_gds = "build/flow/rtm_lane/final.gds"
 
+# release 1.4: the metal fix on release 1.3's routed top, against release 1.4's RTL synthesized whole
 [files]
-synth = "$flow_dir/synth/netlist.v"
-def = "$flow_dir/final.def"
-gds = "$flow_dir/final.gds"
+synth = "$eco_dir/synth/netlist.v"
+def = "$eco_dir/final.def"
+gds = "$eco_dir/final.gds"
 
-# the die, core and pins of release 1.1, which the chip's floorplan holds
+# a metal-only change: every cell and fill cell where release 1.3 placed it, with its pins and outline, which
+# release 1.3 kept from release 1.1's frame
 [frozen]
-start = "releases/1.1/amur_rtm.frame.def"
-keep = ["pins", "pin_order", "outline"]
+start = "$flow_dir/final.def"
+keep = ["base_layers", "pins", "pin_order", "outline"]
 
 # modes on one layout, each from its own constraint file
 [[mode]]
@@ -194,3 +197,20 @@ says = "CNT_FLITS_DROPPED after a full queue is 0, expected"
 patch = "tests/faults/drop_snapshot_kept.patch"
 command = "make drop-sim"
 says = "CNT_FLITS_DROPPED in the first transfer after a core reset is"
+
+# release 1.4: no cell added, removed, resized or moved
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
