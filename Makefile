@@ -301,3 +301,4 @@ include checks.mk
 include power.mk
 include spares.mk
 include eco.mk
+include masks.mk

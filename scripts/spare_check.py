@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import json
 import math
 import pathlib
@@ -124,11 +125,14 @@ class Layout:
             self.cells[name] = {"master": master, "macro": macro, "box": box}
 
         ports = set()
+        self.port_direction = {}
         for statement in statements(text, path, "PINS"):
             fields = statement.split()
             if len(fields) < 2 or fields[0] != "-":
                 fail(f"{path}: pin does not parse: {' '.join(fields)[:80]}")
             ports.add(unescape(fields[1]))
+            direction = re.search(r"\+\s*DIRECTION\s+(\w+)", statement)
+            self.port_direction[unescape(fields[1])] = direction.group(1) if direction else None
 
         # connections only; the wiring after the first + is left unread
         self.nets = {}
@@ -163,12 +167,50 @@ class Layout:
         net = self.net_of.get((cell, pin))
         return [] if net is None else [other for other in self.nets[net] if other != (cell, pin)]
 
+    def drivers(self, net):
+        found = []
+        for cell, pin in self.nets.get(net, []):
+            if cell == "PIN":
+                if self.port_direction.get(pin) in ("INPUT", "INOUT"):
+                    found.append((cell, pin))
+            elif self.cells[cell]["macro"].pins[pin][0] in ("OUTPUT", "INOUT"):
+                found.append((cell, pin))
+        return found
+
 
 def center(box):
     return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
 
 
-def measure(level, layout, args, limit):
+# farthest standard cell, center to group centroid, from the nearest of a set of groups
+class Farthest:
+    def __init__(self, standard, spares, groups, limit):
+        self.limit = limit
+        self.centroids = {}
+        for group, names in groups.items():
+            points = [center(standard[name]["box"]) for name in names]
+            self.centroids[group] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+        self.cells = sorted((center(cell["box"])[::-1], name) for name, cell in standard.items() if name not in spares)
+
+    # a cell no farther from the last cell's group than the worst so far cannot raise the worst, so few cells need
+    # every group
+    def from_groups(self, chosen):
+        centroids = {group: self.centroids[group] for group in chosen}
+        worst = (0.0, None, None)
+        beyond = 0
+        nearest = next(iter(centroids))
+        for (y, x), name in self.cells:
+            if math.dist((x, y), centroids[nearest]) <= min(worst[0], self.limit):
+                continue
+            nearest = min(centroids, key=lambda group: math.dist((x, y), centroids[group]))
+            distance = math.dist((x, y), centroids[nearest])
+            beyond += distance > self.limit
+            if distance > worst[0]:
+                worst = (distance, name, nearest)
+        return worst, beyond
+
+
+def measure(level, layout, args, limit, changes=None):
     faults = []
     standard = {}
     physical = {"class": 0, "name": 0}
@@ -222,50 +264,54 @@ def measure(level, layout, args, limit):
     if share < args.min_share:
         faults.append(f"{level}: spares take {share:.2f}% of the standard-cell area, less than {args.min_share:g}%")
 
-    # farthest cell, center to group centroid; a cell no farther from the last cell's group than the worst so far
-    # cannot raise the worst, so few cells need every group
-    centroids = {}
-    for group, names in groups.items():
-        points = [center(standard[name]["box"]) for name in names]
-        centroids[group] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
-    cells = sorted((center(cell["box"])[::-1], name) for name, cell in standard.items() if name not in spares)
-    worst = (0.0, None, None)
-    beyond = 0
-    nearest = next(iter(centroids))
-    for (y, x), name in cells:
-        if math.dist((x, y), centroids[nearest]) <= min(worst[0], limit):
-            continue
-        nearest = min(centroids, key=lambda group: math.dist((x, y), centroids[group]))
-        distance = math.dist((x, y), centroids[nearest])
-        beyond += distance > limit
-        if distance > worst[0]:
-            worst = (distance, name, nearest)
+    farthest = Farthest(standard, spares, groups, limit)
+    worst, beyond = farthest.from_groups(groups)
     figures.update(farthest_um=round(worst[0], 3), farthest_cell=worst[1], nearest_group=worst[2])
     if worst[0] > limit:
         faults.append(f"{level}: {worst[1]} is {worst[0]:.2f} um from the nearest spare group ({worst[2]}), "
                       f"more than {limit:g} um, with {beyond} cells beyond")
 
-    # every input of a spare on a tie cell of its own group, and each group's tie nets on nothing else
+    # every input of a spare on a tie cell of its own group, and each group's tie nets on nothing else; with a
+    # change list, the spares it names are judged as in use and every other one as before
     inputs = 0
     tied = 0
+    pristine = {}
     for name, group in sorted(spares.items()):
         macro = standard[name]["macro"]
         if TIE.match(standard[name]["master"]):
+            pristine[name] = True
             for pin in macro.signal_pins():
                 for cell, cell_pin in layout.loads(name, pin):
-                    if spares.get(cell) != group or TIE.match(layout.cells[cell]["master"]):
+                    if spares.get(cell) == group and not TIE.match(layout.cells[cell]["master"]):
+                        continue
+                    pristine[name] = False
+                    if changes is None or (cell, cell_pin, layout.net_of[name, pin]) not in changes.connected:
                         faults.append(f"{level}: tie {name} of group {group} reaches {cell}/{cell_pin}")
+            if changes is not None and name in changes.named and pristine[name]:
+                faults.append(f"{level}: tie {name} is named in the change list but holds only its group's inputs")
             continue
-        for pin in macro.signal_pins("OUTPUT"):
-            if layout.loads(name, pin):
-                faults.append(f"{level}: spare {name} output {pin} drives net {layout.net_of[name, pin]}")
+        driving = [(pin, layout.net_of[name, pin]) for pin in macro.signal_pins("OUTPUT") if layout.loads(name, pin)]
+        if changes is None:
+            for pin, net in driving:
+                faults.append(f"{level}: spare {name} output {pin} drives net {net}")
+        moved = []
+        floating = 0
+        tied_here = 0
         for pin in macro.signal_pins("INPUT"):
             inputs += 1
             net = layout.net_of.get((name, pin))
             ties = [cell for cell, _ in layout.nets.get(net, []) if cell in spares and
                     TIE.match(layout.cells[cell]["master"])]
-            if net is None:
+            if net is None and changes is not None:
+                floating += 1
+                faults.append(f"{level}: spare {name} input {pin} is floating, on no net")
+            elif net is None:
                 faults.append(f"{level}: spare {name} input {pin} is on no net")
+            elif not ties and changes is not None and not layout.drivers(net):
+                floating += 1
+                faults.append(f"{level}: spare {name} input {pin} is floating, on net {net}, which nothing drives")
+            elif not ties and changes is not None:
+                moved.append((pin, net))
             elif not ties:
                 faults.append(f"{level}: spare {name} input {pin} is on net {net}, not on a tie")
             elif len(ties) > 1:
@@ -273,8 +319,37 @@ def measure(level, layout, args, limit):
             elif spares[ties[0]] != group:
                 faults.append(f"{level}: spare {name} input {pin} is on tie {ties[0]} of group {spares[ties[0]]}")
             else:
-                tied += 1
+                tied_here += 1
+        tied += tied_here
+        pristine[name] = not driving and tied_here == len(macro.signal_pins("INPUT"))
+        if changes is None:
+            continue
+        if name in changes.named:
+            if not driving:
+                faults.append(f"{level}: spare {name} is named in the change list but drives no load")
+            if not moved and not floating:
+                faults.append(f"{level}: spare {name} is named in the change list but still on its ties")
+            continue
+        for pin, net in driving:
+            faults.append(f"{level}: spare {name} is not named in the change list, but its output {pin} drives net "
+                          f"{net}")
+        for pin, net in moved:
+            faults.append(f"{level}: spare {name} is not named in the change list, but its input {pin} is on net {net}")
     figures.update(spare_inputs=inputs, spare_inputs_on_ties=tied)
+
+    # the groups that the next fix can still take whole
+    if changes is not None:
+        free = [group for group, names in groups.items() if all(pristine[name] for name in names)]
+        figures.update(named_spares=sorted(changes.named), free_groups=len(free), farthest_free_um=None,
+                       farthest_free_cell=None, nearest_free_group=None)
+        if not free:
+            faults.append(f"{level}: no spare group is free")
+            return figures, faults
+        worst, beyond = farthest.from_groups(free)
+        figures.update(farthest_free_um=round(worst[0], 3), farthest_free_cell=worst[1], nearest_free_group=worst[2])
+        if worst[0] > limit:
+            faults.append(f"{level}: {worst[1]} is {worst[0]:.2f} um from the nearest free spare group ({worst[2]}), "
+                          f"more than {limit:g} um, with {beyond} cells beyond")
     return figures, faults
 
 
@@ -330,7 +405,96 @@ def revision(layout, expected):
     return f"0x{value:02X}", drivers, faults
 
 
-def text_report(levels, hold, revision_value, drivers, faults):
+# The change list runs as the metal ECO stage runs it, in a safe interpreter that knows only the stage's operations,
+# and every spare that a pin operation names is noted. Queries are answered from the changed layout, whose cells stand
+# where the release put them.
+class ChangeList:
+    COMMANDS = ("eco_create_net", "eco_disconnect", "eco_connect", "eco_move_loads", "eco_net", "eco_loads",
+                "eco_nearest")
+
+    def __init__(self, path, layout):
+        import tkinter
+
+        self.path = path
+        self.layout = layout
+        self.named = set()
+        self.connected = set()
+        self.error = None
+        tie_nets = {layout.net_of.get((name, pin)) for name, cell in layout.cells.items()
+                    if SPARE.match(name) and TIE.match(cell["master"]) for pin in cell["macro"].signal_pins()}
+        self.tie_nets = tie_nets - {None}
+        read_text(path, "change list")
+        interpreter = tkinter.Tcl()
+        for command in self.COMMANDS:
+            interpreter.createcommand(command, getattr(self, command))
+        interpreter.eval("interp create -safe changes")
+        for command in self.COMMANDS:
+            interpreter.call("interp", "alias", "changes", command, "", command)
+        try:
+            interpreter.call("interp", "invokehidden", "changes", "source", str(pathlib.Path(path).resolve()))
+        except tkinter.TclError as error:
+            where = re.search(r'\(file "[^"]*" line (\d+)\)', interpreter.eval("set ::errorInfo"))
+            fail(f"change list {path} does not run{f' (line {where.group(1)})' if where else ''}: "
+                 f"{self.error or error}")
+
+    def refuse(self, reason):
+        self.error = reason
+        raise RuntimeError(reason)
+
+    def pin(self, inst, pin):
+        inst = unescape(inst)
+        if inst not in self.layout.cells:
+            self.refuse(f"no instance {inst}")
+        if self.layout.cells[inst]["macro"].pins.get(pin, (None, "POWER"))[1] in ("POWER", "GROUND"):
+            self.refuse(f"{inst} has no signal pin {pin}")
+        if SPARE.match(inst):
+            self.named.add(inst)
+        return inst
+
+    def eco_create_net(self, net):
+        return ""
+
+    def eco_disconnect(self, inst, pin):
+        self.pin(inst, pin)
+        return ""
+
+    def eco_connect(self, inst, pin, net):
+        self.connected.add((self.pin(inst, pin), pin, unescape(net)))
+        return ""
+
+    def eco_move_loads(self, from_net, to_net):
+        if {unescape(from_net), unescape(to_net)} & self.tie_nets:
+            self.refuse(f"eco_move_loads {from_net} {to_net} moves the loads of a spare tie net, which the check "
+                        f"cannot name")
+        return ""
+
+    def eco_net(self, inst, pin):
+        return self.layout.net_of.get((self.pin(inst, pin), pin), "")
+
+    def eco_loads(self, net):
+        layout = self.layout
+        return tuple((cell, pin) for cell, pin in layout.nets.get(unescape(net), [])
+                     if cell != "PIN" and layout.cells[cell]["macro"].pins[pin][0] == "INPUT")
+
+    # the stage's own measure: the first instance by database order at the least sum of x and y distances
+    def eco_nearest(self, inst, pattern):
+        inst = unescape(inst)
+        if inst not in self.layout.cells or self.layout.cells[inst]["box"] is None:
+            self.refuse(f"no placed instance {inst}")
+        x, y = center(self.layout.cells[inst]["box"])
+        best = None
+        for name, cell in self.layout.cells.items():
+            if fnmatch.fnmatchcase(name, pattern) and cell["box"] is not None:
+                other_x, other_y = center(cell["box"])
+                distance = abs(other_x - x) + abs(other_y - y)
+                if best is None or distance < best[0]:
+                    best = (distance, name)
+        if best is None:
+            self.refuse(f"no instance matches {pattern}")
+        return best[1]
+
+
+def text_report(levels, hold, revision_value, drivers, faults, top_changes=None):
     def shown(value, digits=0):
         return "none" if value is None else f"{value:,.{digits}f}" if isinstance(value, float) else f"{value:,}"
 
@@ -340,13 +504,22 @@ def text_report(levels, hold, revision_value, drivers, faults):
             ("farthest cell from a group, um", "farthest_um", 2), ("distance limit, um", "distance_limit_um", 0),
             ("spare inputs", "spare_inputs", 0), ("spare inputs on their ties", "spare_inputs_on_ties", 0),
             ("hold cells", "hold_cells", 0)]
+    if top_changes:
+        rows[-1:-1] = [("free spare groups", "free_groups", 0),
+                       ("farthest from a free group, um", "farthest_free_um", 2)]
     lines = ["generated by scripts/spare_check.py", f"{'':<32}{'partition':>12}{'top':>12}"]
     for label, key, digits in rows:
-        lines.append(f"{label:<32}" + "".join(f"{shown(levels[level][key], digits):>12}"
+        lines.append(f"{label:<32}" + "".join(f"{shown(levels[level].get(key), digits):>12}"
                                               for level in ("partition", "top")))
     for level, figures in levels.items():
         if figures["farthest_cell"]:
             lines.append(f"{level} farthest cell: {figures['farthest_cell']}, nearest group {figures['nearest_group']}")
+        if figures.get("farthest_free_cell"):
+            lines.append(f"{level} farthest cell from a free group: {figures['farthest_free_cell']}, "
+                         f"nearest free group {figures['nearest_free_group']}")
+    if top_changes:
+        named = levels["top"].get("named_spares") or []
+        lines.append(f"change list {top_changes}: {len(named)} spares named{': ' if named else ''}{' '.join(named)}")
     lines.append(f"physical-only cells left out by LEF class (CORE SPACER, WELLTAP, ANTENNACELL): "
                  f"{levels['partition']['physical_only_by_class']:,} and {levels['top']['physical_only_by_class']:,}, "
                  f"by name (FILLER, TAPCELL, DECAP): {levels['partition']['physical_only_by_name']:,} and "
@@ -372,6 +545,7 @@ def main():
     parser.add_argument("--delay-cells", nargs="+", required=True)
     parser.add_argument("--hold-names", default=r"^hold[0-9]+$")
     parser.add_argument("--revision", type=lambda value: int(value, 0), help="the value the pairs must give")
+    parser.add_argument("--top-changes", help="the change list of the top's metal fix")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -384,8 +558,10 @@ def main():
     top = Layout(args.top_def, macros)
     levels = {}
     faults = []
-    for level, layout, limit in (("partition", partition, args.partition_distance), ("top", top, args.top_distance)):
-        levels[level], found = measure(level, layout, args, limit)
+    changes = ChangeList(args.top_changes, top) if args.top_changes else None
+    for level, layout, limit, level_changes in (("partition", partition, args.partition_distance, None),
+                                                ("top", top, args.top_distance, changes)):
+        levels[level], found = measure(level, layout, args, limit, level_changes)
         faults += found
 
     instances = sum(1 for cell in top.cells.values() if cell["master"] == partition.design)
@@ -403,7 +579,9 @@ def main():
     result = {"generator": "scripts/spare_check.py", "partition_def": str(pathlib.Path(args.partition_def).resolve()),
               "top_def": str(pathlib.Path(args.top_def).resolve()), "levels": levels, "hold_cells": hold,
               "revision": revision_value, "revision_drivers": drivers, "faults": faults, "pass": not faults}
-    report = text_report(levels, hold, revision_value, drivers, faults)
+    if args.top_changes:
+        result["top_changes"] = str(pathlib.Path(args.top_changes).resolve())
+    report = text_report(levels, hold, revision_value, drivers, faults, args.top_changes)
     out.mkdir(parents=True, exist_ok=True)
     (out / "spares.json").write_text(json.dumps(result, indent=2) + "\n")
     (out / "spares.txt").write_text(report)
