@@ -195,7 +195,8 @@
       "tests/cells/asap7_tie_cells.sv",
       "tb/models/fakeregfile_64x64.sv",
       "tb/rtm_tb_pkg.sv",
-      "tb/amur_rtm_tb.sv"
+      "tb/amur_rtm_tb.sv",
+      "tb/amur_rtm_align_lost.sv"
     ],
     "inc": [],
     "data": [
@@ -212,7 +213,7 @@
       "+test=skew",
       "+test=resets",
       "+test=slip",
-      "+test=rate_switch",
+      "+test=rate_switch +align_lost",
       "+test=os_damage",
       "+test=lock_loss"
     ]

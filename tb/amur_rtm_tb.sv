@@ -364,7 +364,7 @@ module amur_rtm_tb;
         align_interval = 1000;
       end
       "rate_switch": begin
-        flit_count = 700;
+        flit_count = 700 + align_lost.extra_flits();
         skp_interval = 16;
         align_words = 2;
         align_after_skp = 1'b1;
@@ -1311,7 +1311,7 @@ module amur_rtm_tb;
     @(negedge hclk);
     ahb_idle();
     ahb_check_response(REG_ID);
-    if (hrdata !== 32'h5254_4D01) begin
+    if (hrdata !== 32'h5254_4D02) begin
       fail($sformatf("ID reads 0x%08h in the first transfer after reset", hrdata));
     end
     expect_register(REG_CTRL, 32'h0000_0004, "CTRL after reset");
@@ -1343,7 +1343,7 @@ module amur_rtm_tb;
       @(negedge hclk);
       ahb_idle();
       ahb_check_response(REG_ID);
-      if (hrdata !== 32'h5254_4D01) begin
+      if (hrdata !== 32'h5254_4D02) begin
         fail($sformatf("ID reads 0x%08h once hready rose under its address phase", hrdata));
       end
 
@@ -1370,7 +1370,7 @@ module amur_rtm_tb;
       expect_register(REG_CTRL, 32'h0000_0004, "CTRL after a write held by hready low");
 
       ahb_read(REG_STATUS, data);
-      if (data[9:0] !== 10'd0) begin
+      if (data[11:0] !== 12'd0) begin
         fail($sformatf("STATUS reads 0x%08h with the link disabled", data));
       end
       expect_register(12'h018, 32'd0, "unmapped offset");
@@ -1382,9 +1382,9 @@ module amur_rtm_tb;
       expect_register(REG_UNMAPPED, 32'd0, "unmapped offset after a write");
       ahb_write(counter_address(CNT_FLITS_DROPPED), 32'hFFFF_FFFF);
       expect_register(counter_address(CNT_FLITS_DROPPED), 32'd0, "CNT_FLITS_DROPPED is read-only");
-      expect_register(REG_ID, 32'h5254_4D01, "ID after a write");
+      expect_register(REG_ID, 32'h5254_4D02, "ID after a write");
       ahb_write(REG_ID, 32'h0);
-      expect_register(REG_ID, 32'h5254_4D01, "ID is read-only");
+      expect_register(REG_ID, 32'h5254_4D02, "ID is read-only");
       ahb_write(REG_FIFO_TARGET, 32'hFFFF_FFC3);
       expect_register(REG_FIFO_TARGET, 32'h0000_0003, "FIFO_TARGET keeps bits 5:0");
       ahb_write(REG_FIFO_TARGET, 32'd8);
@@ -1445,10 +1445,10 @@ module amur_rtm_tb;
     end
   endtask
 
-  task automatic check_status_up();
+  task automatic check_status_up(input bit align_lost_expected);
     logic [31:0] status;
     ahb_read(REG_STATUS, status);
-    if (status[10:0] !== {phy_rate, 2'b01, 8'hFF}) begin
+    if (status[11:0] !== {align_lost_expected, phy_rate, 2'b01, 8'hFF}) begin
       fail($sformatf("STATUS reads 0x%08h under traffic at rate %0d", status, phy_rate));
     end
   endtask
@@ -1468,7 +1468,7 @@ module amur_rtm_tb;
     skp_set_min = 99;
     skp_set_max = 0;
     wait_flits(judged_end - 8, 20000.0, "main traffic");
-    check_status_up();
+    check_status_up(1'b0);
     read_counters(values);
     added = int'(values[CNT_SKP_ADDED] - start[CNT_SKP_ADDED]);
     dropped = int'(values[CNT_SKP_DROPPED] - start[CNT_SKP_DROPPED]);
@@ -1546,8 +1546,8 @@ module amur_rtm_tb;
     if (dropped_flits !== 32'd0) begin
       fail($sformatf("CNT_FLITS_DROPPED reads %0d in the first transfer after a core reset", dropped_flits));
     end
-    if (data[10:9] !== 2'b00) begin
-      fail($sformatf("STATUS reads 0x%08h right after a core reset, rate bits changed", data));
+    if (data[11:9] !== 3'b100) begin
+      fail($sformatf("STATUS reads 0x%08h right after a core reset, rate bits changed or align_lost clear", data));
     end
 
     // counting restarts from zero at the release, so no counter can hold more than the events since then
@@ -1643,7 +1643,7 @@ module amur_rtm_tb;
       if (counts_after[CNT_DESKEW_ERR] == counts_before[CNT_DESKEW_ERR]) begin
         fail($sformatf("CNT_DESKEW_ERR did not move after lane %0d was reset", lane));
       end
-      check_status_up();
+      check_status_up(1'b1);
     end
 
     // Counter clears. A clear in a pause of the traffic starts an exact count at a known flit. Clears under
@@ -1852,7 +1852,7 @@ module amur_rtm_tb;
     pause_start = $realtime;
     wait_flits(quiet_first + QUIET_FLITS - 1, 200.0, "the 127th flit without an ordered set");
     ahb_read(REG_STATUS, status);
-    if (status[8:0] !== 9'h1FF) begin
+    if (status[11:0] !== 12'h9FF) begin
       fail($sformatf("STATUS reads 0x%08h after 127 flits and three words without an ordered set", status));
     end
     if ($realtime > pause_start + 0.5 * real'(quiet_pause) * core_period) begin
@@ -1870,7 +1870,7 @@ module amur_rtm_tb;
                      realign_after - realign_before));
     end
     finish_stream(5000.0);
-    check_status_up();
+    check_status_up(1'b1);
     expect_register(counter_address(CNT_FLITS_DROPPED), 32'd0, "CNT_FLITS_DROPPED after the lane faults");
   endtask
 
@@ -1904,8 +1904,11 @@ module amur_rtm_tb;
       if (recovered - start > relock_limit) begin
         fail($sformatf("relock took %0.1f ns, limit %0.1f ns", recovered - start, relock_limit));
       end
-      check_status_up();
+      check_status_up(1'b1);
       disruption = 1'b0;
+    end
+    if (align_lost.requested()) begin
+      align_lost.run();
     end
     finish_stream(20000.0);
     expect_register(counter_address(CNT_FLITS_DROPPED), 32'd0, "CNT_FLITS_DROPPED after two rate changes");
@@ -1942,6 +1945,8 @@ module amur_rtm_tb;
     end
     return int'($ceil((port_latency_worst - fixed) / period - 0.001));
   endfunction
+
+  amur_rtm_align_lost align_lost ();
 
   // watchdog
   initial begin
