@@ -17,15 +17,19 @@ layouts and before release run 4, which added W15 to W25. For release 1.3,
 the plan of the spare cells, the metal revision and the metal-only ECO
 (``doc/spare_cells.rst``) went to a reviewer who had only the specification
 and that plan, before any layout of the release was judged, which added V1 to
-V27. Each row gives the
-failing case, its severity, the fix or the reason for none, and the bench run
+V27. For release 1.4, the plan of the metal fix (``doc/metal_fix.rst``) and
+its change list went to a reviewer who had only the specification, the plan
+and the routed netlist that the plan names, which added L1 to L8; the first
+trial of the fix ran on a scratch copy while the review was under way. Each
+row gives the failing case, its severity, the fix or the reason for none, and the bench run
 (``+test=NAME`` of the top's bench), model test, check or flow run that covers
 it. Rows R1 to S3 name runs of the closing ``make signoff`` of release 1.0 at
 commit 5b86659 (``runs/hold_closure.rst``); rows M1 to E14 name those of
 release 1.1 (``runs/eco_release_1_1.rst``); rows W1 to W25 name those of
 release 1.2 (``runs/power_release_1_2.rst``); rows V1 to V27 name those of
 release 1.3 (``runs/release_1_3.rst``) and its rehearsal of a metal-only ECO
-(``runs/metal_eco_rehearsal.rst``).
+(``runs/metal_eco_rehearsal.rst``); rows L1 to L8 name those of release 1.4
+(``runs/release_1_4.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -814,3 +818,72 @@ release 1.3 (``runs/release_1_3.rst``) and its rehearsal of a metal-only ECO
        wide datapath changes need base layers, the strongest spare is x2, and
        views and test patterns are made again after a fix.
      - ``doc/integration.rst``
+   * - L1
+     - moderate
+     - An ``hresetn`` of one cycle on an aligned link is released before the
+       cleared link enable has taken the alignment down. The synchronizer
+       then passes the old alignment high for a cycle and low after it, and
+       that fall sets ``STATUS[11]`` after the release, while a long
+       ``hresetn`` leaves it at 0. The plan said a release is never a fall.
+     - The interface document states the outcome by reset length, as a fall
+       that ``hresetn`` itself causes: a reset of one or two cycles may set
+       the bit after the release, by the phase of the core clock, and a reset
+       held until ``STATUS[8]`` has fallen does not. The bench checks a reset
+       of one cycle whose fall comes after the release and two of eight
+       cycles. The design is unchanged.
+     - ``+test=rate_switch +align_lost`` (one-cycle and eight-cycle
+       ``hresetn``)
+   * - L2
+     - moderate
+     - The flow's scan report gives the chains as stitched, not as reordered
+       after the tree, and a metal fix changes no scan database, so a report
+       written as before would misstate chain 0's length after the fix.
+     - The metal ECO stage traces every chain from port to port on the
+       changed database and writes the report that the scan simulation and
+       the hand-off read. The scan simulation fails on the ECO netlist with
+       release 1.3's report, on chain 0.
+     - ``make top-scan-sim``; ``make handoff``
+   * - L3
+     - minor
+     - The specification's DFT section and the integration notes give the
+       chains, the spare flops and the scan totals of release 1.3.
+     - Both are updated with release 1.4's figures.
+     - ``doc/specification.rst``, ``doc/integration.rst``
+   * - L4
+     - minor
+     - Leaf 19 of the bus tree goes from 23 to 25 registers, above the cluster
+       of 24 that the integration notes give for every leaf, and the plan
+       counted lockup latches as registers.
+     - The plan and the notes give leaf 19 as the one leaf of 25; sign-off
+       judges its slew and arrival, and the run record quotes them.
+     - sign-off ``clocks`` and ``electrical`` at the top
+   * - L5
+     - moderate
+     - Six nets of the release, among them a clock leaf and a scan enable,
+       are routed again whole, and the stage's table covered only the new
+       endpoints.
+     - Sign-off times every endpoint in every mode at SS and FF. The router
+       cannot keep a net's old wires and add a branch, which the plan says.
+     - sign-off ``slack``, ``clocks`` and ``electrical`` at the top
+   * - L6
+     - moderate
+     - The reference netlist names the registers ``u_regs.aligned_last`` and
+       ``u_regs.align_lost``, the fix ``spare_55_flop_0`` and ``_1``, and the
+       plan gave no map, so an unmatched point could go unnoticed.
+     - The plan gives the map, both flops with the true value, D to D; an
+       undecided point fails sign-off's ``equiv``.
+     - sign-off ``equiv`` and ``rtl`` at the top
+   * - L7
+     - minor
+     - A fall between a read that returned ``STATUS[11]`` low and a later
+       clear is erased by the clear and is lost if alignment recovers before
+       the next read.
+     - The interface document states it, and that software reads ``STATUS``
+       again after a clear.
+     - ``doc/interface.rst``
+   * - L8
+     - minor
+     - The plan said the read path differs from the RTL while ``hresetn`` is
+       low, but ``_08714_`` already holds ``hresetn``.
+     - Corrected: the read equals the RTL's in every cycle.
+     - sign-off ``equiv``

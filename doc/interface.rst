@@ -444,9 +444,27 @@ returns the cleared bit, unless a fall occurs in that same cycle. A rise of
 alignment changes nothing, and so does a fall while the bit is already set.
 
 Every cause of a fall sets the bit: a deskew error, a loss of lock in any
-lane, a receive reset of a lane, a core reset, and a rate change, which
-takes the link down. After a rate change or a link enable, software clears
-the bit once ``STATUS[8]`` is high again.
+lane, a receive reset of a lane, a core reset, a rate change or a link
+disable, which take the link down, and ``hresetn``, which clears the link
+enable. After a rate change or a link enable, software clears the bit once
+``STATUS[8]`` is high again.
+
+``hresetn`` holds the bit at 0 while it is low. The link's alignment falls
+only after the cleared link enable has crossed into the core clock, 2 to 3 ns
+after ``hresetn`` at 64 GT/s and later at 32 GT/s, where the core clock also
+switches back. An ``hresetn`` of one or two cycles on an aligned link can
+therefore be released before the synchronizer has seen the fall. That fall
+then reaches ``STATUS[8]`` after the release and sets the bit, as any fall
+does, and whether a reset of one cycle does so depends on the phase of the
+core clock against ``hclk``. An ``hresetn`` that is held until ``STATUS[8]``
+has fallen leaves the bit at 0. After ``hresetn``, software clears the bit
+once the link is up again, as after any link enable.
+
+A clear erases every fall before its data phase. A fall between a read that
+returned ``STATUS[11]`` low and the clear's data phase is therefore lost, if
+alignment recovers before the next read. Software that clears the bit reads
+``STATUS`` once more after the clear, and a low ``STATUS[8]`` there shows a
+loss still in progress.
 
 .. list-table::
    :header-rows: 1
@@ -463,10 +481,9 @@ the bit once ``STATUS[8]`` is high again.
      - unchanged
    * - ``hresetn`` low, with or without a fall or a clear
      - 0
-   * - the first cycle after ``hresetn`` is released
-     - 0 unless software clears or alignment falls; the synchronizer holds
-       ``STATUS[8]`` low for two cycles after release, so a release
-       itself is never a fall
+   * - the first two cycles after ``hresetn`` is released
+     - 0, because the synchronizer holds ``STATUS[8]`` low for two cycles
+       after the release, so the release itself is never a fall
 
 Counters
 ~~~~~~~~
@@ -529,7 +546,9 @@ Resets
        The core counters are not cleared. The counter registers read zero
        until the first snapshot, which is loaded no earlier than 33 and no
        later than 45 cycles after release while the core clock runs.
-       ``STATUS[11]`` is cleared. A clear whose request was pending when
+       ``STATUS[11]`` is cleared, and can be set again after a short
+       ``hresetn`` on an aligned link, if its alignment falls only after the
+       release (Alignment lost). A clear whose request was pending when
        ``hresetn`` was asserted may or may not take effect. The first
        address phase after release is accepted.
    * - ``core_rst_n``

@@ -98,8 +98,8 @@ give the inverted value to the logic, as the release's flops do. The
 inverted next state, so ``align_lost`` is low in every cycle in which
 ``hresetn`` is low. The ``AO22`` gives ``hresetn`` AND ``aligned_synced``, so
 ``aligned_last`` is low in those cycles too. The read path uses the next
-state with the reset applied. That differs from the RTL only while
-``hresetn`` is low, when ``hrdata`` is held at zero anyway.
+state with the reset applied, and ``_08714_`` already holds ``hresetn``, so
+the read equals the RTL's in every cycle.
 
 ``_08714_`` is the NOR of two OR gates whose inputs give
 ``hresetn && hsel && hready && htrans[1] && !hwrite`` and ``haddr[11:2] ==
@@ -119,11 +119,12 @@ The register block has no clock gate. Synthesis gates only the enables of 8
 to 72 bits of the units that hold words, and the bus registers' enables in
 ``u_regs`` are multiplexers. Every register of ``u_regs`` runs on the bus
 clock behind the test clock multiplexer ``u_core_clock.u_bus_bypass.u_mux``,
-whose leaves clock 19 to 28 registers each. The flops join
-``clknet_leaf_19__07171_``, the leaf
-nearest group 55, whose buffer (``BUFx8``) stands 2 um away. The leaf then
-clocks 25 registers, against 23 before and the tree builder's cluster of 24.
-Sign-off's clock checks judge the slew and the arrival at the new sinks.
+whose leaves clock 19 to 24 registers each, some with lockup latches beside
+them. The flops join ``clknet_leaf_19__07171_``, the leaf nearest group 55,
+whose buffer (``BUFx8``) stands 2 um away. The leaf then clocks 25 registers,
+against 23 before, and is the only leaf of the top above the tree builder's
+cluster of 24. Sign-off's clock and electrical checks judge its slew and the
+arrival at the new sinks, and the run record gives both.
 
 The reset is built from the group's gates in the block's style, a
 synchronous reset by ``hresetn``, as the RTL's registers have it. No flop of
@@ -170,7 +171,13 @@ every mode at SS and FF:
      - +71.1 ps
 
 These are the stage's own figures from one session with every mode and both
-corners loaded. Sign-off's figures are those of the run record. A hold or
+corners loaded. Sign-off's figures are those of the run record. Six nets of
+the release are routed again whole, because a pin joins or leaves them: the
+clock leaf ``clknet_leaf_19__07171_``, the scan enable ``net411``, the read
+decode ``_08714_``, ``hresetn_buffered13``, the chain link ``_00002_`` and
+``_08879_``. The router cannot keep a net's old wires and add a branch, since
+fixed wires stall it, so every endpoint on those nets is timed again, and
+sign-off times them all in every mode at both corners. A hold or
 slew miss would be fixed with the spare groups' buffers and inverter pairs
 only (``buf``, ``inv_1``, and an ``XOR2`` with one input on the low tie),
 added to the change list in the same groups.
@@ -192,6 +199,10 @@ must be a metal or via layer.
 Checks
 ------
 
+* ``equiv`` maps ``spare_55_flop_0`` to ``u_regs.aligned_last`` and
+  ``spare_55_flop_1`` to ``u_regs.align_lost``, both with their true value
+  in the flop and D to D. An undecided point fails the check. Scan is held
+  off there, so the new scan links rest on the scan simulation.
 * The stage checks the routed DEF and GDS of both levels against
   ``eco/release_1_3.sha256`` before it starts, and stops on any operation that
   adds, removes, moves or resizes a cell.
@@ -206,3 +217,9 @@ Checks
   input is open, and the farthest cell from a free group is reported.
 * The bench runs the new tests on the RTL and on the changed netlist, and the
   scan simulation shifts all 40 chains with the new length of chain 0.
+
+Documents that the fix changes: the interface document (``STATUS[11]``,
+``CNT_CTRL[1]``, ``ID``), the specification's DFT section (two spare flops are
+in a chain now), and the integration notes (the top's chain 0 of 757 flops,
+37,032 scan flops over both levels, 140 spare flops left at the top, leaf 19
+with 25 registers, and the mask set).

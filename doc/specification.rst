@@ -529,9 +529,12 @@ asynchronous reset no scan flop has. These stay out of the chains: 10 switch
 flops and 2 reset-synchronizer flops in each partition, and the core
 switch's and the core reset synchronizer's flops at the top. The spare flops
 of both levels (two in each spare group) stay out of the chains too, with
-their clock, data and scan pins on tie cells (``doc/spare_cells.rst``). Each partition
-has ``LANE_SCAN_CHAINS`` (4) chains of 967 to 969 flops, and the top has
-``TOP_SCAN_CHAINS`` (8) of its own of 742 to 744 flops, on the last eight
+their clock, data and scan pins on tie cells (Spare cells and metal
+revisions), until a metal fix puts them into use and stitches them into the
+chain on their clock leaf. Release 1.4's fix stitches two flops of the top's
+group 55 into its chain 0 (Metal fix of release 1.4). Each partition has
+``LANE_SCAN_CHAINS`` (4) chains of 967 to 969 flops, and the top has
+``TOP_SCAN_CHAINS`` (8) of its own of 755 to 757 flops, on the last eight
 ``scan_in`` and ``scan_out`` bits. Every chain opens and closes on the core
 clock's tree and has a ``DLLx1`` lockup latch at each change of tree, and no
 chain ends on a synchronizer's first stage. In ``shift`` every clock switch
