@@ -45,7 +45,7 @@ $(eval $(call eco_rules,amur_rtm,$(TOP_OUT_DIR),$(ECO_FIX_CHANGES),))
 # the fix starts only when both levels are release 1.3's layouts, byte for byte
 RELEASE_1_3_CHECK := $(BUILD)/release_1_3.checked
 $(TOP_OUT_DIR)/final.odb: $(RELEASE_1_3_CHECK)
-$(RELEASE_1_3_CHECK): $(rtm_lane_DIR)/final.def $(rtm_lane_DIR)/final.gds $(amur_rtm_DIR)/final.def $(amur_rtm_DIR)/final.gds \
+$(RELEASE_1_3_CHECK): $(rtm_lane_DIR)/final.odb $(rtm_lane_DIR)/final.gds $(amur_rtm_DIR)/final.odb $(amur_rtm_DIR)/final.gds \
   $(ECO_RELEASE_HASHES)
 	@cd $(BUILD) && grep -v "^#" $(CURDIR)/$(ECO_RELEASE_HASHES) | sha256sum --check --strict > $(abspath $@).tmp \
 	  || { cat $(abspath $@).tmp; rm -f $(abspath $@).tmp; echo "metal eco: the layouts are not release 1.3's"; exit 1; }
@@ -87,8 +87,14 @@ $(TOP_OUT_DIR)/synth/netlist.v: $(TOP_OUT_DIR)/synth.stamp
 	@$(TOP_FIX_SYNTH_ENV) $(call run_synthesis,$(TOP_OUT_DIR)/logs/synth.log)
 	@grep -E "$(SYNTH_SUMMARY)" $(TOP_OUT_DIR)/logs/synth.log || true
 
+# the nets that the fix changed, over the cells around them, with the groups it used and the revision's ties
+ECO_PICTURE := doc/amur_rtm.align_lost.png
+$(ECO_PICTURE): $(TOP_OUT_DIR)/final.odb scripts/eco_picture.py
+	$(PYTHON) scripts/eco_picture.py $(TOP_OUT_DIR)/final.def $(TOP_OUT_DIR)/reports/metal_eco.rpt $@ \
+	  --lefs $(KIT_LEFS) $(amur_rtm_MACRO_LEFS) --cells 'spare_55_*' 'spare_44_*' 'u_regs.u_revision.*' --scale 10
+
 .PHONY: top-eco
-top-eco: $(TOP_OUT_DIR)/final.gds $(TOP_OUT_DIR)/synth/netlist.v
+top-eco: $(TOP_OUT_DIR)/final.gds $(TOP_OUT_DIR)/synth/netlist.v $(ECO_PICTURE)
 
 # sign-off of each result against the released layout
 eco_signoff = signoff run $(1) --only $(2) --out $(ECO_SIGNOFF_DIR)/$(3) -j $(ECO_SIGNOFF_JOBS) \
