@@ -9,27 +9,88 @@ south edges, and the supplies come in on M7 straps over the whole block. Timing
 is checked at SS, TT and FF with 5% OCV, the targets standing at SS (0.63 V,
 100 C), and power is taken at TT.
 
-Release 1.3 is the release that goes to tape-out. It keeps the function, the
-outline and every pin of release 1.2, and prepares both levels for a fix that
-changes metal and vias only: spare cells at both levels, a metal-programmable
-revision in ``ID[7:0]``, and a scripted stage that maps a netlist change onto
-the spares (*Spare cells and metal revisions*). Both levels were laid out
-anew.
+Release 1.3 is the release that went to tape-out, and release 1.4 is its
+first metal revision. Release 1.4 adds ``STATUS[11]`` (``align_lost``) and
+moves ``ID`` to 0x52544D02 by a change of metal and vias alone on release
+1.3's routed top, using spare cells that release 1.3 placed (*Metal fix of
+release 1.4*). The partition is release 1.3's, byte for byte. Release 1.3
+kept the function, the outline and every pin of release 1.2, and prepared
+both levels for such a fix: spare cells at both levels, a
+metal-programmable revision in ``ID[7:0]``, and a scripted stage that maps a
+netlist change onto the spares (*Spare cells and metal revisions*).
 
-The closing run is one ``make signoff`` from a clean clone and an empty build
-folder at commit 521367f (``runs/release_1_3.rst``). Both levels pass the
-sign-off command in all three modes (SIGNOFF PASS). The netlist simulations of
-the scan chains, the reset and the clock switches, the latency probe, flat
-timing across the hierarchy, the clock insertion and skew of every tree, the
-floorplan figures, the hold classes, the hold total, the power split and the
-spare check pass. ``signoff run --release`` on the same layouts passes at
-both levels, and ``signoff lock`` passes. Every figure below is from this run, read from the layouts
-(``build/flow/rtm_lane/final.def``, ``build/flow/amur_rtm/final.def``),
-sign-off reports, simulation logs or analysis, unless its source names an
-older run.
+The closing run of release 1.4 is one ``make signoff`` from a clean clone and
+an empty build folder at commit bcc8dd0 (``runs/release_1_4.rst``). It
+lays out release 1.3 from its sources, checks both levels' routed DEF and GDS
+against release 1.3's hashes, applies the fix to a copy of the routed top,
+and signs off the partition and the fixed top. Both pass the sign-off command
+in all three modes (SIGNOFF PASS), the top with its base layers, pins, pin
+order and outline frozen against release 1.3's routed top. The netlist
+simulations of the scan chains, the reset and the clock switches, the latency
+probe, flat timing across the hierarchy, the clock insertion and skew of
+every tree, the floorplan figures, the hold classes, the hold total, the
+power split, the spare check and the mask set pass. ``signoff run
+--release`` on the same layouts passes at both levels, and ``signoff lock``
+passes. Every figure below is from release 1.3's closing run (commit 521367f,
+``runs/release_1_3.rst``) unless its source names release 1.4's; the fix
+changes none of the partition's figures and none of the top's outline, pins
+or cells.
 
 .. image:: amur_rtm.png
    :width: 600
+
+Release 1.4
+-----------
+
+Release 1.4 changes the function in one register and the revision byte:
+
+- ``STATUS[11]`` (``align_lost``) is set by a fall of deskew alignment as
+  ``STATUS[8]`` shows it, and stays set until software writes 1 to
+  ``CNT_CTRL[1]`` or ``hresetn`` is asserted (*Amur-RTM interface*,
+  Alignment lost). ``CNT_CTRL[0]`` keeps its meaning.
+- ``ID`` reads 0x52544D02.
+
+Only metal and vias changed. The masks of the revision are the layers whose
+shapes differ between the GDS of release 1.3 and release 1.4 (``make
+mask-set``): M2 to M7 and V1 to V6, twelve masks. No base layer differs, and
+M1 gains no geometry. Sign-off's frozen check finds every cell and fill cell
+where release 1.3 placed it, with its pins and outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Release 1.4, against release 1.3
+   * - outline of ``amur_rtm``, its pins and its LEF
+     - unchanged; the LEF written from the fixed top equals the one written
+       from release 1.3's, to the byte
+   * - every view of ``rtm_lane``
+     - unchanged, the same layout
+   * - GDS, netlists, Liberty and SPEF of ``amur_rtm``
+     - new, from the fixed top
+   * - ``ID``
+     - 0x52544D02 (0x52544D01)
+   * - ``STATUS[11]``, ``CNT_CTRL[1]``
+     - new (read as zero, ignored)
+   * - spare groups used at the top
+     - group 55 (eight cells: both flops, ``AO22``, ``NOR2``, ``NAND2``,
+       ``INVx2``, ``AOI21``, ``OAI21``) and group 44 (its ``AO22``); 69 of
+       71 groups stay wholly free, with every cell at most 20.75 um from
+       one. The partition's 19 groups are all free.
+   * - scan chain 32
+     - 757 flops, inverting (755, inverting); the other 39 chains unchanged
+   * - bus clock leaf ``clknet_leaf_19__07171_``
+     - 25 registers (23)
+   * - cells, cell area
+     - unchanged: no cell added, removed, moved or resized
+   * - the top's own power, ``workload64`` at TT
+     - 19.78 mW, the goal of 19.8 mW met by 0.016 mW
+
+Software tells release 1.4 from releases 1.0 to 1.3 by ``ID[7:0]``. The
+scan patterns of chain 32 must be made again, since two flops join it ahead
+of ``u_regs.data_addr[0]``, and the fixed top's scan report is in the
+hand-off (``amur_rtm.scan_chains.rpt``).
 
 Release 1.3
 -----------
@@ -660,7 +721,7 @@ inverted, so a chain with an odd number of flops delivers its data inverted.
      - 969
      - yes
    * - 32
-     - 755
+     - 757
      - yes
    * - 33
      - 756
@@ -675,21 +736,24 @@ inverted, so a chain with an odd number of flops delivers its data inverted.
      - 755, 757
      - yes
 
-The lengths come from the scan reports of the layouts in
-``runs/release_1_3.rst`` (521367f,
-``build/flow/rtm_lane/reports/scan_chains.rpt`` and
-``build/flow/amur_rtm/reports/scan_chains.rpt``), and all 40 chains shifted
-with these lengths and inversions in the netlist simulation of that run. They
-are the lengths and inversions of release 1.2. The partition's chains are also
-those of release 1.1, and the top's differ from release 1.1's (744 to 770
-flops) in length and in which of them invert, so patterns written for release
-1.1 do not fit. Since the chains are reordered by clock leaf after the clock
-tree, the order of the flops along a chain is that of the routed netlist, not
-the stitched order of the scan report. A load takes 969 shift cycles, 9.69 us
-at 100 MHz. The chains hold 37,030 flops. The clock switches' own flops and
-the reset synchronizers stay out of them, 12 flops in each partition and 12 at
-the top, and so do the spare flops, 38 in each partition and 142 at the top
-(Spare cells).
+The lengths come from the scan reports of release 1.4's closing run
+(``runs/release_1_4.rst``, ``build/flow/rtm_lane/reports/scan_chains.rpt``
+and ``build/flow/amur_rtm/eco/align_lost/reports/scan_chains.rpt``), and all
+40 chains shifted with these lengths and inversions in the netlist simulation
+of that run. The top's report is traced from port to port on the fixed
+database. Chain 32 holds the two flops of the fix, between
+``u_regs.hrdata[1]`` and ``u_regs.data_addr[0]`` on the same bus clock leaf,
+and is two flops longer than in releases 1.2 and 1.3, with the same
+inversion. The other chains are those of release 1.2. The partition's chains
+are also those of release 1.1, and the top's differ from release 1.1's (744
+to 770 flops) in length and in which of them invert, so patterns written for
+release 1.1 do not fit. Since the chains are reordered by clock leaf after
+the clock tree, the order of the flops along a chain is that of the routed
+netlist. A load takes 969 shift cycles, 9.69 us at 100 MHz. The chains hold
+37,032 flops. The clock switches' own flops and the reset synchronizers stay
+out of them, 12 flops in each partition and 12 at the top, and so do the
+spare flops that no fix uses, 38 in each partition and 140 at the top (Spare
+cells).
 
 .. list-table::
    :header-rows: 1
@@ -932,19 +996,21 @@ what stands near the logic it changes, so these limits apply:
 Revision field
 --------------
 
-``ID`` (byte address 0x000) reads 0x52544D01. Its upper 24 bits are
+``ID`` (byte address 0x000) reads 0x52544D02 in release 1.4 and 0x52544D01
+in releases 1.0 to 1.3. Its upper 24 bits are
 constants of the register block, and ``ID[7:0]`` is the metal revision
 (*Amur-RTM interface*, Registers). Each bit ``N`` comes from
 ``u_regs.u_revision``, which places a ``TIEHIx1`` (``u_high_N``) and a
 ``TIELOx1`` (``u_low_N``) side by side in one row as fixed cells. The bit's
 wire leaves one of them: in release 1.3, bit 0 leaves ``u_high_0`` and bits 1
-to 7 leave ``u_low_1`` to ``u_low_7``. A metal revision moves a bit's wire to
+to 7 leave ``u_low_1`` to ``u_low_7``; in release 1.4, bit 0 leaves
+``u_low_0`` and bit 1 ``u_high_1``. A metal revision moves a bit's wire to
 the other cell's output pin, which changes at least the V1 and M2 masks and
 no base layer. No register, scan path or reset lies between the tie cells
 and the read multiplexer, so neither reset nor scan shift alters the byte.
 
-The first metal revision reads 0x52544D02, and each later one adds one to
-the byte, whichever level it changes. A new set of base layers also takes
+The first metal revision, release 1.4, reads 0x52544D02, and each later one
+adds one to the byte, whichever level it changes. A new set of base layers also takes
 the next value, through the RTL parameter ``REVISION``, so every set of
 masks reads its own byte.
 
@@ -976,6 +1042,13 @@ tape-out as recorded in ``runs/metal_eco_rehearsal.rst``:
    value. A fix in the partition is followed by a run of the top on the
    changed partition's views and GDS, with flat timing.
 
+Release 1.4 is the first such fix (*Metal fix of release 1.4*). Its change
+list is ``eco/amur_rtm.align_lost.tcl``, and the top's own sign-off
+configuration, ``signoff/amur_rtm.toml``, is the fix's, with every check of
+the level. The change lists in ``eco/`` are the ledger of the spares: release
+1.4 used eight cells of the top's group 55 and the ``AO22`` of group 44, and
+every other spare of both levels is on its tie cells.
+
 Crosstalk
 ---------
 
@@ -999,12 +1072,17 @@ into ``build/handoff/amur_rtm/`` and ``build/handoff/rtm_lane/``.
 ``build/handoff/manifest.txt``, which holds the commit, the read-back's
 verdict with each failure, the conditions of each corner and a SHA-256 of
 every file. The manifest is written when the read-back fails too, so a copy of
-the views always carries its verdict. The views of release 1.3 are those
-written from the routed databases of the closing run (``build/flow/rtm_lane``
-and ``build/flow/amur_rtm``), with a manifest that names commit 521367f. The
-manifest gives the read-back's verdict and notes any file changed in the
-working tree. The read-back of release 1.3's views passed ("0 failed, 65
-passed").
+the views always carries its verdict. The views of release 1.4 are those
+written from the routed databases of its closing run, the partition's from
+``build/flow/rtm_lane`` and the top's from the fixed top in
+``build/flow/amur_rtm/eco/align_lost``, with a manifest that names commit
+bcc8dd0. The manifest gives the read-back's verdict and notes any file
+changed in the working tree. The read-back of release 1.4's views passed
+("0 failed, 65 passed"). Each level's folder also holds its scan report
+(``LEVEL.scan_chains.rpt``), traced from the layout. A metal fix changes no
+pin, so ``make handoff`` also writes the top's LEF from release 1.3's routed
+top and compares the two, which are the same to the byte. Every view of the
+partition is release 1.3's, and of the top's views only the LEF is.
 
 .. list-table::
    :header-rows: 1
@@ -1099,10 +1177,10 @@ Not checked
      - The probe runs on the RTL only. The routed netlists rest on their
        equivalence with it, which at the top is not a full proof (below).
    * - equivalence of the top with its RTL
-     - 465 of 21,090 compare points (parts of the CRC state among them)
+     - 463 of 21,096 compare points (parts of the CRC state among them)
        rest on 64 random runs of 20,000 cycles, not on proof. Scan is held
-       off and ``scan_out`` is not compared (``runs/release_1_3.rst``,
-       521367f).
+       off and ``scan_out`` is not compared, so the fix's scan links rest on
+       the scan simulation (``runs/release_1_4.rst``).
    * - mutants
      - The top's benches catch 28 of 30 mutants (18 of 20 in control
        logic), and the survivors cannot be seen at the ports
@@ -1128,9 +1206,9 @@ Not checked
        pins only and took the SRAMs as their LEF pins.
    * - DRC
      - The deck ran on 112 of 560 windows at the top and 36 of 45 in the
-       partition. At the top 82,184 markers lie in 14 rules that stock
-       blocks break too, and in the partition 23,712 lie in 11 such rules.
-       They were not judged.
+       partition. At the top 82,186 markers lie in 14 rules that stock
+       blocks break too (82,184 in release 1.3), and in the partition 23,712
+       lie in 11 such rules. They were not judged.
    * - antennas
      - The kit has no antenna rules.
    * - IR drop at 2 mW per SRAM
@@ -1140,10 +1218,22 @@ Not checked
        Glitch power is left out, since the activity comes from runs without
        cell delays.
    * - the top's power goal
-     - The top's own cells meet their goal of 19.8 mW by 0.018 mW. Trial
-       layouts of equivalent settings drew 19.78 to 20.00 mW from run to
-       run, so a rebuild that is not byte-identical, or any later change of
-       the top, can take the figure over the goal.
+     - The fixed top's own cells meet their goal of 19.8 mW by 0.016 mW
+       (release 1.3: 0.018 mW). Trial layouts of equivalent settings drew
+       19.78 to 20.00 mW from run to run, so a rebuild that is not
+       byte-identical, or any later change of the top, can take the figure
+       over the goal. The fix's two flops draw 0.95 uW on the workload,
+       whose alignment never falls.
+   * - ``STATUS[11]`` tests
+     - Sign-off's bench takes at most 12 runs, and the top's bench has 12,
+       so the tests of ``align_lost`` run as a phase of the ``rate_switch``
+       run (``+align_lost``), on the RTL and on the fixed netlist. Whether a
+       one-cycle ``hresetn`` sets the bit depends on the phase of the core
+       clock; the bench checks the phase in which the fall comes after the
+       release, and two resets of eight cycles, which do not set it.
+   * - crosstalk on the fix's nets
+     - The 26 nets that the fix routed again got no crosstalk repair, since
+       a metal fix adds no buffer. Crosstalk is not analysed.
    * - scan capture
      - Not simulated, and no mode times it (``shift`` holds ``scan_en``
        high). No test patterns or fault coverage exist. With the scan clock

@@ -1,12 +1,14 @@
 Releases
 ========
 
-Amur-RTM has four releases. Release 1.1 is release 1.0's layout with one
+Amur-RTM has five releases. Release 1.1 is release 1.0's layout with one
 register added by a functional ECO, and the partition is the same in both.
 Release 1.2 implements release 1.1's RTL again at both levels for less power,
 area and hold cells, with the same pins and outlines. Release 1.3 adds spare
 cells at both levels and a metal-programmable revision in ``ID[7:0]``, so
-that a fix after tape-out can change metal and vias only.
+that a fix after tape-out can change metal and vias only. Release 1.4 is
+that fix: release 1.3's layouts with ``STATUS[11]`` and ``ID`` 0x52544D02
+added to the top in metal and vias alone.
 
 .. list-table::
    :header-rows: 1
@@ -28,9 +30,14 @@ that a fix after tape-out can change metal and vias only.
      - one ``make signoff`` from a clean clone at that commit
      - ``runs/power_release_1_2.rst``
    * - 1.3
-     - ``521367f``
-     - one ``make signoff`` from a clean clone at that commit
+     - ``521367f``; the test command passes from ``a326093``, whose routed
+       layouts are the same to the byte
+     - one ``make signoff`` from a clean clone at ``521367f``
      - ``runs/release_1_3.rst``, ``runs/metal_eco_rehearsal.rst``
+   * - 1.4
+     - ``bcc8dd0``
+     - one ``make signoff`` from a clean clone at that commit
+     - ``runs/release_1_4.rst``
 
 A release is named by its commit, since a tag does not travel with a copy of
 the repository.
@@ -46,7 +53,9 @@ names, in a clone with an empty ``build/`` (a fresh folder or a link to one):
    git checkout 5b86659      # release 1.0
    git checkout 54527e3      # release 1.1
    git checkout ed501ea      # release 1.2
-   git checkout 521367f      # release 1.3
+   git checkout 521367f      # release 1.3, as signed off
+   git checkout a326093      # release 1.3, the same layouts, with a passing test command
+   git checkout bcc8dd0      # release 1.4
    make signoff              # both levels to GDS, sign-off of each, netlist simulations, latency probe, analysis
    make handoff              # views for chip integration, read back, in build/handoff
    make ci                   # the test command
@@ -60,6 +69,101 @@ gone from that commit, and ``releases/1.1`` holds the frame of release 1.1's
 layouts that release 1.2 keeps. Release 1.3 builds the same way, in about
 95 minutes. Its routed DEF and GDS at both levels must match the hashes
 in ``eco/release_1_3.sha256`` before a metal-only ECO starts from them.
+
+At release 1.4, ``make signoff`` builds release 1.3's layouts first, from the
+unchanged sources and the copies of release 1.3's two changed RTL files in
+``releases/1.3`` (``make release-sources-check`` compares them with
+``521367f``). It checks both levels' routed DEF and GDS against
+``eco/release_1_3.sha256``, applies the change list
+``eco/amur_rtm.align_lost.tcl`` to a copy of the routed top in
+``build/flow/amur_rtm/eco/align_lost``, and signs off the partition and the
+fixed top. Release 1.3 stays buildable from its own commit.
+
+Release 1.4
+-----------
+
+Release 1.4 is the first metal revision of release 1.3 (*Metal fix of release
+1.4*). Software that polls ``STATUS`` missed a loss of deskew alignment that
+recovered between two polls. ``STATUS[11]`` (``align_lost``) now holds such a
+loss until software writes 1 to ``CNT_CTRL[1]``, and ``ID`` reads 0x52544D02.
+
+What changed
+~~~~~~~~~~~~
+
+* RTL: ``rtm_regs`` gains ``aligned_last`` and ``align_lost``, and
+  ``rtm_revision`` takes ``REVISION = 8'h02``. The interface document and the
+  model's ``status`` module specify the bit.
+* Testbench: the tests of ``align_lost`` in ``tb/amur_rtm_align_lost.sv``,
+  run as a phase of ``+test=rate_switch``, and ``ID`` 0x52544D02; the
+  existing ``STATUS`` checks compare bit 11 with its specified value.
+* Layout of the top: eight cells of spare group 55 and the ``AO22`` of group
+  44 wired in by metal and vias, the two flops on bus clock leaf 19 and in
+  scan chain 32, and ``ID[7:0]``'s wires moved to 0x02. No cell is added,
+  removed, moved or resized. The partition is release 1.3's.
+* Flow and checks: the metal ECO stage traces the scan chains and times the
+  changed nets; the top's sign-off configuration freezes the base layers,
+  pins, pin order and outline against release 1.3's routed top; ``make
+  mask-set`` lists the revision's masks; ``make spare-check`` judges the fix
+  against its change list; the hand-off carries the scan reports and shows
+  the top's LEF equal to release 1.3's.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Release 1.4
+   * - ``ID``
+     - 0x52544D01
+     - 0x52544D02
+   * - masks changed against release 1.3
+     - none
+     - 12: M2 to M7 and V1 to V6
+   * - cells added, removed, moved or resized at the top
+     - none
+     - none; 26 nets routed again
+   * - top's own cells (``workload64``)
+     - 19.7824 mW
+     - 19.7838 mW
+   * - partition power (``rx64``)
+     - 6.4865 mW
+     - 6.4865 mW, the same layout
+   * - ``func64`` setup at SS, top
+     - +38.2 ps
+     - +38.2 ps
+   * - hold at FF, top and flat
+     - +4.8 and +1.4 ps
+     - +4.8 and +1.4 ps
+   * - hold at SS, top, ``func64`` and ``func32``
+     - +20.7 ps
+     - +19.1 ps
+   * - scan chain 32
+     - 755 flops
+     - 757 flops
+   * - spare groups wholly free at the top
+     - 71
+     - 69
+
+Status
+~~~~~~
+
+Both levels end SIGNOFF PASS in all three modes with ``--record``, the top
+with its base layers, pins, pin order and outline frozen against release
+1.3's routed top and its netlist proved against release 1.4's RTL. The
+netlist simulations, the latency probe and every analysis check pass, the
+spare check against the change list and the mask set among them. ``signoff
+run --release`` passes at both levels, ``signoff lock`` passes, and ``make
+handoff`` renewed the top's views and read them back, with the top's LEF
+equal to release 1.3's.
+
+Open, and listed in the README: the tests of ``STATUS[11]`` run as a phase
+of one bench run; whether a one-cycle ``hresetn`` sets the bit depends on
+the phase of the core clock; the fix's scan links rest on the scan
+simulation; its rerouted nets got no crosstalk repair.
+
 
 Release 1.3
 -----------

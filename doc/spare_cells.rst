@@ -204,6 +204,14 @@ pair into a data net of the partition's aligner. A trial that moves one cell
 by one site must fail the frozen check. The rehearsal is recorded in
 ``runs/`` and not released.
 
+The first real fix, release 1.4, follows these steps with two additions of
+its own (*Metal fix of release 1.4*). The stage traces every scan chain on
+the changed database, because a fix that uses a spare flop stitches it into
+a chain, and times every changed net. ``make spare-check`` then judges the
+fixed top against its change list: the spares it names are in use, every
+other spare is on its ties, and every cell lies within 25 um of a group that
+no fix has touched. ``make mask-set`` lists the masks of the revision.
+
 Crosstalk
 ---------
 

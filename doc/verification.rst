@@ -51,7 +51,9 @@ cases in ``tests/cases`` or from the bench's own functions in
    * - ``slip``
      - one-bit slips on two lanes, recovery and counters
    * - ``rate_switch``
-     - 64 to 32 to 64 GT/s under traffic, no corrupted flit, relock time
+     - 64 to 32 to 64 GT/s under traffic, no corrupted flit, relock time;
+       with ``+align_lost``, the tests of ``STATUS[11]`` after the rate
+       changes (below)
    * - ``os_damage``
      - one damaged symbol in every ordered-set word
    * - ``lock_loss``
@@ -67,6 +69,23 @@ and ``CNT_DESKEW_ERR`` to the number of gaps. The strobe hold keeps the elastic 
 at minimum fill, and no traffic at the ports fills it, so no run sees a flit
 dropped at the FIFO. The count of a drop, its clear and its snapshot are
 therefore not checked by the top bench, but by ``make drop-sim``.
+
+The tests of ``STATUS[11]`` (``align_lost``) are in ``tb/amur_rtm_align_lost.sv``
+and run as a phase of ``rate_switch``, since sign-off's bench takes at most 12
+runs and the top's bench has 12. The phase reads ``STATUS`` in every
+``hclk`` cycle wherever alignment can fall, and checks each read against a
+model of the bit that follows the interface document: a fall sets the bit
+and it holds over polls after alignment is back; a write of 1 to
+``CNT_CTRL[1]`` clears it and no counter; ``CNT_CTRL[0]``, writes to other
+registers and writes of other sizes leave it; a rise sets nothing. The fall
+of a link disable is found by a first pass, and three more passes put the
+clear's data phase one cycle before, in and after the fall. Each reset
+alone in mid-traffic follows: the core reset, ``hresetn`` of eight cycles
+twice and of one cycle, and the receive resets of lanes 3 and 6, each with a
+``STATUS`` read or a ``CNT_CTRL`` write in the first cycle after its
+release. Sign-off's draw holds no mutant of the new logic; 26 mutants of it
+planted by hand, each a term stuck or inverted, a lost reset or the read bit,
+are all caught by the phase.
 
 ``cycles_per_flit`` counts transmit-side core cycles between the first beats
 of the first and last flit of an unbroken run of at least 32 flits with no

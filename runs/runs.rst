@@ -230,3 +230,25 @@ router's and the sign-off deck's markers that stock blocks do not have.
      - 0
      - 0
      - no cell added, removed, moved or resized
+   * - :doc:`release_1_4`
+     - ``amur_rtm``
+     - metal-only ECO on release 1.3's routed top, sign-off (release 1.4, and its trial t1)
+     - +38.2
+     - 0
+     - +181.5
+     - 0
+     - +4.8 (FF)
+     - 0, 26 nets routed again with no violation
+     - 0
+     - 5,720 own cells, none added, removed, moved or resized
+   * - :doc:`release_1_4`
+     - ``amur_rtm``
+     - trial t1-M5, the fix's nets held to M5 (stopped)
+     - not timed
+     - not timed
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - 48,771 router violations
+     - no cell changed

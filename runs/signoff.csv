@@ -8,13 +8,13 @@ amur_rtm,excepted_endpoints,2724
 amur_rtm,exceptions,32
 amur_rtm,hold_slack_ns,0.004772
 amur_rtm,max_delays_ns,1.5
-amur_rtm,own_power_mw,19.7824
+amur_rtm,own_power_mw,19.7838
 amur_rtm,period_ns,1
-amur_rtm,power_mw,115.948
-amur_rtm,setup_slack_ns,0.038243
-amur_rtm,synth_cells,25544
-amur_rtm,timed_endpoints,43533
-amur_rtm,wire_length_um,389954
+amur_rtm,power_mw,115.949
+amur_rtm,setup_slack_ns,0.038237
+amur_rtm,synth_cells,25426
+amur_rtm,timed_endpoints,43545
+amur_rtm,wire_length_um,390146
 rtm_lane,cell_area_um2,2259.49
 rtm_lane,core_area_um2,3602.78
 rtm_lane,die_area_um2,3881.78
