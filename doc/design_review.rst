@@ -837,11 +837,11 @@ release 1.3 (``runs/release_1_3.rst``) and its rehearsal of a metal-only ECO
      - moderate
      - The flow's scan report gives the chains as stitched, not as reordered
        after the tree, and a metal fix changes no scan database, so a report
-       written as before would misstate chain 0's length after the fix.
+       written as before would misstate chain 32's length after the fix.
      - The metal ECO stage traces every chain from port to port on the
        changed database and writes the report that the scan simulation and
        the hand-off read. The scan simulation fails on the ECO netlist with
-       release 1.3's report, on chain 0.
+       release 1.3's report, on chain 32.
      - ``make top-scan-sim``; ``make handoff``
    * - L3
      - minor

@@ -138,11 +138,12 @@ leaf. ``u_regs.data_addr[0]``, on the same leaf, takes its scan input from
 ``data_addr[0]``. Each new link joins two flops of the bus tree's leaf 19, so
 no lockup latch is needed and the chain's two lockups stay where they are.
 Their scan enable is ``net411``, the repeater that drives ``data_addr[0]``'s.
-The chain is the top's chain 0 (``scan_in[32]`` to ``scan_out[32]``). It grows
-from 755 to 757 flops, and its inversion is unchanged, since every scan flop
-inverts and two are added. The metal ECO stage traces every chain from its
-input port to its output port on the changed database and writes
-``reports/scan_chains.rpt``, which the scan simulation and the hand-off use.
+The chain is chain 32, the top's first (``scan_in[32]`` to
+``scan_out[32]``). It grows from 755 to 757 flops, and its inversion is
+unchanged, since every scan flop inverts and two are added. The metal ECO
+stage traces every chain from its input port to its output port on the
+changed database and writes ``reports/scan_chains.rpt``, which the scan
+simulation and the hand-off use.
 
 Timing
 ------
@@ -216,10 +217,10 @@ Checks
   spares that it names are in use, every other spare is on its ties, no spare
   input is open, and the farthest cell from a free group is reported.
 * The bench runs the new tests on the RTL and on the changed netlist, and the
-  scan simulation shifts all 40 chains with the new length of chain 0.
+  scan simulation shifts all 40 chains with the new length of chain 32.
 
 Documents that the fix changes: the interface document (``STATUS[11]``,
 ``CNT_CTRL[1]``, ``ID``), the specification's DFT section (two spare flops are
-in a chain now), and the integration notes (the top's chain 0 of 757 flops,
+in a chain now), and the integration notes (chain 32 of 757 flops,
 37,032 scan flops over both levels, 140 spare flops left at the top, leaf 19
 with 25 registers, and the mask set).

@@ -532,7 +532,7 @@ of both levels (two in each spare group) stay out of the chains too, with
 their clock, data and scan pins on tie cells (Spare cells and metal
 revisions), until a metal fix puts them into use and stitches them into the
 chain on their clock leaf. Release 1.4's fix stitches two flops of the top's
-group 55 into its chain 0 (Metal fix of release 1.4). Each partition has
+group 55 into chain 32 (Metal fix of release 1.4). Each partition has
 ``LANE_SCAN_CHAINS`` (4) chains of 967 to 969 flops, and the top has
 ``TOP_SCAN_CHAINS`` (8) of its own of 755 to 757 flops, on the last eight
 ``scan_in`` and ``scan_out`` bits. Every chain opens and closes on the core
