@@ -306,6 +306,19 @@ the fix as a whole adds 0.0014 mW to the top's own cells. The goal keeps
     revision: 0x02, driven by u_low_0 u_high_1 u_low_2 u_low_3 u_low_4 u_low_5 u_low_6 u_low_7
     spare_check: every check passes
 
+In the same build folder the self-tests of the two new checks each failed
+on their damaged inputs, as they must (``make mask-set-selftest``, ``make
+spare-check-selftest``)::
+
+    gds_layers: cannot read build/analysis/masks_selftest/truncated.gds: Unexpected end-of-file ...
+    FAIL masks: base layer 11/0 (Active drawing) differs in 1 shapes
+    FAIL masks: layer 240/0 has no name in the kit's layer map
+    5 passed, 0 failed
+    FAIL spares: top: spare spare_44_mux is named in the change list but still on its ties
+    FAIL spares: top: spare spare_00_inv_0 is not named in the change list, but its input A is on net _00001_
+    FAIL spares: top: spare spare_44_mux input B1 is floating, on no net
+    10 passed, 0 failed
+
 Testbench
 ---------
 
