@@ -20,7 +20,14 @@ and that plan, before any layout of the release was judged, which added V1 to
 V27. For release 1.4, the plan of the metal fix (``doc/metal_fix.rst``) and
 its change list went to a reviewer who had only the specification, the plan
 and the routed netlist that the plan names, which added L1 to L8; the first
-trial of the fix ran on a scratch copy while the review was under way. Each
+trial of the fix ran on a scratch copy while the review was under way. For
+release 1.5, the change of the deskew scheme (marker positions and fills,
+the skip, the read balance in place of the hold after SKP_END, and the
+aligner's offsets 1 to 64) went to a reviewer who had only the requirements
+and the plan, which added D1 to D8, and the plan as fixed went to a second
+reviewer in the same way, which added D9 to D11. The RTL was drafted on a
+scratch copy while the first review was under way and follows the plan as
+fixed. Each
 row gives the failing case, its severity, the fix or the reason for none, and the bench run
 (``+test=NAME`` of the top's bench), model test, check or flow run that covers
 it. Rows R1 to S3 name runs of the closing ``make signoff`` of release 1.0 at
@@ -29,7 +36,8 @@ release 1.1 (``runs/eco_release_1_1.rst``); rows W1 to W25 name those of
 release 1.2 (``runs/power_release_1_2.rst``); rows V1 to V27 name those of
 release 1.3 (``runs/release_1_3.rst``) and its rehearsal of a metal-only ECO
 (``runs/metal_eco_rehearsal.rst``); rows L1 to L8 name those of release 1.4
-(``runs/release_1_4.rst``).
+(``runs/release_1_4.rst``); rows D1 to D11 name the runs of ``make
+regression-sim`` and those of release 1.5 (``runs/release_1_5.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -887,3 +895,90 @@ release 1.3 (``runs/release_1_3.rst``) and its rehearsal of a metal-only ECO
        low, but ``_08714_`` already holds ``hresetn``.
      - Corrected: the read equals the RTL's in every cycle.
      - sign-off ``equiv``
+   * - D1
+     - serious
+     - An idle stream of 20 or more back-to-back sets of 6 SKP words, then
+       data: held cycles did not count as stall credit, so the SKP_ENDs
+       that waited behind the threshold were held again when data resumed,
+       the latest lane rose by 12 words and the earliest reached 36.
+     - The stall credit and the hold after each SKP_END gave way to the read
+       balance, in which held and stalled cycles both count and nothing is
+       dropped.
+     - ``+test=skp_runs`` (8 variants)
+   * - D2
+     - serious
+     - 40 flits, then four back-to-back sets of 7 SKP words: the transmit
+       side sent idle sets while the SKP_ENDs waited and then all four
+       regenerated sets, so later flits waited 20 cycles in the FIFO.
+     - The words of idle sets sent since the last flit shorten the next
+       regenerated sets, down to one SKP word, and an idle set clears the
+       read balance's deficit.
+     - ``+test=skp_runs`` (latency of every flit against the steady one)
+   * - D3
+     - moderate
+     - Sets of 2 SKP words every 64 flits at 14 words of skew: a stall of 5
+       cycles left 3 cycles of credit dropped, so the next flit missed its
+       boundary and an idle set went out in steady traffic.
+     - The read balance drops nothing, and a set is lengthened to the FIFO's
+       deficit.
+     - ``+test=skp_runs``, ``+test=skew_offset0``
+   * - D4
+     - moderate
+     - The credit relied on the latest lane being empty at a stall, which
+       holds only for an exact four-register loop.
+     - The read balance counts every cycle without a pop, wherever the stall
+       falls.
+     - ``+test=skp_runs`` at both rates
+   * - D5
+     - serious
+     - Sets of 1 SKP word every 8 flits, one lane 13 words late: the late
+       lane's head and the early lanes' next SKP_END, 34 words apart, had
+       the same position modulo 8 and were confirmed.
+     - Lanes report their fill (``dsk_fill``), and a lane whose fill exceeds
+       the least by more than 15 words is flushed alone. Positions are
+       counted modulo 16.
+     - ``+test=marker_alias`` (link enable, lane reset, relocks)
+   * - D6
+     - moderate
+     - Sets every 5 flits, one lane 8 to 14 words late: modulo 8 the early
+       heads seemed 3 flits behind, the wrong lanes skipped, and the late
+       lane overflowed before confirmation.
+     - Positions modulo 16 with a lead of less than 8 flits, and the fill
+       rule. A deskew error before confirmation flushes every buffer, which
+       the specification states.
+     - ``+test=marker_alias``
+   * - D7
+     - moderate
+     - ALIGN every 10 flits with no set before it: the SKP_ENDs on either
+       side of the ALIGN both carried position 1 and were confirmed.
+     - The fill rule separates them, since they arrive more than 15 words
+       apart. Closer markers across an ALIGN are a stated limit.
+     - ``+test=marker_alias`` (relocks)
+   * - D8
+     - moderate
+     - The requirements plan a depth of 24, and the plan used 30 with two
+       words to spare.
+     - None: the depth was set to 30 after trial synthesis as the sizing
+       parameter (specification, Sizes), inside the 16 to 30 that the
+       requirements accept, and the budget is derived at 30.
+     - ``+test=skew_offset0``, ``+test=skew``
+   * - D9
+     - moderate
+     - Sets of 3 SKP words every 64 flits at 0 ppm: one fewer whenever the
+       read stalled less than the count drove the latest lane down until a
+       stall of 5 cycles left the FIFO a word short and forced an idle set.
+     - A regenerated set is lengthened, up to 7 SKP words, to the FIFO's
+       deficit, so the flit behind it is on time.
+     - ``+test=skp_runs``, sign-off bench ``ppm_minus``
+   * - D10
+     - moderate
+     - ALIGN every 20 flits, a set after every flit, one lane 8 words late:
+       the late lane's SKP_END before the ALIGN seemed to lead the early
+       lanes' ALIGN, so the early lanes skipped the ALIGN.
+     - An ALIGN among the heads leads every SKP_END.
+     - ``+test=marker_alias`` (relocks)
+   * - D11
+     - minor
+     - The plan gave no value for ``FIFO_TARGET``.
+     - None: its reset value, 8 beats, is in the interface's register table.
+     - ``doc/interface.rst``

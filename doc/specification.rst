@@ -202,8 +202,8 @@ boundaries and never scrambled.
 
 A SKP ordered set is one or more SKP words followed by one SKP_END word. An
 originator sends three SKP words, at least once every 64 flits. A retimer
-regenerates each set with one SKP word fewer, the same number or one more, so
-every receiver, this one included, accepts any count from one upward. The
+regenerates each set with more or fewer SKP words, so every receiver, this one
+included, accepts any count from one upward. The
 count carried with SKP_END saturates at 7. ALIGN recurs at least every 256
 flits.
 
@@ -224,8 +224,8 @@ sets of at least one SKP word every 64 flits, the words that cross are at most
 
 The elastic FIFO can only drop a SKP word from a set that has two or more. A
 partner that runs fast and sends one-word sets therefore fills the deskew
-buffers until one overflows, which is a deskew error. The strobe hold keeps the
-FIFO itself at minimum fill. Originators send three SKP words, so compensation
+buffers until one overflows, which is a deskew error. The read balance keeps
+the FIFO itself at minimum fill. Originators send three SKP words, so compensation
 holds through up to two retimers in series, each within 3,000 ppm of its
 neighbours.
 
@@ -244,8 +244,11 @@ included, is held in reset.
    last valid words.
 2. The aligner keeps a 128-bit window of the current and previous words
    (previous in the low half) and compares ``window[o +: 64]`` with ALIGN for
-   every offset ``o`` from 0 to 63. The compare is registered, and the offset
-   and lock state follow a cycle later. The aligner locks after two ALIGN
+   every offset ``o`` from 1 to 64. An ALIGN that fills one received word
+   (``o`` = 64) is therefore found in the cycle in which it arrives, as at
+   every other offset, and every bit offset delivers its words at the same
+   cycle. The compare is registered, and the offset and lock state follow a
+   cycle later. The aligner locks after two ALIGN
    words at the same offset and then delivers ``window[o +: 64]`` through a
    byte shift and a bit shift. ALIGN at a new offset while a candidate is
    held replaces the candidate. The first word delivered after lock is the
@@ -262,9 +265,11 @@ included, is held in reset.
    the lane's seed.
 5. SKP words are counted and dropped. Any other word clears the count.
    SKP_END passes with the count of SKP words directly before it, saturating
-   at 7. SKP_END and ALIGN words are passed as received, not as the
-   canonical pattern. The word reaches the crossing FIFO on the ninth
-   ``rx_clk`` edge after ``rx_data``.
+   at 7. The classifier also counts the flits since the last ALIGN. Each
+   SKP_END and ALIGN passes with its position, that count modulo 16 (0
+   for ALIGN), in bits [3:0] of its word. Its other bits are as received.
+   The word reaches the crossing FIFO on the ninth ``rx_clk`` edge after
+   ``rx_data``.
 6. The crossing FIFO ``rtm_cdc_fifo`` holds 8 entries of word, kind and SKP
    count, with Gray-coded pointers through two-flop synchronizers. Either
    side's reset resets both pointers: the reader asks the writer to restart
@@ -272,6 +277,14 @@ included, is held in reset.
    holds its running flag until the reader has seen it, so a reset of any
    length on either side clears both pointer sets. A word that finds the
    FIFO full is dropped, which the rate bound above rules out.
+7. Lock gains cross to the core, and blames to the receive side, as level
+   toggles through two-flop synchronizers. Each side clears its toggle once
+   it has been out of service for five of its cycles. The receiver ignores
+   the toggle while either side is out of service and for three of its own
+   cycles after both are back, so a toggle cleared in the cycle of the return
+   is not taken as an event, and a reset of any length on either side gives
+   no false event. The aligner locks no sooner than six lane cycles after a
+   receive reset, so that lock is always counted.
 
 Core side
 ~~~~~~~~~
@@ -280,15 +293,20 @@ Core logic leaves reset one cycle after ``core_rst_n`` (registered once
 inside), and the read side of the crossing FIFO, the deskew buffer and the
 transmit side also wait for the synchronized link enable.
 
-7. The deskew buffer ``rtm_deskew_buffer`` holds ``DESKEW_DEPTH`` entries and
+8. The deskew buffer ``rtm_deskew_buffer`` holds ``DESKEW_DEPTH`` entries and
    is written with every word from the crossing FIFO. After a flush it drops
    words until a marker (SKP_END or ALIGN) is at its head. It reports
    ``dsk_ready`` when it holds at least ``DESKEW_THRESHOLD`` words,
-   ``dsk_marker`` when a marker is at its head, and ``dsk_error`` on overflow
-   (held until a flush), while out of lock, or while its crossing FIFO is not
-   linked (receive side in reset). A flush wins over a push or pop in the
-   same cycle. A pop of an empty buffer is ignored and is not an error.
-8. The common read strobe ``dsk_pop`` pops one word onto the registered
+   ``dsk_marker`` when a marker is at its head, ``dsk_head`` with that
+   marker's kind and position, ``dsk_fill`` with the number of words it
+   holds, and ``dsk_error`` on overflow (held until a flush), while out of lock, or while its crossing FIFO is not linked
+   (receive side in reset). On ``dsk_skip`` it drops, in one cycle, the
+   marker at its head and the data words behind it up to the next marker
+   that it holds. Holding none, it empties and drops arriving words as after
+   a flush. A flush wins over a skip, push or pop in the same cycle, and a
+   skip over a pop. A pop of an empty buffer
+   is ignored and is not an error.
+9. The common read strobe ``dsk_pop`` pops one word onto the registered
    ``rxc_*`` outputs.
 
 Deskew threshold and depth
@@ -301,13 +319,17 @@ register. A pop decided on the count sampled at cycle ``n`` lands at
 arriving (a SKP gap), the lane therefore needs 1 + 4 = 5 words at the
 sample, so ``DESKEW_THRESHOLD`` is 5.
 
-A buffer that stands at the threshold when a SKP gap arrives stalls rather
-than drains, and the hold after SKP_END then keeps it from being read for up
-to the full regenerated count. The earliest lane therefore peaks at the
-threshold plus the four words in flight plus the lane skew plus the
-regenerated count. At depth ``D`` and a largest count of 7, the skew
-tolerated is ``D - 5 - 4 - 7`` words: 14 words (14 ns at 64 GT/s, 28 ns at
-32 GT/s) at the chosen depth of 30.
+The read balance (Elastic FIFO and SKP regeneration) holds the read after a
+SKP_END only for the part of the regenerated set that its stalls have not
+already served, so a set leaves the lane that stands nearest the threshold
+(the latest lane) where it found it, or one word lower when the set is
+regenerated shorter. The regeneration rule takes a word from that lane
+whenever a set's gap left it words in reserve, so the latest lane holds at
+most the threshold, the four words in flight and ``R`` = 4 words of reserve. Every other lane holds its skew more, and the crossing
+FIFO's synchronizers add up to one word of phase. At depth ``D`` the skew
+tolerated is ``D - 5 - 4 - 4 - 1`` words: 16 words at the chosen depth of
+30, which covers the 14 words (14 ns at 64 GT/s, 28 ns at 32 GT/s) of the
+integration notes with two words to spare.
 
 Transmit side
 ~~~~~~~~~~~~~
@@ -397,24 +419,38 @@ are queued in arrival order. A flit is read only after its decode is done. The
 transmit side never stops while the link is up: at each flit boundary it
 sends the next ready flit, a forwarded ALIGN, or a SKP ordered set.
 
-The deskew read is held after each SKP_END for as many cycles as SKP words
-will be sent, so a flit that follows a SKP ordered set is not delayed behind
-the regenerated set. The first held cycle is taken straight from lane 3's
-slice input register, and the FIFO control's request covers the rest. Holds
-from back-to-back SKP_END words add up. This relies on the partition taking
-exactly three cycles from the top's strobe register to the slice input
-register.
+The deskew read is held so that the FIFO neither fills nor runs dry around a
+SKP ordered set, and a flit that follows a set is not delayed behind the
+regenerated set. The deskew control keeps a read balance: the SKP words of
+each regenerated set, added as its SKP_END reaches the slices, less every
+cycle in which the read does not pop, whether held or stalled for want of
+words. The read is held while the balance is positive. The lanes removed the
+received SKP words, so the read may already have stalled while a set's time
+passed, and those stalled cycles count against the set's hold. A balance
+below zero is the FIFO's deficit. An idle set means that the FIFO ran dry
+and starts again from its least fill, so its first word clears the deficit,
+and until the next flit is sent the regenerated sets overlap that flit's
+decode and are not added. The balance starts with the first flit sent after
+alignment. The first SKP word of a set is counted from lane 3's slice input
+register, a cycle ahead of the FIFO control's regenerated count. This relies
+on the partition taking exactly three cycles from the top's strobe register
+to the slice input register.
 
 Because of the hold, the FIFO itself stays near its minimum fill, and the
 clock offset accumulates in the deskew buffers instead. Each received SKP
 ordered set is therefore regenerated with:
 
-* one SKP word fewer when the fill is above ``FIFO_TARGET`` or the deskew
-  buffers have not run short since the previous SKP_END;
-* one more when the fill is below the target and the buffers have run short;
+* one SKP word fewer when the fill is above ``FIFO_TARGET`` or the read
+  stalled, since the previous SKP_END, for fewer cycles than the received
+  count (the deskew buffers had words in reserve);
 * the same count otherwise;
 
 never fewer than one or more than 7. A received count of 0 is sent as one.
+The words of idle sets sent since the last flit filled the time of sets
+whose SKP_END had not yet reached the FIFO, so they are taken off the next
+regenerated sets, down to one SKP word each. A set is then lengthened, up to
+7 SKP words, to the FIFO's deficit, so that the flit behind it is on time.
+A partner that runs slow is compensated this way.
 ``FIFO_TARGET`` only has an effect below about 8 beats.
 
 When nothing is queued at a flit boundary, the transmit side opens an idle
@@ -433,14 +469,38 @@ Deskew alignment
 ~~~~~~~~~~~~~~~~
 
 After a flush the deskew control starts popping only when every lane shows a
-marker at its head. Alignment is confirmed by an agreed data word following
-an agreed marker. Before that a kind mismatch only restarts the search, with
-no blame and no count, because runs of equal markers (back-to-back SKP sets
-or repeated ALIGN words) can alias across the skew. Once confirmed, a kind
-mismatch, an overflow, a lane out of lock or a lane in reset is a deskew
-error: every buffer is flushed, the error is counted once per event, and on
-a kind mismatch the lanes in the minority (more than four agree) are blamed
-and drop lock. STATUS bit 8 reports confirmed alignment.
+marker at its head, their fills lie within 15 words of each other, and the
+markers agree in kind and position. A lane whose fill exceeds the smallest
+by more than 15 words (14 of skew and one of phase) received its marker
+earlier than any lane skew explains, so it is flushed alone and starts
+again from the next marker that it receives.
+Otherwise positions are compared modulo 16 flits, a SKP_END counting as later than an ALIGN at the
+same position. When one lane's marker is at or later than every other
+lane's by less than eight flits, each lane whose marker is earlier skips to
+its next marker, and the control waits for fresh status before comparing
+again. This is what aligns a lane that is later at the ports than the
+spacing of the markers, since after a flush it holds an earlier marker than
+the others. When no marker leads, every buffer is flushed, as on an
+overflow or any other deskew error before alignment is confirmed.
+
+Alignment is confirmed by an agreed data word following an agreed marker.
+Before that a kind mismatch only restarts the search, with no blame and no
+count, because markers at the same position (back-to-back SKP sets, or ALIGN
+words with no flit between) can alias across the skew, and the data word
+after them shows it. Once confirmed, a kind mismatch, an overflow, a lane
+out of lock or a lane in reset is a deskew error: every buffer is flushed,
+the error is counted once per event, and on a kind mismatch the lanes in the
+minority (more than four agree) are blamed and drop lock. A link disable, a
+rate change, ``hresetn`` and a core reset are not deskew errors. STATUS bit
+8 reports confirmed alignment.
+
+Positions restart at each ALIGN. Markers on either side of an ALIGN that
+arrive within the skew window of each other with the same position, and
+ALIGN words that follow each other within the window with the same flits
+and sets between them every time, cannot be told apart. Such a stream can
+align a lane on another marker than the others, which the next marker of
+another kind or position turns into a deskew error, and the flits between
+fail their CRC.
 
 Clocks and modes
 ----------------
