@@ -130,8 +130,7 @@ def generate(out=CASES, seed=SEED):
     streams = damage_ordered_sets([ln.transmit_items(items, lane) for lane in range(fl.LANES)])
     for lane, words in enumerate(streams):
         write(out / f"stream_lane{lane}.hex", [f"{word:016x}\n" for word in words])
-        # one trailing SKP word flushes the receive window and adds no entry
-        received = ln.LaneReceiver(lane).receive(words + [ln.SKP])
+        received = ln.LaneReceiver(lane).receive(words)
         write(out / f"rx_lane{lane}.hex", [f"{kind:x}{count:x}{word:016x}\n" for kind, count, word in received])
     return sets
 

@@ -20,7 +20,12 @@ TXK_ALIGN = 3
 
 SKP_COUNT_MAX = 7
 WORDS_PER_FLIT = 4
+POSITION_MASK = 0xF
 ORDERED_SET_TIMEOUT_FLITS = 128
+
+
+def marker_word(pattern, position):
+    return (pattern & ~POSITION_MASK) | position
 
 
 def matching_symbols(word, pattern):
@@ -61,9 +66,11 @@ class LaneReceiver:
         self.skp_count = 0
         self.quiet_words = 0
         self.lock_events = 0
+        self.position = 0
 
+    # offset 64 is the newest word itself, so every offset finds ALIGN in the word that completes it
     def align_offsets(self, window):
-        return [o for o in range(64) if (window >> o) & WORD_MASK == ALIGN]
+        return [o for o in range(1, 65) if (window >> o) & WORD_MASK == ALIGN]
 
     def drop_lock(self):
         self.locked = False
@@ -114,17 +121,21 @@ class LaneReceiver:
             if name == "SKP":
                 self.skp_count = min(self.skp_count + 1, SKP_COUNT_MAX)
                 return []
+            # markers carry their position, flits since the last ALIGN, in their low bits
             if name == "SKP_END":
                 count = self.skp_count
                 self.skp_count = 0
-                return [(KIND_SKP_END, count, SKP_END)]
+                return [(KIND_SKP_END, count, marker_word(SKP_END, self.position))]
             if name == "ALIGN":
                 self.skp_count = 0
+                self.position = 0
                 self.scrambler.reset()
-                return [(KIND_ALIGN, 0, ALIGN)]
+                return [(KIND_ALIGN, 0, marker_word(ALIGN, 0))]
 
         self.skp_count = 0
         self.word_count = (self.word_count + 1) % WORDS_PER_FLIT
+        if self.word_count == 0:
+            self.position = (self.position + 1) & POSITION_MASK
         self.quiet_words += 1
         if self.quiet_words >= ORDERED_SET_TIMEOUT_FLITS * WORDS_PER_FLIT:
             self.drop_lock()

@@ -58,7 +58,7 @@ def test_lane_streams_carry_the_flits():
     for lane in range(fl.LANES):
         wire = read_hex(gen_cases.CASES / f"stream_lane{lane}.hex")
         entries = read_hex(gen_cases.CASES / f"rx_lane{lane}.hex")
-        assert ln.LaneReceiver(lane).receive(wire + [ln.SKP]) == [(value >> 68, (value >> 64) & 0xF, value & ln.WORD_MASK) for value in entries]
+        assert ln.LaneReceiver(lane).receive(wire) == [(value >> 68, (value >> 64) & 0xF, value & ln.WORD_MASK) for value in entries]
         data = [value & ln.WORD_MASK for value in entries if value >> 68 == ln.KIND_DATA]
         assert data == [words[lane] for words in beats]
         counts = [(value >> 64) & 0xF for value in entries if value >> 68 == ln.KIND_SKP_END]

@@ -17,13 +17,16 @@ def random_items(rng, flits=40):
 
 def expected_entries(items, lane):
     out = []
+    position = 0
     for item in items[1:]:
         if item[0] == "align":
-            out.append((ln.KIND_ALIGN, 0, ln.ALIGN))
+            position = 0
+            out.append((ln.KIND_ALIGN, 0, ln.marker_word(ln.ALIGN, 0)))
         elif item[0] == "skp":
-            out.append((ln.KIND_SKP_END, min(item[1], 7), ln.SKP_END))
+            out.append((ln.KIND_SKP_END, min(item[1], 7), ln.marker_word(ln.SKP_END, position)))
         else:
             out.extend((ln.KIND_DATA, 0, words[lane]) for words in item[1])
+            position = (position + 1) % 16
     return out
 
 
@@ -63,11 +66,13 @@ def test_receive_at_every_bit_offset():
     for lane in (0, 5):
         wire = ln.transmit_items(items, lane)
         for offset in range(64):
-            shifted = ln.shift_stream([rng.getrandbits(64)] + wire + [0], offset, rng.getrandbits(64))
+            # a shifted stream needs one more word to complete its last word
+            tail = [0] if offset else []
+            shifted = ln.shift_stream([rng.getrandbits(64)] + wire + tail, offset, rng.getrandbits(64))
             receiver = ln.LaneReceiver(lane)
             out = receiver.receive(shifted)
             assert out == expected_entries(items, lane)
-            assert receiver.locked and receiver.offset == offset
+            assert receiver.locked and receiver.offset == (offset or 64)
 
 
 def test_damaged_ordered_sets_keep_the_flit_boundary():
@@ -80,7 +85,7 @@ def test_damaged_ordered_sets_keep_the_flit_boundary():
             wire[index] ^= rng.randrange(1, 256) << (8 * rng.randrange(8))
             damaged += 1
     assert damaged > 10
-    assert ln.LaneReceiver(2).receive(wire + [0]) == expected_entries(items, 2)
+    assert ln.LaneReceiver(2).receive(wire) == expected_entries(items, 2)
 
 
 def test_align_alone_only_at_its_offset():
@@ -97,14 +102,14 @@ def test_lock_lost_on_foreign_align():
     wire = [ln.ALIGN, ln.ALIGN, 0, 0, 0, 0]
     receiver = ln.LaneReceiver(0)
     receiver.receive(wire)
-    assert receiver.locked and receiver.offset == 0
+    assert receiver.locked and receiver.offset == 64
     receiver.receive(ln.shift_stream([ln.ALIGN, 0], 8))
     assert not receiver.locked
 
 
 def test_lock_lost_without_ordered_sets():
     receiver = ln.LaneReceiver(1)
-    out = receiver.receive([ln.ALIGN, ln.ALIGN, 0] + [0] * (128 * 4 - 1))
+    out = receiver.receive([ln.ALIGN, ln.ALIGN] + [0] * (128 * 4 - 1))
     assert len(out) == 128 * 4
     assert receiver.locked
     receiver.receive([0])
@@ -113,5 +118,5 @@ def test_lock_lost_without_ordered_sets():
 
 def test_skp_count_saturates():
     wire = ln.transmit_items([("align",), ("align",), ("skp", 12), ("skp", 1)], 4)
-    out = ln.LaneReceiver(4).receive(wire + [0])
+    out = ln.LaneReceiver(4).receive(wire)
     assert [entry[:2] for entry in out[:3]] == [(ln.KIND_ALIGN, 0), (ln.KIND_SKP_END, 7), (ln.KIND_SKP_END, 1)]

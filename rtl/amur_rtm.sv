@@ -179,9 +179,12 @@ module amur_rtm
   logic [7:0][63:0] txc_data;
   logic [7:0]       dsk_ready;
   logic [7:0]       dsk_marker;
+  logic [7:0][4:0]  dsk_head;
+  logic [7:0][4:0]  dsk_fill;
   logic [7:0]       dsk_error;
   logic             dsk_pop;
-  logic             dsk_flush;
+  logic [7:0]       dsk_flush;
+  logic [7:0]       dsk_skip;
   logic [7:0]       dsk_blame;
   logic [7:0]       sts_locked;
   logic [7:0]       sts_realign;
@@ -209,9 +212,12 @@ module amur_rtm
     .txc_data      (txc_data[0]),
     .dsk_ready     (dsk_ready[0]),
     .dsk_marker    (dsk_marker[0]),
+    .dsk_head      (dsk_head[0]),
+    .dsk_fill      (dsk_fill[0]),
     .dsk_error     (dsk_error[0]),
     .dsk_pop       (dsk_pop),
-    .dsk_flush     (dsk_flush),
+    .dsk_flush     (dsk_flush[0]),
+    .dsk_skip      (dsk_skip[0]),
     .dsk_blame     (dsk_blame[0]),
     .sts_locked    (sts_locked[0]),
     .sts_realign   (sts_realign[0]),
@@ -243,9 +249,12 @@ module amur_rtm
     .txc_data      (txc_data[1]),
     .dsk_ready     (dsk_ready[1]),
     .dsk_marker    (dsk_marker[1]),
+    .dsk_head      (dsk_head[1]),
+    .dsk_fill      (dsk_fill[1]),
     .dsk_error     (dsk_error[1]),
     .dsk_pop       (dsk_pop),
-    .dsk_flush     (dsk_flush),
+    .dsk_flush     (dsk_flush[1]),
+    .dsk_skip      (dsk_skip[1]),
     .dsk_blame     (dsk_blame[1]),
     .sts_locked    (sts_locked[1]),
     .sts_realign   (sts_realign[1]),
@@ -277,9 +286,12 @@ module amur_rtm
     .txc_data      (txc_data[2]),
     .dsk_ready     (dsk_ready[2]),
     .dsk_marker    (dsk_marker[2]),
+    .dsk_head      (dsk_head[2]),
+    .dsk_fill      (dsk_fill[2]),
     .dsk_error     (dsk_error[2]),
     .dsk_pop       (dsk_pop),
-    .dsk_flush     (dsk_flush),
+    .dsk_flush     (dsk_flush[2]),
+    .dsk_skip      (dsk_skip[2]),
     .dsk_blame     (dsk_blame[2]),
     .sts_locked    (sts_locked[2]),
     .sts_realign   (sts_realign[2]),
@@ -311,9 +323,12 @@ module amur_rtm
     .txc_data      (txc_data[3]),
     .dsk_ready     (dsk_ready[3]),
     .dsk_marker    (dsk_marker[3]),
+    .dsk_head      (dsk_head[3]),
+    .dsk_fill      (dsk_fill[3]),
     .dsk_error     (dsk_error[3]),
     .dsk_pop       (dsk_pop),
-    .dsk_flush     (dsk_flush),
+    .dsk_flush     (dsk_flush[3]),
+    .dsk_skip      (dsk_skip[3]),
     .dsk_blame     (dsk_blame[3]),
     .sts_locked    (sts_locked[3]),
     .sts_realign   (sts_realign[3]),
@@ -345,9 +360,12 @@ module amur_rtm
     .txc_data      (txc_data[4]),
     .dsk_ready     (dsk_ready[4]),
     .dsk_marker    (dsk_marker[4]),
+    .dsk_head      (dsk_head[4]),
+    .dsk_fill      (dsk_fill[4]),
     .dsk_error     (dsk_error[4]),
     .dsk_pop       (dsk_pop),
-    .dsk_flush     (dsk_flush),
+    .dsk_flush     (dsk_flush[4]),
+    .dsk_skip      (dsk_skip[4]),
     .dsk_blame     (dsk_blame[4]),
     .sts_locked    (sts_locked[4]),
     .sts_realign   (sts_realign[4]),
@@ -379,9 +397,12 @@ module amur_rtm
     .txc_data      (txc_data[5]),
     .dsk_ready     (dsk_ready[5]),
     .dsk_marker    (dsk_marker[5]),
+    .dsk_head      (dsk_head[5]),
+    .dsk_fill      (dsk_fill[5]),
     .dsk_error     (dsk_error[5]),
     .dsk_pop       (dsk_pop),
-    .dsk_flush     (dsk_flush),
+    .dsk_flush     (dsk_flush[5]),
+    .dsk_skip      (dsk_skip[5]),
     .dsk_blame     (dsk_blame[5]),
     .sts_locked    (sts_locked[5]),
     .sts_realign   (sts_realign[5]),
@@ -413,9 +434,12 @@ module amur_rtm
     .txc_data      (txc_data[6]),
     .dsk_ready     (dsk_ready[6]),
     .dsk_marker    (dsk_marker[6]),
+    .dsk_head      (dsk_head[6]),
+    .dsk_fill      (dsk_fill[6]),
     .dsk_error     (dsk_error[6]),
     .dsk_pop       (dsk_pop),
-    .dsk_flush     (dsk_flush),
+    .dsk_flush     (dsk_flush[6]),
+    .dsk_skip      (dsk_skip[6]),
     .dsk_blame     (dsk_blame[6]),
     .sts_locked    (sts_locked[6]),
     .sts_realign   (sts_realign[6]),
@@ -447,9 +471,12 @@ module amur_rtm
     .txc_data      (txc_data[7]),
     .dsk_ready     (dsk_ready[7]),
     .dsk_marker    (dsk_marker[7]),
+    .dsk_head      (dsk_head[7]),
+    .dsk_fill      (dsk_fill[7]),
     .dsk_error     (dsk_error[7]),
     .dsk_pop       (dsk_pop),
-    .dsk_flush     (dsk_flush),
+    .dsk_flush     (dsk_flush[7]),
+    .dsk_skip      (dsk_skip[7]),
     .dsk_blame     (dsk_blame[7]),
     .sts_locked    (sts_locked[7]),
     .sts_realign   (sts_realign[7]),
@@ -834,7 +861,10 @@ module amur_rtm
   logic                      arrival_agree;
   logic                      hold_request;
   logic [2:0]                hold_cycles;
-  logic                      starved;
+  logic                      deskew_spare;
+  logic                      idle_skp;
+  logic                      flit_sent;
+  logic                      fifo_dry;
   logic                      running;
   logic                      deskew_error;
 
@@ -843,9 +873,12 @@ module amur_rtm
     .rst_n             (centre_rst_n),
     .dsk_ready         (dsk_ready),
     .dsk_marker        (dsk_marker),
+    .dsk_head          (dsk_head),
+    .dsk_fill          (dsk_fill),
     .dsk_error         (dsk_error),
     .dsk_pop           (dsk_pop),
     .dsk_flush         (dsk_flush),
+    .dsk_skip          (dsk_skip),
     .dsk_blame         (dsk_blame),
     .word_valid        (in_valid),
     .word_kind         (in_kind),
@@ -858,7 +891,10 @@ module amur_rtm
     .hold_cycles       (hold_cycles),
     .running           (running),
     .aligned           (aligned),
-    .starved           (starved),
+    .idle_skp          (idle_skp),
+    .flit_sent         (flit_sent),
+    .fifo_dry          (fifo_dry),
+    .deskew_spare    (deskew_spare),
     .error_event       (deskew_error)
   );
 
@@ -970,9 +1006,12 @@ module amur_rtm
     .arrive_valid        (in_valid[PROBE_LANE]),
     .arrive_kind         (in_kind[PROBE_LANE]),
     .arrive_skp_count    (in_skp_count[PROBE_LANE]),
-    .starved             (starved),
+    .deskew_spare      (deskew_spare),
     .hold_request        (hold_request),
     .hold_cycles         (hold_cycles),
+    .idle_skp            (idle_skp),
+    .flit_sent           (flit_sent),
+    .fifo_dry            (fifo_dry),
     .token_flit          (token_flit),
     .token_slot          (token_slot),
     .token_align         (token_align),

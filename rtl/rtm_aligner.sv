@@ -41,7 +41,9 @@ module rtm_aligner
     end
   end
 
-  // align compare at every offset
+  // align compare at offsets 1 to 64, offset 64 kept as 0
+  // an align that fills one received word is taken from the current word, so it is found in the cycle in
+  // which it arrives and every offset delivers at the same cycle
   logic [127:0] window;
   logic [63:0]  match;
   logic [63:0]  match_q;
@@ -50,7 +52,8 @@ module rtm_aligner
   assign window = {word, previous};
 
   always_comb begin
-    for (int o = 0; o < 64; o++) begin
+    match[0] = (word == WORD_ALIGN);
+    for (int o = 1; o < 64; o++) begin
       match[o] = (window[o +: 64] == WORD_ALIGN);
     end
   end
@@ -168,13 +171,15 @@ module rtm_aligner
     end
   end
 
-  // barrel shift, bytes then bits
-  logic [127:0] shift_window;
+  // barrel shift, bytes then bits, offset 0 standing for a whole word
+  logic [134:0] shift_window;
+  logic [3:0]   byte_offset;
   logic         coarse_valid;
   logic [70:0]  coarse;
   logic [2:0]   fine_offset;
 
-  assign shift_window = {delay2, delay2_previous};
+  assign shift_window = {7'd0, delay2, delay2_previous};
+  assign byte_offset  = (offset == 6'd0) ? 4'd8 : {1'b0, offset[5:3]};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -188,7 +193,7 @@ module rtm_aligner
 
   always_ff @(posedge clk) begin
     if (delay2_valid && locked) begin
-      coarse      <= shift_window[{1'b0, offset[5:3], 3'b000} +: 71];
+      coarse      <= shift_window[{byte_offset, 3'b000} +: 71];
       fine_offset <= offset[2:0];
     end
     if (coarse_valid) begin

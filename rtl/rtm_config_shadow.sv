@@ -8,8 +8,9 @@ module rtm_config_shadow (
   output logic       cfg_correct_enable
 );
 
-  // the copies load only while the link is down, so neither a bus reset nor a write under traffic reaches
-  // them; the bus side raises the enable a cycle after any configuration write, so the last load is settled
+  // The copies load while the synchronized link enable is low, also for two cycles after a core reset. Their
+  // inputs are held on the bus side from a cycle before the link enable rises until it falls, so every load
+  // under an enabled link takes settled values.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cfg_fifo_target    <= 6'd8;

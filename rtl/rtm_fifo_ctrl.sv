@@ -14,9 +14,12 @@ module rtm_fifo_ctrl
   input  logic [SKP_COUNT_BITS-1:0] arrive_skp_count,
 
   // deskew control
-  input  logic                      starved,
+  input  logic                      deskew_spare,
   output logic                      hold_request,
   output logic [2:0]                hold_cycles,
+  output logic                      idle_skp,
+  output logic                      flit_sent,
+  output logic                      fifo_dry,
 
   // framer
   input  logic                      token_flit,
@@ -74,40 +77,65 @@ module rtm_fifo_ctrl
   // regeneration direction from fill and deskew slack
   logic [6:0] fill;
   logic       fill_above;
-  logic       fill_below;
+  logic       fill_high;
   logic       regen_drop;
-  logic       regen_add;
 
   assign fill       = {5'(write_pointer - read_pointer), 2'b00};
   assign fill_above = fill > {1'b0, cfg_fifo_target};
-  assign fill_below = fill < {1'b0, cfg_fifo_target};
 
-  // the strobe hold keeps the clock offset out of the fifo and in the deskew buffers, so a buffer that
-  // never ran short since the last set counts as above target too
+  // the strobe hold keeps the clock offset out of the fifo and in the deskew buffers, so a set whose gap left
+  // the deskew buffers words in reserve counts as above target too; the deskew verdict comes with the
+  // SKP_END itself, the fill a cycle earlier
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      regen_drop <= 1'b0;
-      regen_add  <= 1'b0;
+      fill_high <= 1'b0;
     end else begin
-      regen_drop <= fill_above || !starved;
-      regen_add  <= fill_below && starved;
+      fill_high <= fill_above;
     end
   end
 
+  assign regen_drop = fill_high || deskew_spare;
+
   // regenerated count, one cycle after SKP_END reaches the slices
+  // words of idle sets sent since the last flit already filled the time of sets still on their way, so they
+  // shorten the next regenerated sets, each to one SKP word at the least
   logic                      skp_arrival;
+  logic [2:0]                regen_base;
   logic [2:0]                regen_next;
   logic [2:0]                regen_count;
+  logic [5:0]                idle_debt;
+  logic [5:0]                debt_left;
+  logic [2:0]                debt_cut;
+  logic                      idle_word;
+  logic                      flit_start;
+  logic                      set_start;
+  logic [2:0]                start_cut;
 
   assign skp_arrival = arrive_valid && (arrive_kind == KIND_SKP_END);
+  assign fifo_dry    = (idle_debt != 6'd0);
 
   always_comb begin
     if (regen_drop) begin
-      regen_next = (arrive_skp_count > 3'd1) ? arrive_skp_count - 3'd1 : 3'd1;
-    end else if (regen_add) begin
-      regen_next = (arrive_skp_count < 3'd7) ? arrive_skp_count + 3'd1 : 3'd7;
+      regen_base = (arrive_skp_count > 3'd1) ? arrive_skp_count - 3'd1 : 3'd1;
     end else begin
-      regen_next = (arrive_skp_count == 3'd0) ? 3'd1 : arrive_skp_count;
+      regen_base = (arrive_skp_count == 3'd0) ? 3'd1 : arrive_skp_count;
+    end
+    debt_cut   = (debt_left < 6'(regen_base - 3'd1)) ? debt_left[2:0] : regen_base - 3'd1;
+    regen_next = regen_base - debt_cut;
+  end
+
+  // idle words sent after a SKP_END reached the slices, while its token was still on the way to the queue,
+  // are taken off the queued sets as they start, since no later set may arrive to absorb them
+  assign start_cut = (idle_debt < 6'(head_value[2:0] - 3'd1)) ? idle_debt[2:0] : head_value[2:0] - 3'd1;
+  assign debt_left = idle_debt - 6'(set_start ? start_cut : 3'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      idle_debt <= '0;
+    end else if (flit_start) begin
+      idle_debt <= '0;
+    end else begin
+      idle_debt <= debt_left + 6'(idle_word && (idle_debt != 6'd63)) - 6'(skp_arrival ? debt_cut : 3'd0);
     end
   end
 
@@ -262,6 +290,9 @@ module rtm_fifo_ctrl
     queue_pop    = 1'b0;
     added_next   = 3'd0;
     dropped_next = 3'd0;
+    idle_word    = 1'b0;
+    flit_start   = 1'b0;
+    set_start    = 1'b0;
     case (send_mode)
       SEND_FLIT: begin
         kind_next = TXK_DATA;
@@ -272,10 +303,17 @@ module rtm_fifo_ctrl
           release_slot = 1'b1;
         end
       end
+      // a set runs on, up to 7 SKP words, while nothing is queued behind it, in place of an idle set
       SEND_SET: begin
         if (set_left != 3'd0) begin
           kind_next = TXK_SKP;
           left_next = set_left - 3'd1;
+          idle_next = idle_count + 3'd1;
+        end else if (!item_seen && idle_count != 3'(SKP_COUNT_MAX)) begin
+          kind_next  = TXK_SKP;
+          idle_next  = idle_count + 3'd1;
+          added_next = 3'd1;
+          idle_word  = 1'b1;
         end else begin
           kind_next = TXK_SKP_END;
           mode_next = SEND_BOUNDARY;
@@ -285,10 +323,12 @@ module rtm_fifo_ctrl
         if (item_seen || idle_count == 3'(SKP_COUNT_MAX)) begin
           kind_next = TXK_SKP_END;
           mode_next = SEND_BOUNDARY;
+          idle_word = 1'b1;
         end else begin
           kind_next  = TXK_SKP;
           idle_next  = idle_count + 3'd1;
           added_next = 3'd1;
+          idle_word  = 1'b1;
         end
       end
       default: begin
@@ -299,6 +339,7 @@ module rtm_fifo_ctrl
           queue_pop = 1'b1;
           case (head_type)
             ITEM_FLIT: begin
+              flit_start  = 1'b1;
               kind_next   = TXK_DATA;
               read_next   = 1'b1;
               slot_next   = head_value;
@@ -309,13 +350,15 @@ module rtm_fifo_ctrl
               kind_next = TXK_ALIGN;
             end
             default: begin
+              set_start = 1'b1;
               kind_next = TXK_SKP;
-              left_next = head_value[2:0] - 3'd1;
+              left_next = head_value[2:0] - start_cut - 3'd1;
+              idle_next = 3'd1;
               mode_next = SEND_SET;
-              if (head_value[2:0] > head_received) begin
-                added_next = head_value[2:0] - head_received;
+              if (head_value[2:0] - start_cut > head_received) begin
+                added_next = head_value[2:0] - start_cut - head_received;
               end else begin
-                dropped_next = head_received - head_value[2:0];
+                dropped_next = head_received - (head_value[2:0] - start_cut);
               end
             end
           endcase
@@ -324,6 +367,7 @@ module rtm_fifo_ctrl
           idle_next  = 3'd1;
           mode_next  = SEND_IDLE;
           added_next = 3'd1;
+          idle_word  = 1'b1;
         end
       end
     endcase
@@ -343,6 +387,8 @@ module rtm_fifo_ctrl
       fresh_decode <= 1'b0;
       skp_added    <= '0;
       skp_dropped  <= '0;
+      idle_skp     <= 1'b0;
+      flit_sent    <= 1'b0;
     end else begin
       send_mode    <= mode_next;
       started      <= 1'b1;
@@ -355,6 +401,8 @@ module rtm_fifo_ctrl
       fresh_decode <= bypass_next;
       skp_added    <= added_next;
       skp_dropped  <= dropped_next;
+      idle_skp     <= idle_word;
+      flit_sent    <= flit_start;
       if (release_slot) begin
         read_pointer <= read_pointer + 5'd1;
       end

@@ -22,9 +22,12 @@ module rtm_lane
   input  logic [63:0]                 txc_data,
   output logic                        dsk_ready,
   output logic                        dsk_marker,
+  output logic [4:0]                  dsk_head,
+  output logic [4:0]                  dsk_fill,
   output logic                        dsk_error,
   input  logic                        dsk_pop,
   input  logic                        dsk_flush,
+  input  logic                        dsk_skip,
   input  logic                        dsk_blame,
   output logic                        sts_locked,
   output logic                        sts_realign,
@@ -225,8 +228,11 @@ module rtm_lane
     .push_data      (crossed_data),
     .dsk_pop        (dsk_pop),
     .dsk_flush      (dsk_flush),
+    .dsk_skip       (dsk_skip),
     .dsk_ready      (dsk_ready),
     .dsk_marker     (dsk_marker),
+    .dsk_head       (dsk_head),
+    .dsk_fill       (dsk_fill),
     .dsk_error      (dsk_error),
     .rxc_valid      (rxc_valid),
     .rxc_kind       (rxc_kind),
@@ -234,8 +240,9 @@ module rtm_lane
     .rxc_data       (rxc_data)
   );
 
-  // Each event toggle clears only a few cycles after its side leaves service, so the other side's hold
-  // is already up when the cleared level arrives and no false event is seen.
+  // Each event toggle clears only after its side has been out of service for five cycles, so the other
+  // side's hold is already up when the cleared level arrives. After a short reset the clear can fall in the
+  // cycle of the return and arrive after the other side sees it, which the receiver's longer hold covers.
   logic [3:0] rx_live_history;
   logic [3:0] core_live_history;
 

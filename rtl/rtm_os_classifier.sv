@@ -56,6 +56,7 @@ module rtm_os_classifier
   // decision at flit boundaries
   logic [1:0]                word_count;
   logic [6:0]                flit_count;
+  logic [3:0]                position;
   logic [SKP_COUNT_BITS-1:0] skp_count;
   logic                      in_frame;
   logic                      boundary;
@@ -85,6 +86,7 @@ module rtm_os_classifier
       in_frame   <= 1'b0;
       word_count <= '0;
       flit_count <= '0;
+      position   <= '0;
       skp_count  <= '0;
       unlock     <= 1'b0;
     end else begin
@@ -93,15 +95,20 @@ module rtm_os_classifier
         in_frame   <= 1'b0;
         word_count <= '0;
         flit_count <= '0;
+        position   <= '0;
         skp_count  <= '0;
       end else if (accept) begin
         in_frame <= 1'b1;
         if (ordered_set) begin
           flit_count <= '0;
+          if (align_hit) begin
+            position <= '0;
+          end
         end else begin
           word_count <= word_count + 2'd1;
           if (word_count == 2'd3) begin
             flit_count <= flit_count + 7'd1;
+            position   <= position + 4'd1;
           end
         end
         if (skp_hit) begin
@@ -124,9 +131,15 @@ module rtm_os_classifier
     end
   end
 
+  // markers carry their position, flits since the last align, in their four low bits
   always_ff @(posedge clk) begin
     if (accept) begin
       out_data      <= word;
+      if (align_hit) begin
+        out_data[3:0] <= '0;
+      end else if (skp_end_hit) begin
+        out_data[3:0] <= position;
+      end
       out_skp_count <= skp_end_hit ? skp_count : '0;
       if (align_hit) begin
         out_kind <= KIND_ALIGN;

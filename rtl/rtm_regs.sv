@@ -84,6 +84,8 @@ module rtm_regs (
   // configuration
   logic       link_enable;
   logic       rate;
+  logic       correct_enable;
+  logic [5:0] fifo_target;
   logic       link_enable_next;
   logic       rate_next;
   logic       correct_enable_next;
@@ -91,20 +93,20 @@ module rtm_regs (
 
   assign link_enable_next    = write_ctrl ? hwdata[0] : link_enable;
   assign rate_next           = write_ctrl ? hwdata[1] : rate;
-  assign correct_enable_next = write_ctrl ? hwdata[2] : cfg_correct_enable;
-  assign fifo_target_next    = write_target ? hwdata[5:0] : cfg_fifo_target;
+  assign correct_enable_next = write_ctrl ? hwdata[2] : correct_enable;
+  assign fifo_target_next    = write_target ? hwdata[5:0] : fifo_target;
 
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
-      link_enable        <= 1'b0;
-      rate               <= 1'b0;
-      cfg_correct_enable <= 1'b1;
-      cfg_fifo_target    <= 6'd8;
+      link_enable    <= 1'b0;
+      rate           <= 1'b0;
+      correct_enable <= 1'b1;
+      fifo_target    <= 6'd8;
     end else begin
-      link_enable        <= link_enable_next;
-      rate               <= rate_next;
-      cfg_correct_enable <= correct_enable_next;
-      cfg_fifo_target    <= fifo_target_next;
+      link_enable    <= link_enable_next;
+      rate           <= rate_next;
+      correct_enable <= correct_enable_next;
+      fifo_target    <= fifo_target_next;
     end
   end
 
@@ -148,6 +150,20 @@ module rtm_regs (
       end else if (rate_busy) begin
         rate_count <= rate_count - 5'd1;
       end
+    end
+  end
+
+  // configuration for the core copies
+  // These load only while the link enable is low, so their last change comes at least a cycle before it rises,
+  // and they hold through the link epoch, also while the copies reload after a core reset. A write under
+  // traffic waits here for the next enable, while the bus registers above read it back at once.
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      cfg_correct_enable <= 1'b1;
+      cfg_fifo_target    <= 6'd8;
+    end else if (!link_active) begin
+      cfg_correct_enable <= correct_enable_next;
+      cfg_fifo_target    <= fifo_target_next;
     end
   end
 
@@ -206,7 +222,6 @@ module rtm_regs (
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
       snap_req      <= 1'b0;
-      snap_clear    <= 1'b0;
       snap_wait     <= 1'b1;
       snap_expected <= 1'b0;
       clear_pending <= 1'b0;
@@ -218,7 +233,6 @@ module rtm_regs (
 
       if (ack_back) begin
         snap_wait     <= 1'b0;
-        snap_clear    <= clear_pending || write_clear;
         clear_pending <= 1'b0;
       end else if (write_clear) begin
         clear_pending <= 1'b1;
@@ -229,6 +243,15 @@ module rtm_regs (
         snap_wait     <= 1'b1;
         snap_expected <= 1'b1;
       end
+    end
+  end
+
+  // The clear changes only once an acknowledge is back, and hresetn leaves it alone. A request from before the
+  // reset, and the toggle that the reset itself makes, may still reach the core, whose counters must then take
+  // the clear in full or not at all.
+  always_ff @(posedge hclk) begin
+    if (hresetn && ack_back) begin
+      snap_clear <= clear_pending || write_clear;
     end
   end
 
