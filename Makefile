@@ -261,8 +261,8 @@ include flow/amur_rtm/block.mk
 
 $(foreach block,$(BLOCKS),$(eval $(call block_rules,$(block))))
 
-# the top as released: release 1.3's routed top with the metal fix of release 1.4, and its RTL
-TOP_OUT_DIR := $(amur_rtm_DIR)/eco/align_lost
+# the top as released, and its RTL
+TOP_OUT_DIR := $(amur_rtm_DIR)
 TOP_DESIGN_JSON := design.json
 TOP_RTL := $(call design_files,$(TOP_DESIGN_JSON))
 REPORT_STAGES := 2_place 3_cts 4_route final
@@ -290,7 +290,7 @@ endef
 $(foreach block,$(BLOCKS),$(eval $(call alias_rules,$(block),$($(block)_ALIAS))))
 
 .PHONY: all check
-all: lane-final lane-abstract top-final top-eco
+all: lane-final lane-abstract top-final
 check: lane-check top-check
 include ci.mk
 include sims.mk
@@ -300,5 +300,3 @@ include handoff.mk
 include checks.mk
 include power.mk
 include spares.mk
-include eco.mk
-include masks.mk

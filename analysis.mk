@@ -51,7 +51,7 @@ signoff-figures:
 # every step runs, and any failure fails the whole
 analysis:
 	@failed=0; for step in flat-timing clock-insertion lane-clock-insertion floorplan-figures signoff-figures hold-classes \
-	  lane-hold-classes hold-total power-split spare-check mask-set; do \
+	  lane-hold-classes hold-total power-split spare-check; do \
 	  $(MAKE) --no-print-directory $$step || failed=$$((failed + 1)); \
 	done; echo "analysis: $$failed steps failed"; test $$failed -eq 0
 

@@ -143,3 +143,17 @@ RELEASE_1_3 := 521367f
 .PHONY: release-sources-check
 release-sources-check:
 	$(PYTHON) scripts/release_sources.py --commit $(RELEASE_1_3) --out releases/1.3 --check
+
+# A metal fix changes no pin, so the top's LEF must equal the one written from release 1.3's routed top.
+RELEASED_LEF_DIR := $(HANDOFF_DIR)/release_1_3
+$(RELEASED_LEF_DIR)/amur_rtm.lef: $(amur_rtm_DIR)/final.odb $(call sdc_files,amur_rtm) $(amur_rtm_LATE_INPUTS) $(HANDOFF_SCRIPTS)
+	@mkdir -p $(@D) $(HANDOFF_LOG_DIR)
+	@echo "hand-off: amur_rtm LEF of release 1.3"
+	@$(amur_rtm_PNR_ENV) $(amur_rtm_LATE_ENV) RESULT_DIR=$(amur_rtm_DIR) HANDOFF_STEP=layout HANDOFF_DIR=$(@D) WRITE_LEF=1 \
+	  $(call run_layout,flow/handoff.tcl,$(HANDOFF_LOG_DIR)/amur_rtm.release_1_3.log)
+
+.PHONY: handoff-lef-check
+handoff-lef-check: $(TOP_HANDOFF)/amur_rtm.lef $(RELEASED_LEF_DIR)/amur_rtm.lef
+	@cmp $(TOP_HANDOFF)/amur_rtm.lef $(RELEASED_LEF_DIR)/amur_rtm.lef \
+	  || { echo "hand-off: the top's LEF differs from release 1.3's"; exit 1; }
+	@echo "hand-off: the top's LEF equals release 1.3's ($$(sha256sum < $(TOP_HANDOFF)/amur_rtm.lef | cut -c1-16))"

@@ -25,7 +25,7 @@ $(1)_HANDOFF_VIEWS := $(foreach name,gds v pg.v $(addsuffix .sdc,$(MODES)),$(HAN
 endef
 
 $(eval $(call handoff_rules,rtm_lane,0,$(rtm_lane_DIR)))
-# the top as released is the ECO's layout
+# the top as released
 $(eval $(call handoff_rules,amur_rtm,1,$(TOP_OUT_DIR)))
 
 # The partition's abstract, timing views and parasitics are those that the top was built with. Their
@@ -71,20 +71,6 @@ $(TOP_HANDOFF)/amur_rtm.scan_chains.rpt: $(TOP_OUT_DIR)/final.odb
 rtm_lane_HANDOFF_VIEWS += $(LANE_HANDOFF)/rtm_lane.scan_chains.rpt
 amur_rtm_HANDOFF_VIEWS += $(TOP_HANDOFF)/amur_rtm.scan_chains.rpt
 
-# A metal fix changes no pin, so the top's LEF must equal the one written from release 1.3's routed top.
-RELEASED_LEF_DIR := $(HANDOFF_DIR)/release_1_3
-$(RELEASED_LEF_DIR)/amur_rtm.lef: $(amur_rtm_DIR)/final.odb $(call sdc_files,amur_rtm) $(amur_rtm_LATE_INPUTS) $(HANDOFF_SCRIPTS)
-	@mkdir -p $(@D) $(HANDOFF_LOG_DIR)
-	@echo "hand-off: amur_rtm LEF of release 1.3"
-	@$(amur_rtm_PNR_ENV) $(amur_rtm_LATE_ENV) RESULT_DIR=$(amur_rtm_DIR) HANDOFF_STEP=layout HANDOFF_DIR=$(@D) WRITE_LEF=1 \
-	  $(call run_layout,flow/handoff.tcl,$(HANDOFF_LOG_DIR)/amur_rtm.release_1_3.log)
-
-.PHONY: handoff-lef-check
-handoff-lef-check: $(TOP_HANDOFF)/amur_rtm.lef $(RELEASED_LEF_DIR)/amur_rtm.lef
-	@cmp $(TOP_HANDOFF)/amur_rtm.lef $(RELEASED_LEF_DIR)/amur_rtm.lef \
-	  || { echo "hand-off: the top's LEF differs from release 1.3's"; exit 1; }
-	@echo "hand-off: the top's LEF equals release 1.3's ($$(sha256sum < $(TOP_HANDOFF)/amur_rtm.lef | cut -c1-16))"
-
 # every view read back, then the manifest
 HANDOFF_CHECK = $(PYTHON) scripts/check_views.py $(1) --levels $(2) --modes $(MODES) \
   --corners $(HANDOFF_CORNERS) --layer-map $(PLATFORM)/KLayout/asap7.lyt --allow-empty '$(GDS_ALLOW_EMPTY)' \
@@ -95,7 +81,6 @@ HANDOFF_CHECK = $(PYTHON) scripts/check_views.py $(1) --levels $(2) --modes $(MO
 handoff: $(foreach level,$(HANDOFF_LEVELS),$($(level)_HANDOFF_VIEWS))
 	$(call HANDOFF_CHECK,$(HANDOFF_DIR),$(HANDOFF_LEVELS)) --views-sdc $(TOP_VIEWS_SDC) \
 	  --manifest $(HANDOFF_DIR)/manifest.txt
-	@$(MAKE) --no-print-directory handoff-lef-check
 
 # The read-back must fail on a copy of the partition's views with a LEF pin and a Liberty pin taken out,
 # and with the fast corner's timing view in place of the slow one's.

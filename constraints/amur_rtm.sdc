@@ -183,12 +183,21 @@ if {$functional} {
   # synchronizer first stages take no hold check
   set_false_path -hold -from [get_clocks hclk] -to $bus_to_core
 
-  # quasi-static configuration and the counter clear, loaded only behind a synchronized level
-  set bus_held [get_pins {u_config.cfg_fifo_target*/D u_config.cfg_correct_enable*/D u_counters.counts*/D}]
-  # held values settle within one fast cycle, well before the synchronized link enable or request lets them load
-  set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks hclk] -to $bus_held
-  # held values take no hold check
-  set_false_path -hold -from [get_clocks hclk] -to $bus_held
+  # quasi-static configuration, held on the bus side while the link enable is high, into the core copies
+  set config_held [get_pins {u_config.cfg_fifo_target*/D u_config.cfg_correct_enable*/D}]
+  # the held values last change a bus cycle before the link enable rises and the copies load last a core cycle after
+  # its first synchronizer stage takes the rise, at least 3.5 ns apart, so one fast cycle bounds them with margin
+  set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks hclk] -to $config_held
+  # no load under an enabled link meets a change, and loads while the link is down repeat until it rises
+  set_false_path -hold -from [get_clocks hclk] -to $config_held
+
+  # counter clear, held from a bus cycle before each snapshot request until its acknowledge, also through hresetn
+  set clear_held [get_pins {u_counters.counts*/D}]
+  # the counters take the clear two core cycles after the request's first synchronizer stage at the earliest, at
+  # least 4.5 ns after it settles, so one fast cycle bounds it with margin
+  set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks hclk] -to $clear_held
+  # the clear never changes while a capture can take it
+  set_false_path -hold -from [get_clocks hclk] -to $clear_held
 
   # core to bus: snapshot acknowledge and lane status
   set core_to_bus [get_pins {u_regs.u_sync_ack.stage1*/D u_regs.u_sync_status.stage1*/D}]

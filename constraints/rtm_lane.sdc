@@ -75,8 +75,8 @@ set_output_delay {*}$outside -max [expr {0.50 * $core_period}] $tx_outputs
 set_output_delay {*}$outside -min 0 $tx_outputs
 
 # top side, registered at both ends
-set core_inputs [get_ports {core_rst_n txc_valid txc_kind[*] txc_data[*] dsk_pop dsk_flush dsk_blame scan_in[*]}]
-set core_outputs [get_ports {rxc_valid rxc_kind[*] rxc_data[*] rxc_skp_count[*] dsk_ready dsk_marker dsk_error sts_locked sts_realign scan_out[*]}]
+set core_inputs [get_ports {core_rst_n txc_valid txc_kind[*] txc_data[*] dsk_pop dsk_flush dsk_skip dsk_blame scan_in[*]}]
+set core_outputs [get_ports {rxc_valid rxc_kind[*] rxc_data[*] rxc_skp_count[*] dsk_ready dsk_marker dsk_head[*] dsk_fill[*] dsk_error sts_locked sts_realign scan_out[*]}]
 set_input_delay {*}$outside -max [expr {0.60 * $core_period}] $core_inputs
 set_input_delay {*}$outside -min 0 $core_inputs
 set_output_delay {*}$outside -max [expr {0.60 * $core_period}] $core_outputs

@@ -44,7 +44,11 @@ source $block_dir/clock.tcl
 # pins by interface, or where a released layout has them
 source $::env(FLOW_DIR)/pins.tcl
 if {$::env(PIN_FRAME) ne ""} {
-  pins_from_frame $::env(PIN_FRAME)
+  set added 0
+  if {[file exists $block_dir/pins_added.tcl]} {
+    source $block_dir/pins_added.tcl
+  }
+  pins_from_frame $::env(PIN_FRAME) $added
 } else {
   source $block_dir/pins.tcl
   place_pins -hor_layers $::env(PIN_LAYER_H) -ver_layers $::env(PIN_LAYER_V) -min_distance 2 -min_distance_in_tracks

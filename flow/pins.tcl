@@ -29,7 +29,7 @@ proc pins_on_edge {edge from to patterns} {
 }
 
 # every signal pin where a released layout has it, from that layout's frame
-proc pins_from_frame {file} {
+proc pins_from_frame {file {added 0}} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set text [read [open $file]]
   if {![regexp {\nPINS \d+ ;\n(.*?)\nEND PINS} $text -> section]} {
@@ -55,8 +55,13 @@ proc pins_from_frame {file} {
     if {[$bterm getSigType] in {POWER GROUND}} continue
     set bterm
   }]]
-  if {$placed != $ports} {
-    error "pins: $file places $placed pins, the design has $ports"
+  if {$placed + $added != $ports} {
+    error "pins: $file places $placed pins and $added are added, the design has $ports"
   }
-  puts "pins: $placed pins placed as in $file"
+  puts "pins: $placed pins placed as in $file, $added added"
+}
+
+# a port that a frame predates, on the frame's layer and pin size, at a location in microns
+proc pin_beside_frame {name layer x y width height} {
+  place_pin -pin_name $name -layer $layer -placed_status -location [list $x $y] -pin_size [list $width $height]
 }

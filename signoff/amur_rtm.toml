@@ -6,21 +6,18 @@ related_clocks = [["clk_core_a", "clk_core_b"]]
 
 [vars]
 flow_dir = "build/flow/amur_rtm"
-eco_dir = "build/flow/amur_rtm/eco/align_lost"
 lane_views = "build/flow/rtm_lane/abstract"
 lane_gds = "build/flow/rtm_lane/final.gds"
 
-# release 1.4: the metal fix on release 1.3's routed top, against release 1.4's RTL synthesized whole
 [files]
-synth = "$eco_dir/synth/netlist.v"
-def = "$eco_dir/final.def"
-gds = "$eco_dir/final.gds"
+synth = "$flow_dir/synth/netlist.v"
+def = "$flow_dir/final.def"
+gds = "$flow_dir/final.gds"
 
-# a metal-only change: every cell and fill cell where release 1.3 placed it, with its pins and outline, which
-# release 1.3 kept from release 1.1's frame
+# the die, core and pins of release 1.1, which the chip's floorplan holds
 [frozen]
-start = "$flow_dir/final.def"
-keep = ["base_layers", "pins", "pin_order", "outline"]
+start = "releases/1.1/amur_rtm.frame.def"
+keep = ["pins", "pin_order", "outline"]
 
 # modes on one layout, each from its own constraint file
 [[mode]]
@@ -117,12 +114,12 @@ reason = "counter snapshot request, a level toggled once per snapshot"
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.cfg_fifo_target*", "u_regs.cfg_correct_enable"]
-reason = "quasi-static configuration, loaded into the core copies only while the synchronized link enable is low"
+reason = "quasi-static configuration, held on the bus side while the link enable is high, so it settles a cycle before the enable rises, and loaded into the core copies only while the synchronized link enable is low"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.snap_clear"]
-reason = "counter clear, held with the request and used on the synchronized request"
+reason = "counter clear, held from a cycle before each snapshot request until its acknowledge, also through hresetn, and used only on the synchronized request"
 
 # core clock to bus clock
 [[crossing]]
@@ -197,20 +194,3 @@ says = "CNT_FLITS_DROPPED after a full queue is 0, expected"
 patch = "tests/faults/drop_snapshot_kept.patch"
 command = "make drop-sim"
 says = "CNT_FLITS_DROPPED in the first transfer after a core reset is"
-
-# release 1.4: no cell added, removed, resized or moved
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0

@@ -42,11 +42,11 @@ name = ["tx_data*", "tx_valid"]
 output_pct = [0.0, 50.0]
 
 [[timing.port]]
-name = ["core_rst_n", "txc_*", "dsk_pop", "dsk_flush", "dsk_blame", "scan_in*"]
+name = ["core_rst_n", "txc_*", "dsk_pop", "dsk_flush", "dsk_skip", "dsk_blame", "scan_in*"]
 input_pct = [0.0, 60.0]
 
 [[timing.port]]
-name = ["rxc_*", "dsk_ready", "dsk_marker", "dsk_error", "sts_locked", "sts_realign", "scan_out*"]
+name = ["rxc_*", "dsk_ready", "dsk_marker", "dsk_head*", "dsk_fill*", "dsk_error", "sts_locked", "sts_realign", "scan_out*"]
 output_pct = [0.0, 60.0]
 
 [timing]
@@ -98,7 +98,7 @@ reason = "live and lock levels"
 [[crossing]]
 scheme = "synchroniser"
 from = ["realign_toggle", "blame_toggle"]
-reason = "event toggles; the receiver follows the sender while either side is out of service"
+reason = "event toggles; the receiver follows the sender while either side is out of service and for three of its cycles after"
 
 # lane clock switch
 [[crossing]]

@@ -1,6 +1,6 @@
 BLOCKS += amur_rtm
 amur_rtm_ALIAS := top
-amur_rtm_DESIGN_JSON := releases/1.3/design.json
+amur_rtm_DESIGN_JSON := design.json
 
 # the partition stands in as its placed abstract, the SRAMs as the kit's macro
 LANE_ABSTRACT := $(BUILD)/rtm_lane/abstract
