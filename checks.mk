@@ -1,7 +1,7 @@
 # assertions on the reset synchronizers and crossing FIFOs, bound into the RTL under both levels' testbenches
 ASSERTION_WORK := $(SIM_DIR)/assertions
 ASSERTION_RTL_DIR := rtl
-ASSERTION_CHECKS := tb/checks/reset_sync_checks.sv tb/checks/cdc_fifo_checks.sv tb/checks/binds.sv
+ASSERTION_CHECKS := tb/checks/reset_sync_checks.sv tb/checks/cdc_fifo_checks.sv tb/checks/crossing_checks.sv tb/checks/binds.sv
 ASSERTION_TOP_RUNS := resets rate_switch lock_loss slip
 ASSERTION_LANE_RUNS := resets rate slip
 ASSERTION_TOP_JSON := design.json
@@ -179,3 +179,95 @@ drop-selftest:
 	@grep "^PASS\|^drop runs failed" $(DROP_SELFTEST)/clean.log | sed 's/^/  /'
 	$(foreach fault,$(DROP_FAULTS),$(call drop_fault,$(fault)))
 	@echo "$(words clean $(DROP_FAULTS)) passed, 0 failed"
+
+# runs of the benches beyond sign-off's list, each a level and its plusargs (spaces as commas), with the
+# assertions bound in; a run passes on exit 0, no failed check and BENCH PASS as its last line
+REGRESSION_WORK := $(SIM_DIR)/regression
+REGRESSION_RTL_DIR := rtl
+REGRESSION_TOP_RUNS :=
+
+# runs of back-to-back SKP sets
+REGRESSION_TOP_RUNS += +test=skp_runs +test=skp_runs,+rate=32 +test=skp_runs,+ppm=-3000 +test=skp_runs,+ppm=3000 \
+  +test=skp_runs,+sets=3 +test=skp_runs,+sets=2 +test=skp_runs,+sets=2,+late_skew=10 +test=skp_runs,+sets=2,+late_skew=14 \
+  +test=skp_runs,+sets=2,+late_skew=12,+rate=32,+ppm=-3000
+
+# a lane 12.5 to 14 words late at several bit offsets
+REGRESSION_TOP_RUNS += +test=skew_offset0 +test=skew_offset0,+ppm=3000 +test=skew_offset0,+ppm=-3000 \
+  +test=skew_offset0,+rate=32 +test=skew_offset0,+rate=32,+ppm=3000 +test=skew_offset0,+rate=32,+ppm=-3000 \
+  +test=skew_offset0,+late_offset=1 +test=skew_offset0,+late_offset=32 +test=skew_offset0,+late_skew=13.5 \
+  +test=skew_offset0,+late_offset=63,+ppm=3000 +test=skew_offset0,+late_skew=13,+ppm=-3000 \
+  +test=skew_offset0,+late_skew=12.5,+rate=32,+ppm=3000
+
+# markers closer than the lane skew, at link-up, after a lane reset and after relocks
+REGRESSION_TOP_RUNS += +test=marker_alias +test=marker_alias,+case=lane_reset +test=marker_alias,+case=relock \
+  +test=marker_alias,+case=relock,+late_skew=5,+seed=3 +test=marker_alias,+case=relock,+late_skew=4,+seed=3
+
+# receive resets of about one lane cycle, each counted once at relock
+REGRESSION_TOP_RUNS += +test=short_rx_reset
+
+# configuration writes just after the link enable and in the reload after a core reset, and a counter clear met
+# by hresetn, each at several phases of hclk against the core clock
+REGRESSION_TOP_RUNS += +test=config_window,+phase=0 +test=config_window,+phase=1 +test=config_window,+phase=2 \
+  +test=config_window,+phase=3 +test=config_window,+phase=0,+seed=250 +test=config_window,+phase=1,+seed=250 \
+  +test=config_window,+phase=2,+seed=250 +test=config_window,+phase=3,+seed=250 \
+  +test=config_target,+phase=0 +test=config_target,+phase=1 +test=config_target,+phase=2 +test=config_target,+phase=3 \
+  +test=config_reset,+phase=0 +test=config_reset,+phase=1 +test=config_reset,+phase=2 +test=config_reset,+phase=3 \
+  +test=clear_reset,+phase=0 +test=clear_reset,+phase=1 +test=clear_reset,+phase=0,+seed=250 \
+  +test=clear_reset,+phase=1,+seed=250
+
+# power-up from random flop values, with the three resets asserted and released in each order; random_start in
+# tools/ gives the simulator's options for a random start
+REGRESSION_TOP_RUNS += +test=workload64,+reset_order=lch,$(call random_start,amur_rtm,11) \
+  +test=workload64,+reset_order=lhc,$(call random_start,amur_rtm,12) \
+  +test=workload64,+reset_order=clh,$(call random_start,amur_rtm,13) \
+  +test=workload64,+reset_order=chl,$(call random_start,amur_rtm,14) \
+  +test=workload64,+reset_order=hlc,$(call random_start,amur_rtm,15) \
+  +test=workload64,+reset_order=hcl,$(call random_start,amur_rtm,16)
+
+REGRESSION_LANE_RUNS :=
+
+# runs that fail on the current RTL and stay in as listed misses (doc/verification.rst, Regression runs)
+REGRESSION_MISSES :=
+
+# short receive resets, one realign each, and short core resets after a blame, none of which blames again
+REGRESSION_LANE_RUNS += +test=short_resets
+
+REGRESSION_RUN_LIST = $(foreach run,$(REGRESSION_TOP_RUNS),amur_rtm:$(call bench_top,$(ASSERTION_TOP_JSON)):$(run)) \
+  $(foreach run,$(REGRESSION_LANE_RUNS),rtm_lane:$(call bench_top,$(ASSERTION_LANE_JSON)):$(run))
+
+.PHONY: regression-sim
+
+regression-sim:
+	@mkdir -p $(REGRESSION_WORK)
+	@printf '%s\n' $(call source_copy,$(call design_files,$(ASSERTION_TOP_JSON)),$(REGRESSION_RTL_DIR)) \
+	  $(call bench_files,$(ASSERTION_TOP_JSON)) $(ASSERTION_CHECKS) > $(REGRESSION_WORK)/amur_rtm.f
+	@printf '%s\n' $(call source_copy,$(call design_files,$(ASSERTION_LANE_JSON)),$(REGRESSION_RTL_DIR)) \
+	  $(call bench_files,$(ASSERTION_LANE_JSON)) $(ASSERTION_CHECKS) > $(REGRESSION_WORK)/rtm_lane.f
+	@echo "regression runs on $(REGRESSION_RTL_DIR)"
+	@failed=0; missed=0; runs=0; \
+	  for run in $(REGRESSION_RUN_LIST); do \
+	    level=$${run%%:*}; args=$${run##*:}; bench=$${run#*:}; bench=$${bench%:*}; \
+	    name=$$(echo "$$args" | tr -c 'A-Za-z0-9_=\n' '_' | sed 's/+//g'); \
+	    log=$(REGRESSION_WORK)/$${level}_$$name.log; runs=$$((runs + 1)); \
+	    case " $(REGRESSION_MISSES) " in *" $$args "*) listed=1;; *) listed=0;; esac; \
+	    $(call run_simulation,$(REGRESSION_WORK)/$$level.f,$$bench,$$log,$$(echo "$$args" | tr ',' ' ')); \
+	    status=$$?; checks=$$(grep -c "CHECK FAIL" $$log); \
+	    if [ $$status -eq 0 ] && [ "$$checks" = 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
+	      if [ $$listed = 1 ]; then \
+	        echo "FAIL $$level $$(echo "$$args" | tr ',' ' '): listed as a miss but passes"; failed=$$((failed + 1)); \
+	      else \
+	        echo "PASS $$level $$(echo "$$args" | tr ',' ' ')"; \
+	      fi; \
+	    else \
+	      if [ $$listed = 1 ]; then \
+	        echo "MISS $$level $$(echo "$$args" | tr ',' ' '): listed miss, log $$log"; missed=$$((missed + 1)); \
+	      else \
+	        echo "FAIL $$level $$(echo "$$args" | tr ',' ' '): exit $$status, $$checks failed assertions, log $$log"; \
+	        failed=$$((failed + 1)); \
+	      fi; \
+	      grep -o "CHECK FAIL.*" $$log | sed 's/ ([0-9].*//' | sort | uniq -c | head -20; \
+	      grep -m 5 "MISMATCH\|BENCH FAIL" $$log; \
+	    fi; \
+	  done; \
+	  echo "regression runs failed: $$failed of $$runs, listed misses: $$missed"; \
+	  test $$runs -gt 0 -a $$failed -eq 0

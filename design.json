@@ -196,7 +196,10 @@
       "tb/models/fakeregfile_64x64.sv",
       "tb/rtm_tb_pkg.sv",
       "tb/amur_rtm_tb.sv",
-      "tb/amur_rtm_align_lost.sv"
+      "tb/amur_rtm_align_lost.sv",
+      "tb/amur_rtm_relock.sv",
+      "tb/amur_rtm_deskew.sv",
+      "tb/amur_rtm_crossings.sv"
     ],
     "inc": [],
     "data": [

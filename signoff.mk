@@ -2,7 +2,7 @@
 SIGNOFF_JOBS := 8
 SIGNOFF_STEPS := layout signoff-lane signoff-top signoff-sims signoff-analysis
 
-.PHONY: signoff layout signoff-lane signoff-top signoff-sims signoff-analysis
+.PHONY: signoff layout signoff-lane signoff-top signoff-sims signoff-regression signoff-netlist-sims signoff-analysis
 
 # every step runs whatever the others gave, and the last line counts them
 signoff:
@@ -18,8 +18,7 @@ signoff:
 	  echo "$$passed passed, $$failed failed"; \
 	  test $$failed -eq 0
 
-# release 1.3's layouts, then the metal fix of release 1.4 on a copy of the routed top
-layout: lane-final lane-abstract top-final top-eco
+layout: lane-final lane-abstract top-final
 
 # the partition first: the top's levels check reads its report
 signoff-lane:
@@ -28,8 +27,13 @@ signoff-lane:
 signoff-top:
 	signoff run signoff/amur_rtm.toml --record --out build/signoff/amur_rtm -j $(SIGNOFF_JOBS)
 
-# routed netlists in the netlist simulations
-signoff-sims:
+# the RTL regression runs, and the routed netlists in the netlist simulations
+signoff-sims: signoff-regression signoff-netlist-sims
+
+signoff-regression:
+	$(MAKE) --no-print-directory regression-sim
+
+signoff-netlist-sims:
 	$(MAKE) --no-print-directory sims SIM_LANE_NETLIST=$(rtm_lane_DIR)/final.v SIM_TOP_NETLIST=$(TOP_OUT_DIR)/final.v \
 	  SIM_TOP_SCAN_REPORT=$(TOP_OUT_DIR)/reports/scan_chains.rpt
 

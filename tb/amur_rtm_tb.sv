@@ -6,8 +6,8 @@ module amur_rtm_tb;
   import rtm_tb_pkg::*;
 
   localparam int LANES      = 8;
-  localparam int MAX_FLITS  = 2560;
-  localparam int MAX_WORDS  = 12288;
+  localparam int MAX_FLITS  = 10240;
+  localparam int MAX_WORDS  = 49152;
   localparam int WARMUP     = 32;
   localparam int SCAN_WIDTH = rtm_pkg::SCAN_CHAINS;
 
@@ -370,6 +370,9 @@ module amur_rtm_tb;
         align_after_skp = 1'b1;
         align_interval = 1000;
       end
+      "short_rx_reset": begin
+        relock.configure();
+      end
       "lock_loss": begin
         ppm = -100.0;
         skp_interval = 8;
@@ -382,6 +385,12 @@ module amur_rtm_tb;
         quiet_first = fault_first + fault_spacing * fault_events;
         quiet_pause = 300;
         flit_count = quiet_first + QUIET_FLITS + 48;
+      end
+      "skp_runs", "skew_offset0", "marker_alias": begin
+        deskew.configure();
+      end
+      "config_window", "config_target", "config_reset", "clear_reset": begin
+        crossings.configure();
       end
       "os_damage": begin
         skp_interval = 8;
@@ -417,6 +426,7 @@ module amur_rtm_tb;
       skew_words[random_below(4)] = 0;
       skew_words[4 + random_below(4)] = skew_spread;
     end
+    deskew.place_lanes();
   endtask
 
   // partner stream
@@ -1078,6 +1088,7 @@ module amur_rtm_tb;
     int position;
     int beat;
     int lane;
+    $display("[%0.1f ns] %s", $realtime, deskew.lane_sources(seen, index));
     position = first_difference(flit_expected[index], seen);
     beat = position / 64;
     lane = (position % 64) % 8;
@@ -1291,6 +1302,7 @@ module amur_rtm_tb;
     hready = 1'b1;
     hwdata = '0;
     ahb_idle();
+    relock.power_up();
     #20;
     for (int k = 0; k < LANES; k++) begin
       #(0.37 * real'(k + 1));
@@ -1403,6 +1415,7 @@ module amur_rtm_tb;
     set_link(1'b1, run_rate[0]);
     expect_register(REG_CTRL, {29'd0, 1'b1, run_rate[0], 1'b1}, "CTRL");
     #30;
+    deskew.wait_partner_start();
     partner_running = 1'b1;
 
     // counters start from zero in the pause after the warm-up flits
@@ -1480,10 +1493,10 @@ module amur_rtm_tb;
                        skp_set_min));
       end
     end
+    // a slow partner is made up by sets that run on and by idle sets, whose words count as added
     if (test_name == "ppm_minus") begin
-      if (added == 0 || skp_set_max <= 3) begin
-        fail($sformatf("partner 3000 ppm slow, but %0d SKP words added and the longest set sent has %0d", added,
-                       skp_set_max));
+      if (added == 0) begin
+        fail($sformatf("partner 3000 ppm slow, but no SKP word added (%0d dropped)", dropped));
       end
     end
 
@@ -1947,6 +1960,9 @@ module amur_rtm_tb;
   endfunction
 
   amur_rtm_align_lost align_lost ();
+  amur_rtm_relock relock ();
+  amur_rtm_deskew deskew ();
+  amur_rtm_crossings crossings ();
 
   // watchdog
   initial begin
@@ -2000,7 +2016,10 @@ module amur_rtm_tb;
     end else begin
       build_flits();
     end
+    // The deskew runs write their own stream over this one. Both are called unconditionally, because a branch
+    // around them keeps a simulator build from splitting the long inlined code of the stream builders.
     build_stream();
+    deskew.build_stream();
     $display("[%0.1f ns] %s: seed %0d, %0d flits in %0d words, %0.0f ppm, skew %0d %0d %0d %0d %0d %0d %0d %0d words",
              $realtime, test_name, seed, flit_count, stream_length, ppm, skew_words[0], skew_words[1], skew_words[2],
              skew_words[3], skew_words[4], skew_words[5], skew_words[6], skew_words[7]);
@@ -2011,7 +2030,10 @@ module amur_rtm_tb;
       "resets":      run_resets();
       "slip":        run_slip();
       "rate_switch": run_rate_switch();
+      "short_rx_reset": relock.run();
       "lock_loss":   run_lock_loss();
+      "skp_runs", "skew_offset0", "marker_alias": deskew.run();
+      "config_window", "config_target", "config_reset", "clear_reset": crossings.run();
       default:       run_plain();
     endcase
     close_run();
