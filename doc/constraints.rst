@@ -258,12 +258,12 @@ therefore 50% at the partition.
    * - ``tx_valid``, ``tx_data``
      - ``clk_core``
      - 50% output
-   * - ``core_rst_n``, ``txc_*``, ``dsk_pop``, ``dsk_flush``, ``dsk_blame``,
-       ``scan_in``
+   * - ``core_rst_n``, ``txc_*``, ``dsk_pop``, ``dsk_flush``, ``dsk_skip``,
+       ``dsk_blame``, ``scan_in``
      - ``clk_core``
      - 60% input
-   * - ``rxc_*``, ``dsk_ready``, ``dsk_marker``, ``dsk_error``, ``sts_*``,
-       ``scan_out``
+   * - ``rxc_*``, ``dsk_ready``, ``dsk_marker``, ``dsk_head``, ``dsk_fill``,
+       ``dsk_error``, ``sts_*``, ``scan_out``
      - ``clk_core``
      - 60% output
 
@@ -366,9 +366,19 @@ the setup check and hold stays cut, so the delay changes no figure.
      - levels through two-flop synchronizers
    * - top
      - ``hclk``
-     - core copies of the configuration, counter clear
+     - core copies of the configuration
      - 1000
-     - loaded only behind the synchronized link enable or request
+     - the bus side holds the values from a cycle before the link enable
+       rises until after it falls, and the copies load last one core cycle
+       after its synchronizer first takes the rise, at least 3.5 ns after
+       the last change
+   * - top
+     - ``hclk``
+     - counters, through the clear
+     - 1000
+     - the clear is held from a cycle before each snapshot request until its
+       acknowledge, also through ``hresetn``, and the counters take it at
+       least 4.5 ns after it settles
    * - top
      - core sources
      - first stages of the acknowledge and status synchronizers

@@ -442,12 +442,17 @@ Paths between sources A and B are timed as synchronous paths, so both must
 come from the one PLL. ``CTRL.rate`` selects the source through the core clock
 switch and, in each partition, the receive clock through the lane switch. A
 switch hands over from one source to the other, so both sources of every
-switch must run while the rate changes. Each switch completes within 16 ns (8
-cycles of the slower clock), and the slowest took 11.9 ns in the netlist
-simulation in ``runs/release_1_3.rst`` (521367f). The transmit PHY takes its
-word clock from the same PLL outputs, and no clock is forwarded. In ``shift``
-every functional clock must be held low, and ``scan_clk`` reaches every
-register through the switches' test bypass.
+switch must run while the rate changes. The source that no switch selects may
+stop once every switch has settled on the other one, that is after the resets
+were released with every clock running, or after a rate change has ended
+(``STATUS[9]`` low). It must run again before a ``CTRL`` write changes the
+rate or ``hresetn`` is asserted, because either can start a switch back to
+it. Each switch completes within 16 ns (8 cycles of the slower clock), and the
+slowest took 11.9 ns in the netlist simulation in ``runs/release_1_3.rst``
+(521367f). The transmit PHY takes its word clock from the same PLL outputs,
+and no clock is forwarded. In ``shift`` every functional clock must be held
+low, and ``scan_clk`` reaches every register through the switches' test
+bypass.
 
 The gate that drives each switched tree (``u_bypass.u_mux`` in the core
 switch and in every lane switch) is placed as ``AO22x2`` instead of the RTL's
@@ -636,21 +641,25 @@ first address phase after ``hresetn`` is released is accepted.
      - Outcome
    * - ``core_rst_n``
      - Every ``txK_valid`` falls and the flits in flight are lost.
-       Configuration and status stay, the bus stays available, and the
-       counters read zero within one snapshot period. Counting and traffic
-       restart after the release.
+       Configuration stays and the bus stays available. The lanes keep their
+       lock, and ``CNT_REALIGN`` counts no acquisition for the core reset.
+       ``STATUS[7:0]`` reads zero while the core is in reset, and deskew
+       alignment falls, which sets ``STATUS[11]`` if the link was aligned.
+       The counters read zero within one snapshot period. Counting and
+       traffic restart after the release. A core reset of any length blames
+       no lane.
    * - ``hresetn``
      - Every register returns to its reset value at once, so the link
        enable falls and the switches return to 64 GT/s in the same cycle,
        without the intervals of a rate change. The link stays down until
        software enables it again. The core counters are kept, and the
-       counter registers read zero until the first snapshot, 33 to 45
-       ``hclk`` cycles after the release.
+       counter registers read zero until the first snapshot
+       (*Amur-RTM interface*, Resets).
    * - ``rxK_rst_n``
      - Lane K loses lock and reports a deskew error, so every deskew buffer
        is flushed and the link stops until all lanes realign on a common
        marker. ``CNT_DESKEW_ERR`` and, at relock, ``CNT_REALIGN`` count one
-       each.
+       each, for a reset of any length.
 
 The bench's recovery times (*Verification*, run ``resets``) depend on
 its ordered-set spacing, which is far shorter than a link partner's, and

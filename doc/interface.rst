@@ -193,6 +193,17 @@ partition, except clocks, resets, ``lane_id``, ``lane_rate`` and
      - 1
      - core
      - a marker is at the head of the deskew buffer
+   * - ``dsk_head[4:0]``
+     - out
+     - 5
+     - core
+     - the head marker's position (bits 3 to 0) and kind (bit 4 set for
+       SKP_END)
+   * - ``dsk_fill[4:0]``
+     - out
+     - 5
+     - core
+     - words held in the deskew buffer
    * - ``dsk_error``
      - out
      - 1
@@ -208,6 +219,11 @@ partition, except clocks, resets, ``lane_id``, ``lane_rate`` and
      - 1
      - core
      - empty the deskew buffer and wait for a marker
+   * - ``dsk_skip``
+     - in
+     - 1
+     - core
+     - drop the head marker and the data behind it, up to the next marker
    * - ``dsk_blame``
      - in
      - 1
@@ -269,9 +285,10 @@ Registers
 The AHB-Lite slave answers every transfer with zero wait states and an OKAY
 response. A transfer is taken when ``hsel``, ``hready`` and ``htrans[1]`` are
 high in its address phase. Only word transfers write, so a write with
-``hsize`` other than 2 is ignored. Reads of any size return the whole word.
-Unmapped addresses (every offset not listed below, up to 0xFFC) read as zero
-and ignore writes. ``hrdata`` is zero outside read data phases.
+``hsize`` other than 2 is ignored. ``haddr[1:0]`` is ignored, so a read of
+any size returns the whole word that holds the addressed byte. Words not
+listed below, up to 0xFFC, are unmapped. They read as zero and ignore writes.
+``hrdata`` is zero outside read data phases.
 
 .. list-table::
    :header-rows: 1
@@ -291,7 +308,10 @@ and ignore writes. ``hrdata`` is zero outside read data phases.
      - RW
      - 0x00000004
      - [0] ``link_enable``; [1] ``rate`` (0: 64 GT/s, 1: 32 GT/s);
-       [2] ``correct_enable``
+       [2] ``correct_enable``. With ``correct_enable`` at 0 every flit is
+       forwarded as received and none is counted in ``CNT_CORRECTED``.
+       ``CNT_UNCORRECTABLE`` and ``CNT_CRC_FAIL`` count as with correction
+       on, the CRC being checked on the flit as forwarded.
    * - 0x008
      - ``FIFO_TARGET``
      - RW
@@ -324,22 +344,28 @@ and ignore writes. ``hrdata`` is zero outside read data phases.
      - ``CNT_UNCORRECTABLE``
      - RO
      - 0
-     - flits forwarded as received
+     - flits found uncorrectable, which are forwarded as received
    * - 0x02C
      - ``CNT_CRC_FAIL``
      - RO
      - 0
-     - clean or corrected flits whose CRC check failed
+     - flits not found uncorrectable whose CRC check failed
    * - 0x030
      - ``CNT_SKP_ADDED``
      - RO
      - 0
-     - SKP words sent beyond those received
+     - SKP words by which a regenerated set, as it starts, exceeds the
+       received count as carried with SKP_END, which saturates at 7; every
+       word by which a set runs on while nothing is queued behind it; and
+       every SKP word of an idle set
    * - 0x034
      - ``CNT_SKP_DROPPED``
      - RO
      - 0
-     - received SKP words not sent
+     - SKP words by which a regenerated set, as it starts, falls short of
+       the received count as carried with SKP_END, which saturates at 7
+       (a set shortened by idle words already sent, and then run on, counts
+       in both registers)
    * - 0x038
      - ``CNT_REALIGN``
      - RO
@@ -386,11 +412,17 @@ The link enable seen by the lanes and the core (the partitions'
 progress. It falls at the end of the data phase of the write that clears
 ``link_enable`` or writes a new ``rate``. It rises one cycle after the write
 that sets ``link_enable``, and never in a cycle in which ``CTRL`` or
-``FIFO_TARGET`` is written, so the core's copies see settled values.
+``FIFO_TARGET`` is written.
 
-``FIFO_TARGET`` and ``correct_enable`` are quasi-static. The core holds its
-own copy of each, loaded only while its synchronized link enable is low, so a
-write while the link is enabled takes effect at the next enable.
+``FIFO_TARGET`` and ``correct_enable`` are quasi-static. The bus side passes
+them to the core through registers that load only while the link enable is
+low, so the core sees the values of the cycle before the enable rose for the
+whole link epoch. The core holds its own copy of each, loaded while its
+synchronized link enable is low, which includes the two cycles after a core
+reset. A write while the link is enabled, also in the cycle after the enable
+rises, takes effect at the next enable, and a core reset during the epoch
+reloads the values that the epoch started with. Reads of ``CTRL`` and
+``FIFO_TARGET`` return the written values at once.
 
 Rate change
 ~~~~~~~~~~~
@@ -420,10 +452,12 @@ data phase.
        leaves 16 ns of margin
 
 A ``rate`` written during a rate change is stored. The running change
-completes with the rate that started it, and if ``CTRL.rate`` then differs
-from the applied rate a new change starts in the next cycle, with the link
-enable held low between the two. Writing ``link_enable`` during a change
-only sets the level that is restored at its end.
+completes with the rate that started it. If ``CTRL.rate`` then differs from
+the applied rate, a new change starts in the cycle in which the running change
+completes, so the running change's cycle 29 is the new change's cycle 0. The
+link enable stays low and ``STATUS[9]`` stays high between the two. Writing
+``link_enable`` during a change only sets the level that is restored at its
+end.
 
 Alignment lost
 ~~~~~~~~~~~~~~
@@ -494,6 +528,17 @@ advances by at most 1, except ``CNT_SKP_ADDED`` and ``CNT_SKP_DROPPED``
 (0 to 7 words) and ``CNT_REALIGN`` (one for each lane that gains lock in that
 cycle).
 
+``CNT_CORRECTED`` and ``CNT_UNCORRECTABLE`` count a flit when its decode is
+done, before any of its beats is sent, so a forwarded flit is never missing
+from them. ``CNT_CRC_FAIL`` takes its result from the CRC check, which
+finishes after the last beat has left, and a link disable resets the check and
+its event register. A flit whose last beat is at the transmit ports
+(``txK_valid`` high) in the first core cycle in which the core's synchronized
+link enable is low, or in the cycle before, is therefore forwarded whole, but
+is missing from ``CNT_CRC_FAIL`` if its check fails. A flit that is still in
+the FIFO when the link goes down is lost, and can already be counted by
+``CNT_FLITS``, ``CNT_CORRECTED`` and ``CNT_UNCORRECTABLE``.
+
 A flit that the elastic FIFO drops is counted by ``CNT_FLITS`` and
 ``CNT_FLITS_DROPPED`` in the same core cycle, at its last beat. The strobe
 hold after SKP_END keeps the FIFO at minimum fill, so the register reads zero
@@ -508,9 +553,11 @@ values from one core cycle. A read during a snapshot returns the old or the
 new value of the register that it addresses. Two reads can return values
 from different snapshots, because reading does not freeze the registers.
 
-A write of 1 to ``CNT_CTRL[0]`` is carried by the next snapshot request. The
-snapshot of that request holds the totals up to the clear, and the counters
-restart from the events of the cycle in which they are captured. An event in
+A write of 1 to ``CNT_CTRL[0]`` is carried by the next snapshot request.
+Clears written before the request that carries them is sent are carried by it
+as one clear. The snapshot of that request holds the totals up to the clear,
+and the counters restart from the events of the cycle in which they are
+captured. An event in
 that cycle counts toward the new period. The sum of the cleared snapshot and
 every later count is therefore exactly the number of events, with none lost
 or counted twice. A clear written while a cleared snapshot is still pending
@@ -544,21 +591,29 @@ Resets
        falls and the switches' select returns to 64 GT/s in the same cycle,
        without the intervals above, because the link is taken down anyway.
        The core counters are not cleared. The counter registers read zero
-       until the first snapshot, which is loaded no earlier than 33 and no
-       later than 45 cycles after release while the core clock runs.
+       until the first snapshot. Counted from cycle 0, the first ``hclk``
+       cycle with ``hresetn`` high, the first read that returns the snapshot
+       has its address phase in cycle 37 while the core clock runs at
+       1.0 GHz, in cycle 38 or 39 while it runs at 500 MHz, and in cycle 41
+       at the latest when the core clock switches in that interval.
        ``STATUS[11]`` is cleared, and can be set again after a short
        ``hresetn`` on an aligned link, if its alignment falls only after the
        release (Alignment lost). A clear whose request was pending when
-       ``hresetn`` was asserted may or may not take effect. The first
-       address phase after release is accepted.
+       ``hresetn`` was asserted may or may not take effect, and takes
+       effect in every counter or in none. The first address phase after
+       release is accepted.
    * - ``core_rst_n``
      - Configuration is unchanged and the bus stays available. Deskew
        alignment falls in the core reset, so ``STATUS[11]`` is set if the
        link was aligned, and it stays set after the core reset ends.
-       The counters and their snapshot are zero while the core is in reset,
-       and snapshots continue, so the counter registers read zero within
-       one snapshot period. Counting restarts when the core reset is
-       released.
+       The lanes keep their lock, and ``CNT_REALIGN`` counts no acquisition
+       for the core reset. ``STATUS[7:0]`` reads zero while the core is in
+       reset. The counters and their snapshot are zero while the core is in
+       reset, and snapshots continue, so the counter registers read zero
+       within one snapshot period. Counting restarts when the core reset is
+       released. The core's copies of ``FIFO_TARGET`` and ``correct_enable``
+       reload the values of the running link epoch, so a write since the
+       link enable rose still waits for the next enable.
    * - ``rxK_rst_n``
      - Lane K loses lock, so ``STATUS[K]`` reads low until the lane locks
        again. Alignment of the link falls with it, so ``STATUS[11]`` is set
@@ -568,4 +623,8 @@ The snapshot handshake cannot stall on a reset of either side. While the core
 is in reset it acknowledges every request at once with zero data. After
 ``hresetn`` the bus side waits 32 cycles before it accepts an
 acknowledgement, so that one answering a request from before the reset cannot
-be taken for the first new one.
+be taken for the first new one. It then sends the first request at the end of
+cycle 33. The core captures the counters on its third edge after the request
+and returns the acknowledgement on its fourth. The acknowledgement then passes
+two ``hclk`` registers, and a read in the following cycle returns the
+snapshot.

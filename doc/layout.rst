@@ -56,9 +56,11 @@ Pins
 
 Pins were placed by interface, as fractions of the die's width, up to release
 1.1; since release 1.2 the floorplan places each pin as the frame of 1.1 has
-it. The receive
-path takes the west two thirds of the partition and the transmit path the
-east third.
+it. The eleven deskew ports that release 1.5 added (``dsk_skip``,
+``dsk_head``, ``dsk_fill``) stand on free M5 tracks of the north edge just
+west of the other deskew ports, at 19.356 to 20.316 um, as
+``flow/rtm_lane/pins_added.tcl`` lists them. The receive path takes the west
+two thirds of the partition and the transmit path the east third.
 
 .. list-table::
    :header-rows: 1

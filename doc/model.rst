@@ -25,7 +25,8 @@ Modules
      - the per-lane LFSR and its seeds
    * - ``lane``
      - ordered-set words and the 7-of-8 match, the transmit side, and the
-       receive side (aligner, classifier, descrambler, SKP removal)
+       receive side (aligner, classifier with marker positions, descrambler,
+       SKP removal)
    * - ``elastic``
      - SKP count regeneration, a lockstep deskew model and a beat-level
        elastic FIFO model driven at a clock offset, which drops a flit that
@@ -41,8 +42,9 @@ Modules
 The deskew and elastic FIFO models leave out the register delays of the
 control loops. They check the rules (marker compare, overflow, count
 regeneration, fill held near its target at 3,000 ppm either way) rather than
-cycle timing. The FIFO model also leaves out the strobe hold after SKP_END,
-so the clock offset collects in its FIFO. In the design it collects in the
+cycle timing. The deskew model aligns on marker kinds alone and leaves out the
+positions, fills and skips of the design's search. The FIFO model also leaves
+out the read balance, so the clock offset collects in its FIFO. In the design it collects in the
 deskew buffers. Where the model drops flits for a fast partner that sends
 one-word SKP ordered sets, the design overflows a deskew buffer and drops no
 flit at the FIFO.
@@ -201,7 +203,6 @@ testbench that wants a bit offset shifts them itself.
 
 The receive model locks on the second ALIGN and delivers that ALIGN first. It
 passes ``kind`` as on ``rxc_kind``, the SKP count with SKP_END, the pattern
-word for SKP_END and ALIGN, and descrambled data. Because the window delivers
-``window[o +: 64]`` with the previous word in the low half, each entry leaves
-one received word late. ``rx_laneK.hex`` assumes that one SKP word follows the
-stream to flush the last entry.
+word for SKP_END and ALIGN with the marker's position in bits 3 to 0, and
+descrambled data. The window delivers ``window[o +: 64]`` for ``o`` from 1 to
+64, so each entry leaves with the received word that completes it.

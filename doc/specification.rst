@@ -427,10 +427,10 @@ cycle in which the read does not pop, whether held or stalled for want of
 words. The read is held while the balance is positive. The lanes removed the
 received SKP words, so the read may already have stalled while a set's time
 passed, and those stalled cycles count against the set's hold. A balance
-below zero is the FIFO's deficit. An idle set means that the FIFO ran dry
-and starts again from its least fill, so its first word clears the deficit,
-and until the next flit is sent the regenerated sets overlap that flit's
-decode and are not added. The balance starts with the first flit sent after
+below zero is the FIFO's deficit. An idle set, or a set that runs on (below),
+means that the FIFO ran dry and starts again from its least fill, so its
+first such word clears the deficit, and until the next flit is sent the
+regenerated sets overlap that flit's decode and are not added. The balance starts with the first flit sent after
 alignment. The first SKP word of a set is counted from lane 3's slice input
 register, a cycle ahead of the FIFO control's regenerated count. This relies
 on the partition taking exactly three cycles from the top's strobe register
@@ -448,16 +448,19 @@ ordered set is therefore regenerated with:
 never fewer than one or more than 7. A received count of 0 is sent as one.
 The words of idle sets sent since the last flit filled the time of sets
 whose SKP_END had not yet reached the FIFO, so they are taken off the next
-regenerated sets, down to one SKP word each. A set is then lengthened, up to
-7 SKP words, to the FIFO's deficit, so that the flit behind it is on time.
-A partner that runs slow is compensated this way.
-``FIFO_TARGET`` only has an effect below about 8 beats.
+regenerated sets, down to one SKP word each, and words still owed when a
+queued set starts are taken off that set. ``FIFO_TARGET`` only has an effect
+below about 8 beats.
 
 When nothing is queued at a flit boundary, the transmit side opens an idle
 SKP ordered set. It closes the set with SKP_END as soon as an item is queued
-or a token is arriving, or after 7 SKP words. Each idle SKP word counts as
-added. An open idle set is closed before a regenerated set starts, and the
-two are never merged. The first word after reset is an ALIGN, so a
+or a token is arriving, or after 7 SKP words. A regenerated set runs on in
+the same way, up to 7 SKP words, while nothing is queued behind it, so a
+flit that arrives late is sent at once and no idle set follows the
+regenerated one. Each SKP word of an idle set, and each word by which a set
+runs on, counts as added and as a word of an idle set above. An open idle
+set is closed before a regenerated set starts. A partner that runs slow is
+compensated by the sets that run on and by idle sets. The first word after reset is an ALIGN, so a
 downstream receiver can lock before any data.
 
 A flit whose beat 0 finds all 16 slots taken, or fewer than two free queue

@@ -40,7 +40,8 @@ cases in ``tests/cases`` or from the bench's own functions in
        overflows; exactly one deskew error and one gap, ``CNT_FLITS`` equal
        to the flits delivered and ``CNT_FLITS_DROPPED`` zero
    * - ``ppm_minus``
-     - -3,000 ppm, SKP words added, one-word sets
+     - -3,000 ppm, SKP words added (by sets that run on and idle sets),
+       one-word sets
    * - ``skew``
      - the skew that the specification derives for the deskew depth
    * - ``resets``
@@ -351,6 +352,23 @@ Receive side, item 6).
        the reader
    * -
      - the writer starts, and the reader links, with its own pointer cleared
+   * - ``amur_rtm``
+     - the inputs of the core's configuration copies do not change in a core
+       cycle in which the copies load while the bus side's link enable is
+       high
+   * -
+     - ``snap_clear`` holds from each toggle of ``snap_req`` until its
+       acknowledge
+   * -
+     - no copy loads, and no counter captures, within the 1000 ps that the
+       constraints give these paths after a change of their inputs; the
+       changed bits read as unknown for that time
+
+The crossing FIFO's assertions start once the crossing has been at rest
+(no request, no link, the writer stopped) for four edges of each clock, the
+state that a reset leaves, and a crossing that never comes to rest fails the
+run at its end. Flops power up with any value, so nothing is counted from
+time zero.
 
 ``make assertion-sim`` compiles the RTL with the assertions under each
 level's testbench in the simulator and runs the top's ``resets``,
@@ -386,6 +404,50 @@ A patch changes the module, so it reaches every instance, not only the lane
 of the drawn mutant. Every other assertion was also seen to fail once on a
 copy of the RTL made for it, a synchronizer whose output follows the input's
 release and crossing FIFOs that keep either pointer over a restart.
+
+Regression runs
+~~~~~~~~~~~~~~~
+
+``make regression-sim`` runs both benches with the assertions bound in, on
+cases beyond sign-off's twelve runs. Each group was seen to fail on the RTL
+of release 1.4 and passes on release 1.5, except where the table says.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Runs
+     - Checks
+   * - ``skp_runs`` (9 runs: 4, 3 and pairs of back-to-back sets of 7 SKP
+       words, both rates, 0 and 3,000 ppm either way, no lane or one lane
+       10 to 14 words late)
+     - no deskew error, no lost flit, and every flit after a run of sets
+       leaves no more than 7 + sets + 1 cycles later than the steady latency
+   * - ``skew_offset0`` (12 runs)
+     - a lane 12.5 to 14 words late with ALIGN at bit 0 and other offsets,
+       both rates, 0 and 3,000 ppm either way: no deskew error and no loss
+   * - ``marker_alias`` (5 runs)
+     - lane 7 eight words late with a set after every flit, at link enable
+       and after lane resets, and 40 relocks with markers one to six flits
+       apart and ALIGN groups at least four flits apart: every flit as
+       received, one gap and one count of each kind per reset
+   * - ``short_rx_reset``
+     - receive resets of 0.3 to 80 ns at several phases: ``CNT_REALIGN`` and
+       ``CNT_DESKEW_ERR`` advance by one each
+   * - ``config_window``, ``config_target``, ``config_reset`` (16 runs)
+     - a configuration write in the cycles after the link enable and during
+       the reload after a core reset, at four phases of ``hclk`` against the
+       core clock: the epoch keeps the values of its enable
+   * - ``clear_reset`` (4 runs)
+     - a counter clear met by ``hresetn``: every counter cleared or none
+   * - ``workload64`` with ``+reset_order`` (6 runs)
+     - every flop from a random two-state value, the three resets asserted
+       and released in each order: no assertion fires
+   * - partition ``short_resets``
+     - short receive and core resets: one realign each and no false blame
+
+A run that fails and is kept as a miss goes into ``REGRESSION_MISSES`` in
+``checks.mk``, and ``make regression-sim`` then fails on any other failure
+or when a listed miss passes. The list is empty in release 1.5.
 
 Framer mutants
 ~~~~~~~~~~~~~~
