@@ -50,9 +50,12 @@ module rtm_lane_tb;
   logic [63:0]                       txc_data    = '0;
   logic                              dsk_ready;
   logic                              dsk_marker;
+  logic [4:0]                        dsk_head;
+  logic [4:0]                        dsk_fill;
   logic                              dsk_error;
   logic                              dsk_pop     = 1'b0;
   logic                              dsk_flush   = 1'b0;
+  logic                              dsk_skip    = 1'b0;
   logic                              dsk_blame   = 1'b0;
   logic                              sts_locked;
   logic                              sts_realign;
@@ -80,9 +83,12 @@ module rtm_lane_tb;
     .txc_data      (txc_data),
     .dsk_ready     (dsk_ready),
     .dsk_marker    (dsk_marker),
+    .dsk_head      (dsk_head),
+    .dsk_fill      (dsk_fill),
     .dsk_error     (dsk_error),
     .dsk_pop       (dsk_pop),
     .dsk_flush     (dsk_flush),
+    .dsk_skip      (dsk_skip),
     .dsk_blame     (dsk_blame),
     .sts_locked    (sts_locked),
     .sts_realign   (sts_realign),
@@ -239,8 +245,12 @@ module rtm_lane_tb;
   logic [1:0]  item_kind [$];
   logic [2:0]  item_count [$];
   logic [63:0] item_data [$];
+  logic [63:0] item_word [$];
+  logic [3:0]  item_position [$];
   int          item_of_data [logic [63:0]];
   logic [63:0] plan [$];
+  int          plan_item [$];
+  int          items_emitted = 0;
   logic [22:0] stream_state;
   int          flits_since_align = 0;
   int          flits_since_skp = 0;
@@ -265,31 +275,44 @@ module rtm_lane_tb;
     return word;
   endfunction
 
-  function automatic void push_item(input logic [1:0] kind, input logic [2:0] count, input logic [63:0] data);
+  // markers keep the word as sent, damaged or not, and their position in flits since the last ALIGN
+  function automatic void push_item(input logic [1:0] kind, input logic [2:0] count, input logic [63:0] data,
+                                    input logic [63:0] word, input logic [3:0] position);
     item_kind.push_back(kind);
     item_count.push_back(count);
     item_data.push_back(data);
+    item_word.push_back(word);
+    item_position.push_back(position);
+  endfunction
+
+  function automatic void plan_word(input logic [63:0] word, input int item);
+    plan.push_back(word);
+    plan_item.push_back(item);
   endfunction
 
   function automatic void plan_align(input bit damaged);
-    plan.push_back(damaged ? damage(ALIGN_WORD) : ALIGN_WORD);
-    push_item(RX_ALIGN, 3'd0, ALIGN_WORD);
+    logic [63:0] word;
+    word = damaged ? damage(ALIGN_WORD) : ALIGN_WORD;
+    plan_word(word, item_kind.size());
+    push_item(RX_ALIGN, 3'd0, ALIGN_WORD, word, 4'd0);
     stream_state      = seed_of(lane_id);
     flits_since_align = 0;
     flits_since_os    = 0;
   endfunction
 
   function automatic void plan_skp_set();
-    int skp_words;
+    int          skp_words;
+    logic [63:0] word;
     skp_words = $urandom_range(4, 1);
     if (long_skp_enable && ($urandom_range(5) == 0)) begin
       skp_words = $urandom_range(10, 7);
     end
     for (int i = 0; i < skp_words; i++) begin
-      plan.push_back((damage_enable && ($urandom_range(7) == 0)) ? damage(SKP_WORD) : SKP_WORD);
+      plan_word((damage_enable && ($urandom_range(7) == 0)) ? damage(SKP_WORD) : SKP_WORD, -1);
     end
-    plan.push_back((damage_enable && ($urandom_range(5) == 0)) ? damage(SKP_END_WORD) : SKP_END_WORD);
-    push_item(RX_SKP_END, (skp_words > 7) ? 3'd7 : 3'(skp_words), SKP_END_WORD);
+    word = (damage_enable && ($urandom_range(5) == 0)) ? damage(SKP_END_WORD) : SKP_END_WORD;
+    plan_word(word, item_kind.size());
+    push_item(RX_SKP_END, (skp_words > 7) ? 3'd7 : 3'(skp_words), SKP_END_WORD, word, 4'(flits_since_align % 16));
     flits_since_skp = 0;
     flits_since_os  = 0;
     skp_interval    = $urandom_range(skp_interval_max, skp_interval_min);
@@ -329,12 +352,12 @@ module rtm_lane_tb;
           plain = {$urandom, $urandom};
         end
         item_of_data[plain] = item_kind.size();
-        push_item(RX_DATA, 3'd0, plain);
-        plan.push_back(plain ^ keystream(stream_state));
+        plan_word(plain ^ keystream(stream_state), item_kind.size());
+        push_item(RX_DATA, 3'd0, plain, plain, 4'd0);
         stream_state = advance(stream_state);
       end else if (misplace_request && (i == 2)) begin
         // an exact ALIGN inside a flit, which must cost the lane its lock
-        plan.push_back(ALIGN_WORD);
+        plan_word(ALIGN_WORD, -1);
         misplace_request = 1'b0;
       end else begin
         plain = {$urandom, $urandom};
@@ -342,8 +365,8 @@ module rtm_lane_tb;
           plain = {$urandom, $urandom};
         end
         item_of_data[plain] = item_kind.size();
-        push_item(RX_DATA, 3'd0, plain);
-        plan.push_back(plain ^ keystream(stream_state));
+        plan_word(plain ^ keystream(stream_state), item_kind.size());
+        push_item(RX_DATA, 3'd0, plain, plain, 4'd0);
         stream_state = advance(stream_state);
       end
     end
@@ -431,8 +454,13 @@ module rtm_lane_tb;
   end
 
   function automatic logic [63:0] plan_pop();
+    int item;
     if (plan.size() == 0) begin
       plan_next();
+    end
+    item = plan_item.pop_front();
+    if (item >= 0) begin
+      items_emitted = item + 1;
     end
     return plan.pop_front();
   endfunction
@@ -452,8 +480,13 @@ module rtm_lane_tb;
   logic       blame_inject = 1'b0;
   logic       pop_inject = 1'b0;
   logic       pop_hold = 1'b0;
+  logic       pop_random = 1'b0;
+  logic       skip_random = 1'b0;
+  logic       flush_random = 1'b0;
+  bit         strobe_random = 1'b0;
   logic [3:0] pop_history;
   logic [4:0] flush_history;
+  logic [4:0] skip_history;
   logic       marker_expected;
   logic       marker_check;
   logic [3:0] marker_check_history;
@@ -476,11 +509,13 @@ module rtm_lane_tb;
   end
 
   assign settled  = (settle == 4'd0);
-  assign restart  = (settled && error_seen) || flush_inject;
-  assign pop_next = settled && !error_seen && !flush_inject && !pop_hold && ready_seen && (hold == 3'd0) && (aligned || marker_seen);
+  assign restart  = (settled && error_seen) || flush_inject || flush_random;
+  assign pop_next = settled && !error_seen && !flush_inject && !pop_hold && !strobe_random && ready_seen && (hold == 3'd0) &&
+                    (aligned || marker_seen);
 
   // a pop after four quiet strobes meets the head that dsk_marker reported
-  assign marker_check    = pop_next && !dsk_pop && (pop_history[2:0] == 3'b000) && (flush_history == 5'b00000) && !dsk_flush;
+  assign marker_check    = pop_next && !dsk_pop && (pop_history[2:0] == 3'b000) && (flush_history == 5'b00000) && !dsk_flush &&
+                           (skip_history[2:0] == 3'b000) && !dsk_skip;
   assign marker_expected = marker_seen;
 
   always_ff @(posedge clk_core) begin
@@ -489,9 +524,11 @@ module rtm_lane_tb;
       settle    <= 4'd8;
       dsk_pop   <= pop_inject;
       dsk_flush <= 1'b0;
+      dsk_skip  <= 1'b0;
     end else begin
-      dsk_pop   <= pop_next || pop_inject;
+      dsk_pop   <= pop_next || pop_inject || pop_random;
       dsk_flush <= restart;
+      dsk_skip  <= skip_random;
       if (restart) begin
         aligned <= 1'b0;
         settle  <= 4'd8;
@@ -510,6 +547,7 @@ module rtm_lane_tb;
     dsk_blame               <= blame_inject;
     pop_history             <= {pop_history[2:0], dsk_pop};
     flush_history           <= {flush_history[3:0], dsk_flush};
+    skip_history            <= {skip_history[3:0], dsk_skip};
     marker_check_history    <= {marker_check_history[2:0], marker_check};
     marker_expected_history <= {marker_expected_history[2:0], marker_expected};
   end
@@ -523,6 +561,68 @@ module rtm_lane_tb;
     end else if (hold != 3'd0) begin
       hold <= hold - 3'd1;
     end
+  end
+
+  // Random strobes in spells of one pattern: pops at a varying rate with skips and rare flushes, no pops
+  // until the buffer is nearly full and then a skip, steady pops with skips, or a skip on a marker at the head.
+  // A skip is decided on a fill seen four cycles before it acts, so a target of 26 meets a full buffer.
+  int skip_pattern = 0;
+  int pattern_cycles = 0;
+  int pop_percent = 50;
+  int fill_target = 26;
+  int strobe_quiet = 0;
+
+  always @(posedge clk_core) begin
+    bit pop;
+    bit skip;
+    bit flush;
+    pop   = 1'b0;
+    skip  = 1'b0;
+    flush = 1'b0;
+    if (strobe_random) begin
+      if (pattern_cycles == 0) begin
+        skip_pattern   = $urandom_range(3);
+        pattern_cycles = (skip_pattern == 1) ? 400 : $urandom_range(80, 20);
+        pop_percent    = $urandom_range(90, 30);
+        fill_target    = $urandom_range(27, 25);
+      end
+      pattern_cycles--;
+      if (strobe_quiet > 0) begin
+        strobe_quiet--;
+      end
+      case (skip_pattern)
+        0: begin
+          pop   = ($urandom_range(99) < pop_percent);
+          skip  = ($urandom_range(99) < 5);
+          flush = ($urandom_range(199) == 0);
+          if (flush) begin
+            skip = ($urandom_range(1) == 0);
+          end
+        end
+        1: begin
+          if ((strobe_quiet == 0) && (int'(dsk_fill) >= fill_target)) begin
+            skip           = 1'b1;
+            pop            = ($urandom_range(1) == 0);
+            strobe_quiet   = 6;
+            pattern_cycles = 6;
+          end
+        end
+        2: begin
+          pop  = 1'b1;
+          skip = ($urandom_range(9) == 0);
+        end
+        default: begin
+          pop = ($urandom_range(99) < pop_percent);
+          if (dsk_marker && (strobe_quiet == 0) && ($urandom_range(1) == 0)) begin
+            skip         = 1'b1;
+            strobe_quiet = 4;
+          end
+        end
+      endcase
+    end
+    pop_random   <= pop;
+    skip_random  <= skip;
+    flush_random <= flush;
   end
 
   // core side out of service: core reset or link enable low at the ports
@@ -699,6 +799,7 @@ module rtm_lane_tb;
   int          damaged_markers = 0;
   logic [1:0]  pending_kind [$];
   logic [2:0]  pending_count [$];
+  logic [63:0] pending_data [$];
   bit          error_quiet = 1'b0;
 
   function automatic bit jump_allowed();
@@ -706,14 +807,23 @@ module rtm_lane_tb;
   endfunction
 
   function automatic string describe(input int index);
-    if (index >= item_kind.size()) begin
+    if ((index < 0) || (index >= item_kind.size())) begin
       return "nothing sent yet";
+    end
+    if (item_kind[index] != RX_DATA) begin
+      return $sformatf("item %0d kind %0d count %0d word %016h", index, item_kind[index], item_count[index], marker_word(index));
     end
     return $sformatf("item %0d kind %0d count %0d data %016h", index, item_kind[index], item_count[index], item_data[index]);
   endfunction
 
+  // a marker passes as received, with its position in the four low bits
+  function automatic logic [63:0] marker_word(input int index);
+    return {item_word[index][63:4], item_position[index]};
+  endfunction
+
   function automatic bit marker_is(input int index, input int slot);
-    return (index >= 0) && (item_kind[index] == pending_kind[slot]) && (item_count[index] == pending_count[slot]);
+    return (index >= 0) && (item_kind[index] == pending_kind[slot]) && (item_count[index] == pending_count[slot]) &&
+           (marker_word(index) == pending_data[slot]);
   endfunction
 
   // the markers right before the resumed word must be the items just before it, and earlier ones, left
@@ -766,6 +876,7 @@ module rtm_lane_tb;
       fail($sformatf("rxc_data %016h after a marker is no data word sent", data));
       pending_kind.delete();
       pending_count.delete();
+      pending_data.delete();
       return;
     end
     index = item_of_data[data];
@@ -773,8 +884,8 @@ module rtm_lane_tb;
       fail($sformatf("item %0d delivered again after item %0d", index, last_index));
     end
     if (!markers_fit(index)) begin
-      fail($sformatf("markers before item %0d are not the ones sent (first pending kind %0d count %0d, %s)",
-                     index, pending_kind[0], pending_count[0], describe(index - 1)));
+      fail($sformatf("markers before item %0d are not the ones sent (first pending kind %0d count %0d word %016h, %s)",
+                     index, pending_kind[0], pending_count[0], pending_data[0], describe(index - 1)));
     end
     if (index - pending_kind.size() != next_item) begin
       skipped = skipped + (index - pending_kind.size() - next_item);
@@ -785,9 +896,10 @@ module rtm_lane_tb;
     first_jump_open = 1'b0;
     pending_kind.delete();
     pending_count.delete();
+    pending_data.delete();
   endfunction
 
-  function automatic void take_marker(input logic [1:0] kind, input logic [2:0] count);
+  function automatic void take_marker(input logic [1:0] kind, input logic [2:0] count, input logic [63:0] data);
     if (kind == 2'd3) begin
       fail("rxc_kind 3");
       return;
@@ -795,12 +907,20 @@ module rtm_lane_tb;
     if ((kind == RX_ALIGN) && (count != 3'd0)) begin
       fail($sformatf("ALIGN with rxc_skp_count %0d", count));
     end
+    if ((kind == RX_ALIGN) && (data[3:0] != 4'd0)) begin
+      fail($sformatf("ALIGN with position %0d", data[3:0]));
+    end
     if (jump_allowed() || (pending_kind.size() > 0)) begin
       pending_kind.push_back(kind);
       pending_count.push_back(count);
+      pending_data.push_back(data);
       return;
     end
     if ((next_item < item_kind.size()) && (item_kind[next_item] == kind) && (item_count[next_item] == count)) begin
+      if (data !== marker_word(next_item)) begin
+        fail($sformatf("marker word %016h (position %0d), expected %016h (position %0d) for %s", data, data[3:0],
+                       marker_word(next_item), item_position[next_item], describe(next_item)));
+      end
       last_index = next_item;
       next_item++;
       return;
@@ -824,6 +944,7 @@ module rtm_lane_tb;
       jump_until          = cycle + 3000;
       pending_kind.delete();
       pending_count.delete();
+      pending_data.delete();
     end
 
     if (rxc_valid && !ignore_until_unlock) begin
@@ -836,18 +957,20 @@ module rtm_lane_tb;
         take_data(rxc_data);
       end else begin
         rx_markers++;
-        if (rxc_data != ((rxc_kind == RX_ALIGN) ? ALIGN_WORD : SKP_END_WORD)) begin
+        if (rxc_data[63:4] != ((rxc_kind == RX_ALIGN) ? ALIGN_WORD[63:4] : SKP_END_WORD[63:4])) begin
           damaged_markers++;
         end
-        take_marker(rxc_kind, rxc_skp_count);
+        take_marker(rxc_kind, rxc_skp_count, rxc_data);
       end
     end
 
     // every strobe pops exactly one word, so no lane can fall out of step
+    // a skip wins over a pop, and a pop of an empty buffer is ignored
     if (!near_off(cycle, 1, 8) && (flush_history == 5'b00000) && !dsk_flush && top_reset_n) begin
       strobe_checks++;
-      if (rxc_valid != pop_history[POP_LATENCY-1]) begin
-        fail($sformatf("rxc_valid %0d two cycles after dsk_pop %0d", rxc_valid, pop_history[POP_LATENCY-1]));
+      if (rxc_valid != (pop_history[POP_LATENCY-1] && !skip_history[POP_LATENCY-1] && (dsk_fill != 5'd0))) begin
+        fail($sformatf("rxc_valid %0d two cycles after dsk_pop %0d and dsk_skip %0d, dsk_fill %0d", rxc_valid,
+                       pop_history[POP_LATENCY-1], skip_history[POP_LATENCY-1], dsk_fill));
       end
     end
     if (rxc_valid && marker_check_history[POP_LATENCY]) begin
@@ -869,6 +992,360 @@ module rtm_lane_tb;
       fail("dsk_error in steady traffic");
     end
   endfunction
+
+  // Deskew buffer model. Words cross at unknown times, so each cycle's arrival is read from dsk_fill and must
+  // be one word at most, and one that the buffer could take. The contents are a run of items. The first marker
+  // stored after a flush or a break in the stream may be any recent one, so every candidate run is kept until
+  // the status or a popped word rules it out. At each edge the strobes of four cycles back are applied.
+  localparam int DEPTH        = rtm_pkg::DESKEW_DEPTH;
+  localparam int THRESHOLD    = rtm_pkg::DESKEW_THRESHOLD;
+  localparam int RECENT_ITEMS = 40;
+  localparam int MODEL_LOOSE  = 0;
+  localparam int MODEL_HUNT   = 1;
+  localparam int MODEL_TRACK  = 2;
+
+  int         model_state = MODEL_LOOSE;
+  int         model_count = 0;
+  int         model_floor = 0;
+  bit         model_held = 1'b0;
+  bit         lost_before = 1'b0;
+  int         candidate_head [$];
+  int         candidate_tail [$];
+  bit         candidate_hunting [$];
+  int         fill_checks = 0;
+  int         head_checks = 0;
+  int         word_checks = 0;
+  int         skips_marker_next = 0;
+  int         skips_marker_last = 0;
+  int         skips_data_head = 0;
+  int         skips_empty = 0;
+  int         skips_with_pop = 0;
+  int         skips_with_arrival = 0;
+  int         skips_store_full = 0;
+  int         skips_under_flush = 0;
+
+  function automatic bit is_marker(input int index);
+    return (index >= 0) && (index < item_kind.size()) && (item_kind[index] != RX_DATA);
+  endfunction
+
+  function automatic int next_marker(input int from, input int to);
+    for (int i = from; i < to; i++) begin
+      if (is_marker(i)) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic logic [4:0] head_code(input int index);
+    return {item_kind[index] == RX_SKP_END, item_position[index]};
+  endfunction
+
+  // an empty buffer that still waits for a marker stays exact, with only its place in the stream unknown
+  function automatic void model_lose();
+    bit hunting;
+    hunting = (model_state == MODEL_HUNT);
+    if (model_state == MODEL_TRACK) begin
+      hunting     = 1'b1;
+      model_floor = candidate_tail[0];
+      foreach (candidate_tail[i]) begin
+        hunting = hunting && candidate_hunting[i];
+        if (candidate_tail[i] < model_floor) begin
+          model_floor = candidate_tail[i];
+        end
+      end
+    end
+    model_state = hunting ? MODEL_HUNT : MODEL_LOOSE;
+    candidate_head.delete();
+    candidate_tail.delete();
+    candidate_hunting.delete();
+  endfunction
+
+  function automatic void add_candidate(input int head, input int tail, input bit hunting);
+    foreach (candidate_head[i]) begin
+      if ((candidate_head[i] == head) && (candidate_tail[i] == tail) && (candidate_hunting[i] == hunting)) begin
+        return;
+      end
+    end
+    candidate_head.push_back(head);
+    candidate_tail.push_back(tail);
+    candidate_hunting.push_back(hunting);
+  endfunction
+
+  // one cycle of one candidate; returns 0 when the fill seen rules it out
+  function automatic bit candidate_step(input int slot, input bit pop, input bit skip, input int fill, input bit count_skips);
+    int head;
+    int tail;
+    bit hunting;
+    int found;
+    int removed;
+    int arrived;
+    bit room;
+    head    = candidate_head[slot];
+    tail    = candidate_tail[slot];
+    hunting = candidate_hunting[slot];
+    found   = -1;
+    removed = 0;
+    if (skip) begin
+      if (!hunting && (model_count > 0)) begin
+        found = next_marker(head + 1, tail);
+      end
+      if (count_skips) begin
+        if (model_count == 0) begin
+          skips_empty++;
+        end else if (!is_marker(head)) begin
+          skips_data_head++;
+        end else if (found >= 0) begin
+          skips_marker_next++;
+        end else begin
+          skips_marker_last++;
+        end
+        if (pop) begin
+          skips_with_pop++;
+        end
+      end
+      if (found >= 0) begin
+        removed = found - head;
+        head    = found;
+      end else begin
+        removed = model_count;
+        head    = tail;
+        hunting = 1'b1;
+      end
+    end else if (pop && (model_count > 0)) begin
+      removed = 1;
+      head    = head + 1;
+    end
+
+    // a full buffer stores only what a pop or a skip makes room for
+    arrived = fill - (model_count - removed);
+    room    = (model_count < DEPTH) || (removed > 0);
+    if (arrived == 1) begin
+      if (!room) begin
+        return 1'b0;
+      end
+      if (hunting) begin
+        head = next_marker(tail, items_emitted);
+        if (head < 0) begin
+          return 1'b0;
+        end
+        tail = head + 1;
+      end else begin
+        if (tail >= items_emitted) begin
+          return 1'b0;
+        end
+        tail = tail + 1;
+      end
+      hunting = 1'b0;
+      if (count_skips && skip) begin
+        skips_with_arrival++;
+        if (model_count == DEPTH) begin
+          skips_store_full++;
+        end
+      end
+    end else if (arrived != 0) begin
+      return 1'b0;
+    end
+    candidate_head[slot]    = head;
+    candidate_tail[slot]    = tail;
+    candidate_hunting[slot] = hunting;
+    return 1'b1;
+  endfunction
+
+  function automatic void model_step();
+    int    fill;
+    bit    flush;
+    bit    skip;
+    bit    pop;
+    bit    skip_next;
+    bit    pop_next;
+    bit    lost;
+    bit    marker;
+    int    kept;
+    int    first;
+    int    tails [$];
+    bit    huntings [$];
+    string why;
+
+    if ($isunknown({dsk_fill, dsk_marker, dsk_ready, rxc_valid})) begin
+      return;
+    end
+    fill      = int'(dsk_fill);
+    flush     = flush_history[2];
+    skip      = skip_history[2] && !flush;
+    pop       = pop_history[2];
+    skip_next = skip_history[1] && !flush_history[1];
+    pop_next  = pop_history[1] && !flush_history[1] && !skip_next && (fill != 0);
+
+    if (fill > DEPTH) begin
+      fail($sformatf("dsk_fill %0d above the depth of %0d", fill, DEPTH));
+    end
+    if (dsk_ready != (fill >= THRESHOLD)) begin
+      fail($sformatf("dsk_ready %0d with dsk_fill %0d", dsk_ready, fill));
+    end
+    if (dsk_marker && (fill == 0)) begin
+      fail("dsk_marker with dsk_fill 0");
+    end
+
+    // around a core-side reset only the fill is followed: nothing is held in reset, and it grows from there
+    if (near_off(cycle, 4, 10)) begin
+      if (deep_off(cycle) && (fill != 0)) begin
+        fail($sformatf("dsk_fill %0d while the core side is out of service", fill));
+      end
+      if (fill > model_count + 1) begin
+        fail($sformatf("dsk_fill %0d after %0d around a core-side reset", fill, model_count));
+      end
+      model_count = fill;
+      model_held  = 1'b1;
+      model_lose();
+      model_state = MODEL_LOOSE;
+      return;
+    end
+    if (model_held) begin
+      model_held  = 1'b0;
+      model_state = (fill == 0) ? MODEL_HUNT : MODEL_LOOSE;
+    end
+
+    // the bench flushes while dsk_error stays high, so a flush then may come before a break in the stream
+    if (flush) begin
+      if (fill != 0) begin
+        fail($sformatf("dsk_fill %0d after a flush", fill));
+      end
+      if (dsk_error || lost_before) begin
+        model_lose();
+        model_state = MODEL_HUNT;
+      end else if (model_state == MODEL_TRACK) begin
+        // A marker arriving in the cycle of the flush is dropped, so the one after it may be the first stored.
+        // While hunting, that marker is the next one sent, since the data words before it leave no trace.
+        tails    = candidate_tail;
+        huntings = candidate_hunting;
+        candidate_head.delete();
+        candidate_tail.delete();
+        candidate_hunting.delete();
+        foreach (tails[i]) begin
+          add_candidate(tails[i], tails[i], 1'b1);
+          first = huntings[i] ? next_marker(tails[i], items_emitted) : (is_marker(tails[i]) ? tails[i] : -1);
+          if (first >= 0) begin
+            add_candidate(first + 1, first + 1, 1'b1);
+          end
+        end
+      end else begin
+        model_state = MODEL_HUNT;
+      end
+      model_count = 0;
+    end else if (model_state == MODEL_LOOSE) begin
+      if (fill > model_count + 1) begin
+        fail($sformatf("dsk_fill %0d after %0d", fill, model_count));
+      end
+      model_count = fill;
+    end else if (model_state == MODEL_HUNT) begin
+      if (fill == 1) begin
+        first = next_marker((model_floor > items_emitted - RECENT_ITEMS) ? model_floor : items_emitted - RECENT_ITEMS,
+                            items_emitted);
+        while (first >= 0) begin
+          add_candidate(first, first + 1, 1'b0);
+          first = next_marker(first + 1, items_emitted);
+        end
+        if (candidate_head.size() == 0) begin
+          fail("a word stored after a flush, with no marker sent recently");
+          model_state = MODEL_LOOSE;
+        end else begin
+          model_state = MODEL_TRACK;
+        end
+      end else if (fill != 0) begin
+        fail($sformatf("dsk_fill %0d, the first word after a flush", fill));
+        model_state = MODEL_LOOSE;
+      end
+      model_count = fill;
+    end else begin
+      kept = 0;
+      for (int i = 0; i < candidate_head.size(); i++) begin
+        if (candidate_step(i, pop, skip, fill, candidate_head.size() == 1)) begin
+          candidate_head[kept]    = candidate_head[i];
+          candidate_tail[kept]    = candidate_tail[i];
+          candidate_hunting[kept] = candidate_hunting[i];
+          kept++;
+        end
+      end
+      if (kept == 0) begin
+        fail($sformatf("dsk_fill %0d after %0d with pop %0d skip %0d, %s", fill, model_count, pop, skip,
+                       describe(candidate_head[0])));
+        model_count = fill;
+        model_lose();
+        model_state = MODEL_LOOSE;
+      end else begin
+        while (candidate_head.size() > kept) begin
+          void'(candidate_head.pop_back());
+          void'(candidate_tail.pop_back());
+          void'(candidate_hunting.pop_back());
+        end
+        model_count = fill;
+      end
+    end
+    if (flush && skip_history[2]) begin
+      skips_under_flush++;
+    end
+
+    // status and popped word against each candidate's head
+    if (model_state == MODEL_TRACK) begin
+      kept = 0;
+      why  = "";
+      for (int i = 0; i < candidate_head.size(); i++) begin
+        marker = (fill > 0) && is_marker(candidate_head[i]) && !skip_next;
+        if (dsk_marker != marker) begin
+          why = $sformatf("dsk_marker %0d with %s at the head", dsk_marker, describe(candidate_head[i]));
+        end else if (dsk_marker && (dsk_head !== head_code(candidate_head[i]))) begin
+          why = $sformatf("dsk_head %02h, expected %02h for %s", dsk_head, head_code(candidate_head[i]),
+                          describe(candidate_head[i]));
+        end else if (rxc_valid && pop_next && !ignore_until_unlock &&
+                     ((rxc_kind !== item_kind[candidate_head[i]]) || (rxc_skp_count !== item_count[candidate_head[i]]) ||
+                      (rxc_data !== ((rxc_kind == RX_DATA) ? item_data[candidate_head[i]] : marker_word(candidate_head[i]))))) begin
+          why = $sformatf("popped kind %0d count %0d word %016h, expected %s", rxc_kind, rxc_skp_count, rxc_data,
+                          describe(candidate_head[i]));
+        end else begin
+          candidate_head[kept]    = candidate_head[i];
+          candidate_tail[kept]    = candidate_tail[i];
+          candidate_hunting[kept] = candidate_hunting[i];
+          kept++;
+        end
+      end
+      if (kept == 0) begin
+        fail(why);
+        model_lose();
+        model_state = MODEL_LOOSE;
+      end else begin
+        while (candidate_head.size() > kept) begin
+          void'(candidate_head.pop_back());
+          void'(candidate_tail.pop_back());
+          void'(candidate_hunting.pop_back());
+        end
+        if (dsk_marker) begin
+          head_checks++;
+        end
+        if (rxc_valid) begin
+          word_checks++;
+        end
+      end
+    end else if ((model_state == MODEL_HUNT) && dsk_marker) begin
+      fail("dsk_marker while the buffer waits for a marker");
+    end
+
+    // a loss of lock or link, or an overflow, breaks the run of items, and so does a slip until the lock is lost
+    lost = dsk_error;
+    if (((lost && !lost_before) || (ignore_until_unlock && (ignore_until == 0))) && (model_state == MODEL_TRACK)) begin
+      model_lose();
+    end
+    lost_before = lost;
+    if (model_state != MODEL_LOOSE) begin
+      fill_checks++;
+    end
+  endfunction
+
+  always @(posedge clk_core) begin
+    if (checks_on && top_reset_n) begin
+      model_step();
+    end
+  end
 
   // lock status
   int  realign_pulses = 0;
@@ -1010,8 +1487,13 @@ module rtm_lane_tb;
   endtask
 
   task automatic run_resets();
-    int waited;
-    int falls;
+    real enable_gaps [8]   = '{0.9, 0.7, 0.5, 0.9, 0.7, 0.6, 0.9, 0.3};
+    real enable_phases [8] = '{0.2, 0.5, 0.8, 0.5, 0.8, 0.1, 0.15, 0.9};
+    int  waited;
+    int  falls;
+    int  rises;
+    int  pulses;
+    int  losses;
     bring_up();
     wait_cycles(300);
 
@@ -1132,6 +1614,30 @@ module rtm_lane_tb;
     wait_cycles(300);
     check_flow("after the overflow", 300);
 
+    // random pops, skips and flushes, with the buffer at every fill
+    note("dsk_skip");
+    falls = lock_falls;
+    open_jumps(20000);
+    strobe_random = 1'b1;
+    wait_cycles(8000);
+    strobe_random = 1'b0;
+    pulse_flush();
+    wait_cycles(100);
+    close_jumps();
+    if (lock_falls != falls) begin
+      fail("lock lost while skipping");
+    end
+    note($sformatf("skips: %0d to a later marker, %0d of the last marker, %0d of data, %0d of an empty buffer",
+                   skips_marker_next, skips_marker_last, skips_data_head, skips_empty));
+    note($sformatf("skips: %0d with a pop, %0d with a word stored, %0d storing into a full buffer, %0d under a flush",
+                   skips_with_pop, skips_with_arrival, skips_store_full, skips_under_flush));
+    if ((skips_marker_next == 0) || (skips_marker_last == 0) || (skips_data_head == 0) || (skips_empty == 0) ||
+        (skips_with_pop == 0) || (skips_with_arrival == 0) || (skips_store_full == 0) || (skips_under_flush == 0)) begin
+      fail("some kind of skip was never made");
+    end
+    wait_cycles(300);
+    check_flow("after the skips", 300);
+
     // link enable low and high again
     note("cfg_enable");
     open_jumps(2500);
@@ -1144,8 +1650,109 @@ module rtm_lane_tb;
     close_jumps();
     wait_cycles(300);
     check_flow("after cfg_enable", 300);
-
     expected_realigns = 5;
+
+    // link enable low for under a lane cycle: the receive side is reset for one cycle at most, and each lock
+    // gained again gives exactly one sts_realign pulse
+    losses = 0;
+    foreach (enable_gaps[i]) begin
+      note($sformatf("cfg_enable low for %0.2f ns, %0.2f ns after a lane clock edge", enable_gaps[i], enable_phases[i]));
+      rises  = lock_rises;
+      pulses = realign_pulses;
+      open_jumps(2500);
+      @(posedge rx_clk_pam4);
+      #(enable_phases[i]);
+      cfg_enable = 1'b0;
+      #(enable_gaps[i]);
+      cfg_enable = 1'b1;
+      wait_cycles(60);
+      wait_lock(1'b1, 1500, "after a short cfg_enable pulse");
+      wait_cycles(200);
+      close_jumps();
+      losses            += (lock_rises != rises) ? 1 : 0;
+      expected_realigns += lock_rises - rises;
+      if ((realign_pulses - pulses) != (lock_rises - rises)) begin
+        fail($sformatf("%0d sts_realign pulses for %0d locks after cfg_enable low for %0.2f ns", realign_pulses - pulses,
+                       lock_rises - rises, enable_gaps[i]));
+        expected_realigns += (realign_pulses - pulses) - (lock_rises - rises);
+      end
+    end
+    note($sformatf("%0d of %0d short cfg_enable pulses cost the lock", losses, $size(enable_gaps)));
+    check_flow("after the short cfg_enable pulses", 300);
+  endtask
+
+  // Receive resets of about one lane cycle, at several phases of the lane clock, each count one lock at relock.
+  // Then core resets of a few cycles after a blame, which leaves the blame toggle set, so that a core reset
+  // long enough to clear it is seen: none may blame the lane again.
+  task automatic run_short_resets();
+    real widths [10] = '{1.0, 1.0, 1.0, 1.0, 0.3, 0.3, 0.3, 2.0, 2.0, 40.0};
+    real phases [10] = '{0.1, 0.35, 0.6, 0.85, 0.2, 0.75, 0.9, 0.3, 0.8, 0.5};
+    int  outages [8] = '{3, 4, 5, 6, 8, 16, 2, 1};
+    int  pulses;
+    int  low_cycles;
+    int  wrong;
+    bring_up();
+    wait_cycles(300);
+    expected_realigns = 1;
+
+    wrong = 0;
+    foreach (widths[i]) begin
+      note($sformatf("rx_rst_n low for %0.2f ns, %0.2f ns after a lane clock edge", widths[i], phases[i]));
+      pulses = realign_pulses;
+      open_jumps(2500);
+      @(posedge rx_clk_pam4);
+      #(phases[i]);
+      rx_rst_n = 1'b0;
+      #(widths[i]);
+      rx_rst_n = 1'b1;
+      wait_lock(1'b0, 20, "after a short rx_rst_n");
+      wait_lock(1'b1, 1500, "after a short rx_rst_n");
+      close_jumps();
+      wait_cycles(200);
+      expected_realigns += realign_pulses - pulses;
+      if (realign_pulses != pulses + 1) begin
+        fail($sformatf("%0d sts_realign pulses for rx_rst_n low %0.2f ns at phase %0.2f ns, expected 1", realign_pulses - pulses,
+                       widths[i], phases[i]));
+        wrong++;
+      end
+    end
+    check_flow("after the short receive resets", 300);
+
+    foreach (outages[i]) begin
+      note($sformatf("dsk_blame, then core_rst_n low for %0d cycles", outages[i]));
+      open_jumps(2500);
+      pulse_blame();
+      wait_lock(1'b0, 40, "after dsk_blame");
+      wait_lock(1'b1, 1500, "after dsk_blame");
+      close_jumps();
+      expected_realigns++;
+      wait_cycles(100);
+      pulses = realign_pulses;
+      open_jumps(2500);
+      @(posedge clk_core);
+      #(0.1 + 0.1 * real'(i));
+      core_rst_n = 1'b0;
+      wait_cycles(outages[i]);
+      #(0.1);
+      core_rst_n = 1'b1;
+
+      // the core reset clears sts_locked, which is back within a few cycles unless the lane lost lock
+      wait_cycles(20);
+      low_cycles = 0;
+      repeat (400) begin
+        @(posedge clk_core);
+        low_cycles += sts_locked ? 0 : 1;
+      end
+      close_jumps();
+      if ((realign_pulses != pulses) || (low_cycles != 0)) begin
+        fail($sformatf("core_rst_n low for %0d cycles blamed the lane: %0d sts_realign pulses, sts_locked low for %0d cycles",
+                       outages[i], realign_pulses - pulses, low_cycles));
+        expected_realigns += realign_pulses - pulses;
+        wrong++;
+      end
+      check_flow("after a short core reset", 300);
+    end
+    note($sformatf("%0d of %0d short resets wrong", wrong, $size(widths) + $size(outages)));
   endtask
 
   task automatic run_slip();
@@ -1307,6 +1914,12 @@ module rtm_lane_tb;
         align_interval = 8;
         damage_hold    = 1'b1;
       end
+      "short_resets": begin
+        lane_id        = 3'd3;
+        pam4_ppm       = -3000.0;
+        align_interval = 8;
+        damage_hold    = 1'b1;
+      end
       "rate": begin
         lane_id        = 3'd1;
         pam4_ppm       = 1000.0;
@@ -1339,6 +1952,7 @@ module rtm_lane_tb;
       "tx":     run_tx();
       "resets": run_resets();
       "slip":   run_slip();
+      "short_resets": run_short_resets();
       "rate":   run_rate();
       default:  ;
     endcase
@@ -1357,6 +1971,8 @@ module rtm_lane_tb;
                    rx_words, rx_data_words, rx_markers, jumps, skipped, item_kind.size()));
     note($sformatf("%0d strobe checks, %0d marker checks, %0d markers passed with their damaged word in rxc_data, %0d near misses sent",
                    strobe_checks, marker_checks, damaged_markers, near_misses));
+    note($sformatf("deskew model: %0d fill checks, %0d head checks, %0d popped words checked", fill_checks, head_checks,
+                   word_checks));
     note($sformatf("transmitted %0d words, %0d dropped around resets; lock gained %0d, lost %0d, %0d realign pulses",
                    tx_words, tx_dropped, lock_rises, lock_falls, realign_pulses));
     if (errors == 0) begin

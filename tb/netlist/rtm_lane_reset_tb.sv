@@ -30,6 +30,8 @@ module rtm_lane_reset_tb;
   logic [2:0]  rxc_skp_count;
   logic        dsk_ready;
   logic        dsk_marker;
+  logic [4:0]  dsk_head;
+  logic [4:0]  dsk_fill;
   logic        dsk_error;
   logic        sts_locked;
   logic        sts_realign;
@@ -85,9 +87,12 @@ module rtm_lane_reset_tb;
     .txc_data      (64'd0),
     .dsk_ready     (dsk_ready),
     .dsk_marker    (dsk_marker),
+    .dsk_head      (dsk_head),
+    .dsk_fill      (dsk_fill),
     .dsk_error     (dsk_error),
     .dsk_pop       (1'b0),
     .dsk_flush     (1'b0),
+    .dsk_skip      (1'b0),
     .dsk_blame     (1'b0),
     .sts_locked    (sts_locked),
     .sts_realign   (sts_realign),
@@ -97,9 +102,10 @@ module rtm_lane_reset_tb;
     .scan_out      (scan_out)
   );
 
-  // control outputs; data, kind and SKP count are qualified by the valid flags
-  wire [7:0] control = {tx_valid, rxc_valid, dsk_ready, dsk_marker, dsk_error, sts_locked, sts_realign, 1'b0};
-  string     names [8] = '{"tx_valid", "rxc_valid", "dsk_ready", "dsk_marker", "dsk_error", "sts_locked", "sts_realign", ""};
+  // control outputs; data, kind and SKP count are qualified by the valid flags, the head by dsk_marker
+  wire [7:0] control = {tx_valid, rxc_valid, dsk_ready, dsk_marker, dsk_error, sts_locked, sts_realign, ^dsk_fill};
+  string     names [8] = '{"tx_valid", "rxc_valid", "dsk_ready", "dsk_marker", "dsk_error", "sts_locked", "sts_realign",
+                          "dsk_fill"};
 
   int samples [2];
   int unknown [2];
@@ -110,7 +116,7 @@ module rtm_lane_reset_tb;
     repeat (cycles) begin
       @(negedge clk_core);
       samples[phase]++;
-      for (int bit_index = 7; bit_index > 0; bit_index--) begin
+      for (int bit_index = 7; bit_index >= 0; bit_index--) begin
         if (control[bit_index] !== 1'b0 && control[bit_index] !== 1'b1) begin
           unknown[phase]++;
           unknown_by_output[bit_index]++;
@@ -132,9 +138,9 @@ module rtm_lane_reset_tb;
     check(0, IDLE_CYCLES);
     traffic = 1'b1;
     check(1, TRAFFIC_CYCLES);
-    $display("RESET outputs %0d samples %0d unknown %0d", 7, samples[0], unknown[0]);
+    $display("RESET outputs %0d samples %0d unknown %0d", 8, samples[0], unknown[0]);
     $display("RESET traffic samples %0d unknown %0d", samples[1], unknown[1]);
-    for (int bit_index = 7; bit_index > 0; bit_index--) begin
+    for (int bit_index = 7; bit_index >= 0; bit_index--) begin
       $display("RESET output %s unknown in %0d samples", names[7 - bit_index], unknown_by_output[bit_index]);
     end
     $display("RESET data unknown tx_data %0d rxc_data %0d rxc_kind %0d rxc_skp_count %0d scan_out %0d",
