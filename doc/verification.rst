@@ -43,7 +43,12 @@ cases in ``tests/cases`` or from the bench's own functions in
      - -3,000 ppm, SKP words added (by sets that run on and idle sets),
        one-word sets
    * - ``skew``
-     - the skew that the specification derives for the deskew depth
+     - the skew that the specification derives for the deskew depth; then a
+       set after every flit with a receive reset of lane 4 and of lane 3, so
+       that the lanes' head markers disagree and lanes skip or are flushed
+       alone (one deskew error and one realign each), and four rounds of
+       four back-to-back 7-word sets, each flit after them within 7 + 4 + 1
+       cycles of the steady latency
    * - ``resets``
      - core, fabric and each lane's receive reset alone in mid-traffic, a read
        of ``CNT_FLITS_DROPPED`` in the first cycle after each (followed by

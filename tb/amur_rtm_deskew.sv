@@ -68,6 +68,16 @@ module amur_rtm_deskew;
   int    late_flits;
   real   steady_latency;
 
+  // phases of the skew run: a set after every flit around two lane resets, then runs of long sets
+  bit    skew_phases = 1'b0;
+  int    dense_first;
+  int    dense_last;
+  int    runs_first;
+  int    runs_last;
+  int    reset_flit [2];
+  int    reset_lanes [2];
+  int    resets_done = 0;
+
   function automatic bit requested();
     string name;
     name = "";
@@ -155,6 +165,31 @@ module amur_rtm_deskew;
       amur_rtm_tb.flit_count = (events + 1) * event_spacing + events * LOSS_FLITS;
     end
   endtask
+
+  // The skew run keeps its lane placement, its training and its sets every four flits. A part around two lane
+  // resets has a set after every flit, closer than the skew, so heads disagree as the reset lane returns. A later
+  // part has runs of back-to-back sets of 7 SKP words.
+  function automatic void configure_skew();
+    skew_phases = 1'b1;
+    test_name = amur_rtm_tb.test_name;
+    rate32 = 1'b0;
+    word_time = 1.0;
+    cycle_time = amur_rtm_tb.core_period;
+    skp_words = 2;
+    round_flits = 24;
+    run_sets = 4;
+    rounds = 4;
+    event_spacing = 60;
+    dense_first = WARMUP + 96;
+    reset_flit[0] = dense_first + 24;
+    reset_flit[1] = reset_flit[0] + event_spacing + LOSS_FLITS;
+    reset_lanes[0] = 4;
+    reset_lanes[1] = 3;
+    dense_last = reset_flit[1] + event_spacing + LOSS_FLITS;
+    runs_first = dense_last;
+    runs_last = runs_first + rounds * round_flits;
+    amur_rtm_tb.flit_count = runs_last + 64 - WARMUP;
+  endfunction
 
   // Lane 0 is the reference. Each lane gets its skew in whole words and its clock's first edge so that its
   // words reach the port exactly its arrival time after lane 0's, counted from the first bit of each word.
@@ -249,11 +284,36 @@ module amur_rtm_deskew;
     int gap;
     int sets;
     int align_flit;
-    if (active) begin
+    if (active || skew_phases) begin
       plan_kind.delete();
       plan_value.delete();
 
       case (test_name)
+        "skew": begin
+          plan_training(1'b0);
+          for (f = WARMUP; f < amur_rtm_tb.flit_count; f++) begin
+            if (f >= dense_first && f < dense_last) begin
+              plan(PLAN_FLIT, f);
+              plan_sets(1, skp_words);
+              if ((f - dense_first) % 32 == 31) begin
+                plan_aligns(2);
+              end
+            end else if (f >= runs_first && f < runs_last) begin
+              plan(PLAN_FLIT, f);
+              if ((f - runs_first) % round_flits == round_flits - 1) begin
+                plan_sets(run_sets, rtm_pkg::SKP_COUNT_MAX);
+              end
+            end else begin
+              if (f > WARMUP && (f - WARMUP) % amur_rtm_tb.skp_interval == 0) begin
+                plan_sets(1, 3);
+              end
+              if (f > WARMUP && (f - WARMUP) % amur_rtm_tb.align_interval == 0) begin
+                plan_aligns(1);
+              end
+              plan(PLAN_FLIT, f);
+            end
+          end
+        end
         "skp_runs": begin
           plan_training(1'b0);
           f = WARMUP;
@@ -463,6 +523,52 @@ module amur_rtm_deskew;
     if (errors_after - errors_before != 1 || realign_after - realign_before != 1) begin
       fail($sformatf("%s: CNT_DESKEW_ERR moved by %0d and CNT_REALIGN by %0d, expected one each", what,
                      errors_after - errors_before, realign_after - realign_before));
+    end
+  endtask
+
+  // lane resets of the skew run, each in the part with a set after every flit
+  task automatic run_skew_resets();
+    if (skew_phases) begin
+      for (int i = 0; i < 2; i++) begin
+        if (amur_rtm_tb.next_flit >= reset_flit[i]) begin
+          fail($sformatf("bench timeline: flit %0d delivered before the reset at flit %0d", amur_rtm_tb.next_flit - 1,
+                         reset_flit[i]));
+        end
+        amur_rtm_tb.wait_flits(reset_flit[i], 10000.0, "traffic before a lane reset");
+        reset_lane(reset_lanes[i]);
+        resets_done++;
+      end
+      if (amur_rtm_tb.next_flit >= runs_first) begin
+        fail($sformatf("bench timeline: flit %0d delivered before the runs of SKP sets", amur_rtm_tb.next_flit - 1));
+      end
+    end
+  endtask
+
+  // A flit after a run of long sets may leave up to 7 cycles later than the least latency before the first run,
+  // one more for each set of the run and one for the crossing phase.
+  task automatic check_skew_runs();
+    real excess;
+    real limit;
+    if (skew_phases) begin
+      limit = real'(rtm_pkg::SKP_COUNT_MAX + run_sets + 1);
+      steady_latency = 1.0e9;
+      worst_excess = -1.0e9;
+      for (int f = runs_first + 8; f < runs_first + round_flits; f++) begin
+        steady_latency = (latency(f) < steady_latency) ? latency(f) : steady_latency;
+      end
+      for (int f = runs_first + round_flits; f < runs_last + 8; f++) begin
+        excess = latency(f) - steady_latency;
+        if (excess > worst_excess) begin
+          worst_excess = excess;
+          worst_flit = f;
+        end
+      end
+      $display("[%0.1f ns] runs of %0d sets of 7 SKP words: steady %0.1f cycles, at most %0.1f cycles more (flit %0d)",
+               $realtime, run_sets, steady_latency, worst_excess, worst_flit);
+      if (worst_excess > limit + 0.01) begin
+        fail($sformatf("flit %0d after a run of %0d SKP sets left %0.1f cycles later than the steady %0.1f (limit %0.0f)",
+                       worst_flit, run_sets, worst_excess, steady_latency, limit));
+      end
     end
   endtask
 

@@ -341,6 +341,7 @@ module amur_rtm_tb;
         align_interval = 64;
         skew_spread = SKEW_LIMIT;
         skew_extreme = 1'b1;
+        deskew.configure_skew();
       end
       "resets": begin
         ppm = 100.0;
@@ -1442,7 +1443,7 @@ module amur_rtm_tb;
     expect_counter(values, CNT_CORRECTED, expected_corrected);
     expect_counter(values, CNT_UNCORRECTABLE, expected_uncorrectable);
     expect_counter(values, CNT_CRC_FAIL, expected_crc_fail);
-    expect_counter(values, CNT_REALIGN, 0);
+    expect_counter(values, CNT_REALIGN, deskew.resets_done);
     expect_counter(values, CNT_DESKEW_ERR, gaps_seen);
     $display("[%0.1f ns] counters: flits %0d dropped %0d corrected %0d uncorrectable %0d crc_fail %0d skp_added %0d skp_dropped %0d deskew_err %0d",
              $realtime, values[CNT_FLITS], values[CNT_FLITS_DROPPED], values[CNT_CORRECTED], values[CNT_UNCORRECTABLE],
@@ -1478,6 +1479,7 @@ module amur_rtm_tb;
     judged_end = (test_name == "ppm_plus") ? one_word_first : flit_count;
     wait_flits(WARMUP + 8, 5000.0, "first flits");
     read_counters(start);
+    deskew.run_skew_resets();
     skp_set_min = 99;
     skp_set_max = 0;
     wait_flits(judged_end - 8, 20000.0, "main traffic");
@@ -1513,6 +1515,7 @@ module amur_rtm_tb;
       $display("[%0.1f ns] one-word SKP sets from flit %0d: deskew overflow at flit %0d, %0d flits lost", $realtime,
                one_word_first, last_gap_first, flits_lost);
     end
+    deskew.check_skew_runs();
     check_clean_counters();
   endtask
 
