@@ -7,7 +7,8 @@ SPARES_MIN_SHARE := 1.0
 SPARES_LANE_DISTANCE := 15
 SPARES_TOP_DISTANCE := 25
 SPARES_HOLD_MAX := 3833
-SPARES_REVISION := 0x01
+# the revision that the RTL ties, 0x02 since release 1.4 (ID 0x52544D02)
+SPARES_REVISION := 0x02
 SPARES_DELAY_CELLS = $(sort $(rtm_lane_DELAY_CELLS) $(amur_rtm_DELAY_CELLS))
 
 .PHONY: spare-check spare-check-selftest
