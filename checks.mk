@@ -15,7 +15,7 @@ source_copy = $(patsubst rtl/%,$(2)/%,$(1))
 ASSERTION_RUN_LIST = $(foreach test,$(ASSERTION_TOP_RUNS),amur_rtm:$(call bench_top,$(ASSERTION_TOP_JSON)):$(test)) \
   $(foreach test,$(ASSERTION_LANE_RUNS),rtm_lane:$(call bench_top,$(ASSERTION_LANE_JSON)):$(test))
 
-.PHONY: assertion-sim assertion-selftest framer-equiv framer-sim framer-selftest
+.PHONY: assertion-sim assertion-selftest framer-equiv framer-sim framer-selftest deskew-mutant-sim
 
 # a run passes on exit 0, no failed check and BENCH PASS as its last line
 assertion-sim:
@@ -116,6 +116,32 @@ framer-selftest: framer-sim
 	    echo "$$mutant: $$(grep -c MISMATCH $(FRAMER_WORK)/$$mutant/framer-sim.log) mismatches"; \
 	  done
 	@echo "$(words $(FRAMER_KILLED)) passed, 0 failed"
+
+# mutants of the deskew buffer that the top's bench lets through in sign-off's draw: each, applied to a copy of the
+# RTL, must fail the partition bench's resets run, whose skips reach every slot of the buffer
+DESKEW_MUTANT_WORK := $(SIM_DIR)/deskew_mutants
+DESKEW_MUTANTS := deskew_occupied_bit2 deskew_at_or_after_bit12
+DESKEW_MUTANT_RUN := +test=resets
+
+deskew-mutant-sim:
+	@rm -rf $(DESKEW_MUTANT_WORK) && mkdir -p $(DESKEW_MUTANT_WORK)
+	@failed=0; \
+	  for mutant in $(DESKEW_MUTANTS); do \
+	    mkdir -p $(DESKEW_MUTANT_WORK)/$$mutant && cp -r rtl $(DESKEW_MUTANT_WORK)/$$mutant/ && \
+	      (cd $(DESKEW_MUTANT_WORK)/$$mutant && patch --quiet --fuzz=0 -p1 < $(CURDIR)/tests/mutants/$$mutant.patch) || \
+	      { echo "$$mutant: the patch does not apply"; failed=$$((failed + 1)); continue; }; \
+	    $(MAKE) --no-print-directory regression-sim REGRESSION_RTL_DIR=$(DESKEW_MUTANT_WORK)/$$mutant/rtl \
+	      REGRESSION_WORK=$(DESKEW_MUTANT_WORK)/$$mutant/sim REGRESSION_TOP_RUNS= REGRESSION_MISSES= \
+	      REGRESSION_LANE_RUNS=$(DESKEW_MUTANT_RUN) > $(DESKEW_MUTANT_WORK)/$$mutant/run.log 2>&1; \
+	    if grep -q "^FAIL rtm_lane" $(DESKEW_MUTANT_WORK)/$$mutant/run.log && \
+	       grep -q "MISMATCH" $(DESKEW_MUTANT_WORK)/$$mutant/run.log; then \
+	      echo "KILLED $$mutant: $$(grep -c MISMATCH $(DESKEW_MUTANT_WORK)/$$mutant/run.log) mismatch lines"; \
+	    else \
+	      echo "SURVIVED $$mutant: log $(DESKEW_MUTANT_WORK)/$$mutant/run.log"; failed=$$((failed + 1)); \
+	    fi; \
+	  done; \
+	  echo "deskew mutants surviving the partition bench: $$failed of $(words $(DESKEW_MUTANTS))"; \
+	  test $$failed -eq 0
 
 # Traffic at the ports never fills the elastic FIFO, so a second top-level module takes over the top's testbench
 # after its training clear and forces the framer's or the FIFO control's nets. Runs are case:test.

@@ -10,7 +10,7 @@ CI_EQUIVALENCE_BUDGET := 900
 
 KIT_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(sort $(wildcard $(PLATFORM)/lef/asap7sc7p5t_28_*_1x_220121a.lef))
 
-CI_CHECKS := assertion-selftest regression-sim framer-equiv framer-selftest drop-selftest hold-total-selftest
+CI_CHECKS := assertion-selftest regression-sim framer-equiv framer-selftest deskew-mutant-sim drop-selftest hold-total-selftest
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS)) ci-function-lane ci-function-top ci-flow-placed ci-early-lane ci-early-top
 
