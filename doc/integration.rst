@@ -9,35 +9,89 @@ south edges, and the supplies come in on M7 straps over the whole block. Timing
 is checked at SS, TT and FF with 5% OCV, the targets standing at SS (0.63 V,
 100 C), and power is taken at TT.
 
-Release 1.3 is the release that went to tape-out, and release 1.4 is its
-first metal revision. Release 1.4 adds ``STATUS[11]`` (``align_lost``) and
-moves ``ID`` to 0x52544D02 by a change of metal and vias alone on release
-1.3's routed top, using spare cells that release 1.3 placed (*Metal fix of
-release 1.4*). The partition is release 1.3's, byte for byte. Release 1.3
-kept the function, the outline and every pin of release 1.2, and prepared
-both levels for such a fix: spare cells at both levels, a
-metal-programmable revision in ``ID[7:0]``, and a scripted stage that maps a
-netlist change onto the spares (*Spare cells and metal revisions*).
+Release 1.5 lays out both levels again from the RTL, with the die, core and
+every pin of release 1.1's top (*Release 1.5*). It mends seven defects of
+release 1.4 in the deskew, the crossings of the configuration and the
+counter clear, the lock-event toggles and one of the project's own checks.
+Every base layer changes, and every view must be taken again. Release 1.3
+is the release that went to tape-out, and release 1.4 is its first metal
+revision, which added ``STATUS[11]`` (``align_lost``) and ``ID`` 0x52544D02
+on release 1.3's routed top (*Metal fix of release 1.4*). Release 1.3 placed
+spare cells at both levels and a metal-programmable revision in
+``ID[7:0]``, which release 1.5 keeps (*Spare cells and metal revisions*).
 
-The closing run of release 1.4 is one ``make signoff`` from a clean clone and
-an empty build folder at commit bcc8dd0 (``runs/release_1_4.rst``). It
-lays out release 1.3 from its sources, checks both levels' routed DEF and GDS
-against release 1.3's hashes, applies the fix to a copy of the routed top,
-and signs off the partition and the fixed top. Both pass the sign-off command
-in all three modes (SIGNOFF PASS), the top with its base layers, pins, pin
-order and outline frozen against release 1.3's routed top. The netlist
-simulations of the scan chains, the reset and the clock switches, the latency
-probe, flat timing across the hierarchy, the clock insertion and skew of
-every tree, the floorplan figures, the hold classes, the hold total, the
-power split, the spare check and the mask set pass. ``signoff run
---release`` on the same layouts passes at both levels, and ``signoff lock``
-passes. Every figure below is from release 1.3's closing run (commit 521367f,
-``runs/release_1_3.rst``) unless its source names release 1.4's; the fix
-changes none of the partition's figures and none of the top's outline, pins
-or cells.
+The closing run of release 1.5 is one ``make signoff`` from a clean clone
+and an empty build folder (``runs/release_1_5.rst``). It lays out both
+levels from the RTL and signs them off, both passing the sign-off command in
+all three modes (SIGNOFF PASS), the top with its pins, pin order and outline
+frozen against release 1.1's frame. The regression runs, the netlist
+simulations of the scan chains, the reset and the clock switches, the
+latency probe and the analysis checks pass. Figures in the section Release
+1.5 and in Scan are from that run. Other figures are from release 1.3's
+closing run (commit 521367f, ``runs/release_1_3.rst``) unless their source
+names a later one, and are superseded where the section Release 1.5 gives a
+value for the same figure.
 
 .. image:: amur_rtm.png
    :width: 600
+
+Release 1.5
+-----------
+
+Release 1.5 changes the function as follows (*Amur-RTM specification* and
+*Amur-RTM interface* give the rules):
+
+- Back-to-back SKP ordered sets, and one lane up to 14 words late at any bit
+  offset, no longer overflow a deskew buffer, and a flit that follows a run
+  of sets is not held behind the regenerated sets. The deskew read is held by
+  a balance of sent SKP words against cycles without a pop, and a regenerated
+  set runs on, up to 7 SKP words, while nothing is queued behind it, so idle
+  sets follow regenerated ones less often. Sets leave with 1 to 7 SKP words
+  as before, and ``CNT_SKP_ADDED`` and ``CNT_SKP_DROPPED`` count as the
+  interface defines them.
+- After a flush, lanes align on a common marker by its position (flits since
+  the last ALIGN) and by how long each lane has held it, so a lane later at
+  the ports than the marker spacing no longer aligns on an earlier marker.
+  Markers of the same kind and position that arrive within 15 words of each
+  other, on either side of an ALIGN or as ALIGN words that close, cannot be
+  told apart (*Amur-RTM specification*, Deskew alignment).
+- A write of ``CTRL`` or ``FIFO_TARGET`` in the cycles after the link enable
+  rises waits for the next enable, and a core reset reloads the values that
+  the link epoch started with.
+- A counter clear met by ``hresetn`` takes effect in every counter or in
+  none.
+- A receive reset of any length counts one lock acquisition in
+  ``CNT_REALIGN``, and a core reset of any length blames no lane.
+- ``ID`` reads 0x52544D02 as in release 1.4, so software cannot tell release
+  1.5 from release 1.4 by it.
+
+The top's outline, pins and pin order are release 1.1's, as sign-off's frozen
+check shows, so the top's LEF keeps every pin where release 1.4 has it. The
+partition gains eleven deskew ports (``dsk_skip``, ``dsk_head``,
+``dsk_fill``) between itself and the top, on free tracks of its north edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Release 1.5, against release 1.4
+   * - outline of ``amur_rtm`` and its pins
+     - unchanged, as release 1.1's frame; every other view of the top is new
+   * - ``rtm_lane``
+     - a new layout with eleven more ports; every view is new
+   * - top's power, ``workload64`` at TT
+     - 117.8 mW (115.9 mW), of which the top's own cells 20.194 mW
+       (19.784 mW) and each partition 6.655 mW (6.486 mW)
+   * - top's power, ``workload32`` at TT
+     - 88.2 mW, of which the top's own cells 10.67 mW and each partition
+       3.209 mW
+   * - static IR drop, top and partition
+     - 0.870% and 0.207% (0.672% and 0.191%)
+   * - worst slack at the top's outputs, ``func64`` at SS
+     - output setup +49.1 ps at ``scan_out[3]``, output hold +127.1 ps
+   * - scan
+     - 40 chains, 982 flops in the longest (section Scan)
 
 Release 1.4
 -----------
@@ -718,51 +772,45 @@ inverted, so a chain with an odd number of flops delivers its data inverted.
      - Flops
      - Inverting
    * - 4K (each partition)
-     - 967
-     - yes
+     - 980
+     - no
    * - 4K + 1
-     - 969
+     - 981
      - yes
    * - 4K + 2
-     - 968
+     - 980
      - no
    * - 4K + 3
-     - 969
-     - yes
-   * - 32
-     - 757
-     - yes
-   * - 33
-     - 756
+     - 982
      - no
-   * - 34, 35, 36
-     - 755, 757, 755
+   * - 32, 33
+     - 770, 770
+     - no
+   * - 34
+     - 771
      - yes
+   * - 35, 36
+     - 770, 770
+     - no
    * - 37
-     - 756
-     - no
-   * - 38, 39
-     - 755, 757
+     - 771
      - yes
+   * - 38, 39
+     - 770, 772
+     - no
 
-The lengths come from the scan reports of release 1.4's closing run
-(``runs/release_1_4.rst``, ``build/flow/rtm_lane/reports/scan_chains.rpt``
-and ``build/flow/amur_rtm/eco/align_lost/reports/scan_chains.rpt``), and all
-40 chains shifted with these lengths and inversions in the netlist simulation
-of that run. The top's report is traced from port to port on the fixed
-database. Chain 32 holds the two flops of the fix, between
-``u_regs.hrdata[1]`` and ``u_regs.data_addr[0]`` on the same bus clock leaf,
-and is two flops longer than in releases 1.2 and 1.3, with the same
-inversion. The other chains are those of release 1.2. The partition's chains
-are also those of release 1.1, and the top's differ from release 1.1's (744
-to 770 flops) in length and in which of them invert, so patterns written for
-release 1.1 do not fit. Since the chains are reordered by clock leaf after
-the clock tree, the order of the flops along a chain is that of the routed
-netlist. A load takes 969 shift cycles, 9.69 us at 100 MHz. The chains hold
-37,032 flops. The clock switches' own flops and the reset synchronizers stay
-out of them, 12 flops in each partition and 12 at the top, and so do the
-spare flops that no fix uses, 38 in each partition and 140 at the top (Spare
-cells).
+The lengths come from the scan reports of release 1.5's closing run
+(``runs/release_1_5.rst``, ``build/flow/rtm_lane/reports/scan_chains.rpt``
+and ``build/flow/amur_rtm/reports/scan_chains.rpt``), and all 40 chains
+shifted with these lengths and inversions in the netlist simulation of that
+run. Every chain differs from release 1.4's in length or inversion, so
+patterns written for an earlier release do not fit. Since the chains are
+reordered by clock leaf after the clock tree, the order of the flops along a
+chain is that of the routed netlist. A load takes 982 shift cycles, 9.82 us
+at 100 MHz. The chains hold 37,548 flops. The clock switches' own flops
+and the reset synchronizers stay out of them, 12 flops in each partition and
+12 at the top, and so do the spare flops, 38 in each partition and 142 at the
+top (Spare cells).
 
 .. list-table::
    :header-rows: 1

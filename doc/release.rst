@@ -1,14 +1,17 @@
 Releases
 ========
 
-Amur-RTM has five releases. Release 1.1 is release 1.0's layout with one
+Amur-RTM has six releases. Release 1.1 is release 1.0's layout with one
 register added by a functional ECO, and the partition is the same in both.
 Release 1.2 implements release 1.1's RTL again at both levels for less power,
 area and hold cells, with the same pins and outlines. Release 1.3 adds spare
 cells at both levels and a metal-programmable revision in ``ID[7:0]``, so
 that a fix after tape-out can change metal and vias only. Release 1.4 is
 that fix: release 1.3's layouts with ``STATUS[11]`` and ``ID`` 0x52544D02
-added to the top in metal and vias alone.
+added to the top in metal and vias alone. Release 1.5 lays out both levels
+again from the RTL to mend seven defects of release 1.4 in the deskew, the
+configuration and clear crossings, the lock-event toggles and a crossing
+check, with the top's pins and outline of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -38,6 +41,10 @@ added to the top in metal and vias alone.
      - ``bcc8dd0``
      - one ``make signoff`` from a clean clone at that commit
      - ``runs/release_1_4.rst``
+   * - 1.5
+     - ``baf855b``
+     - one ``make signoff`` from a clean clone at that commit
+     - ``runs/release_1_5.rst``
 
 A release is named by its commit, since a tag does not travel with a copy of
 the repository.
@@ -56,6 +63,7 @@ names, in a clone with an empty ``build/`` (a fresh folder or a link to one):
    git checkout 521367f      # release 1.3, as signed off
    git checkout a326093      # release 1.3, the same layouts, with a passing test command
    git checkout bcc8dd0      # release 1.4
+   git checkout baf855b      # release 1.5
    make signoff              # both levels to GDS, sign-off of each, netlist simulations, latency probe, analysis
    make handoff              # views for chip integration, read back, in build/handoff
    make ci                   # the test command
@@ -78,6 +86,94 @@ unchanged sources and the copies of release 1.3's two changed RTL files in
 ``eco/amur_rtm.align_lost.tcl`` to a copy of the routed top in
 ``build/flow/amur_rtm/eco/align_lost``, and signs off the partition and the
 fixed top. Release 1.3 stays buildable from its own commit.
+
+At release 1.5, ``make signoff`` builds both levels from the RTL in one pass
+again, in about 66 minutes, with the frame of release 1.1's layouts in
+``releases/1.1`` for the frozen checks. The metal ECO stage, the mask set and
+release 1.3's copies stay in the tree outside the build, and run at
+``bcc8dd0``.
+
+Release 1.5
+-----------
+
+Release 1.5 mends seven defects of release 1.4 (``runs/release_1_5.rst``,
+Defects, causes and fixes). Under legal traffic the deskew buffers lost
+flits, with back-to-back SKP sets and with a lane 14 words late whose ALIGN
+started at bit 0, and after a flush lanes could align on different markers. A
+configuration write just after the link enable, and a counter clear met by
+``hresetn``, crossed while the receiving side loaded them. A short receive
+reset counted two lock acquisitions, and the crossing FIFO check counted a
+power-up state as a writer start.
+
+What changed
+~~~~~~~~~~~~
+
+* Plan: *Amur-RTM specification*, Deskew alignment and Deskew threshold and
+  depth, with review findings D1 to D11 (``doc/design_review.rst``).
+* RTL (``dba0819``): the aligner compares offsets 1 to 64; SKP_END and ALIGN
+  carry their position, flits since the last ALIGN modulo 16; each deskew
+  buffer reports its head and fill, skips to its next marker in one cycle
+  and takes a flush of its own; the deskew control compares heads and fills
+  before the first pop and holds its read by a balance of sent SKP words
+  against cycles without a pop; the FIFO control runs a set on while nothing
+  is queued and shortens sets by idle words sent; the core's configuration
+  comes from bus registers that load only while the link enable is low, and
+  ``snap_clear`` changes only on an acknowledge; the toggle synchronizer
+  ignores the sender for three cycles after a return.
+* Testbench and checks: the regression runs of each defect (``make
+  regression-sim``, in CI and ``make signoff``), the top's crossing
+  assertions, the crossing FIFO check counting from a reset, the partition
+  bench's checks of the deskew ports, and ``make deskew-mutant-sim``.
+* Layout: both levels laid out anew; the partition's eleven new ports on
+  free tracks of its north edge; the top's pins and outline as release 1.1's.
+* Constraints: the configuration and clear crossings bounded as held values,
+  each with its reason.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4
+     - Release 1.5
+   * - regression runs passing
+     - 13 of 54
+     - 54 of 54
+   * - ``func64`` setup at SS, top and partition
+     - +38.2 and +89.1 ps
+     - +49.1 and +38.8 ps
+   * - hold at FF, top, partition and flat
+     - +4.8, +6.6 and +1.4 ps
+     - +1.8 (``shift``), +6.0 and +2.0 ps
+   * - partition power (``rx64``) and cell area
+     - 6.486 mW, 2,259.5 um2
+     - 6.655 mW, 2,380.0 um2
+   * - top's own cells (``workload64``) and cell area
+     - 19.784 mW, 5,720.4 um2
+     - 20.194 mW, 5,874.3 um2
+   * - hold cells over both levels
+     - 3,543
+     - 3,141
+   * - port-to-port latency at minimum fill
+     - 19 cycles
+     - 16 cycles
+
+Status
+~~~~~~
+
+Both levels end SIGNOFF PASS in all three modes with ``--record``, the top
+with its pins, pin order and outline frozen against release 1.1's frame and
+the partition with them but for its eleven new ports. The regression runs,
+the netlist simulations, the latency probe and every analysis check pass.
+``signoff run --release`` passes at both levels and ``signoff lock`` passes.
+
+Open, and listed in the README: the power and area goals of releases 1.2 and
+1.3 are not met and are no longer bounds; ``ID`` is release 1.4's; markers
+of one kind and position within 15 words of each other cannot be told
+apart; six mutants of the top survive sign-off's draw and are answered by
+the project's own checks.
 
 Release 1.4
 -----------

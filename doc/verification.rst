@@ -293,12 +293,14 @@ Mutants
 
 The sign-off command draws 30 mutants over all modules and 20 more in control
 logic, and runs the top's bench on each in Verilator. It reads the RTL
-without its assertions, and the bench sees only the ports. The top's bench
-catches 28 of 30 and 18 of 20, after the command replaced one mutant that it
-proved equivalent and one that changes only a clock gate's test pin. The
-partition's bench catches 30 of 30 and 20 of 20. The four survivors at the
-top change nothing at the ports in any run of the bench, so each is answered
-by a check of the project's own, which the sign-off count does not see:
+without its assertions, and the bench sees only the ports. In release 1.5's
+run the top's bench catches 26 of 30 and 18 of 20 (bars 85% and 70%), after
+the command proved one mutant equivalent and set 21 aside that change only a
+RAM's idle pins, unused reads, the order of words or scan mode. The
+partition's bench catches 30 of 30 and 20 of 20. The six survivors at the
+top change nothing at the ports in any run of the top's bench, so each is
+answered by a check of the project's own, which the sign-off count does not
+see:
 
 .. list-table::
    :header-rows: 1
@@ -306,6 +308,17 @@ by a check of the project's own, which the sign-off count does not see:
    * - Mutant
      - Effect
      - Answered by
+   * - ``rtm_deskew_buffer`` of lane 4, bit 2 of the skip's clearing mask
+       inverted (``occupied``)
+     - slot 2 leaves the occupied mask a cycle after each store, so a skip
+       misses a marker there or leaves the count one word high
+     - the partition bench's ``resets`` run fails on it (data of the wrong
+       item delivered), in ``make deskew-mutant-sim``
+   * - ``rtm_deskew_buffer`` of lane 3, bit 12 of the at-or-after mask stuck
+       at 0
+     - a skip passes a later marker in slot 12 and drops too many words
+     - the partition bench's ``resets`` run fails on it (``dsk_fill`` 31
+       above the depth), in ``make deskew-mutant-sim``
    * - ``rtm_reset_sync`` of lane 2, second stage never reset
      - the reset asserts one lane-clock edge late and admits one more word
        after the reset input is asserted
@@ -325,6 +338,11 @@ by a check of the project's own, which the sign-off count does not see:
      - an agreed data word with no marker before it is taken as a beat,
        which the deskew control never delivers
      - ``make framer-sim``, the framer's own testbench
+
+``make deskew-mutant-sim`` applies each deskew-buffer patch in
+``tests/mutants`` to a copy of the RTL and runs the partition bench's
+``resets`` run on it; the check fails if a run passes or shows no mismatch.
+It runs in CI, and was seen to fail on a patch that changes only a comment.
 
 Assertion runs
 ~~~~~~~~~~~~~~
@@ -414,8 +432,11 @@ Regression runs
 ~~~~~~~~~~~~~~~
 
 ``make regression-sim`` runs both benches with the assertions bound in, on
-cases beyond sign-off's twelve runs. Each group was seen to fail on the RTL
-of release 1.4 and passes on release 1.5, except where the table says.
+cases beyond sign-off's twelve runs. On release 1.4's RTL with the current
+benches and checks, 41 of the 54 runs fail, and every group has failing
+runs but the six ``+reset_order`` runs: those test the crossing FIFO check
+itself, and all six fail with release 1.4's check. Release 1.5 passes all
+54 (``runs/release_1_5.rst``).
 
 .. list-table::
    :header-rows: 1

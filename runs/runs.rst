@@ -252,3 +252,25 @@ router's and the sign-off deck's markers that stock blocks do not have.
      - not run
      - 48,771 router violations
      - no cell changed
+   * - :doc:`release_1_5`
+     - ``rtm_lane``
+     - routed, sign-off (release 1.5)
+     - +38.8
+     - 0
+     - +110.2
+     - 0
+     - +6.0 (FF)
+     - 6 tracks over gcell-edge capacity after the global route's repair, routed without violations
+     - 0
+     - 2,380 (66.7% with taps and spares), die 3,882 um2
+   * - :doc:`release_1_5`
+     - ``amur_rtm``
+     - routed, sign-off (release 1.5)
+     - +49.1
+     - 0
+     - +136.8
+     - 0
+     - +1.8 (FF, ``shift``)
+     - 3 tracks over gcell-edge capacity after the global route's repair, routed without violations
+     - 0
+     - 5,874 own cells, die 52,762 um2
