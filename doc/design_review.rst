@@ -910,9 +910,9 @@ regression-sim`` and those of release 1.5 (``runs/release_1_5.rst``).
      - 40 flits, then four back-to-back sets of 7 SKP words: the transmit
        side sent idle sets while the SKP_ENDs waited and then all four
        regenerated sets, so later flits waited 20 cycles in the FIFO.
-     - The words of idle sets sent since the last flit shorten the next
-       regenerated sets, down to one SKP word, and an idle set clears the
-       read balance's deficit.
+     - Words of idle sets sent after the last flit that had started are
+       taken off the next regenerated sets, down to one SKP word, and an
+       idle set clears the read balance's deficit.
      - ``+test=skp_runs`` (latency of every flit against the steady one)
    * - D3
      - moderate

@@ -429,8 +429,9 @@ received SKP words, so the read may already have stalled while a set's time
 passed, and those stalled cycles count against the set's hold. A balance
 below zero is the FIFO's deficit. An idle set, or a set that runs on (below),
 means that the FIFO ran dry and starts again from its least fill, so its
-first such word clears the deficit, and until the next flit is sent the
-regenerated sets overlap that flit's decode and are not added. The balance starts with the first flit sent after
+first such word clears the deficit. While words of idle sets are owed
+(below), regenerated sets overlap the decode of the next flit and are not
+added. The balance starts with the first flit sent after
 alignment. The first SKP word of a set is counted from lane 3's slice input
 register, a cycle ahead of the FIFO control's regenerated count. This relies
 on the partition taking exactly three cycles from the top's strobe register
@@ -446,11 +447,24 @@ ordered set is therefore regenerated with:
 * the same count otherwise;
 
 never fewer than one or more than 7. A received count of 0 is sent as one.
-The words of idle sets sent since the last flit filled the time of sets
-whose SKP_END had not yet reached the FIFO, so they are taken off the next
-regenerated sets, down to one SKP word each, and words still owed when a
-queued set starts are taken off that set. ``FIFO_TARGET`` only has an effect
-below about 8 beats.
+``FIFO_TARGET`` only has an effect below about 8 beats.
+
+Words of idle sets fill the time of sets whose SKP_END has not yet reached
+the slices, so they are owed and taken off later regenerated sets, down to
+one SKP word each. A set's count is fixed as its SKP_END reaches the slices,
+and the words owed at that moment are taken off it. Words still owed when a
+queued set starts, including those sent after its count was fixed, are taken
+off that set. Owed words are cleared when a flit starts, and at most 63 are
+kept.
+
+At the transmit ports, the words that can shorten a set are therefore the
+words of idle sets sent after the last flit that had started when the set's
+SKP_END reached the slices, less those already taken off earlier sets.
+Flits queued ahead of the set can start after that moment, so up to 16
+flits (the FIFO's capacity) can leave between those words and the set.
+More than one needs the transmit side to fall behind the read, which sets do
+only when they are read from words held in reserve in the deskew buffers or
+were received with no SKP word.
 
 When nothing is queued at a flit boundary, the transmit side opens an idle
 SKP ordered set. It closes the set with SKP_END as soon as an item is queued
@@ -458,7 +472,8 @@ or a token is arriving, or after 7 SKP words. A regenerated set runs on in
 the same way, up to 7 SKP words, while nothing is queued behind it, so a
 flit that arrives late is sent at once and no idle set follows the
 regenerated one. Each SKP word of an idle set, and each word by which a set
-runs on, counts as added and as a word of an idle set above. An open idle
+runs on, counts as added. These words and the SKP_END of each idle set count
+as words of idle sets above. An open idle
 set is closed before a regenerated set starts. A partner that runs slow is
 compensated by the sets that run on and by idle sets. The first word after reset is an ALIGN, so a
 downstream receiver can lock before any data.
